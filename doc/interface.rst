@@ -1,0 +1,280 @@
+Trakai-TSU interface
+====================
+
+This document specifies what you see at the pins and registers of ``tsu`` and of its partition ``tsu_port``. It is written to verify from. Timing budgets and the floorplan are in the plan (``doc/spec.rst``).
+
+Formats
+-------
+
+Time
+~~~~
+
+Every time in the block is 96 bits wide.
+
+========  ==========  ===========================================================
+bits      field       meaning
+========  ==========  ===========================================================
+95:48     seconds     unsigned, wraps at 2^48
+47:16     ns          nanoseconds, 0 to 999,999,999
+15:0      fraction    units of 2^-16 ns; bit 0 is the step epoch in every stamp
+========  ==========  ===========================================================
+
+Durations (residence time, latencies, asymmetry, step) are counted in units of 2^-16 ns. Every sum or difference of times wraps at 10^9 ns, with a carry into or a borrow from the seconds. Bit 0 of the fraction is not part of the time. It carries the step epoch, which toggles at every applied step or set, so any comparison of two times ignores it.
+
+Streams
+~~~~~~~
+
+Every stream (egress, receive tap and transmit) moves one beat of 16 byte lanes per cycle. Lane i is ``data[8*i+7:8*i]`` with its control flag ``ctrl[i]``. Lane 0 is first on the wire. A lane with its control flag set carries a control character.
+
+=========  =====  ===============================
+character  code   use
+=========  =====  ===============================
+Idle       0x07   between frames
+Start      0xFB   first byte of the preamble, lane 0 or lane 8 only
+Terminate  0xFD   first byte after the FCS, any lane
+Error      0xFE   replaces data that could not be sent
+=========  =====  ===============================
+
+A frame on the wire is the Start character, six bytes of 0x55, the SFD 0xD5, the MAC frame with its FCS, and the Terminate character. The wire offset of a byte counts from lane 0 of the beat that holds the Start character, so the MAC frame begins at wire offset 8 (Start in lane 0) or 16 (Start in lane 8). One beat can hold the end of one frame and the Start of the next (Terminate in lanes 0 to 7, Start in lane 8). The FCS is the CRC-32 of IEEE 802.3 over the MAC frame.
+
+Top level ``tsu``
+-----------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ===================================================================
+port                dir    function
+==================  =====  ===================================================================
+core_clk            in     1.0 GHz core clock
+rx_clk0-rx_clk3     in     recovered receive clock of port n, 781.25 MHz +/-100 ppm
+tx_clk              in     transmit clock of all four ports, 781.25 MHz
+scan_clk            in     scan shift clock, 100 MHz
+core_rst_n          in     core reset, active low, asynchronous assertion
+rx_rst_n0-3         in     receive reset of port n, active low, asynchronous
+tx_rst_n            in     transmit reset, active low, asynchronous
+tod_sync            in     core_clk pulse that applies armed time writes
+test_mode           in     0 in ``func``, 1 in ``shift``
+scan_en             in     0 in ``func``, 1 in ``shift``
+scan_in[51:0]       in     scan chain inputs
+scan_out[51:0]      out    scan chain outputs, 0 while ``test_mode`` is 0
+==================  =====  ===================================================================
+
+Scan chains 0 to 19 belong to the top's own flops. Chains 20+8n to 27+8n are the chains of partition ``u_portn``.
+
+Per port (n = 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~
+
+========================  =====  ==========  ===========================================================
+port                      dir    clock       function
+========================  =====  ==========  ===========================================================
+eg{n}_data[127:0]         in     core_clk    egress beat from the switch
+eg{n}_ctrl[15:0]          in     core_clk    control flags of the egress beat
+eg{n}_ts[95:0]            in     core_clk    ingress time of the frame, read with its Start beat
+eg{n}_valid               in     core_clk    beat offered
+eg{n}_ready               out    core_clk    beat taken when valid and ready are both high
+its{n}_ts[95:0]           out    core_clk    ingress timestamp of a received frame
+its{n}_valid              out    core_clk    one cycle per timestamp
+rx{n}_data[127:0]         in     rx_clk{n}   receive beat, tapped from the PCS
+rx{n}_ctrl[15:0]          in     rx_clk{n}   control flags of the receive beat
+rx{n}_valid               in     rx_clk{n}   receive beat present
+rx{n}_lane_wr             in     rx_clk{n}   deskew depth update
+rx{n}_lane_sel[4:0]       in     rx_clk{n}   PCS lane (0 to 19) of the update
+rx{n}_lane_depth[5:0]     in     rx_clk{n}   deskew depth of that lane, in units of 0.64 ns
+rx{n}_am_sync             in     rx_clk{n}   lanes 0-7 of this beat came from PCS lane ``rx{n}_am_lane``
+rx{n}_am_lane[4:0]        in     rx_clk{n}   PCS lane at an alignment marker resynchronization
+rx{n}_am_slip             in     rx_clk{n}   the lane rotation slipped by one block at this beat
+tx{n}_data[127:0]         out    tx_clk      transmit beat
+tx{n}_ctrl[15:0]          out    tx_clk      control flags of the transmit beat
+========================  =====  ==========  ===========================================================
+
+Egress interface
+~~~~~~~~~~~~~~~~
+
+A beat is taken in every cycle in which ``eg{n}_valid`` and ``eg{n}_ready`` are both high. From the beat with the Start character through the beat with the Terminate character, ``eg{n}_valid`` must be high in every cycle in which ``eg{n}_ready`` is high. Between frames ``eg{n}_valid`` may be low. ``eg{n}_ts`` is read in the cycle in which the Start beat is taken and is ignored otherwise.
+
+``eg{n}_ready`` is high in 25 cycles of every 32, with its seven low cycles spread over the 32 (never two low cycles in a row). This matches the transmit rate of 781.25 MHz. The pacer may take one extra slot, or skip one, to hold the TX FIFO at its set occupancy. ``eg{n}_ready`` is low while ``core_rst_n`` is low, while the port's transmit path is in reset or restarting, and while the port is disabled (port 0 excepted, see Configuration).
+
+Every beat taken on ``eg{n}`` leaves on ``tx{n}`` in the same order. A ready cycle in which the switch offers no beat (between frames) is carried as a beat of Idle characters. The latency from the cycle in which a beat is taken to the cycle in which it enters the partition is exactly 24 core cycles.
+
+Ingress timestamps
+~~~~~~~~~~~~~~~~~~
+
+Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat produces exactly one pulse of ``its{n}_valid`` with the frame's ingress time on ``its{n}_ts``, in the order in which the frames were received, unless one of the exceptions below applies. The time is that of the Start character at the receive tap, less the port's RX_LATENCY, corrected for the byte lane (0.64 ns for lane 8) and for the deskew depth of the PCS lane that carried the Start block. The stamp's bit 0 is the step epoch at the time the stamp was formed.
+
+A Start in any other lane is not stamped and is counted in RX_DROPn. So is a Start that finds the event FIFO full, and one received while the port's receive side is in reset or restarting. ``its{n}_valid`` is low while the port is disabled.
+
+The accuracy of a stamp is set by the crossing from ``rx_clk{n}`` into ``core_clk``: the stamp lies between the true time and the true time plus 2 ns.
+
+Partition ``tsu_port``
+----------------------
+
+The partition is instantiated four times with no parameter override. Every input is registered at the partition's edge, and every output comes from a register.
+
+==================  =====  ==========  ============================================================
+port                dir    clock       function
+==================  =====  ==========  ============================================================
+core_clk            in     -           the port region's gated core clock
+rx_clk              in     -           the port's receive clock
+tx_clk              in     -           the transmit clock
+scan_clk            in     -           scan shift clock, used for ``rx_clk`` and ``tx_clk`` in ``shift``
+core_rst_n          in     core_clk    synchronous core reset, active low
+rx_rst_n            in     async       receive reset, active low
+tx_rst_n            in     async       transmit reset, active low
+test_mode           in     static      scan mode
+scan_en             in     static      scan shift enable
+scan_in[7:0]        in     scan_clk    scan chain inputs
+scan_out[7:0]       out    scan_clk    scan chain outputs, 0 while ``test_mode`` is 0
+tod[95:0]           in     core_clk    time copy, ``TOD_COPY_DELAY`` cycles behind the counter
+rx_latency[31:0]    in     core_clk    RX_LATENCY of this port (static)
+events_enable       in     core_clk    0 stops new receive events
+port_clear          in     core_clk    one-cycle pulse: clear the core side and restart both FIFOs
+eg_data[127:0]      in     core_clk    egress beat
+eg_ctrl[15:0]       in     core_clk    its control flags
+eg_write            in     core_clk    write the beat into the TX FIFO
+tx_fill_high        out    core_clk    TX FIFO above its set occupancy
+tx_fill_low         out    core_clk    TX FIFO below its set occupancy
+tx_up               out    core_clk    TX FIFO running (out of reset, handshake complete)
+core_idle           out    core_clk    event FIFO, timestamp queue and TX FIFO empty
+rx_drop             out    core_clk    one-cycle pulse for each Start not stamped
+its_ts[95:0]        out    core_clk    ingress timestamp
+its_valid           out    core_clk    one cycle per timestamp
+rx_data[127:0]      in     rx_clk      receive tap
+rx_ctrl[15:0]       in     rx_clk
+rx_valid            in     rx_clk
+rx_lane_wr          in     rx_clk
+rx_lane_sel[4:0]    in     rx_clk
+rx_lane_depth[5:0]  in     rx_clk
+rx_am_sync          in     rx_clk
+rx_am_lane[4:0]     in     rx_clk
+rx_am_slip          in     rx_clk
+tx_data[127:0]      out    tx_clk      transmit beat
+tx_ctrl[15:0]       out    tx_clk
+==================  =====  ==========  ============================================================
+
+Egress processing
+-----------------
+
+PTP event frames
+~~~~~~~~~~~~~~~~
+
+A frame is a PTP event frame when all of the following hold.
+
+* After the source address there are zero, one or two VLAN tags (TPID 0x8100 or 0x88A8).
+* Its EtherType is 0x88F7 (layer 2), or 0x0800 (IPv4) with protocol 17, no fragmentation (MF 0, offset 0) and a header of 20 to 60 bytes, or 0x86DD (IPv6) with next header 17 and no extension header.
+* Over IPv4 or IPv6, the UDP destination port is 319.
+* The PTP header has versionPTP 2 and messageType 0 to 3 (Sync, Delay_Req, Pdelay_Req, Pdelay_Resp).
+* The frame is long enough to hold the whole correctionField and, over UDP, the UDP checksum, before its FCS.
+
+For every PTP event frame the port forms the residence time
+
+    residence = departure - eg{n}_ts
+
+where departure is the time of day in the cycle in which the Start beat is taken, plus EGRESS_LATENCY, plus 0.64 ns when the Start is in lane 8. When the step epoch of ``eg{n}_ts`` differs from the current epoch, the last applied step is subtracted first. A residence that is negative or at least one second, or that spans an applied set, is rejected: the frame leaves unchanged and ERR_RANGEn counts it.
+
+Otherwise the frame leaves with
+
+    correctionField' = correctionField + residence + ASYMMETRYn
+
+(64-bit two's complement, units of 2^-16 ns). Over UDP the checksum is updated by the one's complement rule of RFC 1624 over the four 16-bit words of the correctionField. An IPv4 UDP checksum of 0x0000 is left at 0x0000. Any other result of 0x0000 is sent as 0xFFFF. The FCS is then corrected for the changed bytes, so a frame that arrived with a bad FCS still leaves with a bad FCS, and a good one leaves good.
+
+A patch that is not ready when the frame's first changed byte reaches the output merge is dropped. The frame then leaves unchanged and ERR_LATEn counts it. A frame is changed whole or not at all.
+
+Every other frame leaves unchanged.
+
+Configuration frames
+~~~~~~~~~~~~~~~~~~~~
+
+Configuration arrives on port 0's egress stream in untagged frames with EtherType 0x88B5.
+
+===============  ==============================================================
+frame offset     field
+===============  ==============================================================
+0-11             destination and source address (not checked)
+12-13            EtherType 0x88B5
+14               opcode: 0x01 write, 0x02 read
+15               count N of entries, 1 to 5
+16               status: 0x00 in a request, set to 0x80 in a reply
+17               sequence number, returned unchanged
+18+8i to 25+8i   entry i: address[15:0], 16 reserved bits, data[31:0], each big-endian
+===============  ==============================================================
+
+A frame is rejected, and counted in CFG_REJECT, when its opcode is neither 0x01 nor 0x02, when N is 0 or above 5, or when its last entry does not end before its FCS. A write frame is also rejected when its FCS is bad. A rejected frame changes no register. Only the lanes of a frame are judged: its Start, Terminate and whatever lies between them.
+
+A write frame (opcode 0x01, whether rejected or not) is consumed. Every lane from its Start through its Terminate leaves as an Idle character, and lanes of a neighbouring frame in a shared beat leave unchanged. The entries of an accepted write frame are committed in entry order after the FCS has been checked. A write to an unmapped or read-only address is ignored.
+
+A read frame (opcode 0x02) that is accepted leaves as a reply: status becomes 0x80, the data field of each entry is replaced by the register's value (0 for an unmapped address), and the FCS is corrected as for a patch. A rejected read frame leaves unchanged. A read sees every write of every earlier frame.
+
+While port 0 is disabled, ``eg0_ready`` stays paced and configuration write frames are still parsed and committed. Every other frame, read frames included, is dropped whole (nothing leaves on ``tx0``) and counted in DROP0.
+
+Register map
+------------
+
+Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns unless stated.
+
+=======  ================  ======  ============  ==============================================================
+address  name              access  reset         function
+=======  ================  ======  ============  ==============================================================
+0x000    ID                RO      0x54530001    block identifier
+0x004    PORT_ENABLE       RW      0x0000000F    bit n enables port n
+0x008    STATUS            RO      -             [3:0] port n active (gate open and running), [10:8] armed time writes (incr, step, set), [12] counter running
+0x00C    EGRESS_LATENCY    RW      design value  added to the departure time
+0x010+4n RX_LATENCYn       RW      design value  subtracted from port n's ingress stamps
+0x020+4n ASYMMETRYn        RW      0             signed, added to the correctionField on port n
+0x030    TIME_INCR_SUB     shadow  0             increment below 2^-16 ns, in units of 2^-48 ns
+0x034    TIME_INCR_LO      shadow  0x00010000    increment bits 31:0 (1.0 ns)
+0x038    TIME_INCR_HI      shadow  0             increment bits 47:32 in [15:0]
+0x03C    TIME_STEP_LO      shadow  0             step bits 31:0
+0x040    TIME_STEP_HI      shadow  0             step bits 47:32 in [15:0], two's complement
+0x044    TIME_SET_FRAC     shadow  0             [15:0] fraction of the set value
+0x048    TIME_SET_NS       shadow  0             ns of the set value
+0x04C    TIME_SET_SEC_LO   shadow  0             seconds bits 31:0
+0x050    TIME_SET_SEC_HI   shadow  0             seconds bits 47:32 in [15:0]
+0x054    TIME_CTRL         RW      0             write: [0] arm increment, [1] arm step, [2] arm set; read: armed bits
+0x080+4n ERR_LATEn         RC      0             patches that missed their beat
+0x090+4n ERR_RANGEn        RC      0             residence rejected (negative, one second or more, across a set)
+0x0A0+4n DROPn             RC      0             frames dropped while port n was disabled
+0x0B0+4n RX_DROPn          RC      0             Starts that were not stamped
+0x0C0    CFG_REJECT        RC      0             configuration frames rejected
+0x0C4    TIME_REJECT       RC      0             time writes rejected
+=======  ================  ======  ============  ==============================================================
+
+Counters (RC) are 16 bits, saturate at 0xFFFF, and are cleared by a write of any value. A write wins over a count in the same cycle.
+
+Time of day
+~~~~~~~~~~~
+
+The counter holds 0 from reset until the first ``tod_sync``, and then adds the increment to {ns, fraction} in every cycle. The increment is 48 bits in units of 2^-16 ns plus a 32-bit sub-fraction in units of 2^-48 ns. The sub-fraction is summed in a register of its own, and its carry enters the main sum one cycle later.
+
+Writes to TIME_INCR_*, TIME_STEP_* and TIME_SET_* go to shadow registers. A write of TIME_CTRL arms the chosen operations, and the next ``tod_sync`` applies every armed operation in the same cycle and clears the armed bits. The switch must issue ``tod_sync`` only on command, after every instance reports its writes armed in STATUS, so that all sixteen instances change together. While any operation is armed, a write to a shadow register or to TIME_CTRL is rejected and counted in TIME_REJECT. A write that commits in the same cycle as ``tod_sync`` is taken after it.
+
+A step adds the signed step to the time and toggles the step epoch. A step of one second or more in magnitude is rejected when it is armed. A set loads the time and toggles the epoch. When a set and a step are armed together, only the set is applied.
+
+Outcome where requests meet
+---------------------------
+
+==========================================================  ==============================================================
+case                                                        outcome
+==========================================================  ==============================================================
+records of four ports in one cycle                          served in round-robin order, each within 4 cycles, all patched
+configuration write and ``tod_sync`` in one cycle           the write takes effect at the next ``tod_sync``
+read of a register written by an earlier frame              the read returns the new value
+two writes to one address in one frame                      the later entry wins
+counter clear and count in one cycle                        the clear wins, the count is lost
+disable while a frame is open                               ``eg{n}_ready`` drops after the beat that leaves no frame open
+disable of an idle port                                     ``eg{n}_ready`` drops in the next cycle
+enable                                                      the port discards beats up to the next Start, then runs
+step while event frames are in flight                       their residence is exact (the step is removed)
+set while event frames are in flight                        they leave unchanged and are counted
+==========================================================  ==============================================================
+
+Resets
+------
+
+Each reset clears only its own domain.
+
+``core_rst_n`` clears the whole core side: counter, registers, ports' egress pipelines and the partitions' core sides. While it is low every regional gate is open so that gated flops see it, and every ``eg{n}_ready`` and ``its{n}_valid`` is low. It is synchronized to ``core_clk`` at the root, and the block is out of reset four cycles after it rises.
+
+``rx_rst_n{n}`` clears port n's receive tap, start detection and lane tracker. The event FIFO between ``rx_clk{n}`` and ``core_clk`` is restarted by a request and acknowledge handshake, so neither side reads a stale or partial pointer. A Start received while the receive side is in reset or restarting is not stamped and is counted in RX_DROPn. Stamps of frames received before the reset are delivered.
+
+``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream is ended with an Error character. Beats are never lost without a trace: a frame either leaves whole or ends with Error.
