@@ -1,0 +1,29 @@
+include = "signoff/tsu.limits.toml"
+design = "designs/tsu.json"
+patience = 4
+
+[files]
+synth = "build/tsu/synth.v"
+odb = "build/tsu/final.odb"
+gds = "build/tsu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu_shift.sdc"]
+
+# Delay buffer macro, with the project's own model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Hardened partition, views from its own run
+[[macro]]
+name = "tsu_port"
+lef = "build/tsu_port/views/tsu_port.lef"
+gds = "build/tsu_port/final.gds"
+lib = { slow = "build/tsu_port/views/tsu_port_slow.lib", fast = "build/tsu_port/views/tsu_port_fast.lib", typical = "build/tsu_port/views/tsu_port_typical.lib" }
+report = "build/signoff/tsu_port/report.json"
