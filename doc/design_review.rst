@@ -1,0 +1,161 @@
+Trakai-TSU design review
+========================
+
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. They worked concrete cases through it (area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards) and reported only faults they could show. The first review gave findings DR-1 to DR-19. A second review of the revised plan gave R2-1 to R2-5. Every fix below is part of the specification, and any later change to the architecture is reviewed the same way.
+
+A bench run is named by its plusarg of the top-level testbench (``+test=NAME``). The other entries name a run of the physical flow or one of the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 5 34 6 30 22
+
+   * - No.
+     - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - DR-1
+     - A one-step Sync over IPv4 with one VLAN tag gets a new checksum and correctionField in beats 3 and 4, but its FCS in beat 6 still covers the old bytes. The link partner drops every corrected frame and every read reply.
+     - serious
+     - ``tsu_fcs`` after the merge carries the CRC-32 of the difference between old and new bytes and XORs it into the FCS, so a bad incoming FCS stays bad.
+     - bench ``headers`` (FCS of every patched frame, frames sent with a bad FCS) and ``config`` (FCS of every reply)
+   * - 2
+     - DR-2
+     - Clearing port 0's enable stops ``eg0_ready`` and with it every configuration frame, so no register can be written until a chip reset. Enables that reset to 0 would lock the block from the start.
+     - serious
+     - Port 0's input stage, pacer and parser are ungated, ``eg0_ready`` stays paced while port 0 is disabled, other frames and reads are dropped whole and counted, and enables reset to 1.
+     - bench ``enable`` (disable port 0, send writes, enable it again by a write, check that reads were dropped and counted)
+   * - 3
+     - DR-3
+     - With 64-byte frames on port 2, a disable freezes ``its2_valid`` high about one time in seven, and the switch takes the same stamp in every cycle. A port disabled through reset, or ``tsu_correct`` idle behind its gate, never sees the synchronous reset.
+     - serious
+     - Every gate enable is forced to 1 during the core reset, ``its{n}_valid`` is qualified by an ungated port-active bit, a disable drains the ingress path as well as the egress path, and an enable restarts the FIFOs.
+     - bench ``enable`` (disable and enable each port in mid-traffic with received frames), four-state simulation after reset with ports disabled and no record due
+   * - 4
+     - DR-4
+     - A disable at beat 40 of a 95-beat frame sends 40 beats with no Terminate and the rest later with no Start. A six-cycle gap in ``eg{n}_valid`` between beats 4 and 5 makes the patch miss beat 4.
+     - serious
+     - Ready drops only when no frame is open (see R2-5), the input stage discards beats up to the next Start after an enable, valid must stay high in ready cycles from Start to Terminate, the pacer spreads its low cycles, and a frame is patched whole or not at all.
+     - testbench assertion of the valid rule in every run, bench ``enable`` (disable at several beat positions of a long frame)
+   * - 5
+     - DR-5
+     - With both event FIFO pointers at Gray 111, ``rx_rst_n2`` sets the write pointer to 000. The core side can sample 101 and read a phantom event, and a Start in the first cycle after release can be flushed. The TX FIFO fails the same way under ``tx_rst_n`` or ``core_rst_n``.
+     - serious
+     - A request and acknowledge handshake through ``tsu_sync`` comes before either pointer is reset, and each side ignores the peer's pointer meanwhile. A cut transmit frame ends with an Error character, and the stamps around an rx reset follow a stated rule.
+     - bench ``core_reset``, ``rx_reset`` and ``tx_reset`` (each reset alone, for one cycle and for many, at every pointer value, in mid-traffic, with an access in the first cycle after it)
+   * - 6
+     - DR-6
+     - With a 48-bit increment of nominal 65,536, one step of the increment is 15.26 ppm. A core clock 3 ppm off the grandmaster can only be matched to +3.0 or -12.2 ppm, and the counter drifts by 3 us every second.
+     - serious
+     - A 32-bit sub-fraction accumulator feeds its registered carry into the 48-bit adders, which gives 2^-48 ns per cycle with no added depth.
+     - bench ``time`` (increment of +3.0 ppm, compared with the model over many cycles)
+   * - 7
+     - DR-7
+     - Sets written in-band reach the sixteen instances hundreds of ns apart, and reset release can differ by a cycle. A -500 ns step while a frame is queued makes its residence 500 ns short.
+     - serious
+     - ``tod_sync`` applies shadowed set, step and increment writes in the same cycle in every instance, and the counter starts at the first ``tod_sync``. A step epoch in every stamp lets the last step be removed, and frames in flight across a set leave unpatched and counted.
+     - bench ``time`` (writes take effect only at ``tod_sync``, a step with event frames in flight leaves their correction exact)
+   * - 8
+     - DR-8
+     - A partition sized at 62% from synthesis reaches about 67% placed and 71 to 84% routed, once scan flops, taps, the clock tree and repair are added.
+     - serious
+     - 62% is the routed cell area over the core, the core is sized with the measured growth, and CI holds the placed design to the matching figure.
+     - utilization script on the placed and the routed partition
+   * - 9
+     - DR-9
+     - The top is mostly registers (about 7,000 flops, 0.19 um^2 a cell), and the center logic shares columns 1 and 2, which reached 74% density against 39% in columns 0 and 3.
+     - serious
+     - Each port forms its own residence and sends a record of about 140 bits, each port's time copy stays in its column, and the floorplan is sized at 0.19 um^2 per top cell.
+     - first synthesis of the top (cell count), placement density map
+   * - 10
+     - DR-10
+     - The traffic of ports 0 and 3 to the center needed 99% of the horizontal tracks across columns 1 and 2. Where the macros stand, only M6 and the strips above and below the macros carry horizontal routes.
+     - serious
+     - Narrower records, a north band about 48 um deep with a corridor beside the macros, and a limit of about 70% of those tracks in the top's global route.
+     - global-route congestion of the top over columns 1 and 2
+   * - 11
+     - DR-11
+     - Enable registers on the early root branch, clocked at about 100 ps, sit 125 to 300 ps ahead of the other top flops and break the 80 ps top skew.
+     - serious
+     - The enable registers are clocked from the balanced branch and placed beside their gates, with Q straight to the enable pin, which leaves about 390 ps for that path.
+     - clock report (top skew, gate-enable slack at SS and FF)
+   * - 12
+     - DR-12
+     - Sign-off holds the registers on port paths within 50 ps of their mean arrival on ``core_clk``. An ungated ready flop 60 to 80 ps off the gated input registers fails that rule while it meets the 80 ps skew target.
+     - serious
+     - The project adds targets of 40 ps for the top's north port registers and 50 ps for each partition's rx and tx port registers.
+     - clock report (skew at the port registers), sign-off's clocks check
+   * - 13
+     - DR-13
+     - A frame whose Start is in lane 8 leaves 0.64 ns after its planned departure time.
+     - minor
+     - The departure time adds 0.64 ns for a Start in lane 8.
+     - bench ``headers`` (Starts in lane 0 and lane 8 with the same residence)
+   * - 14
+     - DR-14
+     - Old checksum 0x0028, correctionField 0 and 40 ns of residence give a UDP checksum of 0x0000, which IPv6 receivers drop.
+     - minor
+     - A result of 0x0000 is sent as 0xFFFF, unless an IPv4 checksum arrived as zero.
+     - bench ``headers`` (that directed case)
+   * - 15
+     - DR-15
+     - A time copy at 999,999,999 ns plus a 3 ns copy delay gives 1,000,000,002 ns on ``its{n}_ts``.
+     - minor
+     - Every time addition and subtraction wraps at 10^9 ns with a carry or borrow into the seconds.
+     - bench ``time`` (counter, copy delays, departure and residence at the rollover) and ``ingress`` (stamp corrections at the rollover)
+   * - 16
+     - DR-16
+     - A configuration frame with a wrong length field, or with a bad FCS, could damage the stream or the registers.
+     - minor
+     - Replies and consumption are bounded by Start and Terminate, writes commit only after a good FCS, and rejected frames are counted.
+     - bench ``config`` (short and long length fields, a write with a bad FCS that changes nothing)
+   * - 17
+     - DR-17
+     - The cell ceiling in the limits is twice the estimate, and the size check passes 1.5 times the ceiling, so three times the estimate would pass.
+     - minor
+     - No change. The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by half. ``TX_FIFO_DEPTH`` and the synthesis report hold the count to the estimate.
+     - first synthesis (counts against 23,000 and 18,000)
+   * - 18
+     - DR-18
+     - The transmit clock caps a port at 100 bits per core cycle, so the throughput goal could never show 128, and it allowed a shortfall of 1%.
+     - minor
+     - 128 bits per core cycle is defined as taking every beat offered at line rate (100 bits per cycle sustained), counted from the first cycle at set occupancy, with a goal of at least 99.8.
+     - bench ``workload`` (its ``FIGURE port_bits_per_cycle`` line)
+   * - 19
+     - DR-19
+     - The via stacks down to the partitions' M6 supply pins need landing pads on M7, the top's signal layer.
+     - minor
+     - The pads lie under the M9 straps and count in the top's routing budget.
+     - global route of the top over the partitions
+   * - 20
+     - R2-1
+     - The TX FIFO write pointer can change every 1.0 ns, and a bound of one ``tx_clk`` period (1.28 ns) lets it be captured outside its transition. Gray 001, 011 and 010 launched at 0 and 1.0 ns, with 1.25 ns on bit 1 and 0.10 ns on bit 0, are captured as 000 by a ``tx_clk`` edge at 1.15 ns. The event FIFO's read pointer from ``core_clk`` to ``rx_clk{n}`` is the same.
+     - serious
+     - Every Gray pointer crossing is bounded by the shorter of the two periods less the skew of the pointer's source flops (about 0.9 ns), and each pointer is registered straight into its synchronizer.
+     - sign-off's timing check of the max-delay constraints, review of the crossing constraints in the SDC
+   * - 21
+     - R2-2
+     - A frame stamped at 100 s spends 4 us in the switch while a -10 us step is applied. Its residence comes out at -6 us and it is rejected, although the step would have been removed later in the pipeline.
+     - serious
+     - The port region removes the step before the range check when the epochs differ, and the step is held on the ungated clock.
+     - bench ``time``
+   * - 22
+     - R2-3
+     - Time writes that straddle a ``tod_sync`` pulse are applied in some instances and not in others, and the sixteen counters stay apart for good.
+     - serious
+     - ``tod_sync`` is issued only on command, after every instance shows its writes armed in STATUS. Writes while armed are refused and counted.
+     - bench ``time`` (armed flag, refusals, a write in the same cycle as ``tod_sync``). The bench holds one instance, so the agreement of sixteen rests on the rule and is not simulated.
+   * - 23
+     - R2-4
+     - Consuming a write frame by whole beats also blanks the part of a neighbouring frame that shares its first or last beat.
+     - serious
+     - Only the lanes from the frame's own Start through its Terminate become Idle.
+     - bench ``config`` (shared beats at both ends, also for frames dropped while port 0 is disabled)
+   * - 24
+     - R2-5
+     - A disable that waits for the next Terminate never completes on an idle port. On a busy port it can cut the frame whose Start shares the beat of the previous Terminate.
+     - serious
+     - The sequencer tracks whether a frame is open after each accepted beat. Ready drops at once if none is open, and otherwise after the first beat that leaves none open.
+     - bench ``enable``
