@@ -1,0 +1,89 @@
+Trakai-TSU integration notes
+============================
+
+Trakai-TSU is delivered as the hard block ``tsu``, about 272 x 136 um, with its four ``tsu_port`` partitions and eight SRAM macros inside. You place sixteen copies on the switch die, one for each group of four ports, with the north edge towards the switch core and the south edge towards the PCS. The four ports run west to east in the PCS lane order. The pins are listed in the Trakai-TSU interface, and the floorplan, clocking and port budgets are in the Trakai-TSU specification.
+
+Instantiation
+-------------
+
+Instantiate ``tsu`` with no parameter override. ``TX_FIFO_DEPTH`` is fixed inside the block, and every copy is the same layout.
+
+The block uses M1 to M7 for its signals and M8 and M9 for its power mesh, so you cannot route chip signals over it. Connect the switch grid to the block's M9 straps. The block's static drop budget of 3% counts from those straps, so the drop of your own grid comes on top of it.
+
+Clocks
+------
+
+=========  =====================================  ==========================
+pin        source                                 frequency
+=========  =====================================  ==========================
+core_clk   switch core PLL                        1.0 GHz
+rx_clk0-3  recovered PCS clock of each port       781.25 MHz +/-100 ppm
+tx_clk     transmit PLL shared by the four ports  781.25 MHz
+scan_clk   tester                                 100 MHz, in ``shift`` only
+=========  =====================================  ==========================
+
+The port budgets count from the mean arrival of each clock at the block's port registers. The block's ``core_clk`` insertion is held to 595 ps, so clock your flops across the north edge with the same insertion, and fit your side of every path in the budget that the specification gives (Timing plan, Port budgets). The clock report that comes with the views gives the measured insertion and skew for each region at SS and FF.
+
+The flops behind each reset synchronizer reset synchronously. A reset therefore takes effect only on edges of its clock, and you must keep each clock running while its reset is low.
+
+Resets
+------
+
+``core_rst_n``, ``rx_rst_n0-3`` and ``tx_rst_n`` are active low and can be asserted at any time. The block synchronizes each one in its own domain, so you can release them without regard to any clock. Each reset clears only its own domain, and the effect of each, with the outcome for frames in flight, is given in the Trakai-TSU interface (Resets). There is no required order between them.
+
+Time of day
+-----------
+
+The sixteen counters must show the same time, because a frame is stamped in one instance and corrected in another. The switch drives one ``tod_sync`` pulse to all sixteen, and every time write takes effect at that pulse. Distribute ``tod_sync`` like the egress inputs, so that it reaches every instance in the same ``core_clk`` cycle within the 500 ps input budget.
+
+Follow these steps for every set, step or rate change.
+
+1. Write the shadow registers (TIME_SET_*, TIME_STEP_* or TIME_INCR_*) in every instance, and arm the operation in TIME_CTRL.
+2. Read STATUS in every instance until all sixteen show the operation armed.
+3. Issue one ``tod_sync`` pulse.
+
+Each counter holds 0 from reset until the first ``tod_sync``, so start with a set, and use a set for any change too large for a step. Space applied steps and sets as the specification requires (Departure and residence), because each instance keeps only the last one to correct the frames in flight.
+
+Configuration
+-------------
+
+The registers are reached only in-band, through frames with EtherType 0x88B5 on port 0's egress stream (``eg0``). The frame format and the register map are in the Trakai-TSU interface. Your switch software must therefore be able to queue frames to egress port 0 of each instance.
+
+A write frame is consumed and leaves ``tx0`` as Idle characters. A read frame leaves ``tx0`` as its reply, in the request's place, so the reply is transmitted on port 0's link, and the software that reads registers must receive it there. Port 0 still accepts configuration frames while it is disabled, so you cannot lock yourself out.
+
+EGRESS_LATENCY resets to the delay inside the block, so at start-up you add the transmit delay of your PCS and PMA to it. Add the receive delay of your PCS and PMA to RX_LATENCYn in the same way. Disable the ports you do not use. Their clock gates then close, which saves their dynamic power, and STATUS shows when each port has stopped.
+
+Ingress timestamps
+------------------
+
+Your receive logic pairs ``its{n}_ts`` with received frames in order. A Start that gets no stamp is counted in RX_DROPn, and the rules for which Starts are stamped around a disable or an rx reset are in the Trakai-TSU interface (Ingress timestamps). Read RX_DROPn to detect a loss of alignment.
+
+Scan
+----
+
+The block has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``. Chains 0 to 19 hold the top's flops, and chains 20+8n to 27+8n those of partition ``u_port{n}``. Drive ``test_mode`` and ``scan_en`` high and shift on ``scan_clk``. No chain holds more than about 400 flops, so a load takes about 4 us at 100 MHz. The scan flops have only an inverted output, so a pattern is inverted once per flop along a chain, and you must take the length of each chain from the netlist. Synchronizer flops are not on the chains. In ``func``, tie ``test_mode`` and ``scan_en`` low, and ``scan_out`` then reads 0.
+
+Only ``shift`` is a timed test mode. A capture cycle on ``scan_clk`` (``test_mode`` high, ``scan_en`` low) is not constrained, and paths between the former clock domains are not checked for hold in it.
+
+Hand-off views
+--------------
+
+The Makefile builds the views below for both levels from their routed databases.
+
+=======  ======================================  ===========================================
+view     one for each                            use
+=======  ======================================  ===========================================
+GDS      level                                   layout for the chip's merge, DRC and LVS
+LEF      level                                   abstract for placement and routing
+Liberty  level and corner (slow, fast, typical)  timing model of the block at its ports
+netlist  level                                   Verilog of the routed design
+SPEF     level                                   parasitics extracted from the routed design
+SDC      level and mode (``func``, ``shift``)    constraints of the block
+=======  ======================================  ===========================================
+
+The routed-database clock report, with insertion delay, skew and gate-enable slack for each region at SS and FF, comes with them.
+
+Estimates
+~~~~~~~~~
+
+The ASAP7 platform provides the ``fakeregfile_128x64`` macro with a typical-only Liberty view, a LEF and no GDS. The macros are therefore timed from that view with a 10% derate at every corner, each is taken at 3 mW for the IR analysis, and the block's GDS holds an empty cell for each macro. Every figure that rests on this model is an estimate: the slack of paths to and from the macros, the block's Liberty arcs that pass through them, its power and its IR drop. The macro's interior is not checked by the block's DRC and LVS, so you must merge the real SRAM layout and check it at chip level.
