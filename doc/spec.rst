@@ -328,15 +328,15 @@ Binding paths
 
 LVT is the main flavour. SLVT is used only where repair needs it, on at most 32% of the cells. The paths below are expected to bind.
 
-================================  ============================================================
+================================  ==============================================================
 path                              answer
-================================  ============================================================
+================================  ==============================================================
 time counter                      one adder and a select, step and set on a registered operand
 64-bit adders of ``tsu_correct``  split over the six cycles from grant to patch
-extractor byte multiplexers       two cycles from the last needed beat to the verdict
+extractor byte multiplexers       two cycles from the correctionField's last beat to the verdict
 macro read                        240 ps with the derate, registered at the merge (estimate)
 north inputs with 500 ps outside  input register within a few um of the pin
-================================  ============================================================
+================================  ==============================================================
 
 Placed timing at SS, with scan flops, gates, 5% OCV and uncertainty, must be within 50 ps (5% of the period) before routing starts.
 
