@@ -93,16 +93,16 @@ Egress interface
 
 A beat is taken in every cycle in which ``eg{n}_valid`` and ``eg{n}_ready`` are both high. From the beat with the Start character through the beat with the Terminate character, ``eg{n}_valid`` must be high in every cycle in which ``eg{n}_ready`` is high. Between frames ``eg{n}_valid`` may be low. ``eg{n}_ts`` is read in the cycle in which the Start beat is taken and is ignored otherwise.
 
-``eg{n}_ready`` is high in 25 cycles of every 32, with its seven low cycles spread over the 32 (never two low cycles in a row). This matches the transmit rate of 781.25 MHz. The pacer may take one extra slot, or skip one, to hold the TX FIFO at its set occupancy. ``eg{n}_ready`` is low while ``core_rst_n`` is low, while the port's transmit path is in reset or restarting, and while the port is disabled (port 0 excepted, see Configuration).
+``eg{n}_ready`` is high in 25 cycles of every 32, with its seven low cycles spread over the 32 (never two low cycles in a row). This matches the transmit rate of 781.25 MHz. The pacer may take one extra slot, or skip one, to hold the TX FIFO at its set occupancy. A skipped slot never makes two low cycles in a row either. ``eg{n}_ready`` is low while ``core_rst_n`` is low, while the port's transmit path is in reset or restarting, and while the port is disabled (port 0 excepted, see Configuration).
 
 Every beat taken on ``eg{n}`` leaves on ``tx{n}`` in the same order. A ready cycle in which the switch offers no beat (between frames) is carried as a beat of Idle characters. The latency from the cycle in which a beat is taken to the cycle in which it enters the partition is exactly 24 core cycles.
 
 Ingress timestamps
 ~~~~~~~~~~~~~~~~~~
 
-Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat produces exactly one pulse of ``its{n}_valid`` with the frame's ingress time on ``its{n}_ts``, in the order in which the frames were received, unless one of the exceptions below applies. The time is that of the Start character at the receive tap, less the port's RX_LATENCY, corrected for the byte lane (0.64 ns for lane 8) and for the deskew depth of the PCS lane that carried the Start block. The stamp's bit 0 is the step epoch at the time the stamp was formed.
+Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat produces exactly one pulse of ``its{n}_valid`` with the frame's ingress time on ``its{n}_ts``, in the order in which the frames were received, unless one of the exceptions below applies. The stamp is the counter's time, less the port's RX_LATENCY, plus 0.64 ns for a Start in lane 8, less the deskew depth of the PCS lane that carried the Start block (depth times 0.64 ns), so that it gives the time at which the Start left the medium. The stamp's bit 0 is the step epoch at the time the stamp was formed.
 
-A Start in any other lane is not stamped and is counted in RX_DROPn. So is a Start that finds the event FIFO full, and one received while the port's receive side is in reset or restarting. ``its{n}_valid`` is low while the port is disabled.
+A Start in any other lane is not stamped and is counted in RX_DROPn. So is a Start that finds the event FIFO full, and one received while the port's receive side is in reset or restarting. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
 
 The accuracy of a stamp is set by the crossing from ``rx_clk{n}`` into ``core_clk``: the stamp lies between the true time and the true time plus 2 ns.
 
@@ -246,9 +246,9 @@ Time of day
 
 The counter holds 0 from reset until the first ``tod_sync``, and then adds the increment to {ns, fraction} in every cycle. The increment is 48 bits in units of 2^-16 ns plus a 32-bit sub-fraction in units of 2^-48 ns. The sub-fraction is summed in a register of its own, and its carry enters the main sum one cycle later.
 
-Writes to TIME_INCR_*, TIME_STEP_* and TIME_SET_* go to shadow registers. A write of TIME_CTRL arms the chosen operations, and the next ``tod_sync`` applies every armed operation in the same cycle and clears the armed bits. The switch must issue ``tod_sync`` only on command, after every instance reports its writes armed in STATUS, so that all sixteen instances change together. While any operation is armed, a write to a shadow register or to TIME_CTRL is rejected and counted in TIME_REJECT. A write that commits in the same cycle as ``tod_sync`` is taken after it.
+Writes to TIME_INCR_*, TIME_STEP_* and TIME_SET_* go to shadow registers. A write of TIME_CTRL arms the chosen operations, and the next ``tod_sync`` applies every armed operation in the same cycle and clears the armed bits. The switch must issue ``tod_sync`` only on command, after every instance reports its writes armed in STATUS, so that all sixteen instances change together. While any operation is armed, a write to a shadow register or to TIME_CTRL is rejected and counted in TIME_REJECT. A write that reaches the time counter in the same cycle as the registered ``tod_sync`` is taken after it.
 
-A step adds the signed step to the time and toggles the step epoch. A step of one second or more in magnitude is rejected when it is armed. A set loads the time and toggles the epoch. When a set and a step are armed together, only the set is applied.
+A step adds the signed step to the time and toggles the step epoch. A step of one second or more in magnitude is rejected when it is armed. Because only the last step and one epoch bit are kept, applied steps or sets must be at least one second apart, which is longer than any accepted residence. A set loads the time and toggles the epoch. When a set and a step are armed together, only the set is applied.
 
 Outcome where requests meet
 ---------------------------
@@ -256,7 +256,7 @@ Outcome where requests meet
 ==========================================================  ==============================================================
 case                                                        outcome
 ==========================================================  ==============================================================
-records of four ports in one cycle                          served in round-robin order, each within 4 cycles, all patched
+records of four ports in one cycle                          served in round-robin order, each granted within three cycles, all patched
 configuration write and ``tod_sync`` in one cycle           the write takes effect at the next ``tod_sync``
 read of a register written by an earlier frame              the read returns the new value
 two writes to one address in one frame                      the later entry wins

@@ -41,7 +41,7 @@ tsu_clock_mux     ``clk_func, clk_test, select, clk_out``                       
 tsu_delay_ram     ``clk, wr_en, wr_addr[6:0], wr_data[127:0], rd_en, rd_addr[6:0], rd_data[127:0]``  two ``fakeregfile_128x64`` side by side, write mask tied high, read data one cycle after ``rd_en``
 ================  ==========================================================================  =========================================
 
-The project's simulation model of ``fakeregfile_128x64`` is ``rtl/macros/fakeregfile_128x64.sv``. Its pins are those of the platform's LEF and Liberty: ``rclk, wclk, ren_in, raddr_in[6:0], rdata_out[63:0], wen_in, waddr_in[6:0], wdata_in[63:0], wmask_in[63:0]``. A write stores ``wdata_in`` in the bits where ``wmask_in`` is 1. A read registers the addressed word at the ``rclk`` edge at which ``ren_in`` is high. ``rdata_out`` holds its value otherwise.
+The project's simulation model of ``fakeregfile_128x64`` is ``rtl/models/fakeregfile_128x64.sv``. Its pins are those of the platform's LEF and Liberty: ``rclk, wclk, ren_in, raddr_in[6:0], rdata_out[63:0], wen_in, waddr_in[6:0], wdata_in[63:0], wmask_in[63:0]``. A write stores ``wdata_in`` in the bits where ``wmask_in`` is 1. A read registers the addressed word at the ``rclk`` edge at which ``ren_in`` is high. ``rdata_out`` holds its value otherwise.
 
 Time counter ``tsu_tod``
 ------------------------
@@ -174,7 +174,7 @@ patch_valid[3:0]            out    one per port, from a register
 patch_slot[2:0], patch_cf[63:0], patch_ck[15:0]  out  shared by the ports
 ==========================  =====  =================================================================
 
-A record is granted within 4 cycles of its arrival (round robin) and its patch leaves 6 cycles after the grant. ``patch_cf`` = ``rec_cf + rec_residence + asymmetry``. ``patch_ck`` follows RFC 1624 over the four correctionField words, with 0x0000 sent as 0xFFFF when the mode is 1, and is the old value in mode 2.
+A record is granted no later than three cycles after the cycle in which it arrives in the input register (round robin) and its patch leaves 6 cycles after the grant. ``patch_cf`` = ``rec_cf + rec_residence + asymmetry``. ``patch_ck`` follows RFC 1624 over the four correctionField words, with 0x0000 sent as 0xFFFF when the mode is 1, and is the old value in mode 2.
 
 Clocks ``tsu_clocks``
 ---------------------
