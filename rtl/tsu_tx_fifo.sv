@@ -1,0 +1,296 @@
+// Transmit FIFO
+
+module tsu_tx_fifo #(
+    parameter int DEPTH = 8
+) (
+    input  logic         core_clk,
+    input  logic         core_rst_n,
+    input  logic         core_clear,
+    input  logic         write_valid,
+    input  logic [143:0] write_word,
+    output logic         tx_up,
+    output logic         fill_high,
+    output logic         fill_low,
+    output logic         core_empty,
+
+    input  logic         tx_clk,
+    input  logic         tx_rst_n,
+    output logic [127:0] tx_data,
+    output logic [15:0]  tx_ctrl
+);
+
+    localparam int SPAN   = 2 * DEPTH;
+    localparam int BITS   = $clog2(SPAN);
+    localparam int OFFSET = ((1 << BITS) - SPAN) / 2;
+    localparam int SET    = DEPTH / 2;
+    localparam int SLOT_BITS = BITS - 1;
+
+    // Each side sees the other's pointer about two entries late at line rate,
+    // so the core side's view runs two above the true level and the transmit
+    // side's view two below it.
+    localparam int LAG        = 2;
+    localparam int START_LEVEL = SET - LAG + 1;
+    localparam int HIGH_LEVEL  = SET + LAG + 1;
+    localparam int LOW_LEVEL   = SET + LAG - 1;
+
+    localparam logic [143:0] IDLE_BEAT  = {16'hFFFF, {16{8'h07}}};
+    localparam logic [143:0] ERROR_BEAT = {16'hFFFF, {16{8'hFE}}};
+    localparam logic [7:0]   START      = 8'hFB;
+    localparam logic [7:0]   TERMINATE  = 8'hFD;
+
+    logic [143:0] memory [DEPTH];
+
+    logic            core_req;
+    logic            core_ack;
+    logic            core_zero;
+    logic            core_serving;
+    logic            core_live;
+    logic [BITS-1:0] write_pointer;
+    logic [BITS-1:0] write_gray;
+    logic [BITS-1:0] read_gray_sync;
+    logic [BITS-1:0] read_seen;
+    logic [BITS-1:0] core_level;
+    logic            write_take;
+
+    logic            tx_req;
+    logic            tx_ack;
+    logic            tx_zero;
+    logic            tx_live;
+    logic            tx_serving;
+    logic [BITS-1:0] read_pointer;
+    logic [BITS-1:0] read_gray;
+    logic [BITS-1:0] write_gray_sync;
+    logic [BITS-1:0] write_seen;
+    logic [BITS-1:0] tx_level;
+    logic            reading;
+    logic            discard;
+    logic            frame_open;
+    logic            read_take;
+    logic [143:0]    word;
+    logic            word_start0;
+    logic            word_start8;
+    logic [15:0]     word_terminate;
+    logic            open_after;
+    logic [143:0]    beat_next;
+    logic            discard_next;
+    logic            frame_open_next;
+    logic [143:0]    beat;
+
+    function automatic logic [BITS-1:0] step(input logic [BITS-1:0] value);
+        return value == BITS'(SPAN - 1) ? '0 : value + 1'b1;
+    endfunction
+
+    function automatic logic [SLOT_BITS-1:0] slot(input logic [BITS-1:0] value);
+        return value >= BITS'(DEPTH) ? SLOT_BITS'(value - BITS'(DEPTH)) : SLOT_BITS'(value);
+    endfunction
+
+    function automatic logic [BITS-1:0] distance(input logic [BITS-1:0] ahead, input logic [BITS-1:0] behind);
+        return ahead >= behind ? ahead - behind : ahead + BITS'(SPAN) - behind;
+    endfunction
+
+    // The count runs over 2 * DEPTH codes taken from the middle of the
+    // reflected Gray sequence, so the wrap also changes a single bit.
+    function automatic logic [BITS-1:0] to_gray(input logic [BITS-1:0] value);
+        logic [BITS-1:0] shifted;
+        shifted = value + BITS'(OFFSET);
+        return shifted ^ (shifted >> 1);
+    endfunction
+
+    function automatic logic [BITS-1:0] from_gray(input logic [BITS-1:0] value);
+        logic [BITS-1:0] binary;
+        binary[BITS-1] = value[BITS-1];
+        for (int bit_index = BITS - 2; bit_index >= 0; bit_index--) begin
+            binary[bit_index] = binary[bit_index+1] ^ value[bit_index];
+        end
+        return binary - BITS'(OFFSET);
+    endfunction
+
+    // Core side
+    tsu_restart u_core_restart (
+        .clk     (core_clk),
+        .rst_n   (core_rst_n),
+        .clear   (core_clear),
+        .drained (1'b1),
+        .peer_req(tx_req),
+        .peer_ack(tx_ack),
+        .req     (core_req),
+        .ack     (core_ack),
+        .zero    (core_zero),
+        .serving (core_serving),
+        .live    (core_live)
+    );
+
+    tsu_sync #(
+        .WIDTH(BITS)
+    ) u_read_pointer_sync (
+        .clk(core_clk),
+        .d  (read_gray),
+        .q  (read_gray_sync)
+    );
+
+    assign core_level = distance(write_pointer, read_seen);
+    assign write_take = write_valid && core_serving && core_level < BITS'(DEPTH);
+    assign core_empty = !core_serving || core_level == '0;
+
+    always_ff @(posedge core_clk) begin
+        if (core_zero) begin
+            write_pointer <= '0;
+            write_gray    <= to_gray('0);
+            read_seen     <= '0;
+        end else begin
+            if (core_live) begin
+                read_seen <= from_gray(read_gray_sync);
+            end
+            if (write_take) begin
+                write_pointer <= step(write_pointer);
+                write_gray    <= to_gray(step(write_pointer));
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (write_take) begin
+            memory[slot(write_pointer)] <= write_word;
+        end
+    end
+
+    // Report the level to the egress pacer
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            tx_up     <= 1'b0;
+            fill_high <= 1'b0;
+            fill_low  <= 1'b0;
+        end else begin
+            tx_up     <= core_live;
+            fill_high <= core_live && core_level > BITS'(HIGH_LEVEL);
+            fill_low  <= core_live && core_level < BITS'(LOW_LEVEL);
+        end
+    end
+
+    // Transmit side
+    tsu_restart u_tx_restart (
+        .clk     (tx_clk),
+        .rst_n   (tx_rst_n),
+        .clear   (1'b0),
+        .drained (1'b1),
+        .peer_req(core_req),
+        .peer_ack(core_ack),
+        .req     (tx_req),
+        .ack     (tx_ack),
+        .zero    (tx_zero),
+        .serving (tx_serving),
+        .live    (tx_live)
+    );
+
+    tsu_sync #(
+        .WIDTH(BITS)
+    ) u_write_pointer_sync (
+        .clk(tx_clk),
+        .d  (write_gray),
+        .q  (write_gray_sync)
+    );
+
+    assign tx_level  = distance(write_seen, read_pointer);
+    assign read_take = tx_serving && reading && tx_level != '0;
+
+    always_ff @(posedge tx_clk) begin
+        if (tx_zero) begin
+            read_pointer <= '0;
+            read_gray    <= to_gray('0);
+            write_seen   <= '0;
+        end else begin
+            if (tx_live) begin
+                write_seen <= from_gray(write_gray_sync);
+            end
+            if (read_take) begin
+                read_pointer <= step(read_pointer);
+                read_gray    <= to_gray(step(read_pointer));
+            end
+        end
+    end
+
+    // Centre the level before reading
+    // Reading starts at the set occupancy and stops at an underflow or a
+    // restart, so every gap begins a new centring.
+    always_ff @(posedge tx_clk) begin
+        if (!tx_rst_n || tx_zero) begin
+            reading <= 1'b0;
+        end else if (!reading) begin
+            reading <= tx_live && tx_level >= BITS'(START_LEVEL);
+        end else begin
+            reading <= read_take;
+        end
+    end
+
+    // Decode the word read
+    assign word = memory[slot(read_pointer)];
+
+    always_comb begin
+        for (int lane = 0; lane < 16; lane++) begin
+            word_terminate[lane] = word[128+lane] && word[8*lane +: 8] == TERMINATE;
+        end
+    end
+
+    assign word_start0 = word[128] && word[7:0] == START;
+    assign word_start8 = word[136] && word[71:64] == START;
+
+    always_comb begin
+        if (word_start8) begin
+            open_after = 1'b1;
+        end else if (|word_terminate[15:8]) begin
+            open_after = 1'b0;
+        end else if (word_start0) begin
+            open_after = 1'b1;
+        end else if (|word_terminate[7:0]) begin
+            open_after = 1'b0;
+        end else begin
+            open_after = frame_open;
+        end
+    end
+
+    // Choose the beat
+    // After a restart or a cut frame, words are dropped up to the next Start,
+    // and lanes ahead of a lane-8 Start leave as Idle.
+    always_comb begin
+        if (!read_take) begin
+            beat_next       = frame_open ? ERROR_BEAT : IDLE_BEAT;
+            discard_next    = discard || frame_open;
+            frame_open_next = 1'b0;
+        end else if (!discard || word_start0) begin
+            beat_next       = word;
+            discard_next    = 1'b0;
+            frame_open_next = open_after;
+        end else if (word_start8) begin
+            beat_next       = {word[143:136], IDLE_BEAT[135:128], word[127:64], IDLE_BEAT[63:0]};
+            discard_next    = 1'b0;
+            frame_open_next = 1'b1;
+        end else begin
+            beat_next       = IDLE_BEAT;
+            discard_next    = 1'b1;
+            frame_open_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge tx_clk) begin
+        if (!tx_rst_n) begin
+            beat       <= frame_open ? ERROR_BEAT : IDLE_BEAT;
+            discard    <= 1'b1;
+            frame_open <= 1'b0;
+        end else if (tx_zero) begin
+            beat       <= beat_next;
+            discard    <= 1'b1;
+            frame_open <= 1'b0;
+        end else begin
+            beat       <= beat_next;
+            discard    <= discard_next;
+            frame_open <= frame_open_next;
+        end
+    end
+
+    // Register the transmit pins
+    always_ff @(posedge tx_clk) begin
+        tx_data <= beat[127:0];
+        tx_ctrl <= beat[143:128];
+    end
+
+endmodule
