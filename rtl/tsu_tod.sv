@@ -1,0 +1,300 @@
+// Time-of-day counter
+
+module tsu_tod (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        tod_sync,
+    input  logic        wr_valid,
+    input  logic [3:0]  wr_addr,
+    input  logic [31:0] wr_data,
+    output logic        reject,
+    output logic [2:0]  armed,
+    output logic        running,
+    output logic [95:0] tod,
+    output logic [47:0] last_step,
+    output logic        last_was_set
+);
+
+    localparam logic [3:0] ADDR_INCR_SUB   = 4'd0;
+    localparam logic [3:0] ADDR_INCR_LO    = 4'd1;
+    localparam logic [3:0] ADDR_INCR_HI    = 4'd2;
+    localparam logic [3:0] ADDR_STEP_LO    = 4'd3;
+    localparam logic [3:0] ADDR_STEP_HI    = 4'd4;
+    localparam logic [3:0] ADDR_SET_FRAC   = 4'd5;
+    localparam logic [3:0] ADDR_SET_NS     = 4'd6;
+    localparam logic [3:0] ADDR_SET_SEC_LO = 4'd7;
+    localparam logic [3:0] ADDR_SET_SEC_HI = 4'd8;
+    localparam logic [3:0] ADDR_TIME_CTRL  = 4'd9;
+
+    localparam int ARM_INCR = 0;
+    localparam int ARM_STEP = 1;
+    localparam int ARM_SET  = 2;
+
+    // One second in units of 2^-16 ns
+    localparam logic [48:0] SECOND      = 49'd65_536_000_000_000;
+    localparam logic [48:0] TWO_SECONDS = 49'd131_072_000_000_000;
+    localparam logic [47:0] STEP_CEILING = 48'd65_536_000_000_000;
+    localparam logic [47:0] STEP_FLOOR   = ~STEP_CEILING + 48'd1;
+
+    localparam logic [47:0] INCR_RESET = 48'h0000_0001_0000;
+
+    // Counter state
+    logic [47:0] seconds;
+    logic [47:0] nanoseconds;
+    logic        epoch;
+    logic [31:0] sub_accumulator;
+    logic        sub_carry;
+
+    // Active increment and its wrap operand
+    logic [47:0] incr;
+    logic [31:0] incr_sub;
+    logic [48:0] incr_wrap;
+
+    // Shadow registers
+    logic [47:0] incr_shadow;
+    logic [31:0] incr_sub_shadow;
+    logic [47:0] step_shadow;
+    logic [95:0] set_shadow;
+
+    // Apply control
+    logic       sync_q;
+    logic [2:0] pending;
+    logic [2:0] applied;
+    logic       apply_incr;
+    logic       apply_step;
+    logic       apply_set;
+
+    // Register the sync pin
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sync_q <= 1'b0;
+        end else begin
+            sync_q <= tod_sync;
+        end
+    end
+
+    // Apply what was armed before the sync pulse
+    assign applied    = sync_q ? pending : 3'b000;
+    assign apply_incr = applied[ARM_INCR];
+    assign apply_step = applied[ARM_STEP] & ~applied[ARM_SET];
+    assign apply_set  = applied[ARM_SET];
+
+    // Write decode
+    logic time_write;
+    logic ctrl_write;
+    logic step_too_large;
+    logic refuse;
+    logic shadow_accept;
+    logic ctrl_accept;
+
+    assign time_write = wr_valid && (wr_addr <= ADDR_TIME_CTRL);
+    assign ctrl_write = wr_valid && (wr_addr == ADDR_TIME_CTRL);
+
+    // A step of one second or more in either direction is refused when armed
+    assign step_too_large = step_shadow[47] ? (step_shadow <= STEP_FLOOR) : (step_shadow >= STEP_CEILING);
+
+    assign refuse        = time_write && ((|armed) || (ctrl_write && wr_data[ARM_STEP] && step_too_large));
+    assign shadow_accept = time_write && !ctrl_write && !refuse;
+    assign ctrl_accept   = ctrl_write && !refuse;
+
+    // Arm flags and refusals
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            armed   <= 3'b000;
+            pending <= 3'b000;
+            reject  <= 1'b0;
+        end else begin
+            armed   <= (armed & ~applied) | (ctrl_accept ? wr_data[2:0] : 3'b000);
+            pending <= armed & ~applied;
+            reject  <= refuse;
+        end
+    end
+
+    // Shadow writes
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            incr_sub_shadow <= 32'd0;
+            incr_shadow     <= INCR_RESET;
+            step_shadow     <= 48'd0;
+            set_shadow      <= 96'd0;
+        end else if (shadow_accept) begin
+            case (wr_addr)
+                ADDR_INCR_SUB:   incr_sub_shadow     <= wr_data;
+                ADDR_INCR_LO:    incr_shadow[31:0]   <= wr_data;
+                ADDR_INCR_HI:    incr_shadow[47:32]  <= wr_data[15:0];
+                ADDR_STEP_LO:    step_shadow[31:0]   <= wr_data;
+                ADDR_STEP_HI:    step_shadow[47:32]  <= wr_data[15:0];
+                ADDR_SET_FRAC:   set_shadow[15:0]    <= wr_data[15:0];
+                ADDR_SET_NS:     set_shadow[47:16]   <= wr_data;
+                ADDR_SET_SEC_LO: set_shadow[79:48]   <= wr_data;
+                ADDR_SET_SEC_HI: set_shadow[95:80]   <= wr_data[15:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Increment update
+    logic [47:0] incr_next;
+
+    assign incr_next = apply_incr ? incr_shadow : incr;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            incr      <= INCR_RESET;
+            incr_sub  <= 32'd0;
+            incr_wrap <= {1'b0, INCR_RESET} - SECOND;
+        end else begin
+            incr      <= incr_next;
+            incr_wrap <= {1'b0, incr_next} - SECOND;
+            if (apply_incr) begin
+                incr_sub <= incr_sub_shadow;
+            end
+        end
+    end
+
+    // Step operand, first stage
+    // The shadow and the active increment are stable for at least two cycles before any
+    // apply can use them, so the step operand is prepared over two register stages.
+    logic [48:0] step_sum;
+
+    always_ff @(posedge clk) begin
+        step_sum <= (running ? {1'b0, incr} : 49'd0) + {step_shadow[47], step_shadow};
+    end
+
+    // Step operand, second stage
+    logic [48:0] step_less_second;
+    logic [48:0] step_less_two;
+    logic [48:0] step_plus_second;
+    logic [48:0] step_addend;
+    logic [48:0] step_wrap_addend;
+    logic        step_down;
+    logic [2:0]  step_seconds_stay;
+    logic [2:0]  step_seconds_wrap;
+
+    assign step_less_second = step_sum - SECOND;
+    assign step_less_two    = step_sum - TWO_SECONDS;
+    assign step_plus_second = step_sum + SECOND;
+
+    // Fold a sum of one second or more into the seconds so that one wrap still suffices
+    always_ff @(posedge clk) begin
+        if (step_sum[48]) begin
+            step_addend       <= step_sum;
+            step_wrap_addend  <= step_plus_second;
+            step_down         <= 1'b1;
+            step_seconds_stay <= 3'd0;
+            step_seconds_wrap <= 3'b111;
+        end else if (!step_less_second[48]) begin
+            step_addend       <= step_less_second;
+            step_wrap_addend  <= step_less_two;
+            step_down         <= 1'b0;
+            step_seconds_stay <= 3'd1;
+            step_seconds_wrap <= 3'd2;
+        end else begin
+            step_addend       <= step_sum;
+            step_wrap_addend  <= step_less_second;
+            step_down         <= 1'b0;
+            step_seconds_stay <= 3'd0;
+            step_seconds_wrap <= 3'd1;
+        end
+    end
+
+    // Operand select
+    logic        use_step;
+    logic [48:0] addend;
+    logic [48:0] wrap_addend;
+    logic        down;
+    logic [2:0]  seconds_stay_delta;
+    logic [2:0]  seconds_wrap_delta;
+
+    assign use_step = sync_q & pending[ARM_STEP];
+
+    // Before the start the addend is zero and only a borrow could wrap, so T holds
+    always_comb begin
+        if (use_step) begin
+            addend             = step_addend;
+            wrap_addend        = step_wrap_addend;
+            down               = step_down;
+            seconds_stay_delta = step_seconds_stay;
+            seconds_wrap_delta = step_seconds_wrap;
+        end else if (running) begin
+            addend             = {1'b0, incr};
+            wrap_addend        = incr_wrap;
+            down               = 1'b0;
+            seconds_stay_delta = 3'd0;
+            seconds_wrap_delta = 3'd1;
+        end else begin
+            addend             = 49'd0;
+            wrap_addend        = 49'd0;
+            down               = 1'b1;
+            seconds_stay_delta = 3'd0;
+            seconds_wrap_delta = 3'd0;
+        end
+    end
+
+    // Form both sums in parallel
+    logic [48:0] sum_stay;
+    logic [48:0] sum_wrap;
+    logic [47:0] seconds_stay;
+    logic [47:0] seconds_wrap;
+    logic        take_wrap;
+
+    assign sum_stay = {1'b0, nanoseconds} + addend + {48'd0, sub_carry};
+    assign sum_wrap = {1'b0, nanoseconds} + wrap_addend + {48'd0, sub_carry};
+
+    assign seconds_stay = seconds + {{45{seconds_stay_delta[2]}}, seconds_stay_delta};
+    assign seconds_wrap = seconds + {{45{seconds_wrap_delta[2]}}, seconds_wrap_delta};
+
+    // Wrap up when the sum less one second is not negative, down when the sum is negative
+    assign take_wrap = down ? sum_stay[48] : ~sum_wrap[48];
+
+    // Counter
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            seconds     <= 48'd0;
+            nanoseconds <= 48'd0;
+        end else if (apply_set) begin
+            seconds     <= set_shadow[95:48];
+            nanoseconds <= set_shadow[47:0];
+        end else if (take_wrap) begin
+            seconds     <= seconds_wrap;
+            nanoseconds <= sum_wrap[47:0];
+        end else begin
+            seconds     <= seconds_stay;
+            nanoseconds <= sum_stay[47:0];
+        end
+    end
+
+    // Sub-fraction accumulator
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sub_accumulator   <= 32'd0;
+            sub_carry <= 1'b0;
+        end else if (running) begin
+            {sub_carry, sub_accumulator} <= {1'b0, sub_accumulator} + {1'b0, incr_sub};
+        end
+    end
+
+    // Start, epoch and step record
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            running      <= 1'b0;
+            epoch        <= 1'b0;
+            last_step    <= 48'd0;
+            last_was_set <= 1'b0;
+        end else begin
+            if (sync_q) begin
+                running <= 1'b1;
+            end
+            if (apply_step || apply_set) begin
+                epoch        <= ~epoch;
+                last_was_set <= apply_set;
+            end
+            if (apply_step) begin
+                last_step <= step_shadow;
+            end
+        end
+    end
+
+    assign tod = {seconds, nanoseconds[47:1], epoch};
+
+endmodule
