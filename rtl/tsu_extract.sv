@@ -1,0 +1,337 @@
+// Egress PTP header extractor
+
+module tsu_extract (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         in_valid,
+    input  logic [127:0] in_data,
+    input  logic [15:0]  in_ctrl,
+    output logic         hdr_valid,
+    output logic         hdr_event,
+    output logic [7:0]   hdr_cf_offset,
+    output logic [7:0]   hdr_ck_offset,
+    output logic [1:0]   hdr_ck_mode,
+    output logic [63:0]  hdr_cf,
+    output logic [15:0]  hdr_ck
+);
+
+    // Every field sits at a wire offset of 2 mod 4 or in the upper half of such a
+    // word, so the stream is cut into words of offsets 4u-2 to 4u+1. Word u lies in
+    // beat u/4 at position u%4, and a field needs only a 4:1 word multiplexer.
+
+    localparam logic [1:0] CLASS_NONE = 2'd0;
+    localparam logic [1:0] CLASS_L2   = 2'd1;
+    localparam logic [1:0] CLASS_IPV4 = 2'd2;
+    localparam logic [1:0] CLASS_IPV6 = 2'd3;
+
+    function automatic logic is_vlan_tag(input logic [15:0] tag);
+        return tag == 16'h8100 || tag == 16'h88A8;
+    endfunction
+
+    function automatic logic [1:0] classify(input logic [15:0] ether_type);
+        case (ether_type)
+            16'h88F7: return CLASS_L2;
+            16'h0800: return CLASS_IPV4;
+            16'h86DD: return CLASS_IPV6;
+            default:  return CLASS_NONE;
+        endcase
+    endfunction
+
+    // messageType 0-3 and versionPTP 2, from the low nibbles of bytes 0 and 1
+    function automatic logic ptp_header_ok(input logic [3:0] message_type, input logic [3:0] version);
+        return message_type <= 4'd3 && version == 4'd2;
+    endfunction
+
+    // Control characters
+
+    logic [15:0] term;
+    logic        start0;
+    logic        start8;
+
+    always_comb begin
+        for (int lane = 0; lane < 16; lane++) begin
+            term[lane] = in_ctrl[lane] && in_data[8*lane +: 8] == 8'hFD;
+        end
+    end
+
+    assign start0 = in_ctrl[0] && in_data[7:0] == 8'hFB;
+    assign start8 = in_ctrl[8] && in_data[71:64] == 8'hFB;
+
+    // Words of the current beat
+
+    logic [15:0]       tail;
+    logic [3:0][31:0]  words;
+
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
+            tail <= in_data[127:112];
+        end
+    end
+
+    always_comb begin
+        words[0] = {tail[7:0], tail[15:8], in_data[7:0], in_data[15:8]};
+        for (int position = 1; position < 4; position++) begin
+            for (int index = 0; index < 4; index++) begin
+                words[position][31 - 8*index -: 8] = in_data[8*(4*position - 2 + index) +: 8];
+            end
+        end
+    end
+
+    // Frame state
+
+    logic       open;
+    logic       pending;
+    logic       failed;
+    logic       lane8;
+    logic [3:0] beat_index;
+
+    function automatic logic in_beat(input logic [2:0] word_beat, input logic [3:0] beat);
+        return !beat[3] && word_beat == beat[2:0];
+    endfunction
+
+    // VLAN tags
+
+    logic       tag0;
+    logic       tag1;
+    logic [4:0] tag0_word;
+    logic [4:0] tag1_word;
+    logic       tag0_now;
+    logic       tag1_now;
+    logic [1:0] vlans_now;
+    logic [1:0] vlans;
+
+    assign tag0_word = lane8 ? 5'd7 : 5'd5;
+    assign tag1_word = lane8 ? 5'd8 : 5'd6;
+    assign tag0_now  = in_beat(tag0_word[4:2], beat_index) ? is_vlan_tag(words[tag0_word[1:0]][15:0]) : tag0;
+    assign tag1_now  = in_beat(tag1_word[4:2], beat_index) ? is_vlan_tag(words[tag1_word[1:0]][15:0]) : tag1;
+    assign vlans_now = tag0_now ? (tag1_now ? 2'd2 : 2'd1) : 2'd0;
+    assign vlans     = tag0 ? (tag1 ? 2'd2 : 2'd1) : 2'd0;
+
+    // EtherType and layer 3 start
+
+    logic [1:0] kind;
+    logic [4:0] type_word;
+    logic       type_here;
+    logic [1:0] kind_now;
+    logic [4:0] l3_word_now;
+    logic [4:0] l3_word;
+
+    assign type_word   = (lane8 ? 5'd7 : 5'd5) + 5'(vlans_now);
+    assign type_here   = in_beat(type_word[4:2], beat_index);
+    assign kind_now    = type_here ? classify(words[type_word[1:0]][15:0]) : kind;
+    assign l3_word_now = type_word + 5'd1;
+    assign l3_word     = (lane8 ? 5'd8 : 5'd6) + 5'(vlans);
+
+    // Layer 3 checks
+
+    logic [4:0]  l3_first;
+    logic [4:0]  l3_second;
+    logic [4:0]  l3_third;
+    logic [7:0]  first_nibbles;
+    logic [15:0] second_half;
+    logic [7:0]  protocol;
+    logic [3:0]  ihl;
+    logic        l3_known;
+    logic        l3_fail;
+
+    assign l3_first    = l3_word_now;
+    assign l3_second   = l3_word_now + 5'd1;
+    assign l3_third    = l3_word_now + 5'd2;
+    assign first_nibbles = {words[l3_first[1:0]][27:24], words[l3_first[1:0]][19:16]};
+    assign second_half   = words[l3_second[1:0]][15:0];
+    assign protocol      = words[l3_third[1:0]][23:16];
+
+    always_comb begin
+        l3_fail = 1'b0;
+        if (type_here && kind_now == CLASS_NONE) begin
+            l3_fail = 1'b1;
+        end
+        if (in_beat(l3_first[4:2], beat_index)) begin
+            if (kind_now == CLASS_L2 && !ptp_header_ok(first_nibbles[7:4], first_nibbles[3:0])) begin
+                l3_fail = 1'b1;
+            end
+            if (kind_now == CLASS_IPV4 && first_nibbles[7:4] < 4'd5) begin
+                l3_fail = 1'b1;
+            end
+        end
+        if (in_beat(l3_second[4:2], beat_index)) begin
+            if (kind_now == CLASS_IPV4 && (second_half[13] || second_half[12:0] != 13'd0)) begin
+                l3_fail = 1'b1;
+            end
+            if (kind_now == CLASS_IPV6 && second_half[15:8] != 8'd17) begin
+                l3_fail = 1'b1;
+            end
+        end
+        if (in_beat(l3_third[4:2], beat_index) && kind_now == CLASS_IPV4 && protocol != 8'd17) begin
+            l3_fail = 1'b1;
+        end
+    end
+
+    // UDP and PTP words, from registered layer 3 state
+
+    // Hold these back until the frame's own IHL and EtherType are registered,
+    // because stale values from the previous frame can point into this beat.
+
+    logic [4:0]  udp_word;
+    logic [4:0]  check_word;
+    logic [4:0]  ptp_word;
+    logic [4:0]  decision_word;
+    logic [15:0] udp_port;
+    logic [7:0]  ptp_nibbles;
+    logic        udp_fail;
+
+    assign udp_word      = l3_word + (kind == CLASS_IPV6 ? 5'd10 : 5'(ihl));
+    assign check_word    = udp_word + 5'd1;
+    assign ptp_word      = kind == CLASS_L2 ? l3_word : udp_word + 5'd2;
+    assign decision_word = ptp_word + 5'd4;
+    assign udp_port      = words[udp_word[1:0]][15:0];
+    assign ptp_nibbles   = {words[ptp_word[1:0]][27:24], words[ptp_word[1:0]][19:16]};
+
+    always_comb begin
+        udp_fail = 1'b0;
+        if (l3_known && (kind == CLASS_IPV4 || kind == CLASS_IPV6)) begin
+            if (in_beat(udp_word[4:2], beat_index) && udp_port != 16'd319) begin
+                udp_fail = 1'b1;
+            end
+            if (in_beat(ptp_word[4:2], beat_index) && !ptp_header_ok(ptp_nibbles[7:4], ptp_nibbles[3:0])) begin
+                udp_fail = 1'b1;
+            end
+        end
+    end
+
+    // correctionField words
+
+    // A layer 2 header can put the correctionField in the beat that holds its
+    // VLAN tags, so its position follows the live tag and EtherType decode.
+    logic [4:0] field_word_now;
+    logic       field_allowed;
+    logic [4:0] field_high;
+    logic [4:0] field_low;
+
+    assign field_word_now = kind_now == CLASS_L2 ? l3_word_now : udp_word + 5'd2;
+    assign field_allowed  = kind_now == CLASS_L2 || l3_known;
+    assign field_high     = field_word_now + 5'd2;
+    assign field_low      = field_word_now + 5'd3;
+
+    // Decision
+
+    logic       active;
+    logic [15:0] own_term;
+    logic       at_decision;
+    logic [3:0] term_limit;
+    logic       term_early;
+    logic       closes;
+    logic       issue;
+    logic       event_ok;
+    logic       runt;
+
+    assign active = in_valid && open && pending;
+
+    // A Start in lane 8 leaves lanes 0-7 to the open frame
+    always_comb begin
+        own_term = '0;
+        if (!start0) begin
+            own_term = start8 ? {8'd0, term[7:0]} : term;
+        end
+    end
+
+    assign at_decision = l3_known && in_beat(decision_word[4:2], beat_index);
+    assign term_limit  = at_decision ? {decision_word[1:0], 2'b01} : 4'd15;
+
+    always_comb begin
+        term_early = 1'b0;
+        for (int lane = 0; lane < 16; lane++) begin
+            if (own_term[lane] && 4'(lane) <= term_limit) begin
+                term_early = 1'b1;
+            end
+        end
+    end
+
+    assign closes   = |own_term || start0 || start8;
+    assign issue    = pending && (failed || (active && (at_decision || closes)));
+    assign event_ok = !failed && active && at_decision && !term_early && !start0;
+
+    // A frame that ends in its own Start beat gets its verdict at once
+    assign runt = in_valid && ((start8 && |term[15:9]) || (start0 && (start8 || |term[15:1])));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open       <= 1'b0;
+            pending    <= 1'b0;
+            failed     <= 1'b0;
+            l3_known   <= 1'b0;
+            beat_index <= 4'd0;
+        end else if (in_valid && (start0 || start8)) begin
+            open       <= !(start8 ? |term[15:9] : |term[15:1]);
+            pending    <= !(start8 ? |term[15:9] : |term[15:1]);
+            failed     <= 1'b0;
+            l3_known   <= 1'b0;
+            beat_index <= 4'd1;
+        end else begin
+            if (active && in_beat(l3_first[4:2], beat_index)) begin
+                l3_known <= 1'b1;
+            end
+            if (issue) begin
+                pending <= 1'b0;
+            end
+            if (in_valid && open && |own_term) begin
+                open <= 1'b0;
+            end
+            if (active) begin
+                failed <= failed || l3_fail || udp_fail;
+            end
+            if (in_valid && open && !beat_index[3]) begin
+                beat_index <= beat_index + 4'd1;
+            end
+        end
+    end
+
+    // Field capture
+
+    always_ff @(posedge clk) begin
+        if (in_valid && (start0 || start8)) begin
+            lane8 <= start8;
+        end
+        if (active) begin
+            tag0 <= tag0_now;
+            tag1 <= tag1_now;
+            kind <= kind_now;
+            if (in_beat(l3_first[4:2], beat_index)) begin
+                ihl <= first_nibbles[7:4];
+            end
+            if (l3_known && in_beat(check_word[4:2], beat_index)) begin
+                hdr_ck <= words[check_word[1:0]][15:0];
+            end
+            if (field_allowed && in_beat(field_high[4:2], beat_index)) begin
+                hdr_cf[63:32] <= words[field_high[1:0]];
+            end
+            if (field_allowed && in_beat(field_low[4:2], beat_index)) begin
+                hdr_cf[31:0] <= words[field_low[1:0]];
+            end
+        end
+    end
+
+    // Verdict
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hdr_valid <= 1'b0;
+        end else begin
+            hdr_valid <= issue || runt;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        hdr_event     <= issue && event_ok;
+        hdr_cf_offset <= {1'b0, ptp_word + 5'd1, 2'b10};
+        hdr_ck_offset <= kind == CLASS_L2 ? 8'd0 : {1'b0, check_word, 2'b00};
+        if (kind == CLASS_L2) begin
+            hdr_ck_mode <= 2'd0;
+        end else if (kind == CLASS_IPV4 && hdr_ck == 16'd0) begin
+            hdr_ck_mode <= 2'd2;
+        end else begin
+            hdr_ck_mode <= 2'd1;
+        end
+    end
+
+endmodule
