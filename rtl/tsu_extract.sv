@@ -98,84 +98,105 @@ module tsu_extract (
     logic       tag0_now;
     logic       tag1_now;
     logic [1:0] vlans_now;
-    logic [1:0] vlans;
 
     assign tag0_word = lane8 ? 5'd7 : 5'd5;
     assign tag1_word = lane8 ? 5'd8 : 5'd6;
     assign tag0_now  = in_beat(tag0_word[4:2], beat_index) ? is_vlan_tag(words[tag0_word[1:0]][15:0]) : tag0;
     assign tag1_now  = in_beat(tag1_word[4:2], beat_index) ? is_vlan_tag(words[tag1_word[1:0]][15:0]) : tag1;
     assign vlans_now = tag0_now ? (tag1_now ? 2'd2 : 2'd1) : 2'd0;
-    assign vlans     = tag0 ? (tag1 ? 2'd2 : 2'd1) : 2'd0;
 
-    // EtherType and layer 3 start
+    // EtherType and layer 3 for each VLAN count
 
-    logic [1:0] kind;
-    logic [4:0] type_word;
-    logic       type_here;
-    logic [1:0] kind_now;
-    logic [4:0] l3_word_now;
-    logic [4:0] l3_word;
-
-    assign type_word   = (lane8 ? 5'd7 : 5'd5) + 5'(vlans_now);
-    assign type_here   = in_beat(type_word[4:2], beat_index);
-    assign kind_now    = type_here ? classify(words[type_word[1:0]][15:0]) : kind;
-    assign l3_word_now = type_word + 5'd1;
-    assign l3_word     = (lane8 ? 5'd8 : 5'd6) + 5'(vlans);
-
-    // Layer 3 checks
-
-    logic [4:0]  l3_first;
-    logic [4:0]  l3_second;
-    logic [4:0]  l3_third;
-    logic [7:0]  first_nibbles;
-    logic [15:0] second_half;
-    logic [7:0]  protocol;
-    logic [3:0]  ihl;
-    logic        l3_known;
-    logic        l3_fail;
-
-    assign l3_first    = l3_word_now;
-    assign l3_second   = l3_word_now + 5'd1;
-    assign l3_third    = l3_word_now + 5'd2;
-    assign first_nibbles = {words[l3_first[1:0]][27:24], words[l3_first[1:0]][19:16]};
-    assign second_half   = words[l3_second[1:0]][15:0];
-    assign protocol      = words[l3_third[1:0]][23:16];
+    // The tag count is settled late in the beat that holds the tags, so every
+    // count is checked in parallel and the live count only selects a result.
+    logic [1:0]      kind;
+    logic [2:0][1:0] kind_option;
+    logic [2:0][4:0] l3_option;
+    logic [2:0]      l3_here_option;
+    logic [2:0][3:0] ihl_option;
+    logic [2:0]      fail_option;
+    logic [2:0]      high_option;
+    logic [2:0]      low_option;
 
     always_comb begin
-        l3_fail = 1'b0;
-        if (type_here && kind_now == CLASS_NONE) begin
-            l3_fail = 1'b1;
-        end
-        if (in_beat(l3_first[4:2], beat_index)) begin
-            if (kind_now == CLASS_L2 && !ptp_header_ok(first_nibbles[7:4], first_nibbles[3:0])) begin
-                l3_fail = 1'b1;
+        for (int count = 0; count < 3; count++) begin
+            logic [4:0]  type_word;
+            logic [4:0]  first;
+            logic [4:0]  second;
+            logic [4:0]  third;
+            logic [7:0]  first_nibbles;
+            logic [15:0] second_half;
+            logic [7:0]  protocol;
+            logic        type_here;
+
+            type_word     = (lane8 ? 5'd7 : 5'd5) + 5'(count);
+            first         = type_word + 5'd1;
+            second        = type_word + 5'd2;
+            third         = type_word + 5'd3;
+            first_nibbles = {words[first[1:0]][27:24], words[first[1:0]][19:16]};
+            second_half   = words[second[1:0]][15:0];
+            protocol      = words[third[1:0]][23:16];
+            type_here     = in_beat(type_word[4:2], beat_index);
+
+            kind_option[count]    = type_here ? classify(words[type_word[1:0]][15:0]) : kind;
+            l3_option[count]      = first;
+            l3_here_option[count] = in_beat(first[4:2], beat_index);
+            ihl_option[count]     = first_nibbles[7:4];
+
+            fail_option[count] = type_here && kind_option[count] == CLASS_NONE;
+            if (in_beat(first[4:2], beat_index)) begin
+                if (kind_option[count] == CLASS_L2 && !ptp_header_ok(first_nibbles[7:4], first_nibbles[3:0])) begin
+                    fail_option[count] = 1'b1;
+                end
+                if (kind_option[count] == CLASS_IPV4 && first_nibbles[7:4] < 4'd5) begin
+                    fail_option[count] = 1'b1;
+                end
             end
-            if (kind_now == CLASS_IPV4 && first_nibbles[7:4] < 4'd5) begin
-                l3_fail = 1'b1;
+            if (in_beat(second[4:2], beat_index)) begin
+                if (kind_option[count] == CLASS_IPV4 && (second_half[13] || second_half[12:0] != 13'd0)) begin
+                    fail_option[count] = 1'b1;
+                end
+                if (kind_option[count] == CLASS_IPV6 && second_half[15:8] != 8'd17) begin
+                    fail_option[count] = 1'b1;
+                end
             end
-        end
-        if (in_beat(l3_second[4:2], beat_index)) begin
-            if (kind_now == CLASS_IPV4 && (second_half[13] || second_half[12:0] != 13'd0)) begin
-                l3_fail = 1'b1;
+            if (in_beat(third[4:2], beat_index) && kind_option[count] == CLASS_IPV4 && protocol != 8'd17) begin
+                fail_option[count] = 1'b1;
             end
-            if (kind_now == CLASS_IPV6 && second_half[15:8] != 8'd17) begin
-                l3_fail = 1'b1;
-            end
-        end
-        if (in_beat(l3_third[4:2], beat_index) && kind_now == CLASS_IPV4 && protocol != 8'd17) begin
-            l3_fail = 1'b1;
+
+            // A layer 2 correctionField can share the beat of the tags
+            high_option[count] = kind_option[count] == CLASS_L2 && in_beat(3'((first + 5'd2) >> 2), beat_index);
+            low_option[count]  = kind_option[count] == CLASS_L2 && in_beat(3'((first + 5'd3) >> 2), beat_index);
         end
     end
+
+    logic [1:0] kind_now;
+    logic [4:0] l3_now;
+    logic       l3_here;
+    logic       l3_fail;
+    logic [1:0] l2_high;
+    logic [1:0] l2_low;
+
+    assign kind_now = kind_option[vlans_now];
+    assign l3_now   = l3_option[vlans_now];
+    assign l3_here  = l3_here_option[vlans_now];
+    assign l3_fail  = fail_option[vlans_now];
+    assign l2_high  = l3_now[1:0] + 2'd2;
+    assign l2_low   = l3_now[1:0] + 2'd3;
 
     // UDP and PTP words, from registered layer 3 state
 
     // Hold these back until the frame's own IHL and EtherType are registered,
     // because stale values from the previous frame can point into this beat.
-
+    logic        l3_known;
+    logic [4:0]  l3_word;
+    logic [3:0]  ihl;
     logic [4:0]  udp_word;
     logic [4:0]  check_word;
     logic [4:0]  ptp_word;
     logic [4:0]  decision_word;
+    logic [4:0]  udp_high;
+    logic [4:0]  udp_low;
     logic [15:0] udp_port;
     logic [7:0]  ptp_nibbles;
     logic        udp_fail;
@@ -184,6 +205,8 @@ module tsu_extract (
     assign check_word    = udp_word + 5'd1;
     assign ptp_word      = kind == CLASS_L2 ? l3_word : udp_word + 5'd2;
     assign decision_word = ptp_word + 5'd4;
+    assign udp_high      = udp_word + 5'd4;
+    assign udp_low       = udp_word + 5'd5;
     assign udp_port      = words[udp_word[1:0]][15:0];
     assign ptp_nibbles   = {words[ptp_word[1:0]][27:24], words[ptp_word[1:0]][19:16]};
 
@@ -201,17 +224,15 @@ module tsu_extract (
 
     // correctionField words
 
-    // A layer 2 header can put the correctionField in the beat that holds its
-    // VLAN tags, so its position follows the live tag and EtherType decode.
-    logic [4:0] field_word_now;
-    logic       field_allowed;
-    logic [4:0] field_high;
-    logic [4:0] field_low;
+    logic       high_here;
+    logic       low_here;
+    logic [1:0] high_position;
+    logic [1:0] low_position;
 
-    assign field_word_now = kind_now == CLASS_L2 ? l3_word_now : udp_word + 5'd2;
-    assign field_allowed  = kind_now == CLASS_L2 || l3_known;
-    assign field_high     = field_word_now + 5'd2;
-    assign field_low      = field_word_now + 5'd3;
+    assign high_here     = high_option[vlans_now] || (l3_known && kind != CLASS_L2 && in_beat(udp_high[4:2], beat_index));
+    assign low_here      = low_option[vlans_now] || (l3_known && kind != CLASS_L2 && in_beat(udp_low[4:2], beat_index));
+    assign high_position = kind_now == CLASS_L2 ? l2_high : udp_high[1:0];
+    assign low_position  = kind_now == CLASS_L2 ? l2_low : udp_low[1:0];
 
     // Decision
 
@@ -268,7 +289,7 @@ module tsu_extract (
             l3_known   <= 1'b0;
             beat_index <= 4'd1;
         end else begin
-            if (active && in_beat(l3_first[4:2], beat_index)) begin
+            if (active && l3_here) begin
                 l3_known <= 1'b1;
             end
             if (issue) begin
@@ -296,17 +317,18 @@ module tsu_extract (
             tag0 <= tag0_now;
             tag1 <= tag1_now;
             kind <= kind_now;
-            if (in_beat(l3_first[4:2], beat_index)) begin
-                ihl <= first_nibbles[7:4];
+            if (l3_here) begin
+                l3_word <= l3_now;
+                ihl     <= ihl_option[vlans_now];
             end
             if (l3_known && in_beat(check_word[4:2], beat_index)) begin
                 hdr_ck <= words[check_word[1:0]][15:0];
             end
-            if (field_allowed && in_beat(field_high[4:2], beat_index)) begin
-                hdr_cf[63:32] <= words[field_high[1:0]];
+            if (high_here) begin
+                hdr_cf[63:32] <= words[high_position];
             end
-            if (field_allowed && in_beat(field_low[4:2], beat_index)) begin
-                hdr_cf[31:0] <= words[field_low[1:0]];
+            if (low_here) begin
+                hdr_cf[31:0] <= words[low_position];
             end
         end
     end
