@@ -30,6 +30,7 @@ module tsu_event_fifo #(
     logic [2:0] write_gray;
     logic [2:0] read_gray_sync;
     logic [2:0] read_seen;
+    logic [2:0] read_kept;
     logic       write_full;
 
     logic       read_req;
@@ -41,6 +42,7 @@ module tsu_event_fifo #(
     logic [2:0] read_gray;
     logic [2:0] write_gray_sync;
     logic [2:0] write_seen;
+    logic [2:0] write_kept;
     logic       read_take;
 
     function automatic logic [2:0] to_gray(input logic [2:0] value);
@@ -74,22 +76,22 @@ module tsu_event_fifo #(
         .q  (read_gray_sync)
     );
 
+    assign read_seen   = write_live ? from_gray(read_gray_sync) : read_kept;
     assign write_full  = write_pointer[2] != read_seen[2] && write_pointer[1:0] == read_seen[1:0];
     assign write_ready = write_serving && !write_full;
 
     // Advance the write pointer
     // The pointers are not reset by their own domain's reset. They stay frozen
     // until the handshake clears both, so the peer never sees them jump. The
-    // copy of the peer's pointer is taken only while both sides run.
+    // peer's pointer is used only while both sides run, and the last copy
+    // otherwise.
     always_ff @(posedge write_clk) begin
         if (write_zero) begin
             write_pointer <= 3'd0;
             write_gray    <= 3'd0;
-            read_seen     <= 3'd0;
+            read_kept     <= 3'd0;
         end else begin
-            if (write_live) begin
-                read_seen <= from_gray(read_gray_sync);
-            end
+            read_kept <= read_seen;
             if (write_valid && write_ready) begin
                 write_pointer <= write_pointer + 3'd1;
                 write_gray    <= to_gray(write_pointer + 3'd1);
@@ -129,7 +131,8 @@ module tsu_event_fifo #(
 
     // Drain what was written before a write-side request
     // While the write side asks for a restart its pointer is frozen, so the
-    // last copy taken while running still marks the end of the valid words.
+    // last copy taken while both sides ran still marks the end of the words.
+    assign write_seen = read_live ? from_gray(write_gray_sync) : write_kept;
     assign read_take  = read_serving && read_pointer != write_seen;
     assign read_empty = !read_serving || read_pointer == write_seen;
 
@@ -137,11 +140,9 @@ module tsu_event_fifo #(
         if (read_zero) begin
             read_pointer <= 3'd0;
             read_gray    <= 3'd0;
-            write_seen   <= 3'd0;
+            write_kept   <= 3'd0;
         end else begin
-            if (read_live) begin
-                write_seen <= from_gray(write_gray_sync);
-            end
+            write_kept <= write_seen;
             if (read_take) begin
                 read_pointer <= read_pointer + 3'd1;
                 read_gray    <= to_gray(read_pointer + 3'd1);

@@ -24,6 +24,7 @@ module tsu_restart (
     state_t state;
     logic   peer_req_sync;
     logic   peer_ack_sync;
+    logic   settled;
     logic   quiet;
     logic   quiet_last;
     logic   running;
@@ -48,11 +49,15 @@ module tsu_restart (
 
     // Own request
     // A request is raised only once the previous acknowledge has gone, and
-    // never in the cycle in which the pointer stops, so that the peer sees
-    // the last pointer value before it sees the request.
+    // two cycles after the pointer stops, so that the peer sees the last
+    // pointer value before it sees the request.
+    always_ff @(posedge clk) begin
+        settled <= state == OWED;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            if (req || (state == OWED && !peer_ack_sync)) begin
+            if (req || (state == OWED && settled && !peer_ack_sync)) begin
                 state <= REQUEST;
                 req   <= 1'b1;
             end else begin
@@ -67,7 +72,7 @@ module tsu_restart (
                     end
                 end
                 OWED: begin
-                    if (!peer_ack_sync) begin
+                    if (settled && !peer_ack_sync) begin
                         state <= REQUEST;
                         req   <= 1'b1;
                     end

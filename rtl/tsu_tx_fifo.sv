@@ -25,13 +25,13 @@ module tsu_tx_fifo #(
     localparam int SET    = DEPTH / 2;
     localparam int SLOT_BITS = BITS - 1;
 
-    // Each side sees the other's pointer about two entries late at line rate,
-    // so the core side's view runs two above the true level and the transmit
-    // side's view two below it.
-    localparam int LAG        = 2;
-    localparam int START_LEVEL = SET - LAG + 1;
-    localparam int HIGH_LEVEL  = SET + LAG + 1;
-    localparam int LOW_LEVEL   = SET + LAG - 1;
+    // At line rate the transmit side sees the write pointer about two entries
+    // late and the core side sees the read pointer about one entry late, so
+    // reading starts two below the set occupancy and the band reported to the
+    // pacer is centred one above it.
+    localparam int START_LEVEL = SET - 2;
+    localparam int HIGH_LEVEL  = SET + 2;
+    localparam int LOW_LEVEL   = SET;
 
     localparam logic [143:0] IDLE_BEAT  = {16'hFFFF, {16{8'h07}}};
     localparam logic [143:0] ERROR_BEAT = {16'hFFFF, {16{8'hFE}}};
@@ -49,6 +49,7 @@ module tsu_tx_fifo #(
     logic [BITS-1:0] write_gray;
     logic [BITS-1:0] read_gray_sync;
     logic [BITS-1:0] read_seen;
+    logic [BITS-1:0] read_kept;
     logic [BITS-1:0] core_level;
     logic            write_take;
 
@@ -61,6 +62,7 @@ module tsu_tx_fifo #(
     logic [BITS-1:0] read_gray;
     logic [BITS-1:0] write_gray_sync;
     logic [BITS-1:0] write_seen;
+    logic [BITS-1:0] write_kept;
     logic [BITS-1:0] tx_level;
     logic            reading;
     logic            discard;
@@ -128,6 +130,8 @@ module tsu_tx_fifo #(
         .q  (read_gray_sync)
     );
 
+    // Use the peer's pointer only while both sides run, and the last copy otherwise
+    assign read_seen  = core_live ? from_gray(read_gray_sync) : read_kept;
     assign core_level = distance(write_pointer, read_seen);
     assign write_take = write_valid && core_serving && core_level < BITS'(DEPTH);
     assign core_empty = !core_serving || core_level == '0;
@@ -136,11 +140,9 @@ module tsu_tx_fifo #(
         if (core_zero) begin
             write_pointer <= '0;
             write_gray    <= to_gray('0);
-            read_seen     <= '0;
+            read_kept     <= '0;
         end else begin
-            if (core_live) begin
-                read_seen <= from_gray(read_gray_sync);
-            end
+            read_kept <= read_seen;
             if (write_take) begin
                 write_pointer <= step(write_pointer);
                 write_gray    <= to_gray(step(write_pointer));
@@ -190,18 +192,17 @@ module tsu_tx_fifo #(
         .q  (write_gray_sync)
     );
 
-    assign tx_level  = distance(write_seen, read_pointer);
+    assign write_seen = tx_live ? from_gray(write_gray_sync) : write_kept;
+    assign tx_level   = distance(write_seen, read_pointer);
     assign read_take = tx_serving && reading && tx_level != '0;
 
     always_ff @(posedge tx_clk) begin
         if (tx_zero) begin
             read_pointer <= '0;
             read_gray    <= to_gray('0);
-            write_seen   <= '0;
+            write_kept   <= '0;
         end else begin
-            if (tx_live) begin
-                write_seen <= from_gray(write_gray_sync);
-            end
+            write_kept <= write_seen;
             if (read_take) begin
                 read_pointer <= step(read_pointer);
                 read_gray    <= to_gray(step(read_pointer));
