@@ -348,13 +348,14 @@ module tsu_egress #(
     // The sum is kept unwrapped past 10^9 ns and the seconds difference absorbs the carry,
     // so the departure time needs no select of its own.
 
-    logic [31:0]        latency_lane8;
+    logic [30:0]        latency_lane8;
     logic               stamp_valid;
     logic               stamp_lane8;
     logic [95:0]        stamp_ts;
 
     logic               epoch_differs;
-    logic [47:0]        departure_sum;
+    logic [46:0]        departure_sum;
+    logic [30:0]        departure_offset;
     logic [47:0]        seconds_diff;
     logic signed [49:0] stamp_shifted;
     logic signed [49:0] step_removed;
@@ -378,7 +379,7 @@ module tsu_egress #(
     logic               residence_ok;
 
     always_ff @(posedge clk_port) begin
-        latency_lane8 <= egress_latency + LANE8_DELAY;
+        latency_lane8 <= 31'((egress_latency + LANE8_DELAY) >> 1);
     end
 
     // Take the stamp with the Start beat
@@ -396,11 +397,13 @@ module tsu_egress #(
     end
 
     // Form the departure sum from T(0) and the step-corrected stamp
-    assign epoch_differs = tod[0] != stamp_ts[0];
-    assign step_removed  = epoch_differs && !last_was_set ? {{2{last_step[47]}}, last_step} : 50'sd0;
-    assign departure_sum = {tod[47:1], 1'b0} + {16'd0, stamp_lane8 ? latency_lane8 : egress_latency};
-    assign seconds_diff  = tod[95:48] - stamp_ts[95:48];
-    assign stamp_shifted = $signed({2'b00, stamp_ts[47:1], 1'b0}) + step_removed;
+    // Bit 0 of every time is the epoch, so it is cleared in the departure as well.
+    assign epoch_differs    = tod[0] != stamp_ts[0];
+    assign step_removed     = epoch_differs && !last_was_set ? {{2{last_step[47]}}, last_step} : 50'sd0;
+    assign departure_offset = stamp_lane8 ? latency_lane8 : egress_latency[31:1];
+    assign departure_sum    = tod[47:1] + {16'd0, departure_offset};
+    assign seconds_diff     = tod[95:48] - stamp_ts[95:48];
+    assign stamp_shifted    = $signed({2'b00, stamp_ts[47:1], 1'b0}) + step_removed;
 
     always_ff @(posedge clk_port) begin
         if (!rst_n) begin
@@ -411,7 +414,7 @@ module tsu_egress #(
     end
 
     always_ff @(posedge clk_port) begin
-        sum_departure   <= departure_sum;
+        sum_departure   <= {departure_sum, 1'b0};
         sum_seconds     <= seconds_diff;
         sum_stamp       <= stamp_shifted;
         sum_set_crossed <= epoch_differs && last_was_set;
@@ -735,6 +738,7 @@ module tsu_egress #(
     logic [1:0]   next_kind;
     logic         frame_expected;
     logic         frame_patched;
+    logic         patch_arriving;
     logic         frame_ck_update;
     logic [3:0]   cf_beat;
     logic [3:0]   cf_lane;
@@ -754,17 +758,19 @@ module tsu_egress #(
     assign frame_kind      = desc_kind[merge_slot];
     assign next_kind       = desc_kind[next_slot];
     assign frame_expected  = desc_expected[merge_slot];
-    assign frame_patched   = desc_patched[merge_slot];
+    assign patch_arriving  = patch_held && patch_held_slot == merge_slot;
+    assign frame_patched   = desc_patched[merge_slot] || patch_arriving;
     assign frame_ck_update = desc_ck_update[merge_slot];
     assign cf_beat         = desc_cf_offset[merge_slot][7:4];
     assign cf_lane         = desc_cf_offset[merge_slot][3:0];
     assign ck_beat         = desc_ck_offset[merge_slot][7:4];
     assign ck_lane         = desc_ck_offset[merge_slot][3:0];
     assign first_beat      = frame_ck_update ? ck_beat : cf_beat;
-    assign frame_store     = store_data[merge_slot[1:0]];
+    assign frame_store     = patch_arriving ? {80'd0, patch_held_cf, patch_held_ck} : store_data[merge_slot[1:0]];
     assign frame_count     = store_count[merge_slot[1:0]];
 
     // Decide once per frame, at the beat with its first changed byte
+    // A patch still in its input register is used at once, which gains a cycle of margin.
     assign decide_now = side_slot && frame_here && frame_expected && !merge_decided && merge_beat == first_beat;
     assign patch_on   = frame_here && frame_expected && (merge_decided ? merge_apply : frame_patched);
     assign reply_on   = frame_here && frame_kind == KIND_REPLY && merge_beat >= 4'd1 && merge_beat <= 4'd4;
