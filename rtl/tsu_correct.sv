@@ -52,8 +52,9 @@ module tsu_correct (
     end
 
     // A port sends at most one record every five cycles and is granted within four,
-    // so a record must never arrive while the previous one still waits.
-    always_ff @(posedge clk) begin
+    // so a record must never arrive while the previous one still waits. The check sits in
+    // a plain always block because simulators warn about an assertion inside always_ff.
+    always @(posedge clk) begin
         for (int port = 0; port < 4; port++) begin
             if (rst_n) begin
                 assert (!(rec_valid[port] && held_valid[port] && !grant[port]));

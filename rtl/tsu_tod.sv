@@ -31,8 +31,10 @@ module tsu_tod (
     localparam int ARM_SET  = 2;
 
     // One second in units of 2^-16 ns
-    localparam logic [48:0] SECOND      = 49'd65_536_000_000_000;
-    localparam logic [48:0] TWO_SECONDS = 49'd131_072_000_000_000;
+    // Sums are 49 bits wide with one wrap per cycle, which holds for any increment below
+    // one second and a set value below 10^9 ns.
+    localparam logic [48:0] SECOND       = 49'd65_536_000_000_000;
+    localparam logic [48:0] TWO_SECONDS  = 49'd131_072_000_000_000;
     localparam logic [47:0] STEP_CEILING = 48'd65_536_000_000_000;
     localparam logic [47:0] STEP_FLOOR   = ~STEP_CEILING + 48'd1;
 
@@ -58,7 +60,6 @@ module tsu_tod (
 
     // Apply control
     logic       sync_q;
-    logic [2:0] pending;
     logic [2:0] applied;
     logic       apply_incr;
     logic       apply_step;
@@ -73,8 +74,8 @@ module tsu_tod (
         end
     end
 
-    // Apply what was armed before the sync pulse
-    assign applied    = sync_q ? pending : 3'b000;
+    // Apply everything armed when the registered pulse arrives
+    assign applied    = sync_q ? armed : 3'b000;
     assign apply_incr = applied[ARM_INCR];
     assign apply_step = applied[ARM_STEP] & ~applied[ARM_SET];
     assign apply_set  = applied[ARM_SET];
@@ -100,13 +101,11 @@ module tsu_tod (
     // Arm flags and refusals
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            armed   <= 3'b000;
-            pending <= 3'b000;
-            reject  <= 1'b0;
+            armed  <= 3'b000;
+            reject <= 1'b0;
         end else begin
-            armed   <= (armed & ~applied) | (ctrl_accept ? wr_data[2:0] : 3'b000);
-            pending <= armed & ~applied;
-            reject  <= refuse;
+            armed  <= (armed & ~applied) | (ctrl_accept ? wr_data[2:0] : 3'b000);
+            reject <= refuse;
         end
     end
 
@@ -152,49 +151,45 @@ module tsu_tod (
         end
     end
 
-    // Step operand, first stage
-    // The shadow and the active increment are stable for at least two cycles before any
-    // apply can use them, so the step operand is prepared over two register stages.
+    // Step operand
+    // A step can be armed one cycle after its last shadow write and applied one cycle after
+    // that, so the operand and its wrap candidates are formed in one stage from the shadow.
+    logic [48:0] incr_in_force;
+    logic [48:0] step_wide;
     logic [48:0] step_sum;
-
-    always_ff @(posedge clk) begin
-        step_sum <= (running ? {1'b0, incr} : 49'd0) + {step_shadow[47], step_shadow};
-    end
-
-    // Step operand, second stage
     logic [48:0] step_less_second;
     logic [48:0] step_less_two;
     logic [48:0] step_plus_second;
     logic [48:0] step_addend;
     logic [48:0] step_wrap_addend;
     logic        step_down;
-    logic [2:0]  step_seconds_stay;
-    logic [2:0]  step_seconds_wrap;
+    logic        step_raise;
 
-    assign step_less_second = step_sum - SECOND;
-    assign step_less_two    = step_sum - TWO_SECONDS;
-    assign step_plus_second = step_sum + SECOND;
+    assign incr_in_force = (running | sync_q) ? {1'b0, incr} : 49'd0;
+    assign step_wide     = {step_shadow[47], step_shadow};
+
+    assign step_sum         = incr_in_force + step_wide;
+    assign step_less_second = incr_in_force + step_wide - SECOND;
+    assign step_less_two    = incr_in_force + step_wide - TWO_SECONDS;
+    assign step_plus_second = incr_in_force + step_wide + SECOND;
 
     // Fold a sum of one second or more into the seconds so that one wrap still suffices
     always_ff @(posedge clk) begin
         if (step_sum[48]) begin
-            step_addend       <= step_sum;
-            step_wrap_addend  <= step_plus_second;
-            step_down         <= 1'b1;
-            step_seconds_stay <= 3'd0;
-            step_seconds_wrap <= 3'b111;
+            step_addend      <= step_sum;
+            step_wrap_addend <= step_plus_second;
+            step_down        <= 1'b1;
+            step_raise       <= 1'b0;
         end else if (!step_less_second[48]) begin
-            step_addend       <= step_less_second;
-            step_wrap_addend  <= step_less_two;
-            step_down         <= 1'b0;
-            step_seconds_stay <= 3'd1;
-            step_seconds_wrap <= 3'd2;
+            step_addend      <= step_less_second;
+            step_wrap_addend <= step_less_two;
+            step_down        <= 1'b0;
+            step_raise       <= 1'b1;
         end else begin
-            step_addend       <= step_sum;
-            step_wrap_addend  <= step_less_second;
-            step_down         <= 1'b0;
-            step_seconds_stay <= 3'd0;
-            step_seconds_wrap <= 3'd1;
+            step_addend      <= step_sum;
+            step_wrap_addend <= step_less_second;
+            step_down        <= 1'b0;
+            step_raise       <= 1'b0;
         end
     end
 
@@ -203,49 +198,64 @@ module tsu_tod (
     logic [48:0] addend;
     logic [48:0] wrap_addend;
     logic        down;
-    logic [2:0]  seconds_stay_delta;
-    logic [2:0]  seconds_wrap_delta;
+    logic        raise;
 
-    assign use_step = sync_q & pending[ARM_STEP];
+    assign use_step = sync_q & armed[ARM_STEP];
 
     // Before the start the addend is zero and only a borrow could wrap, so T holds
     always_comb begin
         if (use_step) begin
-            addend             = step_addend;
-            wrap_addend        = step_wrap_addend;
-            down               = step_down;
-            seconds_stay_delta = step_seconds_stay;
-            seconds_wrap_delta = step_seconds_wrap;
+            addend      = step_addend;
+            wrap_addend = step_wrap_addend;
+            down        = step_down;
+            raise       = step_raise;
         end else if (running) begin
-            addend             = {1'b0, incr};
-            wrap_addend        = incr_wrap;
-            down               = 1'b0;
-            seconds_stay_delta = 3'd0;
-            seconds_wrap_delta = 3'd1;
+            addend      = {1'b0, incr};
+            wrap_addend = incr_wrap;
+            down        = 1'b0;
+            raise       = 1'b0;
         end else begin
-            addend             = 49'd0;
-            wrap_addend        = 49'd0;
-            down               = 1'b1;
-            seconds_stay_delta = 3'd0;
-            seconds_wrap_delta = 3'd0;
+            addend      = 49'd0;
+            wrap_addend = 49'd0;
+            down        = 1'b1;
+            raise       = 1'b0;
         end
     end
 
     // Form both sums in parallel
     logic [48:0] sum_stay;
     logic [48:0] sum_wrap;
-    logic [47:0] seconds_stay;
-    logic [47:0] seconds_wrap;
     logic        take_wrap;
 
     assign sum_stay = {1'b0, nanoseconds} + addend + {48'd0, sub_carry};
     assign sum_wrap = {1'b0, nanoseconds} + wrap_addend + {48'd0, sub_carry};
 
-    assign seconds_stay = seconds + {{45{seconds_stay_delta[2]}}, seconds_stay_delta};
-    assign seconds_wrap = seconds + {{45{seconds_wrap_delta[2]}}, seconds_wrap_delta};
-
     // Wrap up when the sum less one second is not negative, down when the sum is negative
     assign take_wrap = down ? sum_stay[48] : ~sum_wrap[48];
+
+    // Seconds candidates
+    // The seconds are formed beside the sums and only selected by the wrap, so that no
+    // incrementer follows the late wrap decision.
+    logic [47:0] seconds_up;
+    logic [47:0] seconds_up_two;
+    logic [47:0] seconds_down;
+    logic [47:0] seconds_stay;
+    logic [47:0] seconds_wrap;
+
+    assign seconds_up     = seconds + 48'd1;
+    assign seconds_up_two = seconds + 48'd2;
+    assign seconds_down   = seconds - 48'd1;
+
+    always_comb begin
+        seconds_stay = raise ? seconds_up : seconds;
+        if (down) begin
+            seconds_wrap = seconds_down;
+        end else if (raise) begin
+            seconds_wrap = seconds_up_two;
+        end else begin
+            seconds_wrap = seconds_up;
+        end
+    end
 
     // Counter
     always_ff @(posedge clk) begin
