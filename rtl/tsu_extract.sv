@@ -15,9 +15,11 @@ module tsu_extract (
     output logic [15:0]  hdr_ck
 );
 
-    // Every field sits at a wire offset of 2 mod 4 or in the upper half of such a
-    // word, so the stream is cut into words of offsets 4u-2 to 4u+1. Word u lies in
-    // beat u/4 at position u%4, and a field needs only a 4:1 word multiplexer.
+    // Every field starts at a wire offset of 2 mod 4 or in the second half of such
+    // a word, because the Start lane, the preamble and every header length are
+    // multiples of 4 and the MAC header is 14 bytes. The stream is therefore cut into words u covering
+    // offsets 4u-2 to 4u+1 (beat u/4, position u%4), and a field needs only a 4:1
+    // word multiplexer.
 
     localparam logic [1:0] CLASS_NONE = 2'd0;
     localparam logic [1:0] CLASS_L2   = 2'd1;
@@ -37,12 +39,12 @@ module tsu_extract (
         endcase
     endfunction
 
-    // messageType 0-3 and versionPTP 2, from the low nibbles of bytes 0 and 1
+    // Check messageType 0-3 and versionPTP 2 (low nibbles of bytes 0 and 1)
     function automatic logic ptp_header_ok(input logic [3:0] message_type, input logic [3:0] version);
         return message_type <= 4'd3 && version == 4'd2;
     endfunction
 
-    // Control characters
+    // Decode the control characters
 
     logic [15:0] term;
     logic        start0;
@@ -57,7 +59,7 @@ module tsu_extract (
     assign start0 = in_ctrl[0] && in_data[7:0] == 8'hFB;
     assign start8 = in_ctrl[8] && in_data[71:64] == 8'hFB;
 
-    // Words of the current beat
+    // Cut the beat into words
 
     logic [15:0]       tail;
     logic [3:0][31:0]  words;
@@ -77,7 +79,7 @@ module tsu_extract (
         end
     end
 
-    // Frame state
+    // Track the frame
 
     logic       open;
     logic       pending;
@@ -89,7 +91,7 @@ module tsu_extract (
         return !beat[3] && word_beat == beat[2:0];
     endfunction
 
-    // VLAN tags
+    // Count the VLAN tags
 
     logic       tag0;
     logic       tag1;
@@ -105,7 +107,7 @@ module tsu_extract (
     assign tag1_now  = in_beat(tag1_word[4:2], beat_index) ? is_vlan_tag(words[tag1_word[1:0]][15:0]) : tag1;
     assign vlans_now = tag0_now ? (tag1_now ? 2'd2 : 2'd1) : 2'd0;
 
-    // EtherType and layer 3 for each VLAN count
+    // Check layer 2 and 3 for each tag count
 
     // The tag count is settled late in the beat that holds the tags, so every
     // count is checked in parallel and the live count only selects a result.
@@ -184,7 +186,7 @@ module tsu_extract (
     assign l2_high  = l3_now[1:0] + 2'd2;
     assign l2_low   = l3_now[1:0] + 2'd3;
 
-    // UDP and PTP words, from registered layer 3 state
+    // Check UDP and PTP from registered layer 3 state
 
     // Hold these back until the frame's own IHL and EtherType are registered,
     // because stale values from the previous frame can point into this beat.
@@ -222,7 +224,7 @@ module tsu_extract (
         end
     end
 
-    // correctionField words
+    // Locate the correctionField words
 
     logic       high_here;
     logic       low_here;
@@ -234,7 +236,7 @@ module tsu_extract (
     assign high_position = kind_now == CLASS_L2 ? l2_high : udp_high[1:0];
     assign low_position  = kind_now == CLASS_L2 ? l2_low : udp_low[1:0];
 
-    // Decision
+    // Decide the verdict
 
     logic       active;
     logic [15:0] own_term;
@@ -248,7 +250,7 @@ module tsu_extract (
 
     assign active = in_valid && open && pending;
 
-    // A Start in lane 8 leaves lanes 0-7 to the open frame
+    // Give lanes 0-7 to the open frame when a Start is in lane 8
     always_comb begin
         own_term = '0;
         if (!start0) begin
@@ -272,7 +274,7 @@ module tsu_extract (
     assign issue    = pending && (failed || (active && (at_decision || closes)));
     assign event_ok = !failed && active && at_decision && !term_early && !start0;
 
-    // A frame that ends in its own Start beat gets its verdict at once
+    // Reject a frame that ends in its own Start beat at once
     assign runt = in_valid && ((start8 && |term[15:9]) || (start0 && (start8 || |term[15:1])));
 
     always_ff @(posedge clk) begin
@@ -307,7 +309,7 @@ module tsu_extract (
         end
     end
 
-    // Field capture
+    // Capture the fields
 
     always_ff @(posedge clk) begin
         if (in_valid && (start0 || start8)) begin
@@ -333,7 +335,7 @@ module tsu_extract (
         end
     end
 
-    // Verdict
+    // Register the verdict
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -344,15 +346,17 @@ module tsu_extract (
     end
 
     always_ff @(posedge clk) begin
-        hdr_event     <= issue && event_ok;
-        hdr_cf_offset <= {1'b0, ptp_word + 5'd1, 2'b10};
-        hdr_ck_offset <= kind == CLASS_L2 ? 8'd0 : {1'b0, check_word, 2'b00};
-        if (kind == CLASS_L2) begin
-            hdr_ck_mode <= 2'd0;
-        end else if (kind == CLASS_IPV4 && hdr_ck == 16'd0) begin
-            hdr_ck_mode <= 2'd2;
-        end else begin
-            hdr_ck_mode <= 2'd1;
+        if (issue || runt) begin
+            hdr_event     <= issue && event_ok;
+            hdr_cf_offset <= {1'b0, ptp_word + 5'd1, 2'b10};
+            hdr_ck_offset <= kind == CLASS_L2 ? 8'd0 : {1'b0, check_word, 2'b00};
+            if (kind == CLASS_L2) begin
+                hdr_ck_mode <= 2'd0;
+            end else if (kind == CLASS_IPV4 && hdr_ck == 16'd0) begin
+                hdr_ck_mode <= 2'd2;
+            end else begin
+                hdr_ck_mode <= 2'd1;
+            end
         end
     end
 

@@ -16,14 +16,14 @@ module tsu_fcs
 
     localparam half_rows_t  LOWER_ROWS = lower_rows();
     localparam lane_rows_t  UPPER_ROWS = upper_rows();
-    localparam power_rows_t AHEAD_8   = power_rows(8);
-    localparam power_rows_t AHEAD_16  = power_rows(16);
-    localparam power_rows_t BACK_8    = power_rows(-8);
-    localparam power_rows_t BACK_16   = power_rows(-16);
-    localparam power_rows_t BACK_32   = power_rows(-32);
-    localparam power_rows_t BACK_64   = power_rows(-64);
+    localparam power_rows_t AHEAD_8    = power_rows(8);
+    localparam power_rows_t AHEAD_16   = power_rows(16);
+    localparam power_rows_t BACK_8     = power_rows(-8);
+    localparam power_rows_t BACK_16    = power_rows(-16);
+    localparam power_rows_t BACK_32    = power_rows(-32);
+    localparam power_rows_t BACK_64    = power_rows(-64);
 
-    // Input decode
+    // Decode the control characters
 
     logic [15:0] in_term;
     logic        in_start0;
@@ -51,10 +51,11 @@ module tsu_fcs
         end
     end
 
-    // Residue update
+    // Update the residue
 
-    // The residue is the XOR difference taken mod P, one beat at a time, so a
-    // frame's correction is the residue times x^(8t-128) at its Terminate lane t.
+    // The residue is the difference reduced mod P beat by beat. A frame's FCS
+    // correction is its residue after the Terminate beat times x^(8t-128), where t
+    // is the Terminate lane, or the residue before that beat times x^(8t) for t < 4.
     logic [31:0]  residue;
     logic         lower_term;
     logic         fresh;
@@ -65,15 +66,15 @@ module tsu_fcs
 
     assign lower_term = |in_term[7:0];
 
-    // Drop lanes 8-15 after an early Terminate, because a consumed frame that
-    // starts there turns its lanes into Idle and shows a difference.
+    // Drop lanes 8-15 after an early Terminate, so that a consumed frame starting
+    // in lane 8 cannot add its Idle lanes to the ending frame's residue.
     assign upper = lower_term ? 32'd0 : upper_part(in_diff[127:64], UPPER_ROWS);
 
     // Start from zero for a frame whose Terminate lies in its own Start beat
     assign fresh = in_start0 || (in_start8 && !lower_term);
     assign step  = lower_step(fresh ? 32'd0 : residue, in_diff[63:0], LOWER_ROWS) ^ upper;
 
-    // Advance the previous residue by the FCS bytes that lie in the prior beat
+    // Advance the previous residue over the FCS bytes of a split FCS
     assign ahead_once = in_term_lane[0] ? multiply(residue, AHEAD_8) : residue;
     assign ahead      = in_term_lane[1] ? multiply(ahead_once, AHEAD_16) : ahead_once;
 
@@ -85,7 +86,7 @@ module tsu_fcs
         end
     end
 
-    // Stage 1
+    // Register stage 1
 
     logic         valid1;
     logic [127:0] data1;
@@ -120,7 +121,7 @@ module tsu_fcs
     assign back_64 = back1[3] ? multiply(final1, BACK_64) : final1;
     assign back_96 = back1[2] ? multiply(back_64, BACK_32) : back_64;
 
-    // Stage 2
+    // Register stage 2
 
     logic         valid2;
     logic [127:0] data2;
@@ -147,20 +148,21 @@ module tsu_fcs
         back2      <= back1[1:0];
     end
 
+    // Finish the back-up
     logic [31:0] back_112;
     logic [31:0] own_crc;
 
     assign back_112 = back2[1] ? multiply(partial2, BACK_16) : partial2;
     assign own_crc  = back2[0] ? multiply(back_112, BACK_8) : back_112;
 
-    // Look ahead for an FCS that ends in lanes 0-3 of the next beat
+    // Look ahead for an FCS split across two beats
 
-    logic       next_valid;
-    logic       next_split;
-    logic [3:0] next_lane;
+    logic        next_valid;
+    logic        next_split;
+    logic [3:0]  next_lane;
     logic [31:0] next_crc;
 
-    // A single empty slot may separate the two beats of a split FCS
+    // Take the next beat from the input when an empty slot separates the two
     assign next_valid = valid1 || in_valid;
     assign next_split = valid1 ? has_term1 && term_lane1 < 4'd4 : in_has_term && in_term_lane < 4'd4;
     assign next_lane  = valid1 ? term_lane1 : in_term_lane;
@@ -174,7 +176,8 @@ module tsu_fcs
     logic [15:0]  lane_enable;
     logic [127:0] correction;
 
-    // A frame that ends in the next beat and started in this one has no difference
+    // Skip the look-ahead after a Terminate, since a frame that starts and ends
+    // that close has a zero residue
     assign source_crc    = wire_order(has_term2 ? own_crc : next_crc);
     assign source_rotate = has_term2 ? term_lane2[1:0] : next_lane[1:0];
 
@@ -203,7 +206,7 @@ module tsu_fcs
         end
     end
 
-    // Stage 3
+    // Register the output
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
