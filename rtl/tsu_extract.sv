@@ -17,9 +17,9 @@ module tsu_extract (
 
     // Every field starts at a wire offset of 2 mod 4 or in the second half of such
     // a word, because the Start lane, the preamble and every header length are
-    // multiples of 4 and the MAC header is 14 bytes. The stream is therefore cut into words u covering
-    // offsets 4u-2 to 4u+1 (beat u/4, position u%4), and a field needs only a 4:1
-    // word multiplexer.
+    // multiples of 4 and the MAC header is 14 bytes. The stream is therefore cut
+    // into words u covering offsets 4u-2 to 4u+1 (beat u/4, position u%4), and a
+    // field needs only a 4:1 word multiplexer.
 
     localparam logic [1:0] CLASS_NONE = 2'd0;
     localparam logic [1:0] CLASS_L2   = 2'd1;
