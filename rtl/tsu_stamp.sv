@@ -28,17 +28,27 @@ module tsu_stamp (
     logic signed [47:0] offset_main;
     logic signed [47:0] offset_alt;
     logic               offset_negative;
-    logic signed [47:0] time_half;
-    logic signed [47:0] sum_main;
-    logic signed [47:0] sum_alt;
-    logic               use_alt;
+    logic [47:0]        time_half;
+    logic [24:0]        low_main;
+    logic [24:0]        low_alt;
+    logic [23:0]        main_zero;
+    logic [23:0]        main_one;
+    logic [23:0]        alt_zero;
+    logic [23:0]        alt_one;
+    logic               carry_seconds;
+    logic [47:0]        seconds;
     logic [47:0]        seconds_up;
     logic [47:0]        seconds_down;
+    logic               epoch;
+    logic [23:0]        high_main;
+    logic [23:0]        high_alt;
+    logic               use_alt;
     logic [47:0]        seconds_next;
     logic [46:0]        half_next;
     logic               valid_scaled;
     logic               valid_offset;
     logic               valid_wrap;
+    logic               valid_low;
 
     // Fold the copy delay into the static latency
     always_ff @(posedge clk) begin
@@ -71,29 +81,46 @@ module tsu_stamp (
         end
     end
 
-    // Add the offset to the time, with and without the wrap
-    assign time_half    = $signed({1'b0, tod[47:1]});
-    assign sum_main     = time_half + offset_main;
-    assign sum_alt      = time_half + offset_alt;
-    assign use_alt      = offset_negative ? sum_main[47] : !sum_alt[47];
-    assign seconds_up   = tod[95:48] + 48'd1;
-    assign seconds_down = tod[95:48] - 48'd1;
+    // Add both halves of both sums
+    // The 47-bit sums are cut at bit 24, and the high half is formed for both
+    // carries, so each cycle holds one 24-bit carry chain. The time is
+    // sampled once, here. A minus the complement of B is A + B + 1.
+    assign time_half = {1'b0, tod[47:1]};
+
+    always_ff @(posedge clk) begin
+        low_main      <= {1'b0, time_half[23:0]} + {1'b0, offset_main[23:0]};
+        low_alt       <= {1'b0, time_half[23:0]} + {1'b0, offset_alt[23:0]};
+        main_zero     <= time_half[47:24] + offset_main[47:24];
+        main_one      <= time_half[47:24] - ~offset_main[47:24];
+        alt_zero      <= time_half[47:24] + offset_alt[47:24];
+        alt_one       <= time_half[47:24] - ~offset_alt[47:24];
+        carry_seconds <= offset_negative;
+        seconds       <= tod[95:48];
+        seconds_up    <= tod[95:48] + 48'd1;
+        seconds_down  <= tod[95:48] - 48'd1;
+        epoch         <= tod[0];
+    end
+
+    // Choose the sum in range
+    assign high_main = low_main[24] ? main_one : main_zero;
+    assign high_alt  = low_alt[24] ? alt_one : alt_zero;
+    assign use_alt   = carry_seconds ? high_main[23] : !high_alt[23];
 
     always_comb begin
         if (!use_alt) begin
-            seconds_next = tod[95:48];
-            half_next    = sum_main[46:0];
-        end else if (offset_negative) begin
+            seconds_next = seconds;
+            half_next    = {high_main[22:0], low_main[23:0]};
+        end else if (carry_seconds) begin
             seconds_next = seconds_down;
-            half_next    = sum_alt[46:0];
+            half_next    = {high_alt[22:0], low_alt[23:0]};
         end else begin
             seconds_next = seconds_up;
-            half_next    = sum_alt[46:0];
+            half_next    = {high_alt[22:0], low_alt[23:0]};
         end
     end
 
     always_ff @(posedge clk) begin
-        stamp <= {seconds_next, half_next, tod[0]};
+        stamp <= {seconds_next, half_next, epoch};
     end
 
     // Track the valid bits
@@ -102,15 +129,17 @@ module tsu_stamp (
             valid_scaled <= 1'b0;
             valid_offset <= 1'b0;
             valid_wrap   <= 1'b0;
+            valid_low    <= 1'b0;
             stamp_valid  <= 1'b0;
         end else begin
             valid_scaled <= event_valid;
             valid_offset <= valid_scaled;
             valid_wrap   <= valid_offset;
-            stamp_valid  <= valid_wrap;
+            valid_low    <= valid_wrap;
+            stamp_valid  <= valid_low;
         end
     end
 
-    assign busy = valid_scaled || valid_offset || valid_wrap || stamp_valid;
+    assign busy = valid_scaled || valid_offset || valid_wrap || valid_low || stamp_valid;
 
 endmodule

@@ -68,6 +68,7 @@ module tsu_tx_fifo #(
     logic            discard;
     logic            frame_open;
     logic            read_take;
+    logic            word_valid;
     logic [143:0]    word;
     logic            word_start0;
     logic            word_start8;
@@ -223,8 +224,22 @@ module tsu_tx_fifo #(
         end
     end
 
-    // Decode the word read
-    assign word = memory[slot(read_pointer)];
+    // Register the word read
+    always_ff @(posedge tx_clk) begin
+        if (!tx_rst_n) begin
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= read_take;
+        end
+    end
+
+    always_ff @(posedge tx_clk) begin
+        if (read_take) begin
+            word <= memory[slot(read_pointer)];
+        end
+    end
+
+    // Decode the word
 
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
@@ -253,7 +268,7 @@ module tsu_tx_fifo #(
     // After a restart or a cut frame, words are dropped up to the next Start,
     // and lanes ahead of a lane-8 Start leave as Idle.
     always_comb begin
-        if (!read_take) begin
+        if (!word_valid) begin
             beat_next       = frame_open ? ERROR_BEAT : IDLE_BEAT;
             discard_next    = discard || frame_open;
             frame_open_next = 1'b0;
@@ -280,7 +295,7 @@ module tsu_tx_fifo #(
         end else if (tx_zero) begin
             beat       <= beat_next;
             discard    <= 1'b1;
-            frame_open <= 1'b0;
+            frame_open <= frame_open_next;
         end else begin
             beat       <= beat_next;
             discard    <= discard_next;
