@@ -268,7 +268,7 @@ module tsu_port #(
         .tx_ctrl    (tx_ctrl)
     );
 
-    // Core status outputs
+    // Register the core status outputs
     always_ff @(posedge core_clk) begin
         if (!core_reset_n || port_clear_copy) begin
             rx_drop   <= 1'b0;

@@ -47,7 +47,7 @@ module tsu_restart (
     assign serving  = rst_n && !clear && state == IDLE && !ack && !give_ack;
     assign live     = running && quiet;
 
-    // Own request
+    // Request a restart
     // A request is raised only once the previous acknowledge has gone, and
     // two cycles after the pointer stops, so that the peer sees the last
     // pointer value before it sees the request.
@@ -92,7 +92,7 @@ module tsu_restart (
         end
     end
 
-    // Acknowledge of the peer
+    // Acknowledge the peer
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ack <= 1'b0;

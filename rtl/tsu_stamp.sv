@@ -64,7 +64,7 @@ module tsu_stamp (
         scaled_steps <= (13'(lane_steps) <<< 5) + (13'(lane_steps) <<< 3) + 13'(lane_steps);
     end
 
-    // Form the offset from the counter value
+    // Form the offset
     // Halving 1023 * steps rounds half a unit up through the carry input.
     always_ff @(posedge clk) begin
         offset <= latency_base - (34'(scaled_steps) <<< 9) + 34'(scaled_steps >>> 1) + 34'(scaled_steps[0]);

@@ -212,7 +212,7 @@ module tsu_tx_fifo #(
     end
 
     // Centre the level before reading
-    // Reading starts at the set occupancy and stops at an underflow or a
+    // Reading starts at the start level and stops at an underflow or a
     // restart, so every gap begins a new centring.
     always_ff @(posedge tx_clk) begin
         if (!tx_rst_n || tx_zero) begin
