@@ -102,7 +102,7 @@ Ingress timestamps
 
 Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat produces exactly one pulse of ``its{n}_valid`` with the frame's ingress time on ``its{n}_ts``, in the order in which the frames were received, unless one of the exceptions below applies. The stamp is the counter's time, less the port's RX_LATENCY, plus 0.64 ns for a Start in lane 8, less the deskew depth of the PCS lane that carried the Start block (depth times 0.64 ns), so that it gives the time at which the Start left the medium. The stamp's bit 0 is the step epoch at the time the stamp was formed.
 
-A Start in any other lane is not stamped and is counted in RX_DROPn. So is a Start that finds the event FIFO full, and one received while the port's receive side is in reset or restarting. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
+A Start in any other lane is not stamped and is counted in RX_DROPn, once per beat however many such Starts the beat holds. So is a Start that finds the event FIFO full, and one received while the receive side is restarting. A Start received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen at all. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
 
 The accuracy of a stamp is set by the crossing from ``rx_clk{n}`` into ``core_clk``: the stamp lies between the true time and the true time plus 2 ns.
 
@@ -275,6 +275,6 @@ Each reset clears only its own domain.
 
 ``core_rst_n`` clears the whole core side: counter, registers, ports' egress pipelines and the partitions' core sides. While it is low every regional gate is open so that gated flops see it, and every ``eg{n}_ready`` and ``its{n}_valid`` is low. It is synchronized to ``core_clk`` at the root, and the block is out of reset four cycles after it rises.
 
-``rx_rst_n{n}`` clears port n's receive tap, start detection and lane tracker. The event FIFO between ``rx_clk{n}`` and ``core_clk`` is restarted by a request and acknowledge handshake, so neither side reads a stale or partial pointer. A Start received while the receive side is in reset or restarting is not stamped and is counted in RX_DROPn. Stamps of frames received before the reset are delivered.
+``rx_rst_n{n}`` clears port n's receive tap, start detection and lane tracker. The event FIFO between ``rx_clk{n}`` and ``core_clk`` is restarted by a request and acknowledge handshake, so neither side reads a stale or partial pointer. A Start received while the receive side is restarting is not stamped and is counted in RX_DROPn. One received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. After a reset of ten core cycles or more, the first Start that is stamped is the one sampled at the sixth ``rx_clk{n}`` edge after ``rx_rst_n{n}`` rises (two more edges when a synchronizer resolves late). Stamps of frames received before the reset are delivered.
 
-``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream is ended with an Error character. Beats are never lost without a trace: a frame either leaves whole or ends with Error.
+``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream is ended with an Error character. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling and rises within 14 ns of it rising.

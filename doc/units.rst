@@ -26,6 +26,13 @@ u_egressn/u_extract    tsu_extract           gate n
 u_egressn/u_fcs        tsu_fcs               gate n
 u_egressn/u_ram        tsu_delay_ram         gate n (two ``fakeregfile_128x64``)
 u_port0-3              tsu_port              gate n, ``rx_clkn``, ``tx_clk``
+u_portn/u_rx_tap       tsu_rx_tap            ``rx_clk``
+u_portn/u_sof          tsu_sof               ``rx_clk``
+u_portn/u_lanes        tsu_lanes             ``rx_clk``
+u_portn/u_event_fifo   tsu_event_fifo        ``rx_clk`` to ``core_clk``
+u_portn/u_stamp        tsu_stamp             ``core_clk``
+u_portn/u_its_queue    tsu_its_queue         ``core_clk``
+u_portn/u_tx_fifo      tsu_tx_fifo           ``core_clk`` to ``tx_clk``
 =====================  ====================  ============================================
 
 Wrappers
@@ -198,3 +205,11 @@ port_clear[3:0]             out    one-cycle pulse on enable
 ==========================  =====  =================================================================
 
 Each gate's enable comes from a register clocked by ``clk_root`` and placed beside the gate. Its output drives the gate's enable pin and nothing else. All five enables are 1 while ``rst_n`` is low. Gate 4's enable register takes ``|rec_due | correct_busy``.
+
+Crossing FIFO restart ``tsu_restart``
+-------------------------------------
+
+Each side of both crossing FIFOs holds one ``tsu_restart``. The side in reset, or cleared by ``port_clear``, freezes its pointer and, once the peer's acknowledge is low, raises ``req``. The peer stops using the pointer, zeroes its own pointer and raises ``ack``. The requester then zeroes its pointer and drops ``req`` when its reset has ended, and the peer drops ``ack``. Each side runs again after two quiet cycles and reads the peer's pointer only while running (``live``). The flags pass through ``tsu_sync``.
+
+The TX FIFO is ``TX_FIFO_DEPTH`` = 12 entries deep and held at six. ``tx_fill_high`` means that the core side's view of the level is above eight, ``tx_fill_low`` that it is below six, and the transmit side starts reading when its view reaches four.
+

@@ -1,7 +1,7 @@
 // Port partition
 
 module tsu_port #(
-    parameter int TX_FIFO_DEPTH = 8
+    parameter int TX_FIFO_DEPTH = 12
 ) (
     input  logic         core_clk,
     input  logic         rx_clk,
