@@ -172,7 +172,6 @@ module tsu (
     logic [4:0] clk_gated;
     logic       rst_n;
     logic       center_rst_n;
-    logic [3:0] column_rst_n;
     logic [3:0] port_enable;
     logic [3:0] port_active;
     logic [3:0] egress_enabled;
@@ -204,10 +203,9 @@ module tsu (
         .port_clear    (port_clear)
     );
 
-    // Fan the core reset out through one register per column and one for the center
+    // Fan the core reset out through one register for the center and one per column
     always_ff @(posedge clk_root) begin
         center_rst_n <= rst_n;
-        column_rst_n <= {4{rst_n}};
     end
 
     // ------------------------------------------------------------------
@@ -224,8 +222,6 @@ module tsu (
     logic [47:0] last_step;
     logic        last_was_set;
     logic [95:0] center_tod;
-    logic [47:0] center_last_step;
-    logic        center_last_was_set;
 
     tsu_tod u_tod (
         .clk         (clk_root),
@@ -242,12 +238,9 @@ module tsu (
         .last_was_set(last_was_set)
     );
 
-    // Copy the time once at the center; each column copies it again, so every
-    // user sees T(c-2) together with the step that belongs to it
+    // Copy the time at the center and again in each column, so every user sees T(c-2)
     always_ff @(posedge clk_root) begin
-        center_tod          <= tod;
-        center_last_step    <= last_step;
-        center_last_was_set <= last_was_set;
+        center_tod <= tod;
     end
 
     // ------------------------------------------------------------------
@@ -338,9 +331,8 @@ module tsu (
     // ------------------------------------------------------------------
 
     for (genvar port = 0; port < 4; port++) begin : g_column
+        logic         column_rst_n;
         logic [95:0]  column_tod;
-        logic [47:0]  column_last_step;
-        logic         column_last_was_set;
         logic [31:0]  column_rx_latency;
         logic         column_events_enable;
         logic         column_port_clear;
@@ -359,16 +351,22 @@ module tsu (
         logic         part_its_valid;
         logic [95:0]  part_its_ts;
 
-        // Copy the time in the column
+        // Copy the reset and the time in the column
+        // The copies of the four columns share their inputs, and keep stops
+        // synthesis from merging them into one register.
+        (* keep *)
         always_ff @(posedge clk_root) begin
-            column_tod          <= center_tod;
-            column_last_step    <= center_last_step;
-            column_last_was_set <= center_last_was_set;
+            column_rst_n <= rst_n;
+        end
+
+        (* keep *)
+        always_ff @(posedge clk_root) begin
+            column_tod <= center_tod;
         end
 
         // Register the partition's inputs beside its pins
         always_ff @(posedge clk_root) begin
-            if (!column_rst_n[port]) begin
+            if (!column_rst_n) begin
                 column_events_enable <= 1'b0;
                 column_port_clear    <= 1'b0;
             end else begin
@@ -383,7 +381,7 @@ module tsu (
 
         // Register the partition's outputs, and stop stamps of an inactive port
         always_ff @(posedge clk_root) begin
-            if (!column_rst_n[port]) begin
+            if (!column_rst_n) begin
                 column_core_idle <= 1'b0;
                 column_rx_drop   <= 1'b0;
                 column_its_valid <= 1'b0;
@@ -409,7 +407,7 @@ module tsu (
             .clk_free      (clk_root),
             .clk_port      (clk_gated[port]),
             .clk_input     (port == 0 ? clk_root : clk_gated[port]),
-            .rst_n         (column_rst_n[port]),
+            .rst_n         (column_rst_n),
             .eg_data       (pin_eg_data[port]),
             .eg_ctrl       (pin_eg_ctrl[port]),
             .eg_ts         (pin_eg_ts[port]),
@@ -417,8 +415,8 @@ module tsu (
             .eg_ready      (pin_eg_ready[port]),
             .tod           (column_tod),
             .egress_latency(egress_latency),
-            .last_step     (column_last_step),
-            .last_was_set  (column_last_was_set),
+            .last_step     (last_step),
+            .last_was_set  (last_was_set),
             .enabled       (egress_enabled[port]),
             .frame_open    (frame_open[port]),
             .pipe_empty    (pipe_empty[port]),
@@ -456,7 +454,7 @@ module tsu (
             .rx_clk       (pin_rx_clk[port]),
             .tx_clk       (tx_clk),
             .scan_clk     (scan_clk),
-            .core_rst_n   (column_rst_n[port]),
+            .core_rst_n   (column_rst_n),
             .rx_rst_n     (pin_rx_rst_n[port]),
             .tx_rst_n     (tx_rst_n),
             .test_mode    (test_mode),

@@ -496,6 +496,7 @@ module tsu_cfg (
                 queue_read_pointer <= queue_read_pointer + 2'd1;
             end
             queue_used <= queue_used + {2'd0, result_decided} - {2'd0, head_issue};
+            assert (!(result_decided && !head_issue && queue_used == 3'(QUEUE_DEPTH)));
             reads_pending <= reads_pending
                            + {2'd0, result_decided && result_kind == KIND_REPLY}
                            - {2'd0, head_issue && head_read};
@@ -528,7 +529,15 @@ module tsu_cfg (
     assign commit_step = commit_valid && commit_reads_ahead == 3'd0;
     assign commit_final = commit_step && commit_index == commit_last;
     assign commit_overrun = write_accept && commit_valid && !commit_final;
-    assign cfg_reject = (result_decided && result_reject) || write_reject || commit_overrun;
+
+    // Count a rejected frame one cycle later, off the FCS compare path
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cfg_reject <= 1'b0;
+        end else begin
+            cfg_reject <= (result_decided && result_reject) || write_reject || commit_overrun;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
