@@ -121,9 +121,7 @@ module tsu_cfg (
     // value taken back over eight zero bytes
     localparam logic [31:0] CRC_INIT_LANE0 = crc_zero_backward(32'hFFFF_FFFF, 64);
 
-    // ------------------------------------------------------------------
     // Beat register
-    // ------------------------------------------------------------------
 
     logic [15:0]  lane_terminate;
     logic [15:0]  lane_after_terminate;
@@ -186,9 +184,7 @@ module tsu_cfg (
         beat_terminate_lane <= terminate_lane;
     end
 
-    // ------------------------------------------------------------------
     // Frame check sequence
-    // ------------------------------------------------------------------
 
     logic [31:0] crc;
     logic [31:0] crc_base;
@@ -223,9 +219,7 @@ module tsu_cfg (
         end
     end
 
-    // ------------------------------------------------------------------
     // Frame parser
-    // ------------------------------------------------------------------
 
     logic        frame_open;
     logic        frame_lane8;
@@ -411,9 +405,7 @@ module tsu_cfg (
         end
     end
 
-    // ------------------------------------------------------------------
     // Frame results
-    // ------------------------------------------------------------------
 
     logic        result_decided;
     logic        result_reject;
@@ -451,9 +443,7 @@ module tsu_cfg (
     assign write_accept = result_write_end && result_write_ok && write_fcs_ok;
     assign write_reject = result_write_end && !(result_write_ok && write_fcs_ok);
 
-    // ------------------------------------------------------------------
     // Verdict queue
-    // ------------------------------------------------------------------
 
     logic [1:0]  queue_kind [QUEUE_DEPTH];
     logic [2:0]  queue_count [QUEUE_DEPTH];
@@ -503,9 +493,7 @@ module tsu_cfg (
         end
     end
 
-    // ------------------------------------------------------------------
     // Commit of accepted writes
-    // ------------------------------------------------------------------
 
     logic        commit_valid;
     logic [2:0]  commit_reads_ahead;
@@ -615,9 +603,7 @@ module tsu_cfg (
     // A read waits for every write of earlier frames
     assign read_ready = time_settle == 2'd0 && !commit_step;
 
-    // ------------------------------------------------------------------
     // Registers
-    // ------------------------------------------------------------------
 
     logic [31:0] shadow [SHADOWS];
     logic [15:0] counter [COUNTERS];
@@ -686,9 +672,7 @@ module tsu_cfg (
         end
     end
 
-    // ------------------------------------------------------------------
     // Verdicts and replies
-    // ------------------------------------------------------------------
 
     logic [31:0] read_value [ENTRIES];
     logic [15:0] read_address [ENTRIES];
@@ -697,7 +681,8 @@ module tsu_cfg (
     assign head_count = queue_count[queue_read_pointer];
     assign read_address = queue_address[queue_read_pointer];
 
-    // Read every entry of the head frame at once
+    // Read all entries of the head frame in one cycle, because a read that
+    // follows a write frame has only a cycle or two of its verdict budget left
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
             read_value[entry] = '0;
