@@ -62,7 +62,7 @@ module tsu_cfg (
     localparam int QUEUE_DEPTH = 4;
 
     // Width of each time shadow register, TIME_INCR_SUB first
-    localparam logic [SHADOWS-1:0][31:0] SHADOW_MASK = {
+    localparam logic [SHADOWS*32-1:0] SHADOW_MASK = {
         32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
         32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF
     };
@@ -71,18 +71,19 @@ module tsu_cfg (
     localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
     localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
 
-    function automatic logic [31:0][159:0] crc_matrix();
-        logic [31:0][159:0] state;
+    // Row j selects the bits of {data, crc} whose sum is bit j of the next crc
+    function automatic logic [32*160-1:0] crc_matrix();
+        logic [32*160-1:0] state;
         logic [159:0] feedback;
         for (int bit_index = 0; bit_index < 32; bit_index++) begin
-            state[bit_index] = 160'd1 << bit_index;
+            state[160*bit_index +: 160] = 160'd1 << bit_index;
         end
         for (int data_index = 0; data_index < 128; data_index++) begin
-            feedback = state[0] ^ (160'd1 << (32 + data_index));
+            feedback = state[159:0] ^ (160'd1 << (32 + data_index));
             for (int bit_index = 0; bit_index < 31; bit_index++) begin
-                state[bit_index] = state[bit_index + 1] ^ (CRC_POLY[bit_index] ? feedback : 160'd0);
+                state[160*bit_index +: 160] = state[160*(bit_index + 1) +: 160] ^ (CRC_POLY[bit_index] ? feedback : 160'd0);
             end
-            state[31] = feedback;
+            state[160*31 +: 160] = feedback;
         end
         return state;
     endfunction
@@ -106,16 +107,16 @@ module tsu_cfg (
     endfunction
 
     // Good-frame residue after the zero lanes from the Terminate lane to the end of the beat
-    function automatic logic [15:0][31:0] crc_residue_table();
-        logic [15:0][31:0] table_value;
+    function automatic logic [16*32-1:0] crc_residue_table();
+        logic [16*32-1:0] table_value;
         for (int lane = 0; lane < 16; lane++) begin
-            table_value[lane] = crc_zero_forward(CRC_RESIDUE, 8 * (16 - lane));
+            table_value[32*lane +: 32] = crc_zero_forward(CRC_RESIDUE, 8 * (16 - lane));
         end
         return table_value;
     endfunction
 
-    localparam logic [31:0][159:0] CRC_MATRIX = crc_matrix();
-    localparam logic [15:0][31:0] CRC_RESIDUE_BY_LANE = crc_residue_table();
+    localparam logic [32*160-1:0] CRC_MATRIX = crc_matrix();
+    localparam logic [16*32-1:0] CRC_RESIDUE_BY_LANE = crc_residue_table();
 
     // The preamble lanes of a lane 0 Start are zeroed, so start from the all-ones
     // value taken back over eight zero bytes
@@ -201,7 +202,7 @@ module tsu_cfg (
             crc_base = crc;
         end
         for (int bit_index = 0; bit_index < 32; bit_index++) begin
-            crc_next[bit_index] = ^(CRC_MATRIX[bit_index] & {beat_data, crc_base});
+            crc_next[bit_index] = ^(CRC_MATRIX[160*bit_index +: 160] & {beat_data, crc_base});
         end
     end
 
@@ -439,7 +440,7 @@ module tsu_cfg (
     end
 
     // Check the FCS of a write frame that has just ended
-    assign write_fcs_ok = crc == CRC_RESIDUE_BY_LANE[result_write_lane];
+    assign write_fcs_ok = crc == CRC_RESIDUE_BY_LANE[32*result_write_lane +: 32];
     assign write_accept = result_write_end && result_write_ok && write_fcs_ok;
     assign write_reject = result_write_end && !(result_write_ok && write_fcs_ok);
 
@@ -486,10 +487,16 @@ module tsu_cfg (
                 queue_read_pointer <= queue_read_pointer + 2'd1;
             end
             queue_used <= queue_used + {2'd0, result_decided} - {2'd0, head_issue};
-            assert (!(result_decided && !head_issue && queue_used == 3'(QUEUE_DEPTH)));
             reads_pending <= reads_pending
                            + {2'd0, result_decided && result_kind == KIND_REPLY}
                            - {2'd0, head_issue && head_read};
+        end
+    end
+
+    // Never push into a full queue
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(result_decided && !head_issue && queue_used == 3'(QUEUE_DEPTH)));
         end
     end
 
@@ -646,7 +653,7 @@ module tsu_cfg (
         end else if (write_shadow && shadow_accept) begin
             for (int index = 0; index < SHADOWS; index++) begin
                 if (write_address == ADDR_TIME + 16'(4 * index)) begin
-                    shadow[index] <= write_data & SHADOW_MASK[index];
+                    shadow[index] <= write_data & SHADOW_MASK[32*index +: 32];
                 end
             end
         end
@@ -679,7 +686,11 @@ module tsu_cfg (
     logic [2:0]  head_count;
 
     assign head_count = queue_count[queue_read_pointer];
-    assign read_address = queue_address[queue_read_pointer];
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            read_address[entry] = queue_address[queue_read_pointer][entry];
+        end
+    end
 
     // Read all entries of the head frame in one cycle, because a read that
     // follows a write frame has only a cycle or two of its verdict budget left
