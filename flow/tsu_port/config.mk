@@ -1,0 +1,46 @@
+# tsu_port flow settings
+
+TSU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = tsu_port
+export DESIGN_NICKNAME = tsu_port
+export PLATFORM = asap7
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(TSU_ROOT)/rtl/*.sv))
+export SDC_FILE = $(TSU_ROOT)/constraints/tsu_port_func.sdc
+export TSU_FLOW = 1
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_CANONICALIZE_TCL = $(TSU_ROOT)/flow/common/sync_list.tcl
+
+# Repair corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+export DIE_AREA = 0 0 68.04 47.25
+export CORE_AREA = 1.08 1.08 66.96 46.17
+export POST_FLOORPLAN_TCL = $(TSU_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(TSU_ROOT)/flow/tsu_port/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(TSU_ROOT)/flow/tsu_port/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(TSU_ROOT)/flow/common/scan_stitch.tcl
+export TSU_SCAN_PLAN = core_clk:6 rx_clk:1 tx_clk:1
+export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/common/connect_supplies.tcl
+
+# Views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
