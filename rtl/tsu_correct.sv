@@ -19,7 +19,7 @@ module tsu_correct (
 
     localparam logic [1:0] MODE_KEEP_ZERO = 2'd2;
 
-    // Input registers
+    // Hold one record per port
     logic [3:0]  held_valid;
     logic [2:0]  held_slot [4];
     logic [45:0] held_residence [4];
@@ -51,9 +51,10 @@ module tsu_correct (
         end
     end
 
-    // A port sends at most one record every five cycles and is granted within four,
-    // so a record must never arrive while the previous one still waits. The check sits in
-    // a plain always block because simulators warn about an assertion inside always_ff.
+    // Check that no waiting record is overwritten
+    // A port sends at most one record every five cycles and each is granted within three
+    // cycles of arriving here, so this holds by contract. The check sits in a plain always
+    // block because Icarus warns about an assertion inside always_ff.
     always @(posedge clk) begin
         for (int port = 0; port < 4; port++) begin
             if (rst_n) begin
@@ -62,7 +63,7 @@ module tsu_correct (
         end
     end
 
-    // Round-robin arbiter
+    // Pick the next port round robin
     logic [1:0] turn;
     logic [1:0] pick;
     logic       pick_valid;
@@ -91,7 +92,7 @@ module tsu_correct (
         end
     end
 
-    // Stage 1: granted record
+    // Take the granted record
     logic        s1_valid;
     logic [1:0]  s1_port;
     logic [2:0]  s1_slot;
@@ -111,7 +112,7 @@ module tsu_correct (
         s1_asymmetry <= asymmetry[32*pick +: 32];
     end
 
-    // Stage 2: residence plus asymmetry, old words folded into the checksum
+    // Add residence and asymmetry, sum the old checksum words
     logic        s2_valid;
     logic [1:0]  s2_port;
     logic [2:0]  s2_slot;
@@ -133,7 +134,7 @@ module tsu_correct (
                        + {3'd0, ~s1_cf[15:0]};
     end
 
-    // Stage 3: new correctionField
+    // Add the old correctionField
     logic        s3_valid;
     logic [1:0]  s3_port;
     logic [2:0]  s3_slot;
@@ -149,7 +150,7 @@ module tsu_correct (
         s3_ck_partial <= s2_ck_partial;
     end
 
-    // Stage 4: new words added to the checksum sum
+    // Add the new words to the checksum sum
     logic        s4_valid;
     logic [1:0]  s4_port;
     logic [2:0]  s4_slot;
@@ -169,7 +170,7 @@ module tsu_correct (
                       + {4'd0, s3_cf[15:0]};
     end
 
-    // Stage 5: end-around carry
+    // Fold the end-around carry
     logic        s5_valid;
     logic [1:0]  s5_port;
     logic [2:0]  s5_slot;
@@ -191,7 +192,7 @@ module tsu_correct (
         s5_ck_sum    <= fold_plain[16] ? fold_carried : fold_plain[15:0];
     end
 
-    // Valid bits
+    // Advance the valid bits
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
@@ -208,7 +209,7 @@ module tsu_correct (
         end
     end
 
-    // Patch output
+    // Drive the patch
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             patch_valid <= 4'b0000;

@@ -80,7 +80,7 @@ module tsu_tod (
     assign apply_step = applied[ARM_STEP] & ~applied[ARM_SET];
     assign apply_set  = applied[ARM_SET];
 
-    // Write decode
+    // Decode the write
     logic time_write;
     logic ctrl_write;
     logic step_too_large;
@@ -91,14 +91,14 @@ module tsu_tod (
     assign time_write = wr_valid && (wr_addr <= ADDR_TIME_CTRL);
     assign ctrl_write = wr_valid && (wr_addr == ADDR_TIME_CTRL);
 
-    // A step of one second or more in either direction is refused when armed
+    // Refuse arming a step of one second or more
     assign step_too_large = step_shadow[47] ? (step_shadow <= STEP_FLOOR) : (step_shadow >= STEP_CEILING);
 
     assign refuse        = time_write && ((|armed) || (ctrl_write && wr_data[ARM_STEP] && step_too_large));
     assign shadow_accept = time_write && !ctrl_write && !refuse;
     assign ctrl_accept   = ctrl_write && !refuse;
 
-    // Arm flags and refusals
+    // Arm and refuse
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             armed  <= 3'b000;
@@ -109,7 +109,7 @@ module tsu_tod (
         end
     end
 
-    // Shadow writes
+    // Write the shadows
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             incr_sub_shadow <= 32'd0;
@@ -132,7 +132,7 @@ module tsu_tod (
         end
     end
 
-    // Increment update
+    // Load the increment at the apply
     logic [47:0] incr_next;
 
     assign incr_next = apply_incr ? incr_shadow : incr;
@@ -151,7 +151,7 @@ module tsu_tod (
         end
     end
 
-    // Step operand
+    // Prepare the step operand
     // A step can be armed one cycle after its last shadow write and applied one cycle after
     // that, so the operand and its wrap candidates are formed in one stage from the shadow.
     logic [48:0] incr_in_force;
@@ -193,7 +193,7 @@ module tsu_tod (
         end
     end
 
-    // Operand select
+    // Select the operands
     logic        use_step;
     logic [48:0] addend;
     logic [48:0] wrap_addend;
@@ -233,7 +233,7 @@ module tsu_tod (
     // Wrap up when the sum less one second is not negative, down when the sum is negative
     assign take_wrap = down ? sum_stay[48] : ~sum_wrap[48];
 
-    // Seconds candidates
+    // Form the seconds candidates
     // The seconds are formed beside the sums and only selected by the wrap, so that no
     // incrementer follows the late wrap decision.
     logic [47:0] seconds_up;
@@ -257,7 +257,7 @@ module tsu_tod (
         end
     end
 
-    // Counter
+    // Advance the counter
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             seconds     <= 48'd0;
@@ -274,7 +274,7 @@ module tsu_tod (
         end
     end
 
-    // Sub-fraction accumulator
+    // Sum the sub-fraction
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             sub_accumulator   <= 32'd0;
@@ -284,7 +284,7 @@ module tsu_tod (
         end
     end
 
-    // Start, epoch and step record
+    // Start, toggle the epoch, keep the step
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             running      <= 1'b0;
