@@ -5,9 +5,10 @@ package tsu_crc_pkg;
     // Polynomials are held with bit i as the coefficient of x^i
     localparam logic [32:0] CRC_POLY = 33'h1_04C1_1DB7;
 
-    typedef logic [31:0][31:0] power_rows_t;
-    typedef logic [31:0][95:0] half_rows_t;
-    typedef logic [31:0][63:0] lane_rows_t;
+    // Row j of a matrix is bits [width*j +: width]
+    typedef logic [1023:0] power_rows_t;
+    typedef logic [3071:0] half_rows_t;
+    typedef logic [2047:0] lane_rows_t;
 
     // Return x^exponent mod P, exponent may be negative
     function automatic logic [31:0] x_power(input int exponent);
@@ -38,7 +39,7 @@ package tsu_crc_pkg;
         for (int i = 0; i < 32; i++) begin
             column = x_power(i + exponent);
             for (int j = 0; j < 32; j++) begin
-                rows[j][i] = column[j];
+                rows[32*j + i] = column[j];
             end
         end
         return rows;
@@ -52,7 +53,7 @@ package tsu_crc_pkg;
         for (int n = 0; n < 96; n++) begin
             column = (n < 64) ? x_power(127 - n) : x_power(n + 64);
             for (int j = 0; j < 32; j++) begin
-                rows[j][n] = column[j];
+                rows[96*j + n] = column[j];
             end
         end
         return rows;
@@ -65,7 +66,7 @@ package tsu_crc_pkg;
         for (int n = 0; n < 64; n++) begin
             column = x_power(63 - n);
             for (int j = 0; j < 32; j++) begin
-                rows[j][n] = column[j];
+                rows[64*j + n] = column[j];
             end
         end
         return rows;
@@ -75,7 +76,7 @@ package tsu_crc_pkg;
     function automatic logic [31:0] multiply(input logic [31:0] value, input power_rows_t rows);
         logic [31:0] result;
         for (int j = 0; j < 32; j++) begin
-            result[j] = ^(value & rows[j]);
+            result[j] = ^(value & rows[32*j +: 32]);
         end
         return result;
     endfunction
@@ -84,7 +85,7 @@ package tsu_crc_pkg;
     function automatic logic [31:0] lower_step(input logic [31:0] state, input logic [63:0] lanes, input half_rows_t rows);
         logic [31:0] result;
         for (int j = 0; j < 32; j++) begin
-            result[j] = ^({state, lanes} & rows[j]);
+            result[j] = ^({state, lanes} & rows[96*j +: 96]);
         end
         return result;
     endfunction
@@ -93,7 +94,7 @@ package tsu_crc_pkg;
     function automatic logic [31:0] upper_part(input logic [63:0] lanes, input lane_rows_t rows);
         logic [31:0] result;
         for (int j = 0; j < 32; j++) begin
-            result[j] = ^(lanes & rows[j]);
+            result[j] = ^(lanes & rows[64*j +: 64]);
         end
         return result;
     endfunction

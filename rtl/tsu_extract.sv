@@ -61,8 +61,8 @@ module tsu_extract (
 
     // Cut the beat into words
 
-    logic [15:0]       tail;
-    logic [3:0][31:0]  words;
+    logic [15:0]  tail;
+    logic [127:0] words;
 
     always_ff @(posedge clk) begin
         if (in_valid) begin
@@ -70,14 +70,34 @@ module tsu_extract (
         end
     end
 
+    // Keep byte 0 of each word in its top bits so fields read big-endian
     always_comb begin
-        words[0] = {tail[7:0], tail[15:8], in_data[7:0], in_data[15:8]};
+        words[31:0] = {tail[7:0], tail[15:8], in_data[7:0], in_data[15:8]};
         for (int position = 1; position < 4; position++) begin
             for (int index = 0; index < 4; index++) begin
-                words[position][31 - 8*index -: 8] = in_data[8*(4*position - 2 + index) +: 8];
+                words[32*position + 24 - 8*index +: 8] = in_data[8*(4*position - 2 + index) +: 8];
             end
         end
     end
+
+    function automatic logic [31:0] word_at(input logic [127:0] all, input logic [1:0] position);
+        return all[32*position +: 32];
+    endfunction
+
+    // Return bytes 2 and 3 of a word
+    function automatic logic [15:0] half_at(input logic [127:0] all, input logic [1:0] position);
+        return all[32*position +: 16];
+    endfunction
+
+    // Return byte 1 of a word
+    function automatic logic [7:0] byte1_at(input logic [127:0] all, input logic [1:0] position);
+        return all[32*position + 16 +: 8];
+    endfunction
+
+    // Return the low nibbles of bytes 0 and 1 of a word
+    function automatic logic [7:0] nibbles_at(input logic [127:0] all, input logic [1:0] position);
+        return {all[32*position + 24 +: 4], all[32*position + 16 +: 4]};
+    endfunction
 
     // Track the frame
 
@@ -103,8 +123,8 @@ module tsu_extract (
 
     assign tag0_word = lane8 ? 5'd7 : 5'd5;
     assign tag1_word = lane8 ? 5'd8 : 5'd6;
-    assign tag0_now  = in_beat(tag0_word[4:2], beat_index) ? is_vlan_tag(words[tag0_word[1:0]][15:0]) : tag0;
-    assign tag1_now  = in_beat(tag1_word[4:2], beat_index) ? is_vlan_tag(words[tag1_word[1:0]][15:0]) : tag1;
+    assign tag0_now  = in_beat(tag0_word[4:2], beat_index) ? is_vlan_tag(half_at(words, tag0_word[1:0])) : tag0;
+    assign tag1_now  = in_beat(tag1_word[4:2], beat_index) ? is_vlan_tag(half_at(words, tag1_word[1:0])) : tag1;
     assign vlans_now = tag0_now ? (tag1_now ? 2'd2 : 2'd1) : 2'd0;
 
     // Check layer 2 and 3 for each tag count
@@ -112,10 +132,10 @@ module tsu_extract (
     // The tag count is settled late in the beat that holds the tags, so every
     // count is checked in parallel and the live count only selects a result.
     logic [1:0]      kind;
-    logic [2:0][1:0] kind_option;
-    logic [2:0][4:0] l3_option;
+    logic [5:0]      kind_option;
+    logic [14:0]     l3_option;
     logic [2:0]      l3_here_option;
-    logic [2:0][3:0] ihl_option;
+    logic [11:0]     ihl_option;
     logic [2:0]      fail_option;
     logic [2:0]      high_option;
     logic [2:0]      low_option;
@@ -135,40 +155,40 @@ module tsu_extract (
             first         = type_word + 5'd1;
             second        = type_word + 5'd2;
             third         = type_word + 5'd3;
-            first_nibbles = {words[first[1:0]][27:24], words[first[1:0]][19:16]};
-            second_half   = words[second[1:0]][15:0];
-            protocol      = words[third[1:0]][23:16];
+            first_nibbles = nibbles_at(words, first[1:0]);
+            second_half   = half_at(words, second[1:0]);
+            protocol      = byte1_at(words, third[1:0]);
             type_here     = in_beat(type_word[4:2], beat_index);
 
-            kind_option[count]    = type_here ? classify(words[type_word[1:0]][15:0]) : kind;
-            l3_option[count]      = first;
+            kind_option[2*count +: 2]    = type_here ? classify(half_at(words, type_word[1:0])) : kind;
+            l3_option[5*count +: 5]      = first;
             l3_here_option[count] = in_beat(first[4:2], beat_index);
-            ihl_option[count]     = first_nibbles[7:4];
+            ihl_option[4*count +: 4]     = first_nibbles[7:4];
 
-            fail_option[count] = type_here && kind_option[count] == CLASS_NONE;
+            fail_option[count] = type_here && kind_option[2*count +: 2] == CLASS_NONE;
             if (in_beat(first[4:2], beat_index)) begin
-                if (kind_option[count] == CLASS_L2 && !ptp_header_ok(first_nibbles[7:4], first_nibbles[3:0])) begin
+                if (kind_option[2*count +: 2] == CLASS_L2 && !ptp_header_ok(first_nibbles[7:4], first_nibbles[3:0])) begin
                     fail_option[count] = 1'b1;
                 end
-                if (kind_option[count] == CLASS_IPV4 && first_nibbles[7:4] < 4'd5) begin
+                if (kind_option[2*count +: 2] == CLASS_IPV4 && first_nibbles[7:4] < 4'd5) begin
                     fail_option[count] = 1'b1;
                 end
             end
             if (in_beat(second[4:2], beat_index)) begin
-                if (kind_option[count] == CLASS_IPV4 && (second_half[13] || second_half[12:0] != 13'd0)) begin
+                if (kind_option[2*count +: 2] == CLASS_IPV4 && (second_half[13] || second_half[12:0] != 13'd0)) begin
                     fail_option[count] = 1'b1;
                 end
-                if (kind_option[count] == CLASS_IPV6 && second_half[15:8] != 8'd17) begin
+                if (kind_option[2*count +: 2] == CLASS_IPV6 && second_half[15:8] != 8'd17) begin
                     fail_option[count] = 1'b1;
                 end
             end
-            if (in_beat(third[4:2], beat_index) && kind_option[count] == CLASS_IPV4 && protocol != 8'd17) begin
+            if (in_beat(third[4:2], beat_index) && kind_option[2*count +: 2] == CLASS_IPV4 && protocol != 8'd17) begin
                 fail_option[count] = 1'b1;
             end
 
             // A layer 2 correctionField can share the beat of the tags
-            high_option[count] = kind_option[count] == CLASS_L2 && in_beat(3'((first + 5'd2) >> 2), beat_index);
-            low_option[count]  = kind_option[count] == CLASS_L2 && in_beat(3'((first + 5'd3) >> 2), beat_index);
+            high_option[count] = kind_option[2*count +: 2] == CLASS_L2 && in_beat(3'((first + 5'd2) >> 2), beat_index);
+            low_option[count]  = kind_option[2*count +: 2] == CLASS_L2 && in_beat(3'((first + 5'd3) >> 2), beat_index);
         end
     end
 
@@ -179,8 +199,8 @@ module tsu_extract (
     logic [1:0] l2_high;
     logic [1:0] l2_low;
 
-    assign kind_now = kind_option[vlans_now];
-    assign l3_now   = l3_option[vlans_now];
+    assign kind_now = kind_option[2*vlans_now +: 2];
+    assign l3_now   = l3_option[5*vlans_now +: 5];
     assign l3_here  = l3_here_option[vlans_now];
     assign l3_fail  = fail_option[vlans_now];
     assign l2_high  = l3_now[1:0] + 2'd2;
@@ -209,8 +229,8 @@ module tsu_extract (
     assign decision_word = ptp_word + 5'd4;
     assign udp_high      = udp_word + 5'd4;
     assign udp_low       = udp_word + 5'd5;
-    assign udp_port      = words[udp_word[1:0]][15:0];
-    assign ptp_nibbles   = {words[ptp_word[1:0]][27:24], words[ptp_word[1:0]][19:16]};
+    assign udp_port      = half_at(words, udp_word[1:0]);
+    assign ptp_nibbles   = nibbles_at(words, ptp_word[1:0]);
 
     always_comb begin
         udp_fail = 1'b0;
@@ -321,16 +341,16 @@ module tsu_extract (
             kind <= kind_now;
             if (l3_here) begin
                 l3_word <= l3_now;
-                ihl     <= ihl_option[vlans_now];
+                ihl     <= ihl_option[4*vlans_now +: 4];
             end
             if (l3_known && in_beat(check_word[4:2], beat_index)) begin
-                hdr_ck <= words[check_word[1:0]][15:0];
+                hdr_ck <= half_at(words, check_word[1:0]);
             end
             if (high_here) begin
-                hdr_cf[63:32] <= words[high_position];
+                hdr_cf[63:32] <= word_at(words, high_position);
             end
             if (low_here) begin
-                hdr_cf[31:0] <= words[low_position];
+                hdr_cf[31:0] <= word_at(words, low_position);
             end
         end
     end
