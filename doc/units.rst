@@ -176,7 +176,7 @@ clk, rst_n                  in     gate 4
 rec_valid[3:0]              in     one per port
 rec_slot, rec_residence, rec_cf, rec_ck, rec_ck_mode  in  packed per port
 asymmetry[127:0]            in     ASYMMETRYn (static)
-busy                        out    a record is held anywhere in the pipeline
+busy                        out    a record is presented at ``rec_valid`` or held anywhere in the pipeline
 patch_valid[3:0]            out    one per port, from a register
 patch_slot[2:0], patch_cf[63:0], patch_ck[15:0]  out  shared by the ports
 ==========================  =====  =================================================================
