@@ -724,9 +724,6 @@ module tsu_cfg (
                     end
                 end
             endcase
-            if (3'(entry) >= head_count) begin
-                read_value[entry] = '0;
-            end
         end
     end
 
