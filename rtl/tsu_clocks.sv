@@ -146,6 +146,8 @@ module tsu_clocks (
     // Gate enable registers
     // Each register is placed beside its gate and drives only the enable pin,
     // because the gate sits at the root and leaves about 390 ps for this path.
+    // Keep them out of any merge with look-alike registers.
+    (* keep *)
     always_ff @(posedge clk_root) begin
         if (!rst_n) begin
             gate_enable <= '1;
