@@ -163,7 +163,6 @@ module tsu (
     assign tx2_ctrl = pin_tx_ctrl[2];
     assign tx3_ctrl = pin_tx_ctrl[3];
 
-
     // Clocks, resets and port sequencing
 
     logic       clk_root;
@@ -201,7 +200,7 @@ module tsu (
         .port_clear    (port_clear)
     );
 
-    // Fan the core reset out through one register for the center and one per column
+    // Register the core reset for the center units
     always_ff @(posedge clk_root) begin
         center_rst_n <= rst_n;
     end
