@@ -339,6 +339,45 @@ module tsu (
         logic         part_rx_drop;
         logic         part_its_valid;
         logic [95:0]  part_its_ts;
+        logic         egress_eg_ready;
+        logic         egress_frame_open;
+        logic         egress_pipe_empty;
+        logic         egress_rec_due;
+        logic         egress_rec_valid;
+        logic [2:0]   egress_rec_slot;
+        logic [45:0]  egress_rec_residence;
+        logic [63:0]  egress_rec_cf;
+        logic [15:0]  egress_rec_ck;
+        logic [1:0]   egress_rec_ck_mode;
+        logic         egress_in_valid;
+        logic [127:0] egress_in_data;
+        logic [15:0]  egress_in_ctrl;
+        logic         egress_count_late;
+        logic         egress_count_range;
+        logic         egress_count_drop;
+        logic [7:0]   part_scan_out;
+        logic [127:0] part_tx_data;
+        logic [15:0]  part_tx_ctrl;
+        logic         column_clk;
+        logic         column_input_clk;
+        logic [127:0] column_eg_data;
+        logic [15:0]  column_eg_ctrl;
+        logic [95:0]  column_eg_ts;
+        logic         column_eg_valid;
+        logic         column_enabled;
+        logic         column_patch_valid;
+        logic         column_rx_clk;
+        logic         column_rx_rst_n;
+        logic [7:0]   column_scan_in;
+        logic [127:0] column_rx_data;
+        logic [15:0]  column_rx_ctrl;
+        logic         column_rx_valid;
+        logic         column_rx_lane_wr;
+        logic [4:0]   column_rx_lane_sel;
+        logic [5:0]   column_rx_lane_depth;
+        logic         column_rx_am_sync;
+        logic [4:0]   column_rx_am_lane;
+        logic         column_rx_am_slip;
 
         // Copy the reset and the time in the column
         // The copies of the four columns share their inputs, and keep stops
@@ -385,7 +424,49 @@ module tsu (
             column_its_ts <= part_its_ts;
         end
 
-        assign core_idle[port]     = column_core_idle;
+        // Instance pins go through local nets, because Icarus does not connect a
+        // pin to an array element picked by the loop index
+        assign column_clk = clk_gated[port];
+        assign column_input_clk = port == 0 ? clk_root : clk_gated[port];
+        assign column_eg_data = pin_eg_data[port];
+        assign column_eg_ctrl = pin_eg_ctrl[port];
+        assign column_eg_ts = pin_eg_ts[port];
+        assign column_eg_valid = pin_eg_valid[port];
+        assign column_enabled = egress_enabled[port];
+        assign column_patch_valid = patch_valid[port];
+        assign column_rx_clk = pin_rx_clk[port];
+        assign column_rx_rst_n = pin_rx_rst_n[port];
+        assign column_scan_in = scan_in[20 + 8*port +: 8];
+        assign column_rx_data = pin_rx_data[port];
+        assign column_rx_ctrl = pin_rx_ctrl[port];
+        assign column_rx_valid = pin_rx_valid[port];
+        assign column_rx_lane_wr = pin_rx_lane_wr[port];
+        assign column_rx_lane_sel = pin_rx_lane_sel[port];
+        assign column_rx_lane_depth = pin_rx_lane_depth[port];
+        assign column_rx_am_sync = pin_rx_am_sync[port];
+        assign column_rx_am_lane = pin_rx_am_lane[port];
+        assign column_rx_am_slip = pin_rx_am_slip[port];
+
+        assign pin_eg_ready[port] = egress_eg_ready;
+        assign frame_open[port] = egress_frame_open;
+        assign pipe_empty[port] = egress_pipe_empty;
+        assign rec_due[port] = egress_rec_due;
+        assign rec_valid[port] = egress_rec_valid;
+        assign rec_slot[port] = egress_rec_slot;
+        assign rec_residence[port] = egress_rec_residence;
+        assign rec_cf[port] = egress_rec_cf;
+        assign rec_ck[port] = egress_rec_ck;
+        assign rec_ck_mode[port] = egress_rec_ck_mode;
+        assign input_valid[port] = egress_in_valid;
+        assign input_data[port] = egress_in_data;
+        assign input_ctrl[port] = egress_in_ctrl;
+        assign count_late[port] = egress_count_late;
+        assign count_range[port] = egress_count_range;
+        assign count_drop[port] = egress_count_drop;
+        assign scan_out[20 + 8*port +: 8] = part_scan_out;
+        assign pin_tx_data[port] = part_tx_data;
+        assign pin_tx_ctrl[port] = part_tx_ctrl;
+        assign core_idle[port] = column_core_idle;
         assign count_rx_drop[port] = column_rx_drop;
         assign pin_its_valid[port] = column_its_valid;
         assign pin_its_ts[port]    = column_its_ts;
@@ -394,29 +475,29 @@ module tsu (
             .PORT(port)
         ) u_egress (
             .clk_free      (clk_root),
-            .clk_port      (clk_gated[port]),
-            .clk_input     (port == 0 ? clk_root : clk_gated[port]),
+            .clk_port      (column_clk),
+            .clk_input     (column_input_clk),
             .rst_n         (column_rst_n),
-            .eg_data       (pin_eg_data[port]),
-            .eg_ctrl       (pin_eg_ctrl[port]),
-            .eg_ts         (pin_eg_ts[port]),
-            .eg_valid      (pin_eg_valid[port]),
-            .eg_ready      (pin_eg_ready[port]),
+            .eg_data       (column_eg_data),
+            .eg_ctrl       (column_eg_ctrl),
+            .eg_ts         (column_eg_ts),
+            .eg_valid      (column_eg_valid),
+            .eg_ready      (egress_eg_ready),
             .tod           (column_tod),
             .egress_latency(egress_latency),
             .last_step     (last_step),
             .last_was_set  (last_was_set),
-            .enabled       (egress_enabled[port]),
-            .frame_open    (frame_open[port]),
-            .pipe_empty    (pipe_empty[port]),
-            .rec_due       (rec_due[port]),
-            .rec_valid     (rec_valid[port]),
-            .rec_slot      (rec_slot[port]),
-            .rec_residence (rec_residence[port]),
-            .rec_cf        (rec_cf[port]),
-            .rec_ck        (rec_ck[port]),
-            .rec_ck_mode   (rec_ck_mode[port]),
-            .patch_valid   (patch_valid[port]),
+            .enabled       (column_enabled),
+            .frame_open    (egress_frame_open),
+            .pipe_empty    (egress_pipe_empty),
+            .rec_due       (egress_rec_due),
+            .rec_valid     (egress_rec_valid),
+            .rec_slot      (egress_rec_slot),
+            .rec_residence (egress_rec_residence),
+            .rec_cf        (egress_rec_cf),
+            .rec_ck        (egress_rec_ck),
+            .rec_ck_mode   (egress_rec_ck_mode),
+            .patch_valid   (column_patch_valid),
             .patch_slot    (patch_slot),
             .patch_cf      (patch_cf),
             .patch_ck      (patch_ck),
@@ -424,32 +505,32 @@ module tsu (
             .verdict_kind  (port == 0 ? verdict_kind : 2'd0),
             .reply_data    (port == 0 ? reply_data : 160'd0),
             .reply_count   (port == 0 ? reply_count : 3'd0),
-            .in_valid      (input_valid[port]),
-            .in_data       (input_data[port]),
-            .in_ctrl       (input_ctrl[port]),
+            .in_valid      (egress_in_valid),
+            .in_data       (egress_in_data),
+            .in_ctrl       (egress_in_ctrl),
             .out_write     (out_write),
             .out_data      (out_data),
             .out_ctrl      (out_ctrl),
             .tx_fill_high  (tx_fill_high),
             .tx_fill_low   (tx_fill_low),
             .tx_up         (tx_up),
-            .count_late    (count_late[port]),
-            .count_range   (count_range[port]),
-            .count_drop    (count_drop[port])
+            .count_late    (egress_count_late),
+            .count_range   (egress_count_range),
+            .count_drop    (egress_count_drop)
         );
 
         tsu_port u_port (
-            .core_clk     (clk_gated[port]),
-            .rx_clk       (pin_rx_clk[port]),
+            .core_clk     (column_clk),
+            .rx_clk       (column_rx_clk),
             .tx_clk       (tx_clk),
             .scan_clk     (scan_clk),
             .core_rst_n   (column_rst_n),
-            .rx_rst_n     (pin_rx_rst_n[port]),
+            .rx_rst_n     (column_rx_rst_n),
             .tx_rst_n     (tx_rst_n),
             .test_mode    (test_mode),
             .scan_en      (scan_en),
-            .scan_in      (scan_in[20 + 8*port +: 8]),
-            .scan_out     (scan_out[20 + 8*port +: 8]),
+            .scan_in      (column_scan_in),
+            .scan_out     (part_scan_out),
             .tod          (column_tod),
             .rx_latency   (column_rx_latency),
             .events_enable(column_events_enable),
@@ -464,17 +545,17 @@ module tsu (
             .rx_drop      (part_rx_drop),
             .its_ts       (part_its_ts),
             .its_valid    (part_its_valid),
-            .rx_data      (pin_rx_data[port]),
-            .rx_ctrl      (pin_rx_ctrl[port]),
-            .rx_valid     (pin_rx_valid[port]),
-            .rx_lane_wr   (pin_rx_lane_wr[port]),
-            .rx_lane_sel  (pin_rx_lane_sel[port]),
-            .rx_lane_depth(pin_rx_lane_depth[port]),
-            .rx_am_sync   (pin_rx_am_sync[port]),
-            .rx_am_lane   (pin_rx_am_lane[port]),
-            .rx_am_slip   (pin_rx_am_slip[port]),
-            .tx_data      (pin_tx_data[port]),
-            .tx_ctrl      (pin_tx_ctrl[port])
+            .rx_data      (column_rx_data),
+            .rx_ctrl      (column_rx_ctrl),
+            .rx_valid     (column_rx_valid),
+            .rx_lane_wr   (column_rx_lane_wr),
+            .rx_lane_sel  (column_rx_lane_sel),
+            .rx_lane_depth(column_rx_lane_depth),
+            .rx_am_sync   (column_rx_am_sync),
+            .rx_am_lane   (column_rx_am_lane),
+            .rx_am_slip   (column_rx_am_slip),
+            .tx_data      (part_tx_data),
+            .tx_ctrl      (part_tx_ctrl)
         );
     end
 
