@@ -581,9 +581,9 @@ module tsu_egress #(
 
     // Descriptors
 
-    // Patches and replies are kept in four entries by the low slot bits. An entry is
-    // needed from its arrival (cycle 12 or later) to its last byte at the merge (cycle 28
-    // at most), and four minimum frames take at least 20 cycles.
+    // Patches and replies share four entries chosen by the low slot bits. A frame reads its
+    // entry until its last changed byte passes the merge, and the frame four slots later
+    // starts at least 20 cycles after it and cannot fill the entry before that.
 
     logic [2:0]   alloc_slot;
     logic [7:0]   desc_expected;
