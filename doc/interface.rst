@@ -93,7 +93,7 @@ Egress interface
 
 A beat is taken in every cycle in which ``eg{n}_valid`` and ``eg{n}_ready`` are both high. From the beat with the Start character through the beat with the Terminate character, ``eg{n}_valid`` must be high in every cycle in which ``eg{n}_ready`` is high. Between frames ``eg{n}_valid`` may be low. ``eg{n}_ts`` is read in the cycle in which the Start beat is taken and is ignored otherwise.
 
-``eg{n}_ready`` is high in 25 cycles of every 32, with its seven low cycles spread over the 32 (never two low cycles in a row). This matches the transmit rate of 781.25 MHz. The pacer may take one extra slot, or skip one, to hold the TX FIFO at its set occupancy. A skipped slot never makes two low cycles in a row either. ``eg{n}_ready`` is low while ``core_rst_n`` is low, while the port's transmit path is in reset or restarting, and while the port is disabled (port 0 excepted, see Configuration).
+``eg{n}_ready`` is high in 25 cycles of every 32, with its seven low cycles spread over the 32 (never two low cycles in a row). This matches the transmit rate of 781.25 MHz. The pacer may take one extra slot, or skip one, to hold the TX FIFO at its set occupancy. Two such adjustments are at least 32 cycles apart, so any 32 consecutive cycles hold 24, 25 or 26 ready cycles, and a skipped slot never makes two low cycles in a row either. ``eg{n}_ready`` is low while ``core_rst_n`` is low, while the port's transmit path is in reset or restarting, and while the port is disabled (port 0 excepted, see Configuration).
 
 Every beat taken on ``eg{n}`` leaves on ``tx{n}`` in the same order. A ready cycle in which the switch offers no beat (between frames) is carried as a beat of Idle characters. The latency from the cycle in which a beat is taken to the cycle in which it enters the partition is exactly 24 core cycles.
 

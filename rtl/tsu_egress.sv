@@ -138,7 +138,7 @@ module tsu_egress #(
     logic       ready_next;
 
     logic [4:0] pacer_phase;
-    logic       pacer_adjusted;
+    logic [4:0] pacer_holdoff;
     logic       pacer_add;
     logic       pacer_skip;
     logic       pacer_slot;
@@ -153,9 +153,9 @@ module tsu_egress #(
     // Keep the input running until the open frame ends after a disable
     assign run_next = enabled || (run && open_after);
 
-    // Adjust by at most one slot in a 32-cycle window
-    assign pacer_add  = fill_low && !pacer_adjusted && pacer_low(pacer_phase);
-    assign pacer_skip = fill_high && !fill_low && !pacer_adjusted && pacer_middle(pacer_phase);
+    // Space adjustments 32 cycles apart, so any 32 consecutive cycles hold at most one
+    assign pacer_add  = fill_low && pacer_holdoff == 5'd0 && pacer_low(pacer_phase);
+    assign pacer_skip = fill_high && !fill_low && pacer_holdoff == 5'd0 && pacer_middle(pacer_phase);
     assign pacer_slot = pacer_low(pacer_phase) ? pacer_add : !pacer_skip;
 
     // Port 0 stays paced while disabled so that configuration frames still reach tsu_cfg
@@ -181,11 +181,15 @@ module tsu_egress #(
 
     always_ff @(posedge clk_free) begin
         if (!rst_n) begin
-            pacer_phase    <= 5'd0;
-            pacer_adjusted <= 1'b0;
+            pacer_phase   <= 5'd0;
+            pacer_holdoff <= 5'd0;
         end else begin
-            pacer_phase    <= pacer_phase + 5'd1;
-            pacer_adjusted <= pacer_phase != 5'd31 && (pacer_adjusted || pacer_add || pacer_skip);
+            pacer_phase <= pacer_phase + 5'd1;
+            if (pacer_add || pacer_skip) begin
+                pacer_holdoff <= 5'd31;
+            end else if (pacer_holdoff != 5'd0) begin
+                pacer_holdoff <= pacer_holdoff - 5'd1;
+            end
         end
     end
 
