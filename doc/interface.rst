@@ -104,7 +104,7 @@ Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat pro
 
 A Start in any other lane is not stamped and is counted in RX_DROPn, once per beat however many such Starts the beat holds. So is a Start that finds the event FIFO full, and one received while the receive side is restarting. A Start received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen at all. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
 
-The accuracy of a stamp is set by the crossing from ``rx_clk{n}`` into ``core_clk``: the stamp lies between the true time and the true time plus 2 ns.
+The accuracy of a stamp is set by the crossing from ``rx_clk{n}`` into ``core_clk``. With the reset value of RX_LATENCYn, the stamp lies between the true time and the true time plus 2 ns, where the true time is the counter's value in the core cycle during which the ``rx_clk{n}`` edge that sampled the Start beat occurred, corrected as above.
 
 Partition ``tsu_port``
 ----------------------
@@ -218,8 +218,8 @@ address  name              access  reset         function
 0x000    ID                RO      0x54530001    block identifier
 0x004    PORT_ENABLE       RW      0x0000000F    bit n enables port n
 0x008    STATUS            RO      -             [3:0] port n active (gate open and running), [10:8] armed time writes (incr, step, set), [12] counter running
-0x00C    EGRESS_LATENCY    RW      design value  added to the departure time
-0x010+4n RX_LATENCYn       RW      design value  subtracted from port n's ingress stamps
+0x00C    EGRESS_LATENCY    RW      0x0024851F    added to the departure time (36.52 ns)
+0x010+4n RX_LATENCYn       RW      0x00080000    subtracted from port n's ingress stamps (8 ns)
 0x020+4n ASYMMETRYn        RW      0             signed, added to the correctionField on port n
 0x030    TIME_INCR_SUB     shadow  0             increment below 2^-16 ns, in units of 2^-48 ns
 0x034    TIME_INCR_LO      shadow  0x00010000    increment bits 31:0 (1.0 ns)

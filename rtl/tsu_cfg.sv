@@ -28,10 +28,10 @@ module tsu_cfg (
     output logic [2:0]   reply_count
 );
 
-    // Design values in 2^-16 ns: 24 egress cycles plus the partition's core
-    // stages, TX FIFO at its set occupancy and transmit register (31.4 ns), and
-    // the receive tap to stamp path (8 ns).
-    localparam logic [31:0] EGRESS_LATENCY_RESET = 32'h001F_6666;
+    // Design values in 2^-16 ns. Egress: 24 cycles to the partition, one to write
+    // the TX FIFO, six entries at 1.28 ns and three transmit stages (36.52 ns).
+    // Receive: the tap to stamp path (8 ns).
+    localparam logic [31:0] EGRESS_LATENCY_RESET = 32'h0024_851F;
     localparam logic [31:0] RX_LATENCY_RESET = 32'h0008_0000;
 
     localparam logic [31:0] BLOCK_ID = 32'h5453_0001;
