@@ -523,6 +523,10 @@ module tsu_cfg (
     // Writes behind a pending read wait until that read has been answered
     assign commit_step = commit_valid && commit_reads_ahead == 3'd0;
     assign commit_final = commit_step && commit_index == commit_last;
+
+    // A write frame that ends while the previous one is still committing is
+    // refused and counted. Frames of 64 bytes or more end at least five cycles
+    // apart, which is enough for five entries.
     assign commit_overrun = write_accept && commit_valid && !commit_final;
 
     // Count a rejected frame one cycle later, off the FCS compare path
