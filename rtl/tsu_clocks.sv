@@ -21,8 +21,8 @@ module tsu_clocks (
 );
 
     // The status flags lag the enables through the partition's synchronizers and
-    // registers by up to about 20 cycles, so a port closes only after this many
-    // quiet cycles in a row.
+    // registers by up to about 20 cycles, so a port closes only after 32 quiet
+    // cycles in a row.
     localparam logic [4:0] QUIET_LAST = 5'd31;
 
     // Hold the enables back after port_clear until tx_up has fallen, so that the
