@@ -83,6 +83,7 @@ clk, rst_n                  in
 in_valid                    in     a beat was taken on ``eg0`` in this cycle (cycle b+1 for beat b)
 in_data[127:0], in_ctrl     in     that beat
 port_enable[3:0]            out    PORT_ENABLE
+port0_enabled               in     ``egress_enabled[0]``, delayed inside to the cycle in which port 0 admits a frame
 port_active[3:0]            in     for STATUS
 egress_latency[31:0]        out
 rx_latency[3:0][31:0]       out    packed as ``rx_latency[32*n+31:32*n]``
@@ -96,7 +97,7 @@ reply_data[159:0]           out    entry i's reply data in bits ``32*i+31:32*i``
 reply_count[2:0]            out    number of entries
 ==========================  =====  =================================================================
 
-A frame whose kind is ``reply`` gets status 0x80 and its entries' data fields replaced. The port 0 egress unit applies this at its merge stage exactly as a patch, at wire offsets it derives from the Start lane.
+Kind 3 is given exactly when port 0 was disabled as the frame was admitted, and ``tsu_cfg`` counts DROP0 itself (port 0's ``count_drop`` stays 0). A frame whose kind is ``reply`` gets status 0x80 and its entries' data fields replaced. The port 0 egress unit applies this at its merge stage exactly as a patch, at wire offsets it derives from the Start lane.
 
 Egress port ``tsu_egress``
 --------------------------
@@ -130,7 +131,7 @@ tx_fill_high, tx_fill_low, tx_up  in  from the partition (registered here)
 count_late, count_range, count_drop  out  one-cycle pulses
 ==========================  =====  =================================================================
 
-``rec_ck_mode`` is 0 for no checksum (layer 2), 1 to update it, 2 for an IPv4 zero checksum that stays zero.
+``tsu_egress`` has one parameter, ``PORT`` (0 to 3), which the top sets. ``rec_ck_mode`` is 0 for no checksum (layer 2), 1 to update it, 2 for an IPv4 zero checksum that stays zero.
 
 The schedule for the worst header (two VLAN tags, IPv6, Start in lane 0) is: beat b is written to the delay buffer in cycle b+1, the extractor's verdict by cycle 8, the record at ``tsu_correct``'s input in cycle 9, granted by cycle 12, the patch back in cycle 18, registered at the merge in cycle 19, and beat b at the merge in cycle b+20. The first changed byte (the UDP checksum) is in beat 4. The output leaves the unit in cycle 23 and enters the partition's input register in cycle 24.
 
@@ -161,7 +162,7 @@ clk, rst_n                  in
 in_valid                    in     beat leaving the merge
 in_data[127:0], in_ctrl     in     the merged beat
 in_diff[127:0]              in     old XOR new data of that beat (0 where unchanged)
-out_valid, out_data, out_ctrl   out   the beat with its FCS corrected, a fixed number of cycles later (at most 3)
+out_valid, out_data, out_ctrl   out   the beat with its FCS corrected, exactly 3 cycles later, from registers
 ==========================  =====  =================================================================
 
 ``tsu_fcs`` carries the CRC-32 of the difference from the first changed beat of a frame, advances it over every later beat, and XORs it into the FCS, which it finds as the four bytes before the Terminate character. A frame with no difference passes unchanged.
