@@ -273,7 +273,7 @@ Resets
 
 Each reset clears only its own domain.
 
-``core_rst_n`` clears the whole core side: counter, registers, ports' egress pipelines and the partitions' core sides. While it is low every regional gate is open so that gated flops see it, and every ``eg{n}_ready`` and ``its{n}_valid`` is low. It is synchronized to ``core_clk`` at the root, and the block is out of reset four cycles after it rises.
+``core_rst_n`` clears the whole core side: counter, registers, ports' egress pipelines and the partitions' core sides. While it is low every regional gate is open so that gated flops see it. Every ``eg{n}_ready`` and ``its{n}_valid`` falls within three core cycles after ``core_rst_n`` falls, as the reset reaches the logic behind it, and stays low until the block is out of reset. It is synchronized to ``core_clk`` at the root, and the block is out of reset four cycles after it rises.
 
 ``rx_rst_n{n}`` clears port n's receive tap, start detection and lane tracker. The event FIFO between ``rx_clk{n}`` and ``core_clk`` is restarted by a request and acknowledge handshake, so neither side reads a stale or partial pointer. A Start received while the receive side is restarting is not stamped and is counted in RX_DROPn. One received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. After a reset of ten core cycles or more, the first Start that is stamped is the one sampled at the sixth ``rx_clk{n}`` edge after ``rx_rst_n{n}`` rises (two more edges when a synchronizer resolves late). Stamps of frames received before the reset are delivered.
 

@@ -320,6 +320,9 @@ module tsu (
     // Port columns
 
     for (genvar port = 0; port < 4; port++) begin : g_column
+        // Select port 0 by a constant, which Icarus elaborates correctly
+        localparam bit CONFIG_COLUMN = port == 0;
+
         logic         column_rst_n;
         logic [95:0]  column_tod;
         logic [31:0]  column_rx_latency;
@@ -427,7 +430,7 @@ module tsu (
         // Instance pins go through local nets, because Icarus does not connect a
         // pin to an array element picked by the loop index
         assign column_clk = clk_gated[port];
-        assign column_input_clk = port == 0 ? clk_root : clk_gated[port];
+        assign column_input_clk = CONFIG_COLUMN ? clk_root : clk_gated[port];
         assign column_eg_data = pin_eg_data[port];
         assign column_eg_ctrl = pin_eg_ctrl[port];
         assign column_eg_ts = pin_eg_ts[port];
@@ -501,10 +504,10 @@ module tsu (
             .patch_slot    (patch_slot),
             .patch_cf      (patch_cf),
             .patch_ck      (patch_ck),
-            .verdict_valid (port == 0 ? verdict_valid : 1'b0),
-            .verdict_kind  (port == 0 ? verdict_kind : 2'd0),
-            .reply_data    (port == 0 ? reply_data : 160'd0),
-            .reply_count   (port == 0 ? reply_count : 3'd0),
+            .verdict_valid (CONFIG_COLUMN ? verdict_valid : 1'b0),
+            .verdict_kind  (CONFIG_COLUMN ? verdict_kind : 2'd0),
+            .reply_data    (CONFIG_COLUMN ? reply_data : 160'd0),
+            .reply_count   (CONFIG_COLUMN ? reply_count : 3'd0),
             .in_valid      (egress_in_valid),
             .in_data       (egress_in_data),
             .in_ctrl       (egress_in_ctrl),
