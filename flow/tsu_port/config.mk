@@ -26,8 +26,12 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
-export DIE_AREA = 0 0 68.04 47.25
-export CORE_AREA = 1.08 1.08 66.96 46.17
+# The core is sized for 62% utilization once routed: 2,142 um2 synthesized
+# (TX_FIFO_DEPTH 12), times 1.13 measured up to detailed placement and about
+# 1.06 more for the clock tree, hold buffers and routed repair, is 2,570 um2
+# in a core of 4,153 um2. A wide, low outline keeps the top's die near 2:1.
+export DIE_AREA = 0 0 74.034 59.94
+export CORE_AREA = 1.08 1.08 72.954 58.86
 export POST_FLOORPLAN_TCL = $(TSU_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(TSU_ROOT)/flow/tsu_port/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,140 @@
+# Trakai-TSU build
+
+FLOW_HOME ?= /opt/orfs/flow
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+WORK := $(ROOT)/build/flow
+NUM_CORES := 4
+
+# Flops map to DFFHQN, which has a scan twin, and never to DFFHQx4. SLVT is
+# kept out of synthesis and left to repair after it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tsu/config.mk
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+
+PORT_RESULTS := $(WORK)/results/asap7/tsu_port/base
+PORT_LOGS := $(WORK)/logs/asap7/tsu_port/base
+TOP_RESULTS := $(WORK)/results/asap7/tsu/base
+PORT_VIEWS := build/tsu_port/views
+BLOCK_VIEWS := $(WORK)/results/asap7/tsu_tsu_port/base
+
+RTL := $(wildcard rtl/*.sv)
+COMMON := flow/common/sync_list.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+	flow/common/connect_supplies.tcl
+PORT_SETTINGS := flow/tsu_port/config.mk flow/tsu_port/pins.tcl flow/tsu_port/pdn.tcl \
+	constraints/tsu_port_func.sdc $(COMMON)
+TOP_SETTINGS := flow/tsu/config.mk flow/tsu/macros.tcl flow/tsu/clock_root.tcl flow/tsu/pins.tcl \
+	flow/tsu/pdn.tcl constraints/tsu_func.sdc $(COMMON)
+
+.PHONY: help synth-tsu_port place-tsu_port views-tsu_port synth-tsu place-tsu ci-place \
+	check-floorplan check-floorplan-fails report-place images clean-flow
+
+# help: list the targets
+help:
+	@grep -E '^# [a-z_-]+:' $(lastword $(MAKEFILE_LIST)) | sed 's/^# //'
+
+# synth-tsu_port: synthesize the partition (build/tsu_port/synth.v)
+synth-tsu_port: build/tsu_port/synth.v
+
+build/tsu_port/synth.v: $(RTL) $(PORT_SETTINGS)
+	$(PORT_FLOW) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	mkdir -p $(@D)
+	cp $(PORT_RESULTS)/1_2_yosys.v $@
+
+# place-tsu_port: floorplan, scan and place the partition (build/tsu_port/placed.odb)
+place-tsu_port: build/tsu_port/placed.odb
+
+build/tsu_port/placed.odb: build/tsu_port/synth.v
+	$(PORT_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-place
+	cp $(PORT_RESULTS)/3_place.odb $@
+
+# views-tsu_port: write the partition's abstract, one corner per session (build/tsu_port/views)
+views-tsu_port: $(PORT_VIEWS)/tsu_port.lef
+
+$(PORT_VIEWS)/tsu_port.lef: build/tsu_port/placed.odb flow/common/write_views.tcl
+	for corner in slow fast typical; do \
+		$(PORT_FLOW) CORNERS=$$corner TSU_ODB=$(ROOT)/$< TSU_VIEWS=$(ROOT)/$(PORT_VIEWS) \
+			RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	mkdir -p $(BLOCK_VIEWS)
+	cp $(PORT_VIEWS)/tsu_port.lef $(BLOCK_VIEWS)/tsu_port.lef
+	cp $(PORT_VIEWS)/tsu_port_slow.lib $(BLOCK_VIEWS)/tsu_port_slow.lib
+	cp $(PORT_VIEWS)/tsu_port_fast.lib $(BLOCK_VIEWS)/tsu_port_fast.lib
+	cp $(PORT_VIEWS)/tsu_port_typical.lib $(BLOCK_VIEWS)/tsu_port_typ.lib
+
+# synth-tsu: synthesize the top against the partition's views (build/tsu/synth.v)
+synth-tsu: build/tsu/synth.v
+
+build/tsu/synth.v: $(RTL) $(TOP_SETTINGS) $(PORT_VIEWS)/tsu_port.lef
+	$(TOP_FLOW) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# place-tsu: floorplan, scan and place the top (build/tsu/placed.odb)
+place-tsu: build/tsu/placed.odb
+
+build/tsu/placed.odb: build/tsu/synth.v
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-place
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# ci-place: take the partition through global placement (build/tsu_port/placed_gp.odb) and fail on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
+CI_FLOW = $(PORT_FLOW) FLOW_VARIANT=ci
+CI_RESULTS := $(WORK)/results/asap7/tsu_port/ci
+CI_LOGS := $(WORK)/logs/asap7/tsu_port/ci
+
+ci-place:
+	$(CI_FLOW) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	$(CI_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p build/tsu_port
+	cp $(CI_RESULTS)/3_3_place_gp.odb build/tsu_port/placed_gp.odb
+	if grep -E 'not found' $(CI_LOGS)/1_synth.log; then echo "ci-place: the flow's constraints name a missing object"; exit 1; fi
+	for mode in func shift; do \
+		log=$(CI_LOGS)/ci_$$mode.log; \
+		rm -f $$log; \
+		$(CI_FLOW) CORNERS=slow TSU_ODB=$(CI_RESULTS)/3_3_place_gp.odb \
+			TSU_SDC=$(ROOT)/constraints/tsu_port_$$mode.sdc \
+			RUN_SCRIPT=$(ROOT)/flow/common/check_ci.tcl RUN_LOG_NAME_STEM=ci_$$mode run > /dev/null 2>&1; \
+		grep -E '^CHECK ' $$log; \
+		if grep -E 'not found|^CHECK .* FAIL|ERROR' $$log; then echo "ci-place: $$mode failed"; exit 1; fi; \
+		if [ "$$(grep -c -E '^CHECK .* PASS' $$log)" != 3 ]; then echo "ci-place: a $$mode check did not run"; exit 1; fi; \
+	done
+	@echo "ci-place: PASS"
+
+# check-floorplan: hold both placed levels and their settings to the floorplan and scan targets
+check-floorplan:
+	TSU_LEVEL=tsu_port TSU_ODB=$(PORT_RESULTS)/3_place.odb TSU_SETTINGS=flow/tsu_port/config.mk \
+		$(OPENROAD) scripts/check_floorplan.tcl
+	TSU_LEVEL=tsu TSU_ODB=$(TOP_RESULTS)/3_place.odb TSU_SETTINGS=flow/tsu/config.mk \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+# check-floorplan-fails: show that the check fails on partition settings with the wrong top layer
+check-floorplan-fails:
+	mkdir -p $(WORK)/bad
+	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/tsu_port/config.mk > $(WORK)/bad/config.mk
+	if TSU_LEVEL=tsu_port TSU_ODB=$(PORT_RESULTS)/3_place.odb TSU_SETTINGS=$(WORK)/bad/config.mk \
+		$(OPENROAD) scripts/check_floorplan.tcl; then \
+		echo "check-floorplan-fails: the check passed on bad settings"; exit 1; \
+	fi
+	@echo "check-floorplan-fails: the check failed on bad settings, as expected"
+
+# report-place: placed timing per clock at SS in func, with cell counts and the worst paths
+report-place:
+	$(PORT_FLOW) CORNERS=slow TSU_ODB=$(PORT_RESULTS)/3_place.odb TSU_SDC=$(ROOT)/constraints/tsu_port_func.sdc \
+		RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+	$(TOP_FLOW) CORNERS=slow TSU_ODB=$(TOP_RESULTS)/3_place.odb TSU_SDC=$(ROOT)/constraints/tsu_func.sdc \
+		RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+
+# images: save a layout picture of each placed level (build/flow/*_placed.png)
+images:
+	QT_QPA_PLATFORM=offscreen TSU_ODB=$(PORT_RESULTS)/3_place.odb TSU_IMAGE=$(WORK)/tsu_port_placed.png \
+		openroad -no_init -gui -exit flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen TSU_ODB=$(TOP_RESULTS)/3_place.odb TSU_IMAGE=$(WORK)/tsu_placed.png \
+		openroad -no_init -gui -exit flow/common/save_image.tcl
+
+# clean-flow: remove every flow result of both levels
+clean-flow:
+	rm -rf $(WORK) build/tsu_port build/tsu
