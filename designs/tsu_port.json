@@ -31,7 +31,7 @@
   "model": "model/tsu_model_pkg.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/tsu_port/config.mk", "sdc": ["constraints/tsu_port.sdc"]},
+  "flow": {"config": "flow/tsu_port/config.mk", "sdc": ["constraints/tsu_port_func.sdc", "constraints/tsu_port_shift.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": ["IEEE 802.3 clause 82 (100GBASE-R PCS)", "IEEE 1588-2019 Precision Time Protocol"]}
 }
