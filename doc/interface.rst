@@ -19,7 +19,7 @@ bits      field       meaning
 15:0      fraction    units of 2^-16 ns; bit 0 is the step epoch in every stamp
 ========  ==========  ===========================================================
 
-Durations (residence time, latencies, asymmetry, step) are counted in units of 2^-16 ns. Every sum or difference of times wraps at 10^9 ns, with a carry into or a borrow from the seconds. Bit 0 of the fraction is not part of the time. It carries the step epoch, which toggles at every applied step or set, so any comparison of two times ignores it.
+T(c) is the time counter's value in core cycle c (see Time of day). Durations (residence time, latencies, asymmetry, step) are counted in units of 2^-16 ns. Every sum or difference of times wraps at 10^9 ns, with a carry into or a borrow from the seconds. Bit 0 of the fraction is not part of the time. It carries the step epoch, which toggles at every applied step or set, so any comparison of two times ignores it.
 
 Streams
 ~~~~~~~
