@@ -352,14 +352,14 @@ module tsu_egress #(
     // The sum is kept unwrapped past 10^9 ns and the seconds difference absorbs the carry,
     // so the departure time needs no select of its own.
 
-    logic [30:0]        latency_lane8;
+    logic [31:0]        latency_lane8;
     logic               stamp_valid;
     logic               stamp_lane8;
     logic [95:0]        stamp_ts;
 
     logic               epoch_differs;
-    logic [46:0]        departure_sum;
-    logic [30:0]        departure_offset;
+    logic [47:0]        departure_sum;
+    logic [31:0]        departure_offset;
     logic [47:0]        seconds_diff;
     logic signed [49:0] stamp_shifted;
     logic signed [49:0] step_removed;
@@ -383,7 +383,7 @@ module tsu_egress #(
     logic               residence_ok;
 
     always_ff @(posedge clk_port) begin
-        latency_lane8 <= 31'((egress_latency + LANE8_DELAY) >> 1);
+        latency_lane8 <= egress_latency + LANE8_DELAY;
     end
 
     // Take the stamp with the Start beat
@@ -401,11 +401,12 @@ module tsu_egress #(
     end
 
     // Form the departure sum from T(0) and the step-corrected stamp
-    // Bit 0 of every time is the epoch, so it is cleared in the departure as well.
+    // Bit 0 of T(0) and of the stamp is the epoch and counts as 0, while the
+    // latency keeps its full precision.
     assign epoch_differs    = tod[0] != stamp_ts[0];
     assign step_removed     = epoch_differs && !last_was_set ? {{2{last_step[47]}}, last_step} : 50'sd0;
-    assign departure_offset = stamp_lane8 ? latency_lane8 : egress_latency[31:1];
-    assign departure_sum    = tod[47:1] + {16'd0, departure_offset};
+    assign departure_offset = stamp_lane8 ? latency_lane8 : egress_latency;
+    assign departure_sum    = {tod[47:1], 1'b0} + {16'd0, departure_offset};
     assign seconds_diff     = tod[95:48] - stamp_ts[95:48];
     assign stamp_shifted    = $signed({2'b00, stamp_ts[47:1], 1'b0}) + step_removed;
 
@@ -418,7 +419,7 @@ module tsu_egress #(
     end
 
     always_ff @(posedge clk_port) begin
-        sum_departure   <= {departure_sum, 1'b0};
+        sum_departure   <= departure_sum;
         sum_seconds     <= seconds_diff;
         sum_stamp       <= stamp_shifted;
         sum_set_crossed <= epoch_differs && last_was_set;
