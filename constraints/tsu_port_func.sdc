@@ -69,11 +69,9 @@ set_output_delay {*}$outside -max 768 $tx_outputs
 set_output_delay {*}$outside -min 0 $tx_outputs
 
 # Scan ports
-# scan_in is static in this mode and only reaches the SI pins of the first
-# flop of each chain. Each gets the budget of its chain's clock so that those
-# pins are not left unconstrained. The flow's TSU_SCAN_PLAN puts chains 0 to 5
-# on core_clk, 6 on rx_clk and 7 on tx_clk. In the flow every scan port
-# gets its shift budget.
+# In the flow every scan port gets its shift budget. In func scan_in is held
+# at 0, since it reaches only the SI pins of the first flops, which scan_en = 0
+# deselects.
 if {$flow} {
     set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max 2000 [get_ports {scan_in* scan_en}]
@@ -81,16 +79,7 @@ if {$flow} {
     set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
     set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
-    set outside [at_mean_arrival core_clk]
-    set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-    set_input_delay {*}$outside -max 600 $core_chains
-    set_input_delay {*}$outside -min 0 $core_chains
-    set outside [at_mean_arrival rx_clk]
-    set_input_delay {*}$outside -max 768 [get_ports {scan_in[6]}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_in[6]}]
-    set outside [at_mean_arrival tx_clk]
-    set_input_delay {*}$outside -max 768 [get_ports {scan_in[7]}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_in[7]}]
+    set_case_analysis 0 [get_ports scan_in*]
 }
 
 # Asynchronous resets

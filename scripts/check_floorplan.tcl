@@ -393,7 +393,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The constraints give each scan_in the budget of the domain that the plan names
+# Each chain must hold the domain that the plan names for it
 set planned {}
 foreach entry [dict get $settings TSU_SCAN_PLAN] {
     lassign [split $entry :] domain count

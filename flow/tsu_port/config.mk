@@ -43,8 +43,12 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(TSU_ROOT)/flow/common/scan_stitch.tcl
-export TSU_SCAN_PLAN = core_clk:6 rx_clk:1 tx_clk:1
 export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/common/connect_supplies.tcl
+
+# Scan chains by clock domain, in scan_in order
+# Eight chains cannot hold 3,466 scan flops at 400 each. This split keeps the
+# longest chain at 460 flops (tx_clk).
+export TSU_SCAN_PLAN = core_clk:6 rx_clk:1 tx_clk:1
 
 # Views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
