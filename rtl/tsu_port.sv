@@ -47,6 +47,9 @@ module tsu_port #(
     logic         rx_clock;
     logic         tx_clock;
     logic         rx_reset_n;
+    logic         rx_reset_last;
+    logic         rx_reset_prior;
+    logic         rx_start_reset_n;
     logic         tx_reset_n;
 
     logic         core_reset_n;
@@ -115,6 +118,19 @@ module tsu_port #(
         .rst_n_out(rx_reset_n)
     );
 
+    // Hold the reset off the start path for two edges
+    // A Start already in the tap or the detector when rx_rst_n falls was received
+    // before the reset, so it must still reach the event FIFO. The tap itself
+    // takes the reset at once. The late reset lasts as many edges as the early
+    // one, so the shortest reset still restarts the event FIFO, and it ends at
+    // most one edge after it.
+    always_ff @(posedge rx_clock) begin
+        rx_reset_last  <= rx_reset_n;
+        rx_reset_prior <= rx_reset_last;
+    end
+
+    assign rx_start_reset_n = rx_reset_prior || (rx_reset_last && rx_reset_n);
+
     tsu_reset_sync u_tx_reset_sync (
         .clk      (tx_clock),
         .rst_n_in (tx_rst_n),
@@ -180,7 +196,7 @@ module tsu_port #(
 
     tsu_sof u_sof (
         .clk          (rx_clock),
-        .rst_n        (rx_reset_n),
+        .rst_n        (rx_start_reset_n),
         .tap_data     (tap_data),
         .tap_ctrl     (tap_ctrl),
         .tap_valid    (tap_valid),
@@ -194,7 +210,7 @@ module tsu_port #(
 
     tsu_lanes u_lanes (
         .clk           (rx_clock),
-        .rst_n         (rx_reset_n),
+        .rst_n         (rx_start_reset_n),
         .tap_valid     (tap_valid),
         .tap_lane_wr   (tap_lane_wr),
         .tap_lane_sel  (tap_lane_sel),
@@ -211,7 +227,7 @@ module tsu_port #(
         .WIDTH(9)
     ) u_event_fifo (
         .write_clk  (rx_clock),
-        .write_rst_n(rx_reset_n),
+        .write_rst_n(rx_start_reset_n),
         .write_valid(event_write),
         .write_data ({event_stamp, start_lane8, start_depth, event_drop}),
         .write_ready(event_ready),
