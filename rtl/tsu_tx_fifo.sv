@@ -52,6 +52,7 @@ module tsu_tx_fifo #(
     logic [BITS-1:0] read_kept;
     logic [BITS-1:0] core_level;
     logic            write_take;
+    logic            tx_running;
 
     logic            tx_req;
     logic            tx_ack;
@@ -157,6 +158,17 @@ module tsu_tx_fifo #(
         end
     end
 
+    // See the transmit reset at once
+    // The handshake request leaves the transmit side only after its pointer has
+    // settled, which is too late for tx_up, so the reset level crosses on its own.
+    tsu_sync #(
+        .WIDTH(1)
+    ) u_tx_reset_sync (
+        .clk(core_clk),
+        .d  (tx_rst_n),
+        .q  (tx_running)
+    );
+
     // Report the level to the egress pacer
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -164,7 +176,7 @@ module tsu_tx_fifo #(
             fill_high <= 1'b0;
             fill_low  <= 1'b0;
         end else begin
-            tx_up     <= core_live;
+            tx_up     <= core_live && tx_running;
             fill_high <= core_live && core_level > BITS'(HIGH_LEVEL);
             fill_low  <= core_live && core_level < BITS'(LOW_LEVEL);
         end
