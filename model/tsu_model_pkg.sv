@@ -71,8 +71,12 @@ package tsu_model_pkg;
         logic [31:0] data[5];
     } cfg_frame_t;
 
+    // Functions stay out of line: Verilator would otherwise copy them into every caller of the
+    // testbench, and its build would take many minutes
+
     // CRC-32 of IEEE 802.3
     function automatic logic [31:0] crc32(bytes_t data, int first, int count);
+        /*verilator no_inline_task*/
         logic [31:0] crc;
         crc = 32'hFFFFFFFF;
         for (int i = first; i < first + count; i++) begin
@@ -85,18 +89,21 @@ package tsu_model_pkg;
 
     // Read the FCS, sent least significant byte first
     function automatic logic [31:0] fcs_of(bytes_t frame);
+        /*verilator no_inline_task*/
         int n;
         n = frame.size();
         return {frame[n-1], frame[n-2], frame[n-3], frame[n-4]};
     endfunction
 
     function automatic bit fcs_good(bytes_t frame);
+        /*verilator no_inline_task*/
         if (frame.size() < 4)
             return 0;
         return crc32(frame, 0, frame.size() - 4) == fcs_of(frame);
     endfunction
 
     function automatic void put_fcs(ref bytes_t frame, input logic [31:0] fcs);
+        /*verilator no_inline_task*/
         int n;
         n = frame.size();
         frame[n-4] = fcs[7:0];
@@ -107,6 +114,7 @@ package tsu_model_pkg;
 
     // Replace the FCS of a frame whose bytes changed, keeping any error it had
     function automatic void mend_fcs(ref bytes_t frame, input bytes_t old_frame);
+        /*verilator no_inline_task*/
         logic [31:0] error;
         int          n;
         n = frame.size();
@@ -116,6 +124,7 @@ package tsu_model_pkg;
 
     // Add a signed duration to a time, wrapping at one second
     function automatic logic [95:0] time_add(logic [95:0] t, logic signed [63:0] duration);
+        /*verilator no_inline_task*/
         logic signed [65:0] sub;
         logic [47:0]        seconds;
         seconds = t[95:48];
@@ -133,6 +142,7 @@ package tsu_model_pkg;
 
     // Difference a - b in 2^-16 ns, saturated far outside one second
     function automatic logic signed [63:0] time_diff(logic [95:0] a, logic [95:0] b);
+        /*verilator no_inline_task*/
         logic signed [47:0] seconds;
         logic signed [63:0] sub;
         seconds = $signed(a[95:48] - b[95:48]);
@@ -144,17 +154,14 @@ package tsu_model_pkg;
         return 64'(seconds) * $signed({16'd0, SECOND}) + sub;
     endfunction
 
-    // Make a time from seconds, ns and fraction
-    function automatic logic [95:0] make_time(logic [47:0] seconds, logic [31:0] ns, logic [15:0] fraction);
-        return {seconds, ns, fraction};
-    endfunction
-
     function automatic logic [95:0] without_epoch(logic [95:0] t);
+        /*verilator no_inline_task*/
         return {t[95:1], 1'b0};
     endfunction
 
     // Ones' complement sum of two words
     function automatic logic [15:0] ones_add(logic [15:0] a, logic [15:0] b);
+        /*verilator no_inline_task*/
         logic [16:0] sum;
         sum = {1'b0, a} + {1'b0, b};
         return sum[15:0] + {15'd0, sum[16]};
@@ -162,6 +169,7 @@ package tsu_model_pkg;
 
     // Update a UDP checksum for a new correctionField by RFC 1624 equation 3
     function automatic logic [15:0] checksum_update(logic [15:0] old_ck, logic [63:0] old_cf, logic [63:0] new_cf);
+        /*verilator no_inline_task*/
         logic [15:0] sum;
         sum = ~old_ck;
         for (int w = 0; w < 4; w++) begin
@@ -172,34 +180,41 @@ package tsu_model_pkg;
     endfunction
 
     function automatic logic [15:0] get16(bytes_t f, int offset);
+        /*verilator no_inline_task*/
         return {f[offset], f[offset+1]};
     endfunction
 
     function automatic logic [31:0] get32(bytes_t f, int offset);
+        /*verilator no_inline_task*/
         return {f[offset], f[offset+1], f[offset+2], f[offset+3]};
     endfunction
 
     function automatic logic [63:0] get64(bytes_t f, int offset);
+        /*verilator no_inline_task*/
         return {get32(f, offset), get32(f, offset + 4)};
     endfunction
 
     function automatic void put16(ref bytes_t f, input int offset, input logic [15:0] value);
+        /*verilator no_inline_task*/
         f[offset]   = value[15:8];
         f[offset+1] = value[7:0];
     endfunction
 
     function automatic void put32(ref bytes_t f, input int offset, input logic [31:0] value);
+        /*verilator no_inline_task*/
         for (int i = 0; i < 4; i++)
             f[offset+i] = value[31-8*i -: 8];
     endfunction
 
     function automatic void put64(ref bytes_t f, input int offset, input logic [63:0] value);
+        /*verilator no_inline_task*/
         for (int i = 0; i < 8; i++)
             f[offset+i] = value[63-8*i -: 8];
     endfunction
 
     // Classify a MAC frame (FCS included) by the PTP event rules
     function automatic ptp_info_t classify(bytes_t f);
+        /*verilator no_inline_task*/
         ptp_info_t   info;
         int          data_end;
         int          p;
@@ -281,6 +296,7 @@ package tsu_model_pkg;
 
     // Add to the correctionField of an event frame, mend its checksum and FCS
     function automatic bytes_t patch_event(bytes_t f, ptp_info_t info, logic signed [63:0] addend);
+        /*verilator no_inline_task*/
         bytes_t      patched;
         logic [63:0] old_cf;
         logic [63:0] new_cf;
@@ -300,12 +316,19 @@ package tsu_model_pkg;
         return patched;
     endfunction
 
-    // Residence time with the step removed, or 0 with valid clear when rejected
+    // Departure time: the counter with bit 0 taken as 0, plus the latencies
+    function automatic logic [95:0] departure_time(logic [95:0] counter, logic [31:0] egress_latency, bit lane8);
+        /*verilator no_inline_task*/
+        return time_add(without_epoch(counter), 64'(egress_latency) + (lane8 ? 64'(LANE8_DELAY) : 64'd0));
+    endfunction
+
+    // Residence time with the step removed, and whether it is accepted
     function automatic logic signed [63:0] residence(logic [95:0] departure, logic [95:0] ingress,
                                                      bit epoch_now, logic signed [47:0] last_step,
                                                      bit last_was_set, output bit valid);
+        /*verilator no_inline_task*/
         logic signed [63:0] value;
-        value = time_diff(without_epoch(departure), without_epoch(ingress));
+        value = time_diff(departure, without_epoch(ingress));
         valid = 1;
         if (ingress[0] != epoch_now) begin
             if (last_was_set)
@@ -319,6 +342,7 @@ package tsu_model_pkg;
 
     // Parse a configuration frame of port 0
     function automatic cfg_frame_t parse_cfg(bytes_t f);
+        /*verilator no_inline_task*/
         cfg_frame_t cfg;
         int         data_end;
         cfg.kind = CFG_NONE;
