@@ -62,6 +62,8 @@ module tsu_tb;
 
     typedef struct {
         logic [95:0] expected;
+        longint      early;
+        longint      late;
         bit          epoch;
         bit          loose;
         bit          optional;
@@ -1001,15 +1003,16 @@ module tsu_tb;
     // ------------------------------------------------------------------
     // Ingress
 
-    // Core cycle during which a moment of the run falls, and whether it is close to an edge
-    function automatic longint cycle_at(realtime moment, output bit near_edge);
+    // Core cycle during which a moment of the run falls, and whether it is close to either edge
+    function automatic longint cycle_at(realtime moment, output bit near_start, output bit near_end);
         longint  k;
         realtime next_start;
         for (k = cycle; k > cycle - 7 && k > 0; k--)
             if (cycle_edge[k % 8] <= moment)
                 break;
         next_start = cycle_edge[k % 8] + core_period;
-        near_edge = (moment - cycle_edge[k % 8]) < 0.003 || (next_start - moment) < 0.003;
+        near_start = (moment - cycle_edge[k % 8]) < 0.003;
+        near_end = (next_start - moment) < 0.003;
         return k;
     endfunction
 
@@ -1018,18 +1021,23 @@ module tsu_tb;
         tap_event_t  tap;
         stamp_t      entry;
         longint      at_cycle;
-        bit          near_edge;
+        bit          near_start;
+        bit          near_end;
         logic signed [63:0] correction;
         while (tap_events.size() > 0 && tap_events[0].tap_time <= $realtime) begin
             tap = tap_events.pop_front();
-            at_cycle = cycle_at(tap.tap_time, near_edge);
+            at_cycle = cycle_at(tap.tap_time, near_start, near_end);
             correction = 64'(RX_LATENCY_RESET) - 64'(model.rx_latency[tap.port]) -
                          64'(tap.depth) * 64'(LANE8_DELAY);
             if (tap.lane8)
                 correction += 64'(LANE8_DELAY);
             entry.expected = time_add(cycle_time[at_cycle % 8], correction);
             entry.epoch = model.epoch;
-            entry.loose = !model.running || near_edge || (at_cycle - last_apply_cycle) < APPLY_WINDOW;
+            entry.loose = !model.running || (at_cycle - last_apply_cycle) < APPLY_WINDOW;
+
+            // An rx edge within a few ps of a core edge may count in either cycle
+            entry.early = near_start ? -longint'(model.incr) : 0;
+            entry.late = near_end ? longint'(model.incr) : 0;
             entry.optional = tap.optional;
             entry.cycle = at_cycle;
             entry.tap_time = tap.tap_time;
@@ -1045,8 +1053,8 @@ module tsu_tb;
         if (entry.loose)
             return 1;
         difference = time_diff(without_epoch(stamp), without_epoch(entry.expected));
-        return difference >= -STAMP_TOLERANCE && difference <= STAMP_WINDOW + STAMP_TOLERANCE &&
-               stamp[0] == entry.epoch;
+        return difference >= entry.early - STAMP_TOLERANCE &&
+               difference <= entry.late + STAMP_WINDOW + STAMP_TOLERANCE && stamp[0] == entry.epoch;
     endfunction
 
     // Check one stamp against the expected ones, in order
