@@ -49,6 +49,8 @@ module tsu_port #(
     logic         rx_reset_n;
     logic         rx_reset_last;
     logic         rx_reset_prior;
+    logic         rx_reset_third;
+    logic         rx_reset_short;
     logic         rx_start_reset_n;
     logic         tx_reset_n;
 
@@ -121,15 +123,17 @@ module tsu_port #(
     // Hold the reset off the start path for two edges
     // A Start already in the tap or the detector when rx_rst_n falls was received
     // before the reset, so it must still reach the event FIFO. The tap itself
-    // takes the reset at once. The late reset lasts as many edges as the early
-    // one, so the shortest reset still restarts the event FIFO, and it ends at
-    // most one edge after it.
+    // takes the reset at once. The start path is released with the tap, except
+    // after a reset of only two edges, which it then takes in the first edge
+    // after the release so that the event FIFO still restarts.
     always_ff @(posedge rx_clock) begin
         rx_reset_last  <= rx_reset_n;
         rx_reset_prior <= rx_reset_last;
+        rx_reset_third <= rx_reset_prior;
     end
 
-    assign rx_start_reset_n = rx_reset_prior || (rx_reset_last && rx_reset_n);
+    assign rx_reset_short   = rx_reset_n && !rx_reset_last && !rx_reset_prior && rx_reset_third;
+    assign rx_start_reset_n = (rx_reset_n || rx_reset_last || rx_reset_prior) && !rx_reset_short;
 
     tsu_reset_sync u_tx_reset_sync (
         .clk      (tx_clock),
