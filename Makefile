@@ -80,8 +80,7 @@ build/tsu/placed.odb: build/tsu/synth.v
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 
-# ci-place: take the partition through global placement (build/tsu_port/placed_gp.odb) and fail on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
+# ci-place: place the partition globally (build/tsu_port/placed_gp.odb), failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 CI_FLOW = $(PORT_FLOW) FLOW_VARIANT=ci
 CI_RESULTS := $(WORK)/results/asap7/tsu_port/ci
 CI_LOGS := $(WORK)/logs/asap7/tsu_port/ci
@@ -116,10 +115,11 @@ check-floorplan-fails:
 	mkdir -p $(WORK)/bad
 	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/tsu_port/config.mk > $(WORK)/bad/config.mk
 	if TSU_LEVEL=tsu_port TSU_ODB=$(PORT_RESULTS)/3_place.odb TSU_SETTINGS=$(WORK)/bad/config.mk \
-		$(OPENROAD) scripts/check_floorplan.tcl; then \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(WORK)/bad/check.log 2>&1; then \
 		echo "check-floorplan-fails: the check passed on bad settings"; exit 1; \
 	fi
-	@echo "check-floorplan-fails: the check failed on bad settings, as expected"
+	grep -E '^CHECK settings/max_routing_layer FAIL' $(WORK)/bad/check.log
+	@echo "check-floorplan-fails: the check failed on the wrong layer, as expected"
 
 # report-place: placed timing per clock at SS in func, with cell counts and the worst paths
 report-place:

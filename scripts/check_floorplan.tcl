@@ -235,7 +235,7 @@ if {$level eq "tsu"} {
     verdict partitions [expr {[llength $problems] == 0}] "[llength $problems] problems [lrange $problems 0 5]"
 
     set problems {}
-    set halo [dict get $settings TSU_MACRO_HALO]
+    set halo [dict get $settings MACRO_ROWS_HALO_X]
     set macros {}
     foreach entry $memories {
         lassign $entry port inst
@@ -277,17 +277,30 @@ if {$level eq "tsu"} {
             }
         }
         foreach partition_box $partition_boxes {
-            if {[$box xMin] < [$partition_box xMax] && [$partition_box xMin] < [$box xMax] &&
-                [$box yMin] < [$partition_box yMax] && [$partition_box yMin] < [$box yMax]} {
+            if {[$box xMin] < [$partition_box xMax] + $margin && [$partition_box xMin] - $margin < [$box xMax] &&
+                [$box yMin] < [$partition_box yMax] + $margin && [$partition_box yMin] - $margin < [$box yMax]} {
                 incr intruders
             }
         }
     }
-    verdict halos [expr {$intruders == 0}] "$intruders cells inside a $halo um macro halo or a partition"
+    verdict halos [expr {$intruders == 0}] "$intruders cells inside a $halo um halo of a macro or partition"
 }
 
 # Scan chains
 proc clock_source {iterm} {
+    global clock_sources
+    set first [$iterm getNet]
+    if {$first ne "NULL" && [info exists clock_sources($first)]} {
+        return $clock_sources($first)
+    }
+    set source [trace_clock $iterm]
+    if {$first ne "NULL"} {
+        set clock_sources($first) $source
+    }
+    return $source
+}
+
+proc trace_clock {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {

@@ -17,6 +17,19 @@ foreach entry $::env(TSU_SCAN_PLAN) {
 # Follow a clock pin back to the input port that clocks it. The root muxes
 # are followed on their functional input (A1) and the gates on CLK.
 proc clock_source {iterm} {
+    global clock_sources
+    set first [$iterm getNet]
+    if {$first ne "NULL" && [info exists clock_sources($first)]} {
+        return $clock_sources($first)
+    }
+    set source [trace_clock $iterm]
+    if {$first ne "NULL"} {
+        set clock_sources($first) $source
+    }
+    return $source
+}
+
+proc trace_clock {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
