@@ -165,7 +165,7 @@ module tsu_tod (
     logic        step_down;
     logic        step_raise;
 
-    assign incr_in_force = (running | sync_q) ? {1'b0, incr} : 49'd0;
+    assign incr_in_force = running ? {1'b0, incr} : 49'd0;
     assign step_wide     = {step_shadow[47], step_shadow};
 
     assign step_sum         = incr_in_force + step_wide;
@@ -285,6 +285,8 @@ module tsu_tod (
     end
 
     // Start, toggle the epoch, keep the step
+    // Running is taken from the pin, beside sync_q, so that the first count falls
+    // in the same step as the operations applied by that tod_sync.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             running      <= 1'b0;
@@ -292,7 +294,7 @@ module tsu_tod (
             last_step    <= 48'd0;
             last_was_set <= 1'b0;
         end else begin
-            if (sync_q) begin
+            if (tod_sync) begin
                 running <= 1'b1;
             end
             if (apply_step || apply_set) begin
