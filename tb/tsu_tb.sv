@@ -279,7 +279,6 @@ module tsu_tb;
     longint  last_apply_cycle;
     bit      checks_on;
     bit      tod_sync_request;
-    bit      model_sync;
     tsu_state model;
 
     // Egress and receive sources, per port
@@ -1141,6 +1140,10 @@ module tsu_tb;
         end
         edge_number = rx_cycles[n] - rx_reset_release[n] + 1;
 
+        // Mark the lanes again once the tracker sees beats after a reset
+        if (edge_number == 3)
+            rx_am_pending[n] = 1;
+
         // Keep a stream of received frames going
         if (rx_auto[n] > 0 && receive[n].lanes.size() < 32 && rx_hold[n] == 0 && !rx_pause[n]) begin
             if (rx_illegal_next[n]) begin
@@ -1390,8 +1393,7 @@ module tsu_tb;
 
             // Advance the model to this cycle
             was_running = model.running;
-            model.tick(model_sync);
-            model_sync = tod_sync;
+            model.tick(tod_sync);
             if (model.applied || (model.running && !was_running)) begin
                 if (trace)
                     $display("bench: time applied for cycle %0d: %h", cycle, model.tod());
@@ -1503,20 +1505,20 @@ module tsu_tb;
         // Read registers whose value the bench cannot know, and return what came back
         task automatic cfg_capture(logic [15:0] addr[$], output logic [31:0] values[$]);
             bytes_t reply;
-            int     count_before;
+            int     replies_before;
             int     waited;
-            count_before = captured.size();
+            replies_before = captured.size();
             exp_capture = 1;
             cfg_read(addr);
             wait_egress_idle(0);
             exp_capture = 0;
             waited = 0;
-            while (captured.size() == count_before && waited < 400 && !finished) begin
+            while (captured.size() == replies_before && waited < 400 && !finished) begin
                 cycles(1);
                 waited++;
             end
             values = {};
-            if (captured.size() == count_before) begin
+            if (captured.size() == replies_before) begin
                 fail("no reply came back for a captured read");
                 return;
             end
@@ -1639,10 +1641,18 @@ module tsu_tb;
         endtask
 
         // Start a run: resets, known latencies and asymmetries, counter running
+        // Start the counter with a set at the first tod_sync, as software starts all sixteen copies
+        task automatic start_counter();
+            cfg_write({ADDR_TIME_SET_FRAC, ADDR_TIME_SET_NS, ADDR_TIME_SET_SEC_LO, ADDR_TIME_SET_SEC_HI},
+                      {32'h0000_4000, 32'd123_456_789, 32'd100, 32'd0});
+            cfg_write1(ADDR_TIME_CTRL, 32'h4);
+            pulse_sync();
+        endtask
+
         task automatic bring_up();
             reset_all();
             configure();
-            pulse_sync();
+            start_counter();
             cycles(8);
         endtask
 
@@ -1813,7 +1823,7 @@ module tsu_tb;
             cfg_read({ADDR_STATUS, ADDR_TIME_REJECT, ADDR_ASYMMETRY + 16'd8});
             wait_egress_idle(0);
             configure();
-            pulse_sync();
+            start_counter();
 
             // Write every writable register and read all of them back
             $display("bench: register writes and reads");
@@ -1933,6 +1943,25 @@ module tsu_tb;
             pulse_sync();
         endtask
 
+        // Apply time operations with Starts taken one, two and three cycles after tod_sync, on
+        // either side of the cycle in which the counter changes
+        task automatic time_apply_edge(logic [2:0] operations);
+            for (int n = 1; n < 4; n++) begin
+                wait_egress_idle(n);
+                source[n].hold = 1;
+                send_event(n, random_egress_frame(), 0, 0);
+            end
+            cfg_write1(ADDR_TIME_CTRL, {29'd0, operations});
+            while (cycle - last_cfg_write_cycle < COMMIT_MARGIN)
+                cycles(1);
+            tod_sync_request = 1;
+            for (int n = 1; n < 4; n++) begin
+                cycles(1);
+                source[n].hold = 0;
+            end
+            cycles(40);
+        endtask
+
         // Time: rate, set, steps, refusals and the rollover on every adder
         task automatic run_time();
             logic [31:0] values[$];
@@ -1961,6 +1990,15 @@ module tsu_tb;
             cfg_write({ADDR_TIME_STEP_LO, ADDR_TIME_STEP_HI}, {32'hCA00_0000, 32'h0000_3B9A});
             cfg_write1(ADDR_TIME_CTRL, 32'h2);
             cfg_read({ADDR_TIME_REJECT, ADDR_STATUS});
+
+            // Steps and a set with Starts next to the cycle that applies them
+            $display("bench: Starts next to an applied step and set");
+            cfg_write({ADDR_TIME_STEP_LO, ADDR_TIME_STEP_HI}, {32'h0123_4567, 32'h0000_0000});
+            time_apply_edge(3'b010);
+            cfg_write({ADDR_TIME_STEP_LO, ADDR_TIME_STEP_HI}, {32'hFEDC_BA98, 32'h0000_FFFF});
+            time_apply_edge(3'b010);
+            cfg_write({ADDR_TIME_SET_NS, ADDR_TIME_SET_FRAC}, {32'd500_000_000, 32'h0});
+            time_apply_edge(3'b100);
 
             // Set, with frames in flight across it
             $display("bench: set");
@@ -2037,12 +2075,23 @@ module tsu_tb;
                 wait_egress_idle(0);
             end
             if (armed_before)
-                fail("a write 15 cycles count_before tod_sync was still not applied by it");
+                fail("a write 15 cycles before tod_sync was still not applied by it");
+
+            // Start without a set after a core reset: the first increment shows in T(s+2)
+            $display("bench: start without a set");
+            drain(4000);
+            core_reset_pulse(8, 1);
+            event_traffic(20, 0);
+            drain(4000);
+            cfg_write({ADDR_RX_DROP, ADDR_RX_DROP + 16'd4, ADDR_RX_DROP + 16'd8, ADDR_RX_DROP + 16'd12},
+                      {32'h0, 32'h0, 32'h0, 32'h0});
+            for (int n = 0; n < 4; n++)
+                rx_drop_unknown[n] = 0;
             finish_run();
         endtask
 
         // Core reset in mid-traffic, short and long, with a beat offered in the first cycle after it
-        task automatic core_reset_pulse(int length);
+        task automatic core_reset_pulse(int length, bit plain_start);
             for (int n = 0; n < 4; n++) begin
                 pace_off(n);
                 mark_lenient(n);
@@ -2086,7 +2135,10 @@ module tsu_tb;
                 send_frame(n, workload_frames[5], 0, residence_plan(0, 0));
             cycles(1);
             configure();
-            pulse_sync();
+            if (plain_start)
+                pulse_sync();
+            else
+                start_counter();
             for (int n = 0; n < 4; n++)
                 pace_on(n);
             frame_ready_check = 1;
@@ -2102,14 +2154,14 @@ module tsu_tb;
                 rx_auto[n] = 1;
             event_traffic(20, 0);
             $display("bench: core reset for one cycle");
-            core_reset_pulse(1);
+            core_reset_pulse(1, 0);
             event_traffic(20, 0);
             $display("bench: core reset for 40 cycles");
-            core_reset_pulse(40);
+            core_reset_pulse(40, 0);
             event_traffic(20, 0);
             drain(4000);
 
-            // Counts made around the reset are not specified, so clear them count_before the final check
+            // Counts made around the reset are not specified, so clear them before the final check
             cfg_write({ADDR_RX_DROP, ADDR_RX_DROP + 16'd4, ADDR_RX_DROP + 16'd8, ADDR_RX_DROP + 16'd12},
                       {32'h0, 32'h0, 32'h0, 32'h0});
             for (int n = 0; n < 4; n++)
@@ -2370,7 +2422,6 @@ module tsu_tb;
         checks_on = 0;
         tod_sync = 0;
         tod_sync_request = 0;
-        model_sync = 0;
         last_apply_cycle = -1000;
         last_cfg_write_cycle = -1000;
         exp_capture = 0;
