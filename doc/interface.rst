@@ -277,4 +277,4 @@ Each reset clears only its own domain.
 
 ``rx_rst_n{n}`` clears port n's receive tap, start detection and lane tracker. The event FIFO between ``rx_clk{n}`` and ``core_clk`` is restarted by a request and acknowledge handshake, so neither side reads a stale or partial pointer. A Start received while the receive side is restarting is not stamped and is counted in RX_DROPn. One received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. After a reset of ten core cycles or more, the first Start that is stamped is the one sampled at the sixth ``rx_clk{n}`` edge after ``rx_rst_n{n}`` rises (two more edges when a synchronizer resolves late). Stamps of frames received before the reset are delivered.
 
-``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream is ended with an Error character. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling and rises within 14 ns of it rising.
+``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream is ended with an Error character. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling and rises within 18 ns of it rising. The rise takes four synchronizer crossings of the restart handshake, each of two or three destination cycles.
