@@ -71,8 +71,8 @@ package tsu_model_pkg;
         logic [31:0] data[5];
     } cfg_frame_t;
 
-    // Functions stay out of line: Verilator would otherwise copy them into every caller of the
-    // testbench, and its build would take many minutes
+    // Keep every function out of line, because Verilator would otherwise copy it into each caller
+    // in the testbench and the build would take many minutes
 
     // CRC-32 of IEEE 802.3
     function automatic logic [31:0] crc32(bytes_t data, int first, int count);

@@ -21,13 +21,13 @@ module tsu_tb;
     localparam int AM_PERIOD       = 24;
     localparam int IN_FLIGHT       = 220;
     localparam int RESTART_SETTLE  = 40;
+    localparam int WATCHDOG_NS     = 60000;
 
     // Fates of a received Start
     localparam int START_STAMPED  = 0;
     localparam int START_OPTIONAL = 1;
     localparam int START_DROPPED  = 2;
     localparam int START_UNSEEN   = 3;
-    localparam int WATCHDOG_NS     = 60000;
 
     // Reset values of the latencies
     localparam logic [31:0] EGRESS_LATENCY_RESET = 32'h0024_851F;
@@ -330,7 +330,7 @@ module tsu_tb;
     longint  measure_count[4];
     longint  measure_seen[4];
 
-    // Ready pacing checks, per port: 0 off, 1 waiting for ready, 2 on
+    // Ready pacing checks, per port (0 off, 1 waiting for ready, 2 on)
     int          pace_state[4];
     logic [31:0] pace_history[4];
     int          pace_fill[4];
@@ -772,7 +772,7 @@ module tsu_tb;
             exp_open_lenient[n] = 1;
     endfunction
 
-    // Close a frame that the switch gave up in a reset; only a cut copy of it may leave
+    // Close a frame that the switch gave up in a reset, of which only a cut copy may leave
     function automatic void abandon_frame(int n);
         chars_t chars;
         if (!exp_open[n])
@@ -794,7 +794,7 @@ module tsu_tb;
             $display("bench: eg%0d gave up the frame taken at cycle %0d", n, exp_cycle[n]);
     endfunction
 
-    // A cut frame that left while the switch was still sending it: compare what is known
+    // Compare a cut frame that left while the switch was still sending it with what is known of it
     function automatic bit cut_open_frame(int n);
         chars_t known;
         int     difference;
@@ -1257,7 +1257,7 @@ module tsu_tb;
     end
 
     // ------------------------------------------------------------------
-    // Core cycle: model, egress drive, expected stream and interface checks
+    // Core cycle
 
     function automatic logic [95:0] stamp_for(plan_t plan, bit lane8);
         logic [95:0] departure;
@@ -1458,7 +1458,8 @@ module tsu_tb;
             #(core_period / 4.0);
         endtask
 
-        // Wait for receive clock edges of one port; Verilator fails on a bit of a vector here
+        // Wait for receive clock edges of one port. Verilator fails on a bit of a vector here, so each
+        // port has its own scalar clock.
         task automatic rx_edges(int n, int count);
             repeat (count) begin
                 case (n)
@@ -1640,7 +1641,7 @@ module tsu_tb;
                 pace_on(n);
         endtask
 
-        // Start a run: resets, known latencies and asymmetries, counter running
+        // Start a run with known latencies and asymmetries and the counter running
         // Start the counter with a set at the first tod_sync, as software starts all sixteen copies
         task automatic start_counter();
             cfg_write({ADDR_TIME_SET_FRAC, ADDR_TIME_SET_NS, ADDR_TIME_SET_SEC_LO, ADDR_TIME_SET_SEC_HI},
@@ -1656,7 +1657,7 @@ module tsu_tb;
             cycles(8);
         endtask
 
-        // End a run: drain, read back every counter and drain again
+        // End a run by reading back every counter
         task automatic finish_run();
             drain(4000);
             if (model.port_enable[0])
@@ -1704,7 +1705,7 @@ module tsu_tb;
             return 1;
         endfunction
 
-        // Workload: every port at line rate in both directions
+        // Every port at line rate in both directions
         task automatic run_workload();
             real bits;
             real lowest;
@@ -1712,8 +1713,8 @@ module tsu_tb;
             for (int n = 0; n < 4; n++)
                 rx_auto[n] = 1;
 
-            // Measure from the first beat on tx{n}: the FIFO starts reading only once it has reached its set
-            // occupancy, so the first data beat out marks that cycle
+            // Measure from the first data beat on tx{n}. The transmit side starts reading only once the TX
+            // FIFO has reached its set occupancy, so that beat marks the cycle.
             measure_cycles = 32 * 90;
             measuring = 1;
             while (!measure_done() && !finished) begin
@@ -1735,7 +1736,7 @@ module tsu_tb;
             finish_run();
         endtask
 
-        // Headers: every directed case on every port, both Start lanes, and the residence limits
+        // Every header case on every port and both Start lanes, then the residence limits
         task automatic run_headers();
             bytes_t frames[$];
             int     flags[$];
@@ -1776,7 +1777,7 @@ module tsu_tb;
             finish_run();
         endtask
 
-        // Collide: records of all four ports in the same cycle, again and again
+        // Records of all four ports in the same cycle, again and again
         task automatic run_collide();
             bytes_t template_frame;
             plan_t  plan;
@@ -1800,7 +1801,7 @@ module tsu_tb;
                     fail($sformatf("collide: only %0d event frames patched on port %0d", events_patched[n], n));
         endtask
 
-        // Config: every register, rejected frames, shared beats and the port 0 disable
+        // Every register, rejected frames, shared beats and the port 0 disable
         task automatic run_config();
             logic [15:0] addr[$];
             logic [31:0] data[$];
@@ -1962,7 +1963,7 @@ module tsu_tb;
             cycles(40);
         endtask
 
-        // Time: rate, set, steps, refusals and the rollover on every adder
+        // Rate, set, steps, refusals and the rollover on every adder
         task automatic run_time();
             logic [31:0] values[$];
             bit          armed_before;
@@ -2355,7 +2356,7 @@ module tsu_tb;
             finish_run();
         endtask
 
-        // Ingress: lanes, deskew, markers, slips, gaps, illegal lanes, and rx clocks 100 ppm apart
+        // Lanes, deskew, markers, slips, gaps, illegal lanes, and rx clocks 100 ppm apart
         task automatic run_ingress();
             int depths[20];
             rx_period[0] = 1.279872;
