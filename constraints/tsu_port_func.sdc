@@ -3,6 +3,7 @@
 # The flow reads this file with TSU_FLOW=1. It then adds scan_clk and leaves
 # test_mode and scan_en free, so that one session repairs both modes.
 set flow [expr {[info exists ::env(TSU_FLOW)] && $::env(TSU_FLOW)}]
+set view [expr {[info exists ::env(TSU_VIEW)] && $::env(TSU_VIEW)}]
 
 source /opt/signoff/sdc.tcl
 
@@ -21,9 +22,15 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk rx_clk tx_clk}]
 
 # Scan clock in the flow
 # In shift the top's root mux puts scan_clk on the core_clk pin too. The muxes
-# pass either scan_clk or the functional clocks, never both.
+# pass either scan_clk or the functional clocks, never both. Timing views
+# (TSU_VIEW=1) define it on scan_clk alone, because write_timing_model would
+# otherwise credit the rx and tx registers' shift clock to the core_clk pin.
 if {$flow} {
-    create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
+    set scan_sources [get_ports {scan_clk core_clk}]
+    if {$view} {
+        set scan_sources [get_ports scan_clk]
+    }
+    create_clock -name scan_clk -period 10000 -add $scan_sources
     set_clock_uncertainty -setup 30 [get_clocks scan_clk]
     set_clock_uncertainty -hold 8 [get_clocks scan_clk]
     set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
@@ -38,9 +45,9 @@ if {!$flow} {
 }
 
 # Drivers and loads
-# Timing views are written with TSU_VIEW=1 and no driving cell, because
-# write_timing_model would add the driver's delay to every clock pin arc.
-if {![info exists ::env(TSU_VIEW)] || !$::env(TSU_VIEW)} {
+# Timing views are written without a driving cell, because write_timing_model
+# would add the driver's delay to every clock pin arc.
+if {!$view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]

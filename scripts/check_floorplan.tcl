@@ -331,6 +331,27 @@ proc trace_clock {iterm} {
     return deep
 }
 
+# Follow an input pin back through repair buffers to a port
+proc buffered_port {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return ""
+}
+
 # Follow a net through repair buffers to the scan data pins it reaches
 proc scan_loads {net} {
     set loads {}
@@ -374,11 +395,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
         lassign [lindex $loads 0] kind inst
         if {$kind eq "gate"} {
             set out [[$inst findITerm Y] getNet]
-            set test_mode [[[$inst findITerm B] getNet] getBTerms]
+            set test_mode [buffered_port [$inst findITerm B]]
             if {[llength [$out getBTerms]] != 1 || [[lindex [$out getBTerms] 0] getName] ne "scan_out\[$index\]"} {
                 lappend problems "chain $index does not end on scan_out\[$index\]"
             }
-            if {[llength $test_mode] != 1 || [[lindex $test_mode 0] getName] ne "test_mode"} {
+            if {$test_mode ne "test_mode"} {
                 lappend problems "chain $index output is not gated by test_mode"
             }
             set ended 1
