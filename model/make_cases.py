@@ -264,6 +264,9 @@ def workload_cases():
     tcp = ipv4_packet(bytes(26), protocol=6)
     udp_other = udp_datagram(bytes(18), IP4_SRC + IP4_DST, 5000, 5000)
     long_payload = bytes((i * 7) & 0xFF for i in range(1482))
+
+    # Carry every byte value as data, the control codes included
+    every_byte = bytes(range(256)) + bytes(range(255, -1, -1))[:34]
     return [
         l2_case("l2_sync", 0x0),
         ipv4_case("ipv4_sync"),
@@ -273,6 +276,7 @@ def workload_cases():
         Frame("ipv4_tcp", with_fcs(ethernet(0x0800, tcp))),
         Frame("ipv4_udp_other", with_fcs(ethernet(0x0800, ipv4_packet(udp_other)))),
         l2_case("l2_follow_up", 0x8, event=False),
+        Frame("ipv4_every_byte", with_fcs(ethernet(0x0800, ipv4_packet(every_byte, protocol=6)))),
         Frame("ipv4_long", with_fcs(ethernet(0x0800, ipv4_packet(long_payload, protocol=6)))),
     ]
 

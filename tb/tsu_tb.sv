@@ -613,6 +613,14 @@ module tsu_tb;
                                                    64'($urandom_range(0, 65535) & 32'hFFFE), gap));
     endfunction
 
+    function automatic bytes_t random_event_template();
+        int index;
+        do
+            index = $urandom_range(0, workload_frames.size() - 1);
+        while (!workload_flags[index][0]);
+        return workload_frames[index];
+    endfunction
+
     function automatic bytes_t random_template();
         return workload_frames[$urandom_range(0, workload_frames.size() - 1)];
     endfunction
@@ -1784,11 +1792,11 @@ module tsu_tb;
             bit     lane8;
             bring_up();
             for (int round = 0; round < 72; round++) begin
-                template_frame = random_template();
+                template_frame = random_event_template();
                 lane8 = $urandom_range(0, 1);
                 for (int n = 0; n < 4; n++) begin
                     if (round % 4 == 3)
-                        template_frame = random_template();
+                        template_frame = random_event_template();
                     plan = residence_plan(64'($urandom_range(100, 900)) * 65536 + 64'($urandom_range(0, 32767) * 2),
                                           0);
                     plan.align = 1;
@@ -1797,7 +1805,7 @@ module tsu_tb;
             end
             finish_run();
             for (int n = 0; n < 4; n++)
-                if (events_patched[n] < 36)
+                if (events_patched[n] < 72)
                     fail($sformatf("collide: only %0d event frames patched on port %0d", events_patched[n], n));
         endtask
 
@@ -2304,6 +2312,9 @@ module tsu_tb;
         endtask
 
         task automatic run_enable();
+
+            // Run the transmit clock 100 ppm slow, so the pacers skip slots to keep the TX FIFOs level
+            tx_period = 1.280128;
             bring_up();
             for (int n = 0; n < 4; n++)
                 rx_auto[n] = 1;
@@ -2363,6 +2374,9 @@ module tsu_tb;
             rx_period[1] = 1.280128;
             rx_period[2] = 1.279872;
             rx_period[3] = 1.280128;
+
+            // Run the transmit clock 100 ppm fast, so the pacers take extra slots to keep the TX FIFOs level
+            tx_period = 1.279872;
             bring_up();
             for (int n = 0; n < 4; n++) begin
                 foreach (depths[i])
