@@ -23,6 +23,10 @@ module tsu_tb;
     localparam int RESTART_SETTLE  = 40;
     localparam int WATCHDOG_NS     = 60000;
 
+    // Reset lengths, in cycles of the reset's own clock
+    localparam int CORE_RESET_LENGTHS[4] = '{1, 2, 5, 40};
+    localparam int TX_RESET_LENGTHS[4]   = '{1, 2, 7, 60};
+
     // Fates of a received Start
     localparam int START_STAMPED  = 0;
     localparam int START_OPTIONAL = 1;
@@ -2162,12 +2166,11 @@ module tsu_tb;
             for (int n = 0; n < 4; n++)
                 rx_auto[n] = 1;
             event_traffic(20, 0);
-            $display("bench: core reset for one cycle");
-            core_reset_pulse(1, 0);
-            event_traffic(20, 0);
-            $display("bench: core reset for 40 cycles");
-            core_reset_pulse(40, 0);
-            event_traffic(20, 0);
+            foreach (CORE_RESET_LENGTHS[i]) begin
+                $display("bench: core reset for %0d cycles", CORE_RESET_LENGTHS[i]);
+                core_reset_pulse(CORE_RESET_LENGTHS[i], 0);
+                event_traffic(16, 0);
+            end
             drain(4000);
 
             // Counts made around the reset are not specified, so clear them before the final check
@@ -2258,17 +2261,13 @@ module tsu_tb;
             bring_up();
             for (int n = 0; n < 4; n++)
                 rx_auto[n] = 1;
-            send_event(1, long_frame, 0, 0);
-            send_event(3, long_frame, 1, 0);
-            event_traffic(6, 0);
-            cycles(40);
-            $display("bench: tx reset for one cycle");
-            tx_reset_pulse(1);
-            send_event(2, long_frame, 0, 0);
-            event_traffic(12, 0);
-            cycles(30);
-            $display("bench: tx reset for 60 cycles");
-            tx_reset_pulse(60);
+            foreach (TX_RESET_LENGTHS[i]) begin
+                send_event(i % 4, long_frame, i % 2, 0);
+                event_traffic(6 + 2 * i, 0);
+                cycles(20 + 10 * i);
+                $display("bench: tx reset for %0d cycles", TX_RESET_LENGTHS[i]);
+                tx_reset_pulse(TX_RESET_LENGTHS[i]);
+            end
             event_traffic(12, 0);
             finish_run();
         endtask
