@@ -7,11 +7,6 @@ set view [expr {[info exists ::env(TSU_VIEW)] && $::env(TSU_VIEW)}]
 
 source /opt/signoff/sdc.tcl
 
-set core_inputs [get_ports {core_rst_n tod* rx_latency* events_enable port_clear eg_data* eg_ctrl* eg_write}]
-set core_outputs [get_ports {tx_fill_high tx_fill_low tx_up core_idle rx_drop its_ts* its_valid}]
-set rx_inputs [get_ports {rx_data* rx_ctrl* rx_valid rx_lane_* rx_am_*}]
-set tx_outputs [get_ports {tx_data* tx_ctrl*}]
-
 # Clocks
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name rx_clk -period 1279.8 [get_ports rx_clk]
@@ -59,6 +54,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Core-side interface, 60% of the period outside
+set core_inputs [get_ports {core_rst_n tod* rx_latency* events_enable port_clear eg_data* eg_ctrl* eg_write}]
+set core_outputs [get_ports {tx_fill_high tx_fill_low tx_up core_idle rx_drop its_ts* its_valid}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 600 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
@@ -66,11 +63,13 @@ set_output_delay {*}$outside -max 600 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Receive tap
+set rx_inputs [get_ports {rx_data* rx_ctrl* rx_valid rx_lane_* rx_am_*}]
 set outside [at_mean_arrival rx_clk]
 set_input_delay {*}$outside -max 768 $rx_inputs
 set_input_delay {*}$outside -min 0 $rx_inputs
 
 # Transmit
+set tx_outputs [get_ports {tx_data* tx_ctrl*}]
 set outside [at_mean_arrival tx_clk]
 set_output_delay {*}$outside -max 768 $tx_outputs
 set_output_delay {*}$outside -min 0 $tx_outputs

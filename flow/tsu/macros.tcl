@@ -56,6 +56,9 @@ set macro_height 33.6
 set gap $::env(TSU_MACRO_GAP)
 set inset $::env(TSU_MACRO_INSET)
 set top [expr {$height - $::env(TSU_MACRO_TOP)}]
+
+# Snap the origin to 2.16 um in y and 0.432 um in x, common multiples of the
+# row and M4 track pitches and of the site and M5 track pitches
 set macro_y [expr {floor(($top - $macro_height) / 2.16) * 2.16}]
 set placed 0
 foreach inst $memories {
