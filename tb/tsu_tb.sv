@@ -90,6 +90,11 @@ module tsu_tb;
         bit         open;
         bit         hold;
 
+        function new();
+            open = 0;
+            hold = 0;
+        endfunction
+
         function void send(bytes_t frame, bit lane8, plan_t plan);
             int target;
             target = lane8 ? 8 : 0;
@@ -313,6 +318,7 @@ module tsu_tb;
     logic [31:0] exp_latency[4];
     bit          exp_capture;
     longint      last_cfg_write_cycle;
+    longint      rx_latency_write_cycle;
     longint      frames_taken[4];
     logic [15:0] frame_count;
     longint      events_patched[4];
@@ -673,8 +679,13 @@ module tsu_tb;
             blank = 1;
             last_cfg_write_cycle = cycle;
             if (cfg.accepted) begin
-                for (int i = 0; i < cfg.count; i++)
+                for (int i = 0; i < cfg.count; i++) begin
                     model.write(cfg.addr[i], cfg.data[i]);
+
+                    // The new latency reaches the stamps at a time the interface leaves open
+                    if ({cfg.addr[i][15:4], 4'd0} == ADDR_RX_LATENCY)
+                        rx_latency_write_cycle = cycle;
+                end
             end else begin
                 model.count(COUNT_CFG_REJECT);
             end
@@ -986,8 +997,9 @@ module tsu_tb;
                 data = tx_data[n];
                 ctrl = tx_ctrl[n];
 
-                // Skip the transmit register's reset value while the reset is active
-                if ((!tx_rst_n || tx_ignore[n] > 0) && ctrl == 16'd0 && data == '0) begin
+                // Skip the transmit register's reset value while the reset is active, but never inside
+                // a frame, where zero bytes are data
+                if ((!tx_rst_n || tx_ignore[n] > 0) && !obs_open[n] && ctrl == 16'd0 && data == '0) begin
                     if (tx_ignore[n] > 0)
                         tx_ignore[n]--;
                     continue;
@@ -1044,7 +1056,8 @@ module tsu_tb;
                 correction += 64'(LANE8_DELAY);
             entry.expected = time_add(cycle_time[at_cycle % 8], correction);
             entry.epoch = model.epoch;
-            entry.loose = !model.running || (at_cycle - last_apply_cycle) < APPLY_WINDOW;
+            entry.loose = !model.running || (at_cycle - last_apply_cycle) < APPLY_WINDOW ||
+                          (at_cycle - rx_latency_write_cycle) < COMMIT_MARGIN;
 
             // An rx edge within a few ps of a core edge may count in either cycle
             entry.early = near_start ? -longint'(model.incr) : 0;
@@ -1698,6 +1711,7 @@ module tsu_tb;
         function automatic bytes_t random_egress_frame();
             bytes_t frame;
             frame = with_correction(random_template(), {$urandom, $urandom} >> $urandom_range(0, 40));
+            frame = pad_frame(frame, frame.size() + $urandom_range(0, 15));
             frame_count++;
             put16(frame, frame.size() - 6, frame_count);
             put_fcs(frame, crc32(frame, 0, frame.size() - 4));
@@ -2046,6 +2060,15 @@ module tsu_tb;
             time_apply(3'b010);
             event_traffic(20, 0);
 
+            // Seconds wrap at 2^48, with stamps that carry upward into the next second on every port
+            $display("bench: seconds wrap");
+            cfg_write({ADDR_RX_LATENCY, ADDR_RX_LATENCY + 16'd4, ADDR_RX_LATENCY + 16'd8, ADDR_RX_LATENCY + 16'd12},
+                      {32'h0, 32'h0, 32'h0, 32'h0});
+            cfg_write({ADDR_TIME_SET_NS, ADDR_TIME_SET_FRAC, ADDR_TIME_SET_SEC_LO, ADDR_TIME_SET_SEC_HI},
+                      {32'd999_999_600, 32'h0, 32'hFFFF_FFFF, 32'h0000_FFFF});
+            time_apply(3'b100);
+            event_traffic(60, 0);
+
             // Rate of +3.0 ppm through the sub-fraction, with refused writes while armed. It comes after
             // the sets and steps, which then need no rule for the sub-fraction sum at a set
             $display("bench: rate +3.0 ppm");
@@ -2312,8 +2335,8 @@ module tsu_tb;
 
         task automatic run_enable();
 
-            // Run the transmit clock 100 ppm slow, so the pacers skip slots to keep the TX FIFOs level
-            tx_period = 1.280128;
+            // Run the transmit clock 0.3% slow, so the pacers skip slots to keep the TX FIFOs level
+            tx_period = 1.28384;
             bring_up();
             for (int n = 0; n < 4; n++)
                 rx_auto[n] = 1;
@@ -2367,6 +2390,28 @@ module tsu_tb;
         endtask
 
         // Lanes, deskew, markers, slips, gaps, illegal lanes, and rx clocks 100 ppm apart
+        // Send Starts in lanes 0 and 8 of every beat for a while, faster than the event FIFO drains. Which
+        // of them find the FIFO full is not known, but every one left out must be counted in RX_DROPn.
+        task automatic start_burst(int n, int beats);
+            rx_pause[n] = 1;
+            while (receive[n].lanes.size() > 0)
+                rx_edges(n, 1);
+            rx_optional_all[n] = 1;
+            repeat (beats) begin
+                receive[n].lanes.push_back(START);
+                repeat (6)
+                    receive[n].lanes.push_back(9'h055);
+                receive[n].lanes.push_back(TERMINATE);
+            end
+            repeat (4)
+                receive[n].lanes.push_back(IDLE);
+            while (receive[n].lanes.size() > 0)
+                rx_edges(n, 1);
+            rx_edges(n, 24);
+            rx_optional_all[n] = 0;
+            rx_pause[n] = 0;
+        endtask
+
         task automatic run_ingress();
             int depths[20];
             rx_period[0] = 1.279872;
@@ -2374,8 +2419,8 @@ module tsu_tb;
             rx_period[2] = 1.279872;
             rx_period[3] = 1.280128;
 
-            // Run the transmit clock 100 ppm fast, so the pacers take extra slots to keep the TX FIFOs level
-            tx_period = 1.279872;
+            // Run the transmit clock 0.3% fast, so the pacers take extra slots to keep the TX FIFOs level
+            tx_period = 1.27616;
             bring_up();
             for (int n = 0; n < 4; n++) begin
                 foreach (depths[i])
@@ -2395,6 +2440,8 @@ module tsu_tb;
                 end
                 if (step % 8 == 0)
                     event_traffic(2, 0);
+                if (step % 10 == 5)
+                    start_burst(step % 4, 12 + step);
                 cycles(40);
             end
             foreach (depths[i])
@@ -2438,6 +2485,7 @@ module tsu_tb;
         tod_sync_request = 0;
         last_apply_cycle = -1000;
         last_cfg_write_cycle = -1000;
+        rx_latency_write_cycle = -1000;
         exp_capture = 0;
         frame_ready_check = 1;
         measuring = 0;
