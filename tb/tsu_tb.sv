@@ -288,6 +288,7 @@ module tsu_tb;
     longint  last_apply_cycle;
     bit      checks_on;
     bit      tod_sync_request;
+    bit      trace;
     tsu_state model;
 
     // Egress and receive sources, per port
@@ -308,9 +309,6 @@ module tsu_tb;
     bytes_t      exp_bytes[4];
     logic [95:0] exp_departure[4];
     longint      exp_cycle[4];
-    logic [63:0] trace_cf[4][$];
-    longint      trace_cycle[4][$];
-    bit          trace;
     logic [95:0] exp_ingress[4];
     bit          exp_epoch[4];
     logic signed [47:0] exp_last_step[4];
@@ -322,6 +320,9 @@ module tsu_tb;
     longint      frames_taken[4];
     logic [15:0] frame_count;
     longint      events_patched[4];
+    longint      lenient_until[4];
+    logic [63:0] trace_cf[4][$];
+    longint      trace_cycle[4][$];
 
     // Observed transmit stream, per port
     bit      obs_open[4];
@@ -350,6 +351,8 @@ module tsu_tb;
     bit          rx_disabled[4];
     longint      ready_low_from;
     longint      ready_low_until;
+    int          open_low_run[4];
+    bit          frame_ready_check;
 
     // Ingress generator and expected stamps, per port
     int         rx_auto[4];
@@ -365,9 +368,6 @@ module tsu_tb;
     int         rx_hold[4];
     bit         rx_pause[4];
     int         rx_am_jump[4];
-    longint     lenient_until[4];
-    int         open_low_run[4];
-    bit         frame_ready_check;
     bit         rx_illegal_next[4];
     bit         rx_start_next[4];
     longint     rx_reset_release[4];
@@ -1098,6 +1098,9 @@ module tsu_tb;
             void'(stamps[n].pop_front());
             if (!rx_drop_unknown[n])
                 model.count(COUNT_RX_DROP + n);
+            if (trace)
+                $display("bench: its%0d has no stamp for the Start sampled at %0t, which may be left out", n,
+                         entry.tap_time);
         end
         if (stamps[n].size() == 0) begin
             fail($sformatf("its%0d: unexpected stamp %h", n, stamp));
