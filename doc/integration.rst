@@ -61,7 +61,7 @@ Your receive logic pairs ``its{n}_ts`` with received frames in order. A Start th
 Scan
 ----
 
-The block has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``. Chains 0 to 19 hold the top's flops, and chains 20+8n to 27+8n those of partition ``u_port{n}``. Drive ``test_mode`` and ``scan_en`` high and shift on ``scan_clk``. No chain holds more than about 400 flops, so a load takes about 4 us at 100 MHz. The scan flops have only an inverted output, so a pattern is inverted once per flop along a chain, and you must take the length of each chain from the netlist. Synchronizer flops are not on the chains. In ``func``, tie ``test_mode`` and ``scan_en`` low, and ``scan_out`` then reads 0.
+The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's flops, and chains 42+10n to 51+10n those of partition ``g_column[n].u_port``. Drive ``test_mode`` and ``scan_en`` high and shift on ``scan_clk``. No chain holds more than about 400 flops, so a load takes about 4 us at 100 MHz. The scan flops have only an inverted output, so a pattern is inverted once per flop along a chain, and you must take the length of each chain from the netlist. Synchronizer flops are not on the chains. In ``func``, tie ``test_mode`` and ``scan_en`` low, and ``scan_out`` then reads 0.
 
 Only ``shift`` is a timed test mode. A capture cycle on ``scan_clk`` (``test_mode`` high, ``scan_en`` low) is not constrained, and paths between the former clock domains are not checked for hold in it.
 

@@ -56,11 +56,11 @@ tx_rst_n            in     transmit reset, active low, asynchronous
 tod_sync            in     core_clk pulse that applies armed time writes
 test_mode           in     0 in ``func``, 1 in ``shift``
 scan_en             in     0 in ``func``, 1 in ``shift``
-scan_in[51:0]       in     scan chain inputs
-scan_out[51:0]      out    scan chain outputs, 0 while ``test_mode`` is 0
+scan_in[81:0]       in     scan chain inputs
+scan_out[81:0]      out    scan chain outputs, 0 while ``test_mode`` is 0
 ==================  =====  ===================================================================
 
-Scan chains 0 to 19 belong to the top's own flops. Chains 20+8n to 27+8n are the chains of partition ``u_portn``.
+Scan chains 0 to 41 belong to the top's own flops. Chains 42+10n to 51+10n are the chains of partition n (``g_column[n].u_port``). Every chain holds at most 400 flops of one clock domain.
 
 Per port (n = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -123,8 +123,8 @@ rx_rst_n            in     async       receive reset, active low
 tx_rst_n            in     async       transmit reset, active low
 test_mode           in     static      scan mode
 scan_en             in     static      scan shift enable
-scan_in[7:0]        in     scan_clk    scan chain inputs
-scan_out[7:0]       out    scan_clk    scan chain outputs, 0 while ``test_mode`` is 0
+scan_in[9:0]        in     scan_clk    scan chain inputs
+scan_out[9:0]       out    scan_clk    scan chain outputs, 0 while ``test_mode`` is 0
 tod[95:0]           in     core_clk    time copy, ``TOD_COPY_DELAY`` cycles behind the counter
 rx_latency[31:0]    in     core_clk    RX_LATENCY of this port (static)
 events_enable       in     core_clk    0 stops new receive events

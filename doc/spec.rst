@@ -293,11 +293,11 @@ An odb script turns every flop into an ``SDFH`` scan flop. These have only a QN 
 ==============  ======  ================  ========================
 level           chains  capacity (flops)  expected flops
 ==============  ======  ================  ========================
-top             20      8,000             about 7,000
-each partition  8       3,200             from the first synthesis
+top             42      16,800            16,686 at the first synthesis
+each partition  10      4,000             3,466 at the first synthesis
 ==============  ======  ================  ========================
 
-The partition's chains are shared out between its ``core_clk``, ``rx_clk`` and ``tx_clk`` flops in proportion to their counts. A load of 400 flops takes 4 us at 100 MHz.
+The plan's 20 and 8 chains were resized after the first synthesis, which gave the top 2.4 times its planned flops. The partition's ten chains are shared out as seven on ``core_clk``, one on ``rx_clk`` and two on ``tx_clk``, in proportion to their counts. A load of 400 flops takes 4 us at 100 MHz.
 
 Timing plan
 -----------
@@ -356,7 +356,7 @@ gate-enable slack per gate, SS and FF  positive in both modes                   
 SLVT share                             32% at most                                     cell report on the routed database
 crossing of columns 1 and 2            about 70% of tracks at most                     global-route congestion of the top
 flat timing across the hierarchy       no violation                                    flat timing script at both corners
-scan shift                             every one of the 52 chains passes               shift simulation
+scan shift                             every one of the 82 chains passes               shift simulation
 control outputs after reset            none unknown                                    four-state simulation (Icarus)
 ``port_bits_per_cycle``                at least 99.8                                   workload run of the testbench
 =====================================  ==============================================  =====================================================

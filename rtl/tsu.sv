@@ -19,9 +19,9 @@ module tsu (
     input  logic         scan_en,
     // Chains 0 to 19 are stitched into the top by the flow
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [51:0]  scan_in,
+    input  logic [81:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [51:0]  scan_out,
+    output logic [81:0]  scan_out,
 
     input  logic [127:0] eg0_data,
     input  logic [15:0]  eg0_ctrl,
@@ -358,7 +358,7 @@ module tsu (
         logic         egress_count_late;
         logic         egress_count_range;
         logic         egress_count_drop;
-        logic [7:0]   part_scan_out;
+        logic [9:0]   part_scan_out;
         logic [127:0] part_tx_data;
         logic [15:0]  part_tx_ctrl;
         logic         column_clk;
@@ -371,7 +371,7 @@ module tsu (
         logic         column_patch_valid;
         logic         column_rx_clk;
         logic         column_rx_rst_n;
-        logic [7:0]   column_scan_in;
+        logic [9:0]   column_scan_in;
         logic [127:0] column_rx_data;
         logic [15:0]  column_rx_ctrl;
         logic         column_rx_valid;
@@ -439,7 +439,7 @@ module tsu (
         assign column_patch_valid = patch_valid[port];
         assign column_rx_clk = pin_rx_clk[port];
         assign column_rx_rst_n = pin_rx_rst_n[port];
-        assign column_scan_in = scan_in[20 + 8*port +: 8];
+        assign column_scan_in = scan_in[42 + 10*port +: 10];
         assign column_rx_data = pin_rx_data[port];
         assign column_rx_ctrl = pin_rx_ctrl[port];
         assign column_rx_valid = pin_rx_valid[port];
@@ -466,7 +466,7 @@ module tsu (
         assign count_late[port] = egress_count_late;
         assign count_range[port] = egress_count_range;
         assign count_drop[port] = egress_count_drop;
-        assign scan_out[20 + 8*port +: 8] = part_scan_out;
+        assign scan_out[42 + 10*port +: 10] = part_scan_out;
         assign pin_tx_data[port] = part_tx_data;
         assign pin_tx_ctrl[port] = part_tx_ctrl;
         assign core_idle[port] = column_core_idle;
@@ -563,6 +563,6 @@ module tsu (
     end
 
     // The flow stitches the top's own chains and gates their outputs with test_mode
-    assign scan_out[19:0] = '0;
+    assign scan_out[41:0] = '0;
 
 endmodule

@@ -12,8 +12,8 @@ module tsu_port #(
     input  logic         tx_rst_n,
     input  logic         test_mode,
     input  logic         scan_en,
-    input  logic [7:0]   scan_in,
-    output logic [7:0]   scan_out,
+    input  logic [9:0]   scan_in,
+    output logic [9:0]   scan_out,
 
     input  logic [95:0]  tod,
     input  logic [31:0]  rx_latency,
@@ -96,7 +96,7 @@ module tsu_port #(
     logic         unread;
     assign unread = scan_en || |scan_in || rx_latency[0];
     // verilator lint_on UNUSEDSIGNAL
-    assign scan_out = 8'd0;
+    assign scan_out = 10'd0;
 
     // Clocks and resets
     tsu_clock_mux u_rx_clock_mux (

@@ -51,11 +51,11 @@ foreach inst [$block getInsts] {
 # Level targets
 if {$level eq "tsu_port"} {
     set top_layer M6
-    set chain_count 8
+    set chain_count 10
     set placed_target 58.5
 } else {
     set top_layer M7
-    set chain_count 20
+    set chain_count 42
     set placed_target ""
 }
 set chain_limit 400

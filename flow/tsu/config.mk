@@ -69,4 +69,4 @@ export POST_GLOBAL_PLACE_TCL = $(TSU_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/common/connect_supplies.tcl
 
 # Scan chains by clock domain, in scan_in order
-export TSU_SCAN_PLAN = core_clk:20
+export TSU_SCAN_PLAN = core_clk:42

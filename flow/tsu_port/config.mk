@@ -48,7 +48,7 @@ export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/common/connect_supplies.tcl
 # Scan chains by clock domain, in scan_in order
 # Eight chains cannot hold 3,466 scan flops at 400 each. This split keeps the
 # longest chain at 460 flops (tx_clk).
-export TSU_SCAN_PLAN = core_clk:6 rx_clk:1 tx_clk:1
+export TSU_SCAN_PLAN = core_clk:7 rx_clk:1 tx_clk:2
 
 # Views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

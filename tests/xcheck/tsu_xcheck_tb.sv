@@ -30,7 +30,7 @@ module tsu_xcheck_tb;
     logic [3:0]  rx_rst_n   = 4'b0;
     logic        tx_rst_n   = 1'b0;
 
-    logic [51:0] scan_out;
+    logic [81:0] scan_out;
     logic [3:0]  eg_ready;
     logic [3:0]  its_valid;
     logic [3:0][95:0]  its_ts;
@@ -70,7 +70,7 @@ module tsu_xcheck_tb;
         .tod_sync      (1'b0),
         .test_mode     (1'b0),
         .scan_en       (1'b0),
-        .scan_in       (52'd0),
+        .scan_in       (82'd0),
         .scan_out      (scan_out),
 
         .eg0_data      (128'd0),
@@ -190,7 +190,7 @@ module tsu_xcheck_tb;
             end
 
             // Require scan_out at 0, since test_mode is 0
-            for (int chain = 0; chain < 52; chain++) begin
+            for (int chain = 0; chain < 82; chain++) begin
                 if (scan_out[chain] !== 1'b0) begin
                     fail($sformatf("scan_out[%0d]", chain), scan_out[chain]);
                 end
