@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS (0.63 V, 100 C) in ``func`` with 5% derates and the clock uncertainties, ideal clocks and placement parasitics, as the flow's placed report gives it. Hold, overflow and DRC are not measured before the clock tree and routing, which no run has reached yet, so those columns read "not run".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - RTL, flow
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - r01
+     - both
+     - synthesis
+     - 7014308, cae155d
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - tsu_port 2,142 um2; tsu 24,230 um2 with blocks and macros
+   * - r02
+     - tsu_port
+     - detailed placement
+     - cae155d, f34454b
+     - core_clk +15.8, rx_clk +390.5, tx_clk +326.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,424 um2 of cells, 58.4% of a 4,153 um2 core
+   * - r03
+     - tsu
+     - detailed placement, views written with core_clk arcs on the scan pins
+     - cae155d, f34454b
+     - core_clk -692.4 (tx_clk outputs and false partition arcs)
+     - -781,670
+     - not run
+     - not run
+     - not run
+     - 13,849 um2 of cells
+   * - r04
+     - tsu
+     - detailed placement
+     - cae155d, df2ce78
+     - core_clk -39.1, rx_clk +292.8, tx_clk +829.5
+     - -1,233 (93 endpoints)
+     - not run
+     - not run
+     - not run
+     - 13,846 um2 of cells, 50.0% of the band
+   * - r05
+     - tsu
+     - global route of r04 for the centre corridor
+     - cae155d, df2ce78
+     - not timed
+     - not timed
+     - not run
+     - see record
+     - not run
+     - as r04
+
+Records: ``r01-first-synthesis.rst`` and ``r02-r05-placement.rst``. Layout pictures of r02 and r04 are in ``images/``.
