@@ -158,8 +158,8 @@ module tsu_tb;
     logic         tod_sync;
     logic         test_mode;
     logic         scan_en;
-    logic [51:0]  scan_in;
-    logic [51:0]  scan_out;
+    logic [81:0]  scan_in;
+    logic [81:0]  scan_out;
     logic [127:0] eg_data[4];
     logic [15:0]  eg_ctrl[4];
     logic [95:0]  eg_ts[4];
@@ -1711,6 +1711,15 @@ module tsu_tb;
         endfunction
 
         // Give every frame its own count in the two bytes before the FCS, so that no two are alike
+        // Pad a frame so that its Terminate falls in lanes 0 to 7, leaving lane 8 for the next Start
+        function automatic bytes_t end_in_low_lanes(bytes_t frame, bit lane8);
+            int length;
+            length = frame.size();
+            while (((lane8 ? 16 : 8) + length) % 16 > 7)
+                length++;
+            return pad_frame(frame, length + 16 * $urandom_range(0, 1));
+        endfunction
+
         function automatic bytes_t random_egress_frame();
             bytes_t frame;
             frame = with_correction(random_template(), {$urandom, $urandom} >> $urandom_range(0, 40));
@@ -1790,6 +1799,13 @@ module tsu_tb;
                     while (source[0].lanes.size() > 160 || source[3].lanes.size() > 160)
                         cycles(1);
                 end
+            end
+
+            // Event frames that share their first and last beats with their neighbours
+            $display("bench: event frames sharing beats");
+            for (int n = 0; n < 4; n++) begin
+                for (int i = 0; i < 8; i++)
+                    send_event(n, end_in_low_lanes(random_event_template(), i > 0), i > 0, 0);
             end
 
             // Residence at and beyond its limits
@@ -2251,7 +2267,7 @@ module tsu_tb;
         endtask
 
         // Transmit reset in mid-traffic, short and long
-        task automatic tx_reset_pulse(int length);
+        task automatic tx_reset_pulse(int length, int settle);
             @(posedge tx_clk);
             #(tx_period / 4.0);
             for (int n = 0; n < 4; n++) begin
@@ -2275,7 +2291,9 @@ module tsu_tb;
                 $display("bench: tx_rst_n high in cycle %0d", posedges);
             for (int n = 0; n < 4; n++)
                 tx_ignore[n] = 3;
-            cycles(RESTART_SETTLE);
+            cycles(settle);
+            if (settle < RESTART_SETTLE)
+                return;
             for (int n = 0; n < 4; n++)
                 pace_on(n);
             cycles(300);
@@ -2292,8 +2310,14 @@ module tsu_tb;
                 event_traffic(6 + 2 * i, 0);
                 cycles(20 + 10 * i);
                 $display("bench: tx reset for %0d cycles", TX_RESET_LENGTHS[i]);
-                tx_reset_pulse(TX_RESET_LENGTHS[i]);
+                tx_reset_pulse(TX_RESET_LENGTHS[i], RESTART_SETTLE);
             end
+
+            // Reset the transmit side again while its restart is still under way
+            $display("bench: tx reset during the restart of the last one");
+            event_traffic(8, 0);
+            tx_reset_pulse(2, 6);
+            tx_reset_pulse(3, RESTART_SETTLE);
             event_traffic(12, 0);
             finish_run();
         endtask
@@ -2444,7 +2468,7 @@ module tsu_tb;
                 if (step % 8 == 0)
                     event_traffic(2, 0);
                 if (step % 10 == 5)
-                    start_burst(step % 4, 12 + step);
+                    start_burst(step / 10, 12 + step);
                 cycles(40);
             end
             foreach (depths[i])
@@ -2484,7 +2508,6 @@ module tsu_tb;
         posedges = 0;
         frame_count = 0;
         checks_on = 0;
-        tod_sync = 0;
         tod_sync_request = 0;
         last_apply_cycle = -1000;
         last_cfg_write_cycle = -1000;
