@@ -212,32 +212,124 @@ Register map
 
 Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns unless stated.
 
-=======  ================  ======  ============  ==============================================================
-address  name              access  reset         function
-=======  ================  ======  ============  ==============================================================
-0x000    ID                RO      0x54530001    block identifier
-0x004    PORT_ENABLE       RW      0x0000000F    bit n enables port n
-0x008    STATUS            RO      -             [3:0] port n active (gate open and running), [10:8] armed time writes (incr, step, set), [12] counter running
-0x00C    EGRESS_LATENCY    RW      0x0024851F    added to the departure time (36.52 ns)
-0x010+4n RX_LATENCYn       RW      0x00080000    subtracted from port n's ingress stamps (8 ns)
-0x020+4n ASYMMETRYn        RW      0             signed, added to the correctionField on port n
-0x030    TIME_INCR_SUB     shadow  0             increment below 2^-16 ns, in units of 2^-48 ns
-0x034    TIME_INCR_LO      shadow  0x00010000    increment bits 31:0 (1.0 ns)
-0x038    TIME_INCR_HI      shadow  0             increment bits 47:32 in [15:0]
-0x03C    TIME_STEP_LO      shadow  0             step bits 31:0
-0x040    TIME_STEP_HI      shadow  0             step bits 47:32 in [15:0], two's complement
-0x044    TIME_SET_FRAC     shadow  0             [15:0] fraction of the set value
-0x048    TIME_SET_NS       shadow  0             ns of the set value
-0x04C    TIME_SET_SEC_LO   shadow  0             seconds bits 31:0
-0x050    TIME_SET_SEC_HI   shadow  0             seconds bits 47:32 in [15:0]
-0x054    TIME_CTRL         RW      0             write: [0] arm increment, [1] arm step, [2] arm set; read: armed bits
-0x080+4n ERR_LATEn         RC      0             patches that missed their beat
-0x090+4n ERR_RANGEn        RC      0             residence rejected (negative, one second or more, across a set)
-0x0A0+4n DROPn             RC      0             frames dropped while port n was disabled
-0x0B0+4n RX_DROPn          RC      0             Starts that were not stamped
-0x0C0    CFG_REJECT        RC      0             configuration frames rejected
-0x0C4    TIME_REJECT       RC      0             time writes rejected
-=======  ================  ======  ============  ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ID
+     - RO
+     - 0x54530001
+     - block identifier
+   * - 0x004
+     - PORT_ENABLE
+     - RW
+     - 0x0000000F
+     - bit n enables port n
+   * - 0x008
+     - STATUS
+     - RO
+     - -
+     - [3:0] port n active (gate open and running), [10:8] armed time writes (incr, step, set), [12] counter running
+   * - 0x00C
+     - EGRESS_LATENCY
+     - RW
+     - 0x0024851F
+     - added to the departure time (36.52 ns)
+   * - 0x010+4n
+     - RX_LATENCYn
+     - RW
+     - 0x00080000
+     - subtracted from port n's ingress stamps (8 ns)
+   * - 0x020+4n
+     - ASYMMETRYn
+     - RW
+     - 0
+     - signed, added to the correctionField on port n
+   * - 0x030
+     - TIME_INCR_SUB
+     - shadow
+     - 0
+     - increment below 2^-16 ns, in units of 2^-48 ns
+   * - 0x034
+     - TIME_INCR_LO
+     - shadow
+     - 0x00010000
+     - increment bits 31:0 (1.0 ns)
+   * - 0x038
+     - TIME_INCR_HI
+     - shadow
+     - 0
+     - increment bits 47:32 in [15:0]
+   * - 0x03C
+     - TIME_STEP_LO
+     - shadow
+     - 0
+     - step bits 31:0
+   * - 0x040
+     - TIME_STEP_HI
+     - shadow
+     - 0
+     - step bits 47:32 in [15:0], two's complement
+   * - 0x044
+     - TIME_SET_FRAC
+     - shadow
+     - 0
+     - [15:0] fraction of the set value
+   * - 0x048
+     - TIME_SET_NS
+     - shadow
+     - 0
+     - ns of the set value
+   * - 0x04C
+     - TIME_SET_SEC_LO
+     - shadow
+     - 0
+     - seconds bits 31:0
+   * - 0x050
+     - TIME_SET_SEC_HI
+     - shadow
+     - 0
+     - seconds bits 47:32 in [15:0]
+   * - 0x054
+     - TIME_CTRL
+     - RW
+     - 0
+     - write: [0] arm increment, [1] arm step, [2] arm set; read: armed bits
+   * - 0x080+4n
+     - ERR_LATEn
+     - RC
+     - 0
+     - patches that missed their beat
+   * - 0x090+4n
+     - ERR_RANGEn
+     - RC
+     - 0
+     - residence rejected (negative, one second or more, across a set)
+   * - 0x0A0+4n
+     - DROPn
+     - RC
+     - 0
+     - frames dropped while port n was disabled
+   * - 0x0B0+4n
+     - RX_DROPn
+     - RC
+     - 0
+     - Starts that were not stamped
+   * - 0x0C0
+     - CFG_REJECT
+     - RC
+     - 0
+     - configuration frames rejected
+   * - 0x0C4
+     - TIME_REJECT
+     - RC
+     - 0
+     - time writes rejected
 
 Counters (RC) are 16 bits, saturate at 0xFFFF, and are cleared by a write of any value. A write wins over a count in the same cycle.
 
