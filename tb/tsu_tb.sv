@@ -153,7 +153,10 @@ module tsu_tb;
     logic         tx_clk;
     logic         scan_clk;
     logic         core_rst_n;
-    logic [3:0]   rx_rst_n;
+    logic         rx_rst_n0;
+    logic         rx_rst_n1;
+    logic         rx_rst_n2;
+    logic         rx_rst_n3;
     logic         tx_rst_n;
     logic         tod_sync;
     logic         test_mode;
@@ -188,10 +191,10 @@ module tsu_tb;
         .tx_clk          (tx_clk),
         .scan_clk        (scan_clk),
         .core_rst_n      (core_rst_n),
-        .rx_rst_n0       (rx_rst_n[0]),
-        .rx_rst_n1       (rx_rst_n[1]),
-        .rx_rst_n2       (rx_rst_n[2]),
-        .rx_rst_n3       (rx_rst_n[3]),
+        .rx_rst_n0       (rx_rst_n0),
+        .rx_rst_n1       (rx_rst_n1),
+        .rx_rst_n2       (rx_rst_n2),
+        .rx_rst_n3       (rx_rst_n3),
         .tx_rst_n        (tx_rst_n),
         .tod_sync        (tod_sync),
         .test_mode       (test_mode),
@@ -453,6 +456,31 @@ module tsu_tb;
         cycle_edge[(cycle + 1) % 8] <= $realtime;
         posedges <= posedges + 1;
     end
+
+    // Receive resets are separate scalars, because Verilator misses the falling edge of a bit of a
+    // vector written from a class and would apply the reset only at the next rx_clk edge
+    function automatic void set_rx_reset(int n, logic level);
+        case (n)
+            0: rx_rst_n0 = level;
+            1: rx_rst_n1 = level;
+            2: rx_rst_n2 = level;
+            default: rx_rst_n3 = level;
+        endcase
+    endfunction
+
+    function automatic void set_rx_resets(logic level);
+        for (int n = 0; n < 4; n++)
+            set_rx_reset(n, level);
+    endfunction
+
+    function automatic logic rx_reset_level(int n);
+        case (n)
+            0: return rx_rst_n0;
+            1: return rx_rst_n1;
+            2: return rx_rst_n2;
+            default: return rx_rst_n3;
+        endcase
+    endfunction
 
     // ------------------------------------------------------------------
     // Lane and beat helpers
@@ -1157,7 +1185,7 @@ module tsu_tb;
         int         verdict;
 
         rx_cycles[n]++;
-        in_reset = !rx_rst_n[n];
+        in_reset = !rx_reset_level(n);
         if (in_reset) begin
             rx_in_reset[n] = 1;
         end else if (rx_in_reset[n]) begin
@@ -1656,13 +1684,13 @@ module tsu_tb;
         task automatic reset_all();
             core_rst_n = 0;
             tx_rst_n = 0;
-            rx_rst_n = '0;
+            set_rx_resets(1'b0);
             for (int n = 0; n < 4; n++)
                 rx_in_reset[n] = 1;
             cycles(8);
             core_rst_n = 1;
             tx_rst_n = 1;
-            rx_rst_n = '1;
+            set_rx_resets(1'b1);
             cycles(12);
             checks_on = 1;
             for (int n = 0; n < 4; n++)
@@ -2227,7 +2255,7 @@ module tsu_tb;
         task automatic rx_reset_pulse(int n, int length);
             rx_edges(n, 2);
             #(rx_period[n] / 4.0);
-            rx_rst_n[n] = 0;
+            set_rx_reset(n, 1'b0);
             if (trace)
                 $display("bench: rx_rst_n%0d low in cycle %0d, rx edge %0d", n, posedges, rx_cycles[n]);
             receive[n].lanes = {};
@@ -2235,7 +2263,7 @@ module tsu_tb;
             rx_edges(n, length);
             #(rx_period[n] / 4.0);
             rx_start_next[n] = 1;
-            rx_rst_n[n] = 1;
+            set_rx_reset(n, 1'b1);
             if (trace)
                 $display("bench: rx_rst_n%0d high in cycle %0d, rx edge %0d", n, posedges, rx_cycles[n]);
             rx_edges(n, RX_RESTART + 8);
@@ -2528,7 +2556,7 @@ module tsu_tb;
         tod_sync = 0;
         core_rst_n = 0;
         tx_rst_n = 0;
-        rx_rst_n = '0;
+        set_rx_resets(1'b0);
         eg_valid = '0;
         rx_valid = '0;
         rx_lane_wr = '0;
