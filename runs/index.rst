@@ -67,4 +67,15 @@ Each row is one run that decided something. Timing is at SS (0.63 V, 100 C) in `
      - not run
      - as r04
 
-Records: ``r01-first-synthesis.rst`` and ``r02-r05-placement.rst``. Layout pictures of r02 and r04 are in ``images/``.
+   * - r06
+     - both
+     - detailed placement with the resized scan chains
+     - 590aee0, 590aee0
+     - tsu_port core_clk +73.8, rx_clk +399.6, tx_clk +332.6; tsu core_clk -128.3, rx_clk +289.9, tx_clk +813.0
+     - tsu_port 0; tsu -18,748 (405 endpoints)
+     - not run
+     - not run
+     - not run
+     - tsu_port 2,455 um2, 59.1%; tsu 13,786 um2, 49.8% of the band
+
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst`` and ``r06-placement.rst``. Layout pictures of r02 and r04 are in ``images/``.

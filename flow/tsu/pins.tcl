@@ -24,16 +24,25 @@ set middle [expr {$width / 2}]
 
 # Put the clock, time apply and test pins at the middle of the north edge
 set_io_pin_constraint -pin_names {core_clk scan_clk tod_sync} -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
-set centre [concat {core_rst_n test_mode scan_en} [scan_names scan_in 0 19] [scan_names scan_out 0 19]]
+# Count the top's own chains from the scan plan and the partitions' from the ports
+set top_chains 0
+foreach entry $::env(TSU_SCAN_PLAN) {
+    incr top_chains [lindex [split $entry :] 1]
+}
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set port_chains [expr {($scan_ports - $top_chains) / 4}]
+set last [expr {$top_chains - 1}]
+set centre [concat {core_rst_n test_mode scan_en} [scan_names scan_in 0 $last] [scan_names scan_out 0 $last]]
 set_io_pin_constraint -pin_names $centre -region top:[expr {$middle - $column / 2}]-[expr {$middle + $column / 2}]
 
 # Put each port's egress, timestamps and partition chains in its own column
 foreach port {0 1 2 3} {
     set west [expr {$port * $column + 0.5}]
     set east [expr {($port + 1) * $column - 0.5}]
-    set first [expr {20 + 8 * $port}]
+    set first [expr {$top_chains + $port_chains * $port}]
+    set last [expr {$first + $port_chains - 1}]
     set north [concat [port_names "eg${port}_* its${port}_*"] \
-        [scan_names scan_in $first [expr {$first + 7}]] [scan_names scan_out $first [expr {$first + 7}]]]
+        [scan_names scan_in $first $last] [scan_names scan_out $first $last]]
     set_io_pin_constraint -pin_names $north -region top:$west-$east
 }
 
