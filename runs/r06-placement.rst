@@ -26,7 +26,7 @@ The partition gained margin, and its floorplan check now passes every item (ten 
 
 The top is therefore outside the plan's 5% at the current RTL. No clock tree or route has been run on r06.
 
-The top's floorplan check passed every item of r06 but one: the 60 scan pins of the new chains were placed on the south edge, because the pin script numbered the chains as 20 in the top and 8 per partition. The script now counts them from the scan plan and the ports. Its pin step was run again on r06's placement (``do-3_2_place_iop``), and the check then read ``CHECK pins PASS 0 pins off their edge or column``. The top has not been placed again with it. The partition's check passed whole:
+The top's floorplan check passed every item of r06 but one: the 60 scan pins of the new chains were placed on the south edge, because the pin script numbered the chains as 20 in the top and 8 per partition. The script now counts them from the scan plan and the ports. Its pin step was run again on r06's placement (``do-3_2_place_iop``), and the check then read ``CHECK pins PASS 0 pins off their edge or column``. The top has not been placed again with it. The partition's check passed whole, and the top's read, on r06:
 
 ::
 
