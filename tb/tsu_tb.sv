@@ -457,15 +457,65 @@ module tsu_tb;
         posedges <= posedges + 1;
     end
 
-    // Receive resets are separate scalars, because Verilator misses the falling edge of a bit of a
-    // vector written from a class and would apply the reset only at the next rx_clk edge
+    // Drive the reset pins from processes of the module. Verilator can miss a reset edge written from
+    // the sequence class where the design derives its reset net through logic, and the design then
+    // takes the reset one clock edge late.
+    logic reset_level[6];
+    event core_reset_change;
+    event tx_reset_change;
+    event rx_reset_change0;
+    event rx_reset_change1;
+    event rx_reset_change2;
+    event rx_reset_change3;
+
+    initial forever begin
+        @(core_reset_change);
+        core_rst_n = reset_level[4];
+    end
+
+    initial forever begin
+        @(tx_reset_change);
+        tx_rst_n = reset_level[5];
+    end
+
+    initial forever begin
+        @(rx_reset_change0);
+        rx_rst_n0 = reset_level[0];
+    end
+
+    initial forever begin
+        @(rx_reset_change1);
+        rx_rst_n1 = reset_level[1];
+    end
+
+    initial forever begin
+        @(rx_reset_change2);
+        rx_rst_n2 = reset_level[2];
+    end
+
+    initial forever begin
+        @(rx_reset_change3);
+        rx_rst_n3 = reset_level[3];
+    end
+
     function automatic void set_rx_reset(int n, logic level);
+        reset_level[n] = level;
         case (n)
-            0: rx_rst_n0 = level;
-            1: rx_rst_n1 = level;
-            2: rx_rst_n2 = level;
-            default: rx_rst_n3 = level;
+            0: -> rx_reset_change0;
+            1: -> rx_reset_change1;
+            2: -> rx_reset_change2;
+            default: -> rx_reset_change3;
         endcase
+    endfunction
+
+    function automatic void set_core_reset(logic level);
+        reset_level[4] = level;
+        -> core_reset_change;
+    endfunction
+
+    function automatic void set_tx_reset(logic level);
+        reset_level[5] = level;
+        -> tx_reset_change;
     endfunction
 
     function automatic void set_rx_resets(logic level);
@@ -474,12 +524,7 @@ module tsu_tb;
     endfunction
 
     function automatic logic rx_reset_level(int n);
-        case (n)
-            0: return rx_rst_n0;
-            1: return rx_rst_n1;
-            2: return rx_rst_n2;
-            default: return rx_rst_n3;
-        endcase
+        return reset_level[n];
     endfunction
 
     // ------------------------------------------------------------------
@@ -1682,14 +1727,14 @@ module tsu_tb;
 
         // Apply the resets at the start of a run
         task automatic reset_all();
-            core_rst_n = 0;
-            tx_rst_n = 0;
+            set_core_reset(1'b0);
+            set_tx_reset(1'b0);
             set_rx_resets(1'b0);
             for (int n = 0; n < 4; n++)
                 rx_in_reset[n] = 1;
             cycles(8);
-            core_rst_n = 1;
-            tx_rst_n = 1;
+            set_core_reset(1'b1);
+            set_tx_reset(1'b1);
             set_rx_resets(1'b1);
             cycles(12);
             checks_on = 1;
@@ -2187,7 +2232,7 @@ module tsu_tb;
             tx_resetting = 1;
             ready_low_from = posedges + RESET_LATENCY;
             ready_low_until = posedges + length + 3;
-            core_rst_n = 0;
+            set_core_reset(1'b0);
             if (trace)
                 $display("bench: core_rst_n low in cycle %0d", posedges);
             model.reset(EGRESS_LATENCY_RESET, RX_LATENCY_RESET);
@@ -2202,10 +2247,10 @@ module tsu_tb;
                     abandon_frame(n);
                 end
                 cycles(length - RESET_LATENCY);
-                core_rst_n = 1;
+                set_core_reset(1'b1);
             end else begin
                 cycles(length);
-                core_rst_n = 1;
+                set_core_reset(1'b1);
                 cycles(RESET_LATENCY - length);
                 for (int n = 0; n < 4; n++) begin
                     source[n].clear();
@@ -2308,13 +2353,13 @@ module tsu_tb;
             ready_low_until = posedges + longint'($ceil(real'(length) * tx_period / core_period)) + 1;
             for (int n = 0; n < 4; n++)
                 lenient_until[n] = ready_low_until;
-            tx_rst_n = 0;
+            set_tx_reset(1'b0);
             if (trace)
                 $display("bench: tx_rst_n low in cycle %0d", posedges);
             repeat (length)
                 @(posedge tx_clk);
             #(tx_period / 4.0);
-            tx_rst_n = 1;
+            set_tx_reset(1'b1);
             if (trace)
                 $display("bench: tx_rst_n high in cycle %0d", posedges);
             for (int n = 0; n < 4; n++)
@@ -2556,7 +2601,12 @@ module tsu_tb;
         tod_sync = 0;
         core_rst_n = 0;
         tx_rst_n = 0;
-        set_rx_resets(1'b0);
+        rx_rst_n0 = 0;
+        rx_rst_n1 = 0;
+        rx_rst_n2 = 0;
+        rx_rst_n3 = 0;
+        foreach (reset_level[i])
+            reset_level[i] = 0;
         eg_valid = '0;
         rx_valid = '0;
         rx_lane_wr = '0;
