@@ -528,7 +528,7 @@ module tsu_tb;
     endfunction
 
     // ------------------------------------------------------------------
-    // Lane and beat helpers
+    // Lanes and beats
 
     function automatic logic [8:0] lane_of(logic [127:0] data, logic [15:0] ctrl, int lane);
         /*verilator no_inline_task*/
@@ -1552,7 +1552,7 @@ module tsu_tb;
     // Test sequences, kept in a class so that Verilator compiles each one once
     class sequences;
 
-        // Test helpers
+        // Common steps
 
         task automatic cycles(int count);
             repeat (count) @(posedge core_clk);
