@@ -25,7 +25,7 @@ The design is not signed off. It has been synthesized and placed at both levels;
 | centre corridor, top global route | about 70% of the horizontal tracks | 62.5% at the worst cut, no overflow | r05 |
 | size | about 23,000 cells per partition, 18,000 of the top's own | 15,451 (TX_FIFO_DEPTH 12) and about 85,900; over the sign-off bar of 54,000 | r01 |
 | throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100.0 (workload run, all four ports) | function check of commit 590aee0 |
-| sign-off | SIGNOFF PASS at both levels | not run whole; function checks OPEN (the bench's rx_reset run and the mutants listed in `signoff/pending`) | CI |
+| sign-off | SIGNOFF PASS at both levels | not run whole; the function checks are OPEN: every bench run passes, and mutants are caught 22 of 30 and 14 of 20 in the top, 24 of 30 and 13 of 20 in the partition (bars 85% and 70%), as `signoff/pending` lists | function checks of commit 04fd219 |
 
 ## Using the repository
 
