@@ -3,16 +3,25 @@
 FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WORK := $(ROOT)/build/flow
-NUM_CORES := 4
+STAMPS := build/stamps
+
+# Threads per stage
+# Placement and repair depend on the thread count, so each stage keeps its own
+# fixed count and runs repeat exactly.
+PLACE_CORES := 4
+ROUTE_CORES := 8
+TOP_CORES := 8
+NUM_CORES := $(PLACE_CORES)
 
 # Flops map to DFFHQN, which has a scan twin, and never to DFFHQx4. SLVT is
 # kept out of synthesis and left to repair after it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
-PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tsu/config.mk
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK)
+PORT_FLOW = $(ORFS) NUM_CORES=$(PLACE_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
+PORT_ROUTE_FLOW = $(ORFS) NUM_CORES=$(ROUTE_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
+TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu/config.mk
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
 PORT_RESULTS := $(WORK)/results/asap7/tsu_port/base
@@ -28,8 +37,40 @@ PORT_SETTINGS := flow/tsu_port/config.mk flow/tsu_port/pins.tcl flow/tsu_port/pd
 	constraints/tsu_port_func.sdc $(COMMON)
 TOP_SETTINGS := flow/tsu/config.mk flow/tsu/macros.tcl flow/tsu/clock_root.tcl flow/tsu/pins.tcl \
 	flow/tsu/pdn.tcl constraints/tsu_func.sdc $(COMMON)
+ROUTE_SETTINGS := flow/common/cts_pre.tcl flow/common/cts_post.tcl
 
-.PHONY: help synth-tsu_port place-tsu_port views-tsu_port synth-tsu place-tsu ci-place \
+# Stamps by content
+# A stamp is rewritten only when the checksum of its inputs changes, so a
+# fresh checkout over a kept build/ folder redoes only the stages whose inputs
+# differ. The thread count is part of the checksum.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(sort $(2)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/port_synth: FORCE
+	$(call stamp,$(PLACE_CORES),$(RTL) $(PORT_SETTINGS))
+
+$(STAMPS)/port_place: FORCE
+	$(call stamp,$(PLACE_CORES),$(PORT_SETTINGS))
+
+$(STAMPS)/port_route: FORCE
+	$(call stamp,$(ROUTE_CORES),$(PORT_SETTINGS) $(ROUTE_SETTINGS))
+
+$(STAMPS)/port_views: FORCE
+	$(call stamp,$(VIEW_SOURCE),flow/common/write_views.tcl constraints/tsu_port_func.sdc)
+
+$(STAMPS)/top_synth: FORCE
+	$(call stamp,$(TOP_CORES),$(RTL) $(TOP_SETTINGS))
+
+$(STAMPS)/top_place: FORCE
+	$(call stamp,$(TOP_CORES),$(TOP_SETTINGS))
+
+.PHONY: help synth-tsu_port place-tsu_port route-tsu_port views-tsu_port synth-tsu place-tsu ci-place \
 	check-floorplan check-floorplan-fails report-place images clean-flow
 
 # help: list the targets
@@ -39,7 +80,7 @@ help:
 # synth-tsu_port: synthesize the partition (build/tsu_port/synth.v)
 synth-tsu_port: build/tsu_port/synth.v
 
-build/tsu_port/synth.v: $(RTL) $(PORT_SETTINGS)
+build/tsu_port/synth.v: $(STAMPS)/port_synth
 	$(PORT_FLOW) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 	mkdir -p $(@D)
 	cp $(PORT_RESULTS)/1_2_yosys.v $@
@@ -47,16 +88,33 @@ build/tsu_port/synth.v: $(RTL) $(PORT_SETTINGS)
 # place-tsu_port: floorplan, scan and place the partition (build/tsu_port/placed.odb)
 place-tsu_port: build/tsu_port/placed.odb
 
-build/tsu_port/placed.odb: build/tsu_port/synth.v
+build/tsu_port/placed.odb: build/tsu_port/synth.v $(STAMPS)/port_place
 	$(PORT_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-place
 	cp $(PORT_RESULTS)/3_place.odb $@
+
+# route-tsu_port: build the partition's clock trees, route it and write its GDS (build/tsu_port/final.odb, final.gds)
+route-tsu_port: build/tsu_port/final.odb
+
+build/tsu_port/final.odb: build/tsu_port/placed.odb $(STAMPS)/port_route
+	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-cts do-route do-finish do-gds
+	cp $(PORT_RESULTS)/6_final.odb $@
+	cp $(PORT_RESULTS)/6_final.gds build/tsu_port/final.gds
+	cp $(PORT_RESULTS)/6_final.spef build/tsu_port/final.spef
+	cp $(PORT_RESULTS)/6_final.v build/tsu_port/final.v
 
 # views-tsu_port: write the partition's abstract, one corner per session (build/tsu_port/views)
 views-tsu_port: $(PORT_VIEWS)/tsu_port.lef
 
-$(PORT_VIEWS)/tsu_port.lef: build/tsu_port/placed.odb flow/common/write_views.tcl
+# The views come from the routed partition with its extracted parasitics.
+# VIEW_SOURCE=placed writes them from the placed partition instead, which is
+# enough to synthesize the top and serves CI.
+VIEW_SOURCE ?= final
+VIEW_ODB := build/tsu_port/$(VIEW_SOURCE).odb
+VIEW_SPEF := $(if $(filter final,$(VIEW_SOURCE)),$(ROOT)/build/tsu_port/final.spef)
+
+$(PORT_VIEWS)/tsu_port.lef: $(VIEW_ODB) $(STAMPS)/port_views
 	for corner in slow fast typical; do \
-		$(PORT_FLOW) CORNERS=$$corner TSU_ODB=$(ROOT)/$< TSU_VIEWS=$(ROOT)/$(PORT_VIEWS) \
+		$(PORT_FLOW) CORNERS=$$corner TSU_ODB=$(ROOT)/$(VIEW_ODB) TSU_SPEF=$(VIEW_SPEF) TSU_VIEWS=$(ROOT)/$(PORT_VIEWS) \
 			RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 	mkdir -p $(BLOCK_VIEWS)
@@ -68,7 +126,7 @@ $(PORT_VIEWS)/tsu_port.lef: build/tsu_port/placed.odb flow/common/write_views.tc
 # synth-tsu: synthesize the top against the partition's views (build/tsu/synth.v)
 synth-tsu: build/tsu/synth.v
 
-build/tsu/synth.v: $(RTL) $(TOP_SETTINGS) $(PORT_VIEWS)/tsu_port.lef
+build/tsu/synth.v: $(STAMPS)/top_synth $(PORT_VIEWS)/tsu_port.lef
 	$(TOP_FLOW) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
@@ -76,7 +134,7 @@ build/tsu/synth.v: $(RTL) $(TOP_SETTINGS) $(PORT_VIEWS)/tsu_port.lef
 # place-tsu: floorplan, scan and place the top (build/tsu/placed.odb)
 place-tsu: build/tsu/placed.odb
 
-build/tsu/placed.odb: build/tsu/synth.v
+build/tsu/placed.odb: build/tsu/synth.v $(STAMPS)/top_place
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 

@@ -13,8 +13,15 @@ read_db $::env(TSU_ODB)
 set ::env(TSU_FLOW) 1
 set ::env(TSU_VIEW) 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Annotate the routed parasitics, or estimate them on a placed partition
+if {[info exists ::env(TSU_SPEF)] && $::env(TSU_SPEF) ne ""} {
+    read_spef $::env(TSU_SPEF)
+    set_propagated_clock [all_clocks]
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Write the Liberty view
 set_clock_latency -source 0 [all_clocks]

@@ -36,7 +36,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB) $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) $(ADDITIONAL_FAST_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB) $(ADDITIONAL_TYP_LIBS)
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps, as in the partition, where 20 ps stalled the
+# repair on registers that were already clear.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
@@ -70,3 +72,15 @@ export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/common/connect_supplies.tcl
 
 # Scan chains by clock domain, in scan_in order
 export TSU_SCAN_PLAN = core_clk:42
+
+# Clock tree
+# Timing is repaired after the tree in POST_CTS_TCL, once the SDC has been
+# read again with the tree built.
+export PRE_CTS_TCL = $(TSU_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(TSU_ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TSU_SDC_FILE = $(SDC_FILE)
+
+# Routing and reports
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(TSU_ROOT)/flow/tsu/final_pre.tcl

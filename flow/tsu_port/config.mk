@@ -22,7 +22,9 @@ export SYNTH_CANONICALIZE_TCL = $(TSU_ROOT)/flow/common/sync_list.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps. At 20 ps the repair stalled on input registers
+# that were already 15 ps clear and went on adding buffers to 20% of the cells.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
@@ -49,6 +51,17 @@ export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/common/connect_supplies.tcl
 # Eight chains cannot hold 3,466 scan flops at 400 each. This split keeps the
 # longest chain at 460 flops (tx_clk).
 export TSU_SCAN_PLAN = core_clk:7 rx_clk:1 tx_clk:2
+
+# Clock tree
+# Timing is repaired after the tree in POST_CTS_TCL, once the SDC has been
+# read again with the tree built.
+export PRE_CTS_TCL = $(TSU_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(TSU_ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TSU_SDC_FILE = $(SDC_FILE)
+
+# Routing and reports
+export SKIP_REPORT_METRICS = 1
 
 # Views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
