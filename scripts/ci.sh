@@ -37,9 +37,9 @@ verdict() {
 
 # Run the function checks of both levels
 echo "== function checks"
-signoff run signoff/tsu.toml --only lock,design,bench,mutants --out build/signoff/ci-tsu 2>&1 | tee build/ci-tsu.log
+signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-tsu 2>&1 | tee build/ci-tsu.log
 verdict build/ci-tsu.log
-signoff run signoff/tsu_port.toml --only lock,design,bench,mutants --out build/signoff/ci-tsu_port 2>&1 | tee build/ci-tsu_port.log
+signoff run signoff/tsu_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-tsu_port 2>&1 | tee build/ci-tsu_port.log
 verdict build/ci-tsu_port.log
 
 # Place the partition through global placement
@@ -53,7 +53,7 @@ verdict build/ci-tsu_port-early.log
 
 # Place the partition, write its views and synthesize the top
 echo "== partition placement, views and top synthesis"
-make synth-tsu
+make synth-tsu VIEW_SOURCE=placed
 
 # Hold the placed partition and its settings to the floorplan and scan targets
 echo "== floorplan check"
