@@ -1,0 +1,37 @@
+// ASAP7 clock gate models
+
+// The Liberty describes the gate as a clock-gating cell, which read_liberty does
+// not turn into a model. The latch is transparent while CLK is low.
+`define TSU_SCAN_CLOCK_GATE(name) \
+module name (CLK, ENA, SE, GCLK); \
+    input CLK; \
+    input ENA; \
+    input SE; \
+    output GCLK; \
+    reg enable_latched; \
+    always @(CLK or ENA or SE) \
+        if (!CLK) \
+            enable_latched = ENA | SE; \
+    assign GCLK = CLK & enable_latched; \
+endmodule
+
+`TSU_SCAN_CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx4DC_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+`TSU_SCAN_CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx4DC_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`TSU_SCAN_CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
