@@ -47,19 +47,22 @@ module tsu_cfg (
     localparam logic [1:0] KIND_REPLY = 2'd2;
     localparam logic [1:0] KIND_DROP = 2'd3;
 
-    localparam logic [15:0] ADDR_PORT_ENABLE = 16'h0004;
-    localparam logic [15:0] ADDR_STATUS = 16'h0008;
-    localparam logic [15:0] ADDR_EGRESS_LATENCY = 16'h000C;
-    localparam logic [15:0] ADDR_RX_LATENCY = 16'h0010;
-    localparam logic [15:0] ADDR_ASYMMETRY = 16'h0020;
-    localparam logic [15:0] ADDR_TIME = 16'h0030;
-    localparam logic [15:0] ADDR_TIME_CTRL = 16'h0054;
-    localparam logic [15:0] ADDR_COUNTER = 16'h0080;
+    // Register words (address / 4)
+    localparam int WORD_ID = 0;
+    localparam int WORD_PORT_ENABLE = 1;
+    localparam int WORD_STATUS = 2;
+    localparam int WORD_EGRESS_LATENCY = 3;
+    localparam int WORD_RX_LATENCY = 4;
+    localparam int WORD_ASYMMETRY = 8;
+    localparam int WORD_TIME = 12;
+    localparam int WORD_TIME_CTRL = 21;
+    localparam int WORD_COUNTER = 32;
 
     localparam int ENTRIES = 5;
     localparam int SHADOWS = 9;
     localparam int COUNTERS = 18;
     localparam int QUEUE_DEPTH = 4;
+    localparam int WORDS = 64;
 
     // Width of each time shadow register, TIME_INCR_SUB first
     localparam logic [SHADOWS*32-1:0] SHADOW_MASK = {
@@ -121,6 +124,16 @@ module tsu_cfg (
     // The preamble lanes of a lane 0 Start are zeroed, so start from the all-ones
     // value taken back over eight zero bytes
     localparam logic [31:0] CRC_INIT_LANE0 = crc_zero_backward(32'hFFFF_FFFF, 64);
+
+    // An entry address is kept as {in map range, word}. Every register lies in
+    // words 0 to 63 of a word-aligned address, and a word with no register reads 0.
+    function automatic logic [6:0] register_code(input logic [15:0] address);
+        return {address[15:8] == 8'd0 && address[1:0] == 2'd0, address[7:2]};
+    endfunction
+
+    function automatic logic [6:0] word_code(input logic [5:0] word);
+        return {1'b1, word};
+    endfunction
 
     // Beat register
 
@@ -233,7 +246,7 @@ module tsu_cfg (
     logic [7:0]  header_opcode;
     logic [7:0]  header_count;
 
-    logic [15:0] entry_address [ENTRIES];
+    logic [6:0]  entry_code [ENTRIES];
     logic [15:0] entry_data_high [ENTRIES];
     logic [15:0] entry_data_low [ENTRIES];
 
@@ -397,7 +410,7 @@ module tsu_cfg (
         // Bytes 2-3 hold the address and bytes 6-7 the upper data, both big-endian
         always_ff @(posedge clk) begin
             if (beat_valid && frame_open && frame_beat == high_position[3:1]) begin
-                entry_address[entry] <= {high_word[7:0], high_word[15:8]};
+                entry_code[entry] <= register_code({high_word[7:0], high_word[15:8]});
                 entry_data_high[entry] <= {high_word[23:16], high_word[31:24]};
             end
             if (beat_valid && frame_open && frame_beat == low_position[3:1]) begin
@@ -448,7 +461,7 @@ module tsu_cfg (
 
     logic [1:0]  queue_kind [QUEUE_DEPTH];
     logic [2:0]  queue_count [QUEUE_DEPTH];
-    logic [15:0] queue_address [QUEUE_DEPTH][ENTRIES];
+    logic [6:0]  queue_code [QUEUE_DEPTH][ENTRIES];
     logic [1:0]  queue_write_pointer;
     logic [1:0]  queue_read_pointer;
     logic [2:0]  queue_used;
@@ -464,7 +477,7 @@ module tsu_cfg (
             queue_kind[queue_write_pointer] <= result_kind;
             queue_count[queue_write_pointer] <= result_count;
             for (int entry = 0; entry < ENTRIES; entry++) begin
-                queue_address[queue_write_pointer][entry] <= entry_address[entry];
+                queue_code[queue_write_pointer][entry] <= entry_code[entry];
             end
         end
     end
@@ -506,12 +519,13 @@ module tsu_cfg (
     logic [2:0]  commit_reads_ahead;
     logic [2:0]  commit_index;
     logic [2:0]  commit_last;
-    logic [15:0] commit_address [ENTRIES];
+    logic [6:0]  commit_code [ENTRIES];
     logic [31:0] commit_data [ENTRIES];
     logic        commit_step;
     logic        commit_final;
     logic        commit_overrun;
-    logic [15:0] write_address;
+    logic [6:0]  write_code;
+    logic [5:0]  write_word;
     logic [31:0] write_data;
     logic        write_time;
     logic        write_shadow;
@@ -564,17 +578,17 @@ module tsu_cfg (
         if (write_accept && !commit_overrun) begin
             commit_last <= result_count - 3'd1;
             for (int entry = 0; entry < ENTRIES; entry++) begin
-                commit_address[entry] <= entry_address[entry];
+                commit_code[entry] <= entry_code[entry];
                 commit_data[entry] <= {entry_data_high[entry], entry_data_low[entry]};
             end
         end
     end
 
-    assign write_address = commit_address[commit_index];
+    assign write_code = commit_code[commit_index];
+    assign write_word = write_code[5:0];
     assign write_data = commit_data[commit_index];
-    assign write_time = commit_step && write_address >= ADDR_TIME && write_address <= ADDR_TIME_CTRL
-                      && write_address[1:0] == 2'b00;
-    assign write_arm = write_time && write_address == ADDR_TIME_CTRL;
+    assign write_time = commit_step && write_code[6] && write_word >= 6'(WORD_TIME) && write_word <= 6'(WORD_TIME_CTRL);
+    assign write_arm = write_time && write_word == 6'(WORD_TIME_CTRL);
     assign write_shadow = write_time && !write_arm;
 
     // The time counter refuses shadow writes while anything is armed. Its armed
@@ -606,7 +620,7 @@ module tsu_cfg (
 
     always_ff @(posedge clk) begin
         if (write_time) begin
-            time_wr_addr <= 4'(write_address[7:2] - ADDR_TIME[7:2]);
+            time_wr_addr <= 4'(write_word - 6'(WORD_TIME));
             time_wr_data <= write_data;
         end
     end
@@ -630,17 +644,17 @@ module tsu_cfg (
             rx_latency <= {4{RX_LATENCY_RESET}};
             asymmetry <= '0;
         end else if (commit_step) begin
-            if (write_address == ADDR_PORT_ENABLE) begin
+            if (write_code == word_code(6'(WORD_PORT_ENABLE))) begin
                 port_enable <= write_data[3:0];
             end
-            if (write_address == ADDR_EGRESS_LATENCY) begin
+            if (write_code == word_code(6'(WORD_EGRESS_LATENCY))) begin
                 egress_latency <= write_data;
             end
             for (int port = 0; port < 4; port++) begin
-                if (write_address == ADDR_RX_LATENCY + 16'(4 * port)) begin
+                if (write_code == word_code(6'(WORD_RX_LATENCY + port))) begin
                     rx_latency[32*port +: 32] <= write_data;
                 end
-                if (write_address == ADDR_ASYMMETRY + 16'(4 * port)) begin
+                if (write_code == word_code(6'(WORD_ASYMMETRY + port))) begin
                     asymmetry[32*port +: 32] <= write_data;
                 end
             end
@@ -656,7 +670,7 @@ module tsu_cfg (
             shadow[1] <= TIME_INCR_LO_RESET;
         end else if (write_shadow && shadow_accept) begin
             for (int index = 0; index < SHADOWS; index++) begin
-                if (write_address == ADDR_TIME + 16'(4 * index)) begin
+                if (write_code == word_code(6'(WORD_TIME + index))) begin
                     shadow[index] <= write_data & SHADOW_MASK[32*index +: 32];
                 end
             end
@@ -669,7 +683,7 @@ module tsu_cfg (
 
     always_comb begin
         for (int index = 0; index < COUNTERS; index++) begin
-            counter_clear[index] = commit_step && write_address == ADDR_COUNTER + 16'(4 * index);
+            counter_clear[index] = commit_step && write_code == word_code(6'(WORD_COUNTER + index));
         end
     end
 
@@ -685,49 +699,49 @@ module tsu_cfg (
 
     // Verdicts and replies
 
+    logic [31:0] readable [WORDS];
     logic [31:0] read_value [ENTRIES];
-    logic [15:0] read_address [ENTRIES];
+    logic [6:0]  read_code [ENTRIES];
     logic [2:0]  head_count;
 
     assign head_count = queue_count[queue_read_pointer];
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            read_address[entry] = queue_address[queue_read_pointer][entry];
+            read_code[entry] = queue_code[queue_read_pointer][entry];
+        end
+    end
+
+    // Lay out the register map by word
+    always_comb begin
+        for (int word = 0; word < WORDS; word++) begin
+            readable[word] = '0;
+        end
+        readable[WORD_ID] = BLOCK_ID;
+        readable[WORD_PORT_ENABLE] = {28'd0, port_enable};
+        readable[WORD_STATUS] = {19'd0, time_running, 1'b0, time_armed, 4'd0, port_active};
+        readable[WORD_EGRESS_LATENCY] = egress_latency;
+        for (int port = 0; port < 4; port++) begin
+            readable[WORD_RX_LATENCY + port] = rx_latency[32*port +: 32];
+            readable[WORD_ASYMMETRY + port] = asymmetry[32*port +: 32];
+        end
+        for (int index = 0; index < SHADOWS; index++) begin
+            readable[WORD_TIME + index] = shadow[index];
+        end
+        readable[WORD_TIME_CTRL] = {29'd0, time_armed};
+        for (int index = 0; index < COUNTERS; index++) begin
+            readable[WORD_COUNTER + index] = {16'd0, counter[index]};
         end
     end
 
     // Read all entries of the head frame in one cycle, because a read that
-    // follows a write frame has only a cycle or two of its verdict budget left
+    // follows a write frame has only a cycle or two of its verdict budget left.
+    // Each entry decodes its word one-hot into a balanced AND-OR tree.
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
             read_value[entry] = '0;
-            case (read_address[entry])
-                16'h0000: read_value[entry] = BLOCK_ID;
-                ADDR_PORT_ENABLE: read_value[entry] = {28'd0, port_enable};
-                ADDR_STATUS: read_value[entry] = {19'd0, time_running, 1'b0, time_armed, 4'd0, port_active};
-                ADDR_EGRESS_LATENCY: read_value[entry] = egress_latency;
-                ADDR_TIME_CTRL: read_value[entry] = {29'd0, time_armed};
-                default: begin
-                    for (int port = 0; port < 4; port++) begin
-                        if (read_address[entry] == ADDR_RX_LATENCY + 16'(4 * port)) begin
-                            read_value[entry] = rx_latency[32*port +: 32];
-                        end
-                        if (read_address[entry] == ADDR_ASYMMETRY + 16'(4 * port)) begin
-                            read_value[entry] = asymmetry[32*port +: 32];
-                        end
-                    end
-                    for (int index = 0; index < SHADOWS; index++) begin
-                        if (read_address[entry] == ADDR_TIME + 16'(4 * index)) begin
-                            read_value[entry] = shadow[index];
-                        end
-                    end
-                    for (int index = 0; index < COUNTERS; index++) begin
-                        if (read_address[entry] == ADDR_COUNTER + 16'(4 * index)) begin
-                            read_value[entry] = {16'd0, counter[index]};
-                        end
-                    end
-                end
-            endcase
+            for (int word = 0; word < WORDS; word++) begin
+                read_value[entry] = read_value[entry] | (readable[word] & {32{read_code[entry] == word_code(6'(word))}});
+            end
         end
     end
 
