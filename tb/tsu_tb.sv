@@ -12,8 +12,10 @@ module tsu_tb;
 
     // Bench timing margins, in core cycles unless named otherwise
     localparam int COMMIT_MARGIN   = 48;
+    localparam int VERDICT_MARGIN  = 16;
     localparam int APPLY_WINDOW    = 24;
     localparam int RESET_LATENCY   = 3;
+    localparam int CORE_RESTART    = 10;
     localparam int TX_RESET_DELAY  = 10;
     localparam int RX_RESTART      = 40;
     localparam int DISABLE_SETTLE  = 160;
@@ -319,6 +321,7 @@ module tsu_tb;
     logic [31:0] exp_latency[4];
     bit          exp_capture;
     longint      last_cfg_write_cycle;
+    longint      last_cfg_read_start;
     longint      rx_latency_write_cycle;
     longint      frames_taken[4];
     logic [15:0] frame_count;
@@ -349,6 +352,7 @@ module tsu_tb;
     logic [31:0] pace_history[4];
     int          pace_fill[4];
     bit          pace_low[4];
+    int          pace_steady[4];
     bit          ready_must_be_low[4];
     bit          its_must_be_low[4];
     bit          rx_disabled[4];
@@ -766,6 +770,7 @@ module tsu_tb;
             blank = 1;
             model.count(COUNT_DROP);
         end else if (n == 0 && cfg.kind == CFG_READ && cfg.accepted) begin
+            last_cfg_read_start = exp_cycle[n];
             changed[16] = 8'h80;
             for (int i = 0; i < cfg.count; i++) begin
                 value = model.read(cfg.addr[i]);
@@ -982,7 +987,7 @@ module tsu_tb;
                 foreach (want[i])
                     if (want[i][9])
                         wild = 1;
-                if (wild) begin
+                if (wild && !cut) begin
                     if (!fcs_good(mac_bytes(obs_chars[n])))
                         fail($sformatf("tx%0d: reply leaves with a bad FCS: %s", n, hex_bytes(mac_bytes(obs_chars[n]))));
                     captured.push_back(mac_bytes(obs_chars[n]));
@@ -1314,6 +1319,14 @@ module tsu_tb;
         if (!valid) begin
             rx_data[n] = {$urandom, $urandom, $urandom, $urandom};
             rx_ctrl[n] = 16'($urandom);
+
+            // Put Start characters in a beat without valid, which must be neither stamped nor counted
+            rx_data[n][7:0] = START[7:0];
+            rx_ctrl[n][0] = 1'b1;
+            if ($urandom_range(0, 1) == 1) begin
+                rx_data[n][71:64] = START[7:0];
+                rx_ctrl[n][8] = 1'b1;
+            end
         end
 
         // Note every Start that the tap will sample
@@ -1471,6 +1484,7 @@ module tsu_tb;
             pace_fill[n] = 0;
             pace_low[n] = 0;
             pace_history[n] = '0;
+            pace_steady[n] = 0;
         end
         if (pace_state[n] != 2)
             return;
@@ -1484,6 +1498,32 @@ module tsu_tb;
         if (pace_fill[n] == 32)
             assert (count >= 24 && count <= 26)
             else fail($sformatf("eg%0d_ready high in %0d of the last 32 cycles", n, count));
+
+        // Check the spread once no slot was taken or skipped for a whole window. The seven low
+        // cycles are then four or five cycles apart, counted round the window.
+        if (pace_fill[n] == 32 && count == 25)
+            pace_steady[n]++;
+        else
+            pace_steady[n] = 0;
+        if (pace_steady[n] >= 32 && !pace_spread(pace_history[n]))
+            fail($sformatf("eg%0d_ready pattern %08x does not spread its low cycles evenly", n, pace_history[n]));
+    endfunction
+
+    function automatic bit pace_spread(logic [31:0] history);
+        int first;
+        int last;
+        first = -1;
+        last = -1;
+        for (int i = 0; i < 32; i++) begin
+            if (history[i])
+                continue;
+            if (last >= 0 && (i - last < 4 || i - last > 5))
+                return 0;
+            if (first < 0)
+                first = i;
+            last = i;
+        end
+        return first >= 0 && (first + 32 - last) >= 4 && (first + 32 - last) <= 5;
     endfunction
 
     always @(negedge core_clk) begin
@@ -1629,9 +1669,10 @@ module tsu_tb;
                 values.push_back(get32(reply, 22 + 8 * i));
         endtask
 
-        // Ask for tod_sync in the next cycle, after time writes have committed
+        // Ask for tod_sync in the next cycle, after time writes have committed and the last read has
+        // taken its values, which it may do up to 12 cycles after its Start
         task automatic pulse_sync();
-            while (cycle - last_cfg_write_cycle < COMMIT_MARGIN)
+            while (cycle - last_cfg_write_cycle < COMMIT_MARGIN || cycle - last_cfg_read_start < VERDICT_MARGIN)
                 cycles(1);
             tod_sync_request = 1;
             cycles(2);
@@ -2152,6 +2193,24 @@ module tsu_tb;
             time_apply(3'b010);
             event_traffic(20, 0);
 
+            // Step by just under one second from the last nanosecond of a second, so that the counter
+            // carries two seconds at once into a seconds value with bit 46 set
+            $display("bench: step carrying two seconds");
+            cfg_write({ADDR_TIME_SET_FRAC, ADDR_TIME_SET_NS, ADDR_TIME_SET_SEC_LO, ADDR_TIME_SET_SEC_HI},
+                      {32'h0000_8000, 32'd999_998_000, 32'h0000_0005, 32'h0000_4000});
+            time_apply(3'b100);
+            cfg_write({ADDR_TIME_STEP_LO, ADDR_TIME_STEP_HI}, {32'hC9FF_FFFF, 32'h0000_3B9A});
+            cfg_write1(ADDR_TIME_CTRL, 32'h2);
+            if (model.now[47:16] >= 32'd999_999_997)
+                fail($sformatf("the counter passed the step's cycle before the step was armed (%h)", model.now));
+            while (model.now[47:0] != {32'd999_999_997, 16'h8000} && !finished)
+                cycles(1);
+            tod_sync_request = 1;
+            cycles(4);
+            if (model.now[95:48] != 48'h4000_0000_0007)
+                fail($sformatf("the step left the time at %h, not in second 0x400000000007", model.now));
+            event_traffic(30, 0);
+
             // Seconds wrap at 2^48, with stamps that carry upward into the next second on every port
             $display("bench: seconds wrap");
             cfg_write({ADDR_RX_LATENCY, ADDR_RX_LATENCY + 16'd4, ADDR_RX_LATENCY + 16'd8, ADDR_RX_LATENCY + 16'd12},
@@ -2230,8 +2289,11 @@ module tsu_tb;
             end
             frame_ready_check = 0;
             tx_resetting = 1;
+            // Every TX FIFO restarts after a core reset. The block leaves reset four cycles after
+            // core_rst_n rises, and the handshake then needs two more crossings and two quiet
+            // cycles, so ready stays low for at least ten cycles after the rise.
             ready_low_from = posedges + RESET_LATENCY;
-            ready_low_until = posedges + length + 3;
+            ready_low_until = posedges + length + CORE_RESTART;
             set_core_reset(1'b0);
             if (trace)
                 $display("bench: core_rst_n low in cycle %0d", posedges);
@@ -2286,6 +2348,17 @@ module tsu_tb;
                 core_reset_pulse(CORE_RESET_LENGTHS[i], 0);
                 event_traffic(16, 0);
             end
+
+            // Reset the core side while a long frame is leaving on every port, so that every TX FIFO
+            // restarts with a frame cut in mid-stream
+            $display("bench: core reset during long frames");
+            for (int n = 0; n < 4; n++)
+                wait_egress_idle(n);
+            for (int n = 0; n < 4; n++)
+                send_event(n, long_frame, n % 2, 0);
+            cycles(60);
+            core_reset_pulse(5, 0);
+            event_traffic(16, 0);
             drain(4000);
 
             // Counts made around the reset are not specified, so clear them before the final check
@@ -2416,6 +2489,19 @@ module tsu_tb;
             its_must_be_low[n] = 1;
             rx_optional_all[n] = 0;
             rx_disabled[n] = 1;
+
+            // Read STATUS, whose bit n must have fallen once the port drained behind its open frame.
+            // Received Starts are held back meanwhile, because the refused ones still pass the event
+            // FIFO and keep the port from going quiet. A read on port 0 while port 0 is disabled is
+            // dropped, so that port is left out.
+            if (n != 0) begin
+                rx_pause[n] = 1;
+                while (source[n].open && !finished)
+                    cycles(1);
+                cycles(DISABLE_SETTLE);
+                cfg_read({ADDR_STATUS});
+                rx_pause[n] = 0;
+            end
         endtask
 
         task automatic enable_port(int n);
@@ -2431,6 +2517,7 @@ module tsu_tb;
             pace_on(n);
             model.port_active[n] = 1;
             rx_optional_all[n] = 0;
+            cfg_read({ADDR_STATUS});
         endtask
 
         task automatic run_enable();
@@ -2512,6 +2599,32 @@ module tsu_tb;
             rx_pause[n] = 0;
         endtask
 
+        // Send groups of one to three Starts two beats apart, each group after 16 quiet rx cycles. The
+        // event FIFO then has room for every one of them, so each must be stamped.
+        task automatic close_starts(int n);
+            rx_pause[n] = 1;
+            while (receive[n].lanes.size() > 0)
+                rx_edges(n, 1);
+            for (int round = 0; round < 12; round++) begin
+                rx_edges(n, 16);
+                repeat (1 + round % 3) begin
+                    receive[n].lanes.push_back(START);
+                    repeat (6)
+                        receive[n].lanes.push_back(9'h055);
+                    receive[n].lanes.push_back(9'h0D5);
+                    repeat (8)
+                        receive[n].lanes.push_back({1'b0, 8'($urandom)});
+                    receive[n].lanes.push_back(TERMINATE);
+                    repeat (15)
+                        receive[n].lanes.push_back(IDLE);
+                end
+                while (receive[n].lanes.size() > 0)
+                    rx_edges(n, 1);
+            end
+            rx_edges(n, 16);
+            rx_pause[n] = 0;
+        endtask
+
         task automatic run_ingress();
             int depths[20];
             rx_period[0] = 1.279872;
@@ -2548,6 +2661,19 @@ module tsu_tb;
                 depths[i] = 63 - 3 * i;
             set_depths(1, depths);
             cycles(300);
+
+            $display("bench: Starts two beats apart");
+            for (int n = 0; n < 4; n++)
+                close_starts(n);
+
+            // Offer every beat at line rate while the transmit clock runs fast, so that the TX FIFOs run
+            // dry inside frames unless the pacers take extra slots
+            $display("bench: egress at line rate with tx_clk fast");
+            repeat (3000) begin
+                for (int n = 0; n < 4; n++)
+                    top_up(n, 96);
+                cycles(1);
+            end
             finish_run();
         endtask
 
@@ -2584,6 +2710,7 @@ module tsu_tb;
         tod_sync_request = 0;
         last_apply_cycle = -1000;
         last_cfg_write_cycle = -1000;
+        last_cfg_read_start = -1000;
         rx_latency_write_cycle = -1000;
         exp_capture = 0;
         frame_ready_check = 1;
@@ -2645,6 +2772,7 @@ module tsu_tb;
             pace_history[n] = '0;
             pace_fill[n] = 0;
             pace_low[n] = 0;
+            pace_steady[n] = 0;
             ready_must_be_low[n] = 0;
             its_must_be_low[n] = 0;
             rx_disabled[n] = 0;
