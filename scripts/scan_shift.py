@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -465,7 +466,7 @@ def write_bench(work, module, level, chains, rows):
         out.write(f"localparam int PEEK_COUNT = {max(total, 1)};\n\n")
         out.write("int chain_length [CHAIN_COUNT];\nint peek_offset [CHAIN_COUNT];\nint peek_count [CHAIN_COUNT];\n")
         out.write("bit chain_parity [CHAIN_COUNT];\nstring chain_domain [CHAIN_COUNT];\n")
-        out.write("bit peek_parity [PEEK_COUNT];\nwire [PEEK_COUNT-1:0] peek_state;\n\n")
+        out.write("bit peek_parity [PEEK_COUNT];\nlogic peek_state [PEEK_COUNT];\n\n")
         out.write("initial begin\n")
         for chain, length, offset in zip(chains, lengths, offsets):
             row = rows.get(chain.index)
@@ -483,14 +484,16 @@ def write_bench(work, module, level, chains, rows):
                 out.write(f"    peek_parity[{position}] = {stage};\n")
                 position += 1
         out.write("end\n")
+    # Read the flops in a task, because Icarus elaborates continuous assignments of
+    # many hierarchical references several times slower
     with open(os.path.join(work, "scan_dut.svh"), "w") as out:
+        out.write("task automatic read_peeks;\n")
         position = 0
         for chain in chains:
             for flop in chain.flops:
-                out.write(f"assign peek_state[{position}] = {hierarchical(('dut',) + flop)}.QN;\n")
+                out.write(f"    peek_state[{position}] = {hierarchical(('dut',) + flop)}.QN;\n")
                 position += 1
-        if total == 0:
-            out.write("assign peek_state = '0;\n")
+        out.write("endtask\n")
         out.write(f"\n{module.name} dut (\n")
         connections = []
         for name in module.port_order:
@@ -505,9 +508,9 @@ def write_bench(work, module, level, chains, rows):
     return lengths, offsets
 
 
-def write_map(path, chains, lengths):
+def write_map(path, chains):
     with open(path, "w") as out:
-        for chain, length in zip(chains, lengths):
+        for chain in chains:
             for position, flop in enumerate(chain.flops):
                 out.write(f"{chain.index}\t{position}\t{'/'.join(flop)}\n")
 
@@ -518,17 +521,22 @@ def run(command, log, limit, what):
     start = time.time()
     with open(log, "w") as stream:
         try:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=limit)
-        except subprocess.TimeoutExpired:
-            raise RunFailed(f"{what} did not finish within {limit} s (log in {log})")
+            process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, start_new_session=True)
         except FileNotFoundError:
             raise RunFailed(f"{command[0]} is not installed")
-    if result.returncode != 0:
+        try:
+            status = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            # Stop the whole group, because iverilog leaves its compiler running otherwise
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise RunFailed(f"{what} did not finish within {limit} s (log in {log})")
+    if status != 0:
         with open(log) as stream:
             tail = stream.read().splitlines()[-20:]
         for line in tail:
             print(f"    {line}")
-        raise RunFailed(f"{what} failed with status {result.returncode} (log in {log})")
+        raise RunFailed(f"{what} failed with status {status} (log in {log})")
     return time.time() - start
 
 
@@ -677,7 +685,7 @@ def main():
 
     # Write and build the bench
     lengths, _ = write_bench(work, module, level_name, chains, rows)
-    write_map(os.path.join(work, "chain_order.txt"), chains, lengths)
+    write_map(os.path.join(work, "chain_order.txt"), chains)
     say(f"compiling the bench (chain order in {os.path.join(work, 'chain_order.txt')})")
     simulation = os.path.join(work, "scan_shift.vvp")
     elapsed = run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_shift_tb", "-I", work,
@@ -692,17 +700,26 @@ def main():
     say(f"simulated in {elapsed:.0f} s")
     verdict = None
     collisions = 0
+    errors = []
     with open(log) as stream:
         for line in stream:
             if line.startswith(("chain ", "shift:")):
                 print(f"    {line.rstrip()}")
             if line.startswith("SCAN "):
                 verdict = line.strip()
-            if line.startswith("ERROR: ") and os.path.basename(MEMORY_MODEL) in line:
-                collisions += 1
-    # Random shift data can read and write one macro word in the same edge, which the model reports
+            if line.startswith("ERROR"):
+                if os.path.basename(MEMORY_MODEL) in line:
+                    collisions += 1
+                else:
+                    errors.append(line.strip())
+
+    # Count the macro model's collision messages apart
+    # Random shift data can read and write one macro word in the same edge,
+    # which the model reports and which has no bearing on the chains.
     if collisions:
         say(f"{collisions} read and write collisions reported by the macro model, not counted against the chains")
+    if errors:
+        failures.append(f"{len(errors)} other error messages in {log}, first: {errors[0]}")
     if verdict is None:
         raise RunFailed(f"the simulation ended without a verdict (log in {log})")
     if verdict != "SCAN PASS":

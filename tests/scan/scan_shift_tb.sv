@@ -78,6 +78,7 @@ module scan_shift_tb;
 
             // Look inside every chain once it is full
             if (step == MAX_LENGTH - 1) begin
+                read_peeks();
                 for (chain = 0; chain < CHAIN_COUNT; chain++) begin
                     for (position = 0; position < peek_count[chain] && position <= step; position++) begin
                         value = peek_state[peek_offset[chain] + position];
