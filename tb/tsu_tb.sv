@@ -2521,6 +2521,8 @@ module tsu_tb;
         endtask
 
         task automatic run_enable();
+            logic [31:0] drops_before[$];
+            logic [31:0] drops_after[$];
 
             // Run the transmit clock 0.3% slow, so the pacers skip slots to keep the TX FIFOs level
             tx_period = 1.28384;
@@ -2555,6 +2557,14 @@ module tsu_tb;
             if (source[3].open)
                 fail("eg3 took a frame offered after it was disabled");
             cycles(60);
+
+            // An inactive port counts no refused Starts, so RX_DROP3 holds while frames keep arriving
+            cfg_capture({ADDR_RX_DROP + 16'd12}, drops_before);
+            cycles(300);
+            cfg_capture({ADDR_RX_DROP + 16'd12}, drops_after);
+            if (drops_before.size() > 0 && drops_after.size() > 0 && drops_after[0] != drops_before[0])
+                fail($sformatf("RX_DROP3 went from %0d to %0d while port 3 was inactive", drops_before[0],
+                               drops_after[0]));
             enable_port(3);
 
             // Port 0 keeps its pacing and its configuration path
