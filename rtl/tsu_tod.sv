@@ -47,10 +47,13 @@ module tsu_tod (
     logic [31:0] sub_accumulator;
     logic        sub_carry;
 
-    // Active increment and its wrap operand
+    // Active increment, and the increment in force with one second folded in
     logic [47:0] incr;
     logic [31:0] incr_sub;
-    logic [48:0] incr_wrap;
+    logic [48:0] force_incr;
+    logic [48:0] force_less_second;
+    logic [48:0] force_less_two;
+    logic [48:0] force_plus_second;
 
     // Shadow registers
     logic [47:0] incr_shadow;
@@ -139,22 +142,42 @@ module tsu_tod (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            incr      <= INCR_RESET;
-            incr_sub  <= 32'd0;
-            incr_wrap <= {1'b0, INCR_RESET} - SECOND;
+            incr     <= INCR_RESET;
+            incr_sub <= 32'd0;
         end else begin
-            incr      <= incr_next;
-            incr_wrap <= {1'b0, incr_next} - SECOND;
+            incr <= incr_next;
             if (apply_incr) begin
                 incr_sub <= incr_sub_shadow;
             end
         end
     end
 
+    // Register the increment in force (0 until the counter runs) with its folds
+    // The register is loaded from the tod_sync pin, so that it holds in every cycle
+    // what running and incr give in that cycle, and no select precedes the adders.
+    logic        running_next;
+    logic [48:0] incr_wide_next;
+
+    assign running_next   = running || tod_sync;
+    assign incr_wide_next = {1'b0, incr_next};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            force_incr        <= 49'd0;
+            force_less_second <= -SECOND;
+            force_less_two    <= -TWO_SECONDS;
+            force_plus_second <= SECOND;
+        end else if (running_next) begin
+            force_incr        <= incr_wide_next;
+            force_less_second <= incr_wide_next - SECOND;
+            force_less_two    <= incr_wide_next - TWO_SECONDS;
+            force_plus_second <= incr_wide_next + SECOND;
+        end
+    end
+
     // Prepare the step operand
     // A step can be armed one cycle after its last shadow write and applied one cycle after
     // that, so the operand and its wrap candidates are formed in one stage from the shadow.
-    logic [48:0] incr_in_force;
     logic [48:0] step_wide;
     logic [48:0] step_sum;
     logic [48:0] step_less_second;
@@ -165,13 +188,12 @@ module tsu_tod (
     logic        step_down;
     logic        step_raise;
 
-    assign incr_in_force = running ? {1'b0, incr} : 49'd0;
-    assign step_wide     = {step_shadow[47], step_shadow};
+    assign step_wide = {step_shadow[47], step_shadow};
 
-    assign step_sum         = incr_in_force + step_wide;
-    assign step_less_second = incr_in_force + step_wide - SECOND;
-    assign step_less_two    = incr_in_force + step_wide - TWO_SECONDS;
-    assign step_plus_second = incr_in_force + step_wide + SECOND;
+    assign step_sum         = force_incr + step_wide;
+    assign step_less_second = force_less_second + step_wide;
+    assign step_less_two    = force_less_two + step_wide;
+    assign step_plus_second = force_plus_second + step_wide;
 
     // Fold a sum of one second or more into the seconds so that one wrap still suffices
     always_ff @(posedge clk) begin
@@ -193,45 +215,26 @@ module tsu_tod (
         end
     end
 
-    // Select the operands
+    // Form the sums of the increment and of the step in parallel
+    // Before the start the increment in force is zero and its wrap sum is negative, so T holds.
     logic        use_step;
-    logic [48:0] addend;
-    logic [48:0] wrap_addend;
-    logic        down;
-    logic        raise;
+    logic [47:0] incr_stay;
+    logic [48:0] incr_wrap;
+    logic [48:0] step_stay;
+    logic [48:0] step_wrap;
+    logic        incr_take_wrap;
+    logic        step_take_wrap;
 
     assign use_step = sync_q & armed[ARM_STEP];
 
-    // Before the start the addend is zero and only a borrow could wrap, so T holds
-    always_comb begin
-        if (use_step) begin
-            addend      = step_addend;
-            wrap_addend = step_wrap_addend;
-            down        = step_down;
-            raise       = step_raise;
-        end else if (running) begin
-            addend      = {1'b0, incr};
-            wrap_addend = incr_wrap;
-            down        = 1'b0;
-            raise       = 1'b0;
-        end else begin
-            addend      = 49'd0;
-            wrap_addend = 49'd0;
-            down        = 1'b1;
-            raise       = 1'b0;
-        end
-    end
-
-    // Form both sums in parallel
-    logic [48:0] sum_stay;
-    logic [48:0] sum_wrap;
-    logic        take_wrap;
-
-    assign sum_stay = {1'b0, nanoseconds} + addend + {48'd0, sub_carry};
-    assign sum_wrap = {1'b0, nanoseconds} + wrap_addend + {48'd0, sub_carry};
+    assign incr_stay = nanoseconds + force_incr[47:0] + {47'd0, sub_carry};
+    assign incr_wrap = {1'b0, nanoseconds} + force_less_second + {48'd0, sub_carry};
+    assign step_stay = {1'b0, nanoseconds} + step_addend + {48'd0, sub_carry};
+    assign step_wrap = {1'b0, nanoseconds} + step_wrap_addend + {48'd0, sub_carry};
 
     // Wrap up when the sum less one second is not negative, down when the sum is negative
-    assign take_wrap = down ? sum_stay[48] : ~sum_wrap[48];
+    assign incr_take_wrap = ~incr_wrap[48];
+    assign step_take_wrap = step_down ? step_stay[48] : ~step_wrap[48];
 
     // Form the seconds candidates
     // The seconds are formed beside the sums and only selected by the wrap, so that no
@@ -239,21 +242,21 @@ module tsu_tod (
     logic [47:0] seconds_up;
     logic [47:0] seconds_up_two;
     logic [47:0] seconds_down;
-    logic [47:0] seconds_stay;
-    logic [47:0] seconds_wrap;
+    logic [47:0] step_seconds_stay;
+    logic [47:0] step_seconds_wrap;
 
     assign seconds_up     = seconds + 48'd1;
     assign seconds_up_two = seconds + 48'd2;
     assign seconds_down   = seconds - 48'd1;
 
     always_comb begin
-        seconds_stay = raise ? seconds_up : seconds;
-        if (down) begin
-            seconds_wrap = seconds_down;
-        end else if (raise) begin
-            seconds_wrap = seconds_up_two;
+        step_seconds_stay = step_raise ? seconds_up : seconds;
+        if (step_down) begin
+            step_seconds_wrap = seconds_down;
+        end else if (step_raise) begin
+            step_seconds_wrap = seconds_up_two;
         end else begin
-            seconds_wrap = seconds_up;
+            step_seconds_wrap = seconds_up;
         end
     end
 
@@ -265,12 +268,17 @@ module tsu_tod (
         end else if (apply_set) begin
             seconds     <= set_shadow[95:48];
             nanoseconds <= set_shadow[47:0];
-        end else if (take_wrap) begin
-            seconds     <= seconds_wrap;
-            nanoseconds <= sum_wrap[47:0];
+        end else if (use_step && step_take_wrap) begin
+            seconds     <= step_seconds_wrap;
+            nanoseconds <= step_wrap[47:0];
+        end else if (use_step) begin
+            seconds     <= step_seconds_stay;
+            nanoseconds <= step_stay[47:0];
+        end else if (incr_take_wrap) begin
+            seconds     <= seconds_up;
+            nanoseconds <= incr_wrap[47:0];
         end else begin
-            seconds     <= seconds_stay;
-            nanoseconds <= sum_stay[47:0];
+            nanoseconds <= incr_stay;
         end
     end
 
