@@ -352,6 +352,7 @@ module tsu_egress #(
     // The sum is kept unwrapped past 10^9 ns and the seconds difference absorbs the carry,
     // so the departure time needs no select of its own.
 
+    logic [31:0]        latency_lane0;
     logic [31:0]        latency_lane8;
     logic               stamp_valid;
     logic               stamp_lane8;
@@ -360,12 +361,18 @@ module tsu_egress #(
     logic               epoch_differs;
     logic [47:0]        departure_sum;
     logic [31:0]        departure_offset;
-    logic [47:0]        seconds_diff;
-    logic signed [49:0] stamp_shifted;
-    logic signed [49:0] step_removed;
+    logic [24:0]        seconds_low_diff;
+    logic [23:0]        seconds_high_diff;
+    logic [23:0]        seconds_high_borrow;
+    logic signed [49:0] stamp_plain;
+    logic signed [49:0] stamp_stepped;
+    logic               step_removed;
 
     logic               sum_valid;
     logic [47:0]        sum_departure;
+    logic [24:0]        sum_seconds_low;
+    logic [23:0]        sum_seconds_high;
+    logic [23:0]        sum_seconds_high_borrow;
     logic [47:0]        sum_seconds;
     logic signed [49:0] sum_stamp;
     logic               sum_set_crossed;
@@ -374,6 +381,7 @@ module tsu_egress #(
     logic signed [49:0] diff_value;
     logic [4:0]         diff_seconds;
     logic               diff_set_crossed;
+    logic signed [49:0] diff_offset;
 
     logic signed [49:0] second_offset;
 
@@ -382,7 +390,9 @@ module tsu_egress #(
     logic               residence_seconds;
     logic               residence_ok;
 
+    // Copy the latency into the column, so that the departure sum starts from local flops
     always_ff @(posedge clk_port) begin
+        latency_lane0 <= egress_latency;
         latency_lane8 <= egress_latency + LANE8_DELAY;
     end
 
@@ -404,11 +414,18 @@ module tsu_egress #(
     // Bit 0 of T(0) and of the stamp is the epoch and counts as 0, while the
     // latency keeps its full precision.
     assign epoch_differs    = tod[0] != stamp_ts[0];
-    assign step_removed     = epoch_differs && !last_was_set ? {{2{last_step[47]}}, last_step} : 50'sd0;
-    assign departure_offset = stamp_lane8 ? latency_lane8 : egress_latency;
+    assign step_removed     = epoch_differs && !last_was_set;
+    assign departure_offset = stamp_lane8 ? latency_lane8 : latency_lane0;
     assign departure_sum    = {tod[47:1], 1'b0} + {16'd0, departure_offset};
-    assign seconds_diff     = tod[95:48] - stamp_ts[95:48];
-    assign stamp_shifted    = $signed({2'b00, stamp_ts[47:1], 1'b0}) + step_removed;
+
+    // Form the stamp with and without the last step, and select by the epoch after the add
+    assign stamp_plain   = $signed({2'b00, stamp_ts[47:1], 1'b0});
+    assign stamp_stepped = stamp_plain + $signed({{2{last_step[47]}}, last_step});
+
+    // Subtract the seconds in two halves, the upper half for both borrows
+    assign seconds_low_diff    = {1'b0, tod[71:48]} - {1'b0, stamp_ts[71:48]};
+    assign seconds_high_diff   = tod[95:72] - stamp_ts[95:72];
+    assign seconds_high_borrow = tod[95:72] + ~stamp_ts[95:72];
 
     always_ff @(posedge clk_port) begin
         if (!rst_n) begin
@@ -419,13 +436,17 @@ module tsu_egress #(
     end
 
     always_ff @(posedge clk_port) begin
-        sum_departure   <= departure_sum;
-        sum_seconds     <= seconds_diff;
-        sum_stamp       <= stamp_shifted;
-        sum_set_crossed <= epoch_differs && last_was_set;
+        sum_departure           <= departure_sum;
+        sum_seconds_low         <= seconds_low_diff;
+        sum_seconds_high        <= seconds_high_diff;
+        sum_seconds_high_borrow <= seconds_high_borrow;
+        sum_stamp               <= step_removed ? stamp_stepped : stamp_plain;
+        sum_set_crossed         <= epoch_differs && last_was_set;
     end
 
     // Subtract the stamp and classify the seconds difference (-2 to 2)
+    assign sum_seconds = {sum_seconds_low[24] ? sum_seconds_high_borrow : sum_seconds_high, sum_seconds_low[23:0]};
+
     always_ff @(posedge clk_port) begin
         if (!rst_n) begin
             diff_valid <= 1'b0;
@@ -442,15 +463,16 @@ module tsu_egress #(
         diff_seconds[3]  <= sum_seconds == 48'd1;
         diff_seconds[4]  <= sum_seconds == 48'd2;
         diff_set_crossed <= sum_set_crossed;
+        diff_offset      <= second_offset;
     end
 
-    // Add whole seconds
+    // Select the whole seconds to add
     always_comb begin
         second_offset = 50'sd0;
-        if (diff_seconds[0]) second_offset = -(SECOND + SECOND);
-        if (diff_seconds[1]) second_offset = -SECOND;
-        if (diff_seconds[3]) second_offset = SECOND;
-        if (diff_seconds[4]) second_offset = SECOND + SECOND;
+        if (sum_seconds == 48'hFFFF_FFFF_FFFE) second_offset = -(SECOND + SECOND);
+        if (sum_seconds == 48'hFFFF_FFFF_FFFF) second_offset = -SECOND;
+        if (sum_seconds == 48'd1) second_offset = SECOND;
+        if (sum_seconds == 48'd2) second_offset = SECOND + SECOND;
     end
 
     always_ff @(posedge clk_port) begin
@@ -462,7 +484,7 @@ module tsu_egress #(
     end
 
     always_ff @(posedge clk_port) begin
-        residence_value   <= diff_value + second_offset;
+        residence_value   <= diff_value + diff_offset;
         residence_seconds <= |diff_seconds && !diff_set_crossed;
     end
 
