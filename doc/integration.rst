@@ -65,6 +65,39 @@ The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains
 
 Only ``shift`` is a timed test mode. A capture cycle on ``scan_clk`` (``test_mode`` high, ``scan_en`` low) is not constrained, and paths between the former clock domains are not checked for hold in it.
 
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py`` shifts every chain of a netlist that the flow produced, so you can see that the chains are whole and in the recorded order before you build patterns on them. Give it the level's netlist, or its database, from which it writes the netlist with OpenROAD, and the level's chain list (``3_scan_chains.txt``). For the top, also give the partition's netlist and chain list with ``--partition``, because the top's database holds the partitions as black boxes.
+
+.. code-block:: sh
+
+   results=build/flow/results/asap7
+   python3 scripts/scan_shift.py $results/tsu_port/base/3_place.odb $results/tsu_port/base/3_scan_chains.txt \
+       --work build/scanshift/tsu_port
+   python3 scripts/scan_shift.py $results/tsu/base/3_place.odb $results/tsu/base/3_scan_chains.txt \
+       --partition $results/tsu_port/base/3_place.odb $results/tsu_port/base/3_scan_chains.txt \
+       --work build/scanshift/tsu
+
+Point it at ``6_final.odb`` (or ``6_final.v``) of both levels to check the routed design. The cell models are built with Yosys from the typical LVT and SLVT Liberty of the ASAP7 platform, the clock gates and physical-only cells have small models in ``tests/scan/``, and the macros use the project's model. The bench (``tests/scan/scan_shift_tb.sv``) runs in Icarus, because an unknown at ``scan_out`` must show as X.
+
+The script first follows each chain through the netlist, from ``scan_in[i]`` along the SI pins, through any buffer, inverter or ``test_mode`` output gate, to ``scan_out[i]``. In the top, chain 42+10n+j enters partition ``g_column[n].u_port`` at its ``scan_in[j]`` and follows the partition's own chain j. A chain fails when it breaks, forks, reaches a flop twice, ends at the wrong ``scan_out``, or differs from the list in length, first flop or last flop. Every scan flop must lie on a chain.
+
+The bench then holds ``test_mode`` and ``scan_en`` at 1, the functional clocks at 0 and the resets inactive, and clocks ``scan_clk`` at 10 ns. At the partition level it also drives ``scan_clk`` into ``core_clk``, as the top's gated branch does in ``shift``. Every chain receives its own pseudo-random stream for twice the longest chain's length. After the first half, the bench reads every flop of every chain by its hierarchical name and compares it with the bit expected at its position, inverted once per stage. In both halves it compares every ``scan_out`` bit that the stream decides, so an X there fails the chain. It prints one line per chain with its length and either pass or the first mismatch, and the script ends with ``SCAN PASS`` only when the trace and every chain passed. A failure ends with a ``SCAN FAIL`` line and status 1, and a missing file, a tool error or a time-out (``--timeout``, 3600 s for each tool run by default) with status 2.
+
+Flop positions in the report count from 0 at ``scan_in``. The script writes the traced order of every chain to ``chain_order.txt`` in its work folder, with the chain, the position and the flop's instance path, and the full simulation log beside it. The macro model reports a read and a write of one word in the same edge, which the random shift data can cause. These messages are counted and do not fail the check.
+
+``scripts/scan_shift_fails.sh`` shows the check failing. It copies the placed partition netlist, moves the SI pin of chain 3's last flop onto the output of its first flop, which leaves the flops between them off the chain, and passes only if the script then fails on chain 3 in both the trace and the shift.
+
+=================  ==============  ======  =======  ==========  =====
+netlist            chains          flops   compile  simulation  total
+=================  ==============  ======  =======  ==========  =====
+partition, placed  10              3,469   5 s      40 s        49 s
+top, placed        82 (42 + 4x10)  30,570  66 s     389 s       466 s
+=================  ==============  ======  =======  ==========  =====
+
+Each run uses one core. The top's total includes writing both netlists and tracing the chains.
+
 Hand-off views
 --------------
 
