@@ -293,36 +293,36 @@ class Tracer:
         """Scan inputs, partition scan pins and scan outputs reached from a net."""
         module = self.module
         found = []
-        pending = [(module.net(start), parity)]
+        pending = [(module.net(start), parity, 0)]
         seen = set()
         while pending:
-            key, parity = pending.pop()
+            key, parity, cells = pending.pop()
             if key in seen:
                 continue
             seen.add(key)
             for load in module.loads.get(key, []):
                 if load[0] == "port":
                     if load[1][0] == "scan_out":
-                        found.append(("out", load[1][1], parity))
+                        found.append(("out", load[1][1], parity, cells))
                     continue
                 index, pin = load
                 master = module.instances[index][0]
                 if master.startswith("SDF") and pin == "SI":
-                    found.append(("flop", index, parity))
+                    found.append(("flop", index, parity, cells))
                 elif master == PARTITION and pin.startswith("scan_in["):
-                    found.append(("partition", (index, int(pin[8:-1])), parity))
+                    found.append(("partition", (index, int(pin[8:-1])), parity, cells))
                 elif pin == "A" and NONINVERTING.match(master):
-                    pending.append((pin_net(module, index, "Y"), parity))
+                    pending.append((pin_net(module, index, "Y"), parity, cells + 1))
                 elif pin == "A" and INVERTING.match(master):
-                    pending.append((pin_net(module, index, "Y"), parity ^ 1))
+                    pending.append((pin_net(module, index, "Y"), parity ^ 1, cells + 1))
                 elif pin in ("A", "B") and GATE.match(master):
                     other = pin_net(module, index, "B" if pin == "A" else "A")
                     if self.is_test_mode(other):
-                        pending.append((pin_net(module, index, "Y"), parity))
+                        pending.append((pin_net(module, index, "Y"), parity, cells + 1))
         return found
 
     def describe(self, endpoint):
-        kind, where, _ = endpoint
+        kind, where = endpoint[:2]
         if kind == "out":
             return f"scan_out[{where}]"
         if kind == "partition":
@@ -336,6 +336,7 @@ class Chain:
         self.flops = []
         self.parities = []
         self.out_parity = None
+        self.cells = 0
         self.errors = []
 
 
@@ -368,7 +369,8 @@ def trace_module(module, directions, inner_chains=None, expected_partition_index
                 names = ", ".join(tracer.describe(end) for end in ends)
                 chain.errors.append(f"forks after {len(chain.flops)} flops into {names}")
                 break
-            kind, where, parity = ends[0]
+            kind, where, parity, cells = ends[0]
+            chain.cells += cells
             if kind == "out":
                 chain.out_parity = parity
                 if where != index:
@@ -398,6 +400,7 @@ def trace_module(module, directions, inner_chains=None, expected_partition_index
             if part.errors or part.out_parity is None:
                 chain.errors.append(f"enters {instance} chain {bit}, which is broken inside the partition")
                 break
+            chain.cells += part.cells
             for flop, stage in zip(part.flops, part.parities):
                 chain.flops.append((instance,) + flop)
                 chain.parities.append(stage ^ parity)
@@ -679,7 +682,8 @@ def main():
     if orphans:
         failures.append(f"{level_name}: {len(orphans)} scan flops are on no chain, {orphans[0]} first")
     traced = sum(len(chain.flops) for chain in chains)
-    say(f"traced {len(chains)} chains with {traced} flops")
+    cells = sum(chain.cells for chain in chains)
+    say(f"traced {len(chains)} chains with {traced} flops, passing {cells} buffers, inverters and output gates")
     for failure in failures:
         say(f"FAIL, {failure}")
 
