@@ -1,0 +1,381 @@
+# tsu clock tree balance
+
+set here [file dirname [file normalize [info script]]]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+set_propagated_clock [get_clocks {core_clk tx_clk}]
+estimate_parasitics -placement
+
+# Insertion of a partition pin from its slow Liberty view
+# The view's max_clock_tree_path on the pin is the partition's own tree. It
+# is 0 while the views come from the placed partition.
+proc partition_insertion {pin_name} {
+    set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *tsu_port*]
+    if {$view eq ""} {
+        error "cts_post: no tsu_port view in SLOW_LIB_FILES"
+    }
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin_name\")" $text]
+    set end [string first "pin(" $text [expr {$start + 4}]]
+    set pin_text [string range $text $start $end]
+    if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
+            $pin_text -> value]} {
+        puts "cts_post: $pin_name has no clock tree path in $view, taken as 0"
+        return 0.0
+    }
+    return $value
+}
+
+proc arrival {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc is_tree_buffer {inst} {
+    regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# Collect the clock sinks below a net, through the tree's buffers
+proc sinks_below {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_tree_buffer $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Put a buffer ahead of a cell's input pin
+proc insert_ahead {block cell name iterm} {
+    set inst [$iterm getInst]
+    set input_net [$iterm getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    [$buffer findITerm A] connect $input_net
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    set box [$inst getBBox]
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Find the taps and their sinks
+set taps [dict create]
+foreach net [$block getNets] {
+    if {[regexp {^clock_tap_(\w+)$} [$net getName] -> group]} {
+        dict set taps $group $net
+    }
+}
+
+# Hang each macro on its column's register tree
+# A buffer of its own drives both clock pins, fed from the input of the
+# nearest leaf buffer of the port's gate, so that the macro is clocked with
+# the flops around it.
+set macro_cell BUFx8_ASAP7_75t_L
+set macro_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    if {![regexp {(\d+)} [$inst getName] -> port] || ![regexp {u_ram_(low|high)$} [$inst getName] -> half]} {
+        error "cts_post: unexpected macro [$inst getName]"
+    }
+    set read_pin [$inst findITerm rclk]
+    set write_pin [$inst findITerm wclk]
+    set box [$read_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    dict for {group net} $taps {
+        if {![string match gate${port}_* $group]} {
+            continue
+        }
+        foreach sink [sinks_below $net] {
+            if {[[[$sink getInst] getMaster] isBlock]} {
+                continue
+            }
+            set leaf [[[$sink getNet] getFirstOutput] getInst]
+            set leaf_box [$leaf getBBox]
+            set distance [expr {abs([$leaf_box xMin] - $pin_x) + abs([$leaf_box yMin] - $pin_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+    }
+    set leaf_input [[$nearest findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_cell] clock_macro_buffer_port${port}_$half]
+    set output [odb::dbNet_create $block clock_macro_port${port}_$half]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_input
+    [$buffer findITerm Y] connect $output
+    $read_pin connect $output
+    $write_pin connect $output
+    set macro_box [$inst getBBox]
+    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -round(2.0 * $unit) : round(0.5 * $unit)}]
+    $buffer setLocation [expr {$pin_x + $side}] $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $buffer [list $read_pin [sinks_below [[$nearest findITerm Y] getNet]]]
+    puts "cts_post: [$inst getName] hung beside [$nearest getName]"
+}
+
+# Size each macro buffer to the flops of its leaf
+# The two clock pins load the buffer with 50 fF, so it is sized until the
+# macro is clocked nearest to the flops beside it.
+set macro_error [dict create]
+foreach cell {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+    set master [[ord::get_db] findMaster $cell]
+    dict for {buffer entry} $macro_buffers {
+        $buffer swapMaster $master
+    }
+    estimate_parasitics -placement
+    dict for {buffer entry} $macro_buffers {
+        lassign $entry read_pin flops
+        set error [expr {abs([arrival $read_pin] - [mean_arrival $flops])}]
+        if {![dict exists $macro_error $buffer] || $error < [lindex [dict get $macro_error $buffer] 0]} {
+            dict set macro_error $buffer [list $error $master]
+        }
+    }
+}
+dict for {buffer best} $macro_error {
+    lassign $best error master
+    $buffer swapMaster $master
+    puts [format "cts_post: %s is %s, %.1f ps from its flops" [$buffer getName] [$master getName] $error]
+}
+estimate_parasitics -placement
+
+# Balance the taps and the partition drops
+# Every tap and drop is padded with buffers ahead of its first cell until its
+# sinks arrive with the latest tap. A partition's sinks arrive at its pin plus
+# its own insertion. The first round pads by one buffer to measure the delay
+# of a pad, and the second adds what is left.
+set pad_cell BUFx4f_ASAP7_75t_L
+set core_insertion [partition_insertion core_clk]
+puts "cts_post: partition core_clk insertion from its view [format %.1f $core_insertion] ps"
+set items [dict create]
+dict for {group net} $taps {
+    dict set items $group [list [sinks_below $net] 0.0 clock_tap_buffer_$group]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tsu_port" && [regexp {(\d+)} [$inst getName] -> port]} {
+        dict set items partition$port [list [list [$inst findITerm core_clk]] $core_insertion clock_drop_buffer_port$port]
+    }
+}
+
+proc item_means {items} {
+    set means [dict create]
+    dict for {name item} $items {
+        lassign $item sinks offset
+        dict set means $name [expr {[mean_arrival $sinks] + $offset}]
+    }
+    return $means
+}
+
+# The top is padded no further than keeps its latest sink within the
+# insertion limit. A drop that arrives later than that is left as it is.
+set insertion_limit 595.0
+set pad_delay 20.0
+set means [item_means $items]
+set spread 0.0
+set latest_tap 0.0
+dict for {name mean} $means {
+    puts [format "cts_post: %s arrives at %.1f ps before padding" $name $mean]
+    if {[string match partition* $name]} {
+        continue
+    }
+    foreach iterm [lindex [dict get $items $name] 0] {
+        set spread [expr {max($spread, [arrival $iterm] - $mean)}]
+    }
+    set latest_tap [expr {max($latest_tap, $mean)}]
+}
+set target [expr {max($latest_tap, min([tcl::mathfunc::max {*}[dict values $means]], $insertion_limit - $spread))}]
+puts "cts_post: balancing to [format %.1f $target] ps"
+for {set round 1} {$round <= 3} {incr round} {
+    set padded {}
+    dict for {name mean} $means {
+        set count [expr {max(0, round(($target - $mean) / $pad_delay))}]
+        if {$round == 1} {
+            set count [expr {min($count, 1)}]
+        }
+        set first_cell [$block findInst [lindex [dict get $items $name] 2]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_ahead $block $pad_cell clock_pad_${name}_${round}_$index [$first_cell findITerm A]
+        }
+        if {$count > 0} {
+            lappend padded $name $count
+        }
+    }
+    if {![llength $padded]} {
+        break
+    }
+    estimate_parasitics -placement
+    set new_means [item_means $items]
+    if {$round == 1} {
+        set shift 0.0
+        foreach {name count} $padded {
+            set shift [expr {$shift + [dict get $new_means $name] - [dict get $means $name]}]
+        }
+        set pad_delay [expr {$shift / ([llength $padded] / 2)}]
+    }
+    set means $new_means
+    puts "cts_post: round $round padded [expr {[llength $padded] / 2}] taps and drops, pad delay [format %.1f $pad_delay] ps"
+}
+
+# Report insertion and skew by region
+proc report_region {name arrivals} {
+    set arrivals [lsort -real $arrivals]
+    set sum 0.0
+    foreach value $arrivals {
+        set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    puts [format "cts_post: REPORT %-18s sinks %5d insertion min %6.1f mean %6.1f max %6.1f skew %6.1f ps" \
+        $name [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+proc arrivals_of {iterms offset} {
+    set values {}
+    foreach iterm $iterms {
+        lappend values [expr {[arrival $iterm] + $offset}]
+    }
+    return $values
+}
+set top_all {}
+foreach region {gate0 gate1 gate2 gate3 gate4 ungated} {
+    set values {}
+    dict for {group net} $taps {
+        if {[string match ${region}_* $group]} {
+            lappend values {*}[arrivals_of [sinks_below $net] 0.0]
+        }
+    }
+    lappend top_all {*}$values
+    if {[regexp {gate([0-3])} $region -> port]} {
+        report_region "port$port top" $values
+        set partition [lindex [dict get $items partition$port] 0]
+        set inside [arrivals_of $partition $core_insertion]
+        report_region "port$port partition" $inside
+        report_region "port$port with both" [concat $values $inside]
+    } elseif {$region eq "gate4"} {
+        report_region "shared pipeline" $values
+    } else {
+        report_region "ungated top" $values
+    }
+}
+report_region "top" $top_all
+dict for {group net} $taps {
+    report_region $group [arrivals_of [sinks_below $net] 0.0]
+}
+
+# Report the north port registers against their mean
+proc clock_iterm {inst} {
+    foreach name {CLK core_clk rclk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+# Trace a port's cone through logic to the registers at its end
+proc cone_registers {net forward} {
+    set registers {}
+    set seen [dict create]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {$forward != ([$iterm getIoType] eq "INPUT")} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[clock_iterm $inst] ne "NULL"} {
+                lappend registers $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set type [$other getIoType]
+                if {[$other getNet] ne "NULL" && ($forward ? $type eq "OUTPUT" : $type eq "INPUT")
+                        && ![$other isSpecial] && [[$other getNet] getSigType] eq "SIGNAL"} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(eg\d_(data|ctrl|ts|valid)|tod_sync)} $name]} {
+        set forward 1
+    } elseif {[regexp {^(eg\d_ready|its\d_)} $name]} {
+        set forward 0
+    } else {
+        continue
+    }
+    foreach inst [cone_registers [$bterm getNet] $forward] {
+        dict set port_registers [$inst getName] [clock_iterm $inst]
+    }
+}
+set values {}
+dict for {name iterm} $port_registers {
+    set offset [expr {[[[$iterm getInst] getMaster] getName] eq "tsu_port" ? $core_insertion : 0.0}]
+    lappend values [expr {[arrival $iterm] + $offset}]
+}
+report_region "north port registers" $values
+set sum 0.0
+foreach value $values {
+    set sum [expr {$sum + $value}]
+}
+set mean [expr {$sum / [llength $values]}]
+set deviation 0.0
+foreach value $values {
+    set deviation [expr {max($deviation, abs($value - $mean))}]
+}
+puts [format "cts_post: REPORT north port registers within %.1f ps of their mean" $deviation]
+
+# Report the tx_clk tree
+set tx_insertion [partition_insertion tx_clk]
+set values {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tsu_port"} {
+        lappend values [expr {[arrival [$inst findITerm tx_clk]] + $tx_insertion}]
+    }
+}
+report_region "tx_clk partitions" $values
+
+# Repair timing on the built tree
+source [file join $here .. common cts_post.tcl]
