@@ -26,6 +26,55 @@ The port budgets count from the mean arrival of each clock at the block's port r
 
 The flops behind each reset synchronizer reset synchronously. A reset therefore takes effect only on edges of its clock, and you must keep each clock running while its reset is low.
 
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the north edge and passes the scan clock mux, beside which the five regional gates stand. A root buffer below the mux and one below each gate drive a trunk wire along the north band to the taps of their branch. A branch gets one tap for each column that holds at least 150 of its registers, placed at their centre, and smaller groups join the nearest tap. The tree builder is given the 14 tap nets and builds a tree below each of them. Nothing above the taps is rebuilt.
+
+The eight macros are kept off the trees while they are built. Each then gets a buffer of its own, fed from the input of the nearest leaf buffer of its port's tree and sized so that the macro is clocked with the flops of that leaf. A drop buffer just north of each partition's ``core_clk`` pin is fed from its port's trunk.
+
+The taps and drops are then balanced by buffers added ahead of each tap and drop, until its sinks arrive with the latest tap. A partition's flops arrive at its pin plus the clock tree path of its slow Liberty view. The top is padded no further than keeps its latest sink within 595 ps, and a drop that arrives later than that is left as it is. The balance is made at SS only.
+
+``tx_clk`` runs from its south pin through the south channel on three buffers, placed so that the wire to each partition's pin has the same length. Each ``rx_clk{n}`` runs straight from its pin into partition n.
+
+The table gives the trees on the current placement at SS, with placement parasitics and the 5% late derate, before timing repair. The partition's views were written from its placed database, so its ``core_clk`` pin loads the drop with 1.2 pF and its ``tx_clk`` pin carries 581 ps of clock tree path. Both figures will fall once the views come from the routed partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - insertion (ps)
+     - skew (ps)
+     - target
+   * - port 0 to 3, top registers and macros
+     - 554 to 595
+     - 18 to 38
+     - 595, 80
+   * - port 0 to 3, with the partition
+     - 554 to 595
+     - 22 to 38
+     - 595, 100
+   * - shared pipeline (gate 4)
+     - 584 to 589
+     - 5
+     - 595, 80
+   * - ungated top
+     - 553 to 586
+     - 33
+     - 595, 80
+   * - whole top
+     - 553 to 595
+     - 42
+     - 595, 80
+   * - north port registers
+     - 553 to 587
+     - within 24 of their mean
+     - 40 of the mean
+   * - ``tx_clk`` at the partitions' flops
+     - 689 to 690
+     - 1
+     - 595, 100
+
 Resets
 ------
 
