@@ -70,8 +70,11 @@ $(STAMPS)/top_synth: FORCE
 $(STAMPS)/top_place: FORCE
 	$(call stamp,$(TOP_CORES),$(TOP_SETTINGS))
 
-.PHONY: help synth-tsu_port place-tsu_port route-tsu_port views-tsu_port synth-tsu place-tsu ci-place \
-	check-floorplan check-floorplan-fails report-place images clean-flow
+$(STAMPS)/top_route: FORCE
+	$(call stamp,$(TOP_CORES),$(TOP_SETTINGS) $(ROUTE_SETTINGS) flow/tsu/clock_tree.tcl flow/tsu/cts_post.tcl flow/tsu/final_pre.tcl)
+
+.PHONY: help synth-tsu_port place-tsu_port route-tsu_port views-tsu_port synth-tsu place-tsu route-tsu ci-place \
+	check-floorplan check-floorplan-fails report-place images scan-shift scan-shift-fails clean-flow
 
 # help: list the targets
 help:
@@ -122,6 +125,7 @@ $(PORT_VIEWS)/tsu_port.lef: $(VIEW_ODB) $(STAMPS)/port_views
 	cp $(PORT_VIEWS)/tsu_port_slow.lib $(BLOCK_VIEWS)/tsu_port_slow.lib
 	cp $(PORT_VIEWS)/tsu_port_fast.lib $(BLOCK_VIEWS)/tsu_port_fast.lib
 	cp $(PORT_VIEWS)/tsu_port_typical.lib $(BLOCK_VIEWS)/tsu_port_typ.lib
+	if [ -f build/tsu_port/final.gds ]; then cp build/tsu_port/final.gds $(BLOCK_VIEWS)/6_final.gds; fi
 
 # synth-tsu: synthesize the top against the partition's views (build/tsu/synth.v)
 synth-tsu: build/tsu/synth.v
@@ -137,6 +141,16 @@ place-tsu: build/tsu/placed.odb
 build/tsu/placed.odb: build/tsu/synth.v $(STAMPS)/top_place
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
+
+# route-tsu: build the top's clock trees, route it and write its GDS (build/tsu/final.odb, final.gds)
+route-tsu: build/tsu/final.odb
+
+build/tsu/final.odb: build/tsu/placed.odb $(STAMPS)/top_route $(PORT_VIEWS)/tsu_port.lef
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-cts do-route do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(TOP_RESULTS)/6_final.gds build/tsu/final.gds
+	cp $(TOP_RESULTS)/6_final.spef build/tsu/final.spef
+	cp $(TOP_RESULTS)/6_final.v build/tsu/final.v
 
 # ci-place: place the partition globally (build/tsu_port/placed_gp.odb), failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 CI_FLOW = $(PORT_FLOW) FLOW_VARIANT=ci
@@ -192,6 +206,18 @@ images:
 		openroad -no_init -gui -exit flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen TSU_ODB=$(TOP_RESULTS)/3_place.odb TSU_IMAGE=$(WORK)/tsu_placed.png \
 		openroad -no_init -gui -exit flow/common/save_image.tcl
+
+# scan-shift: shift every scan chain of the partition, then of the top through its partitions (SCAN_STAGE=3_place for the placed design)
+SCAN_STAGE ?= 6_final
+scan-shift:
+	python3 scripts/scan_shift.py $(PORT_RESULTS)/$(SCAN_STAGE).odb $(PORT_RESULTS)/3_scan_chains.txt \
+		--work build/scanshift/tsu_port
+	python3 scripts/scan_shift.py $(TOP_RESULTS)/$(SCAN_STAGE).odb $(TOP_RESULTS)/3_scan_chains.txt \
+		--partition $(PORT_RESULTS)/$(SCAN_STAGE).odb $(PORT_RESULTS)/3_scan_chains.txt --work build/scanshift/tsu
+
+# scan-shift-fails: show that the scan shift check fails on a partition netlist with chain 3 cut
+scan-shift-fails:
+	scripts/scan_shift_fails.sh $(PORT_RESULTS)/3_place.odb $(PORT_RESULTS)/3_scan_chains.txt
 
 # clean-flow: remove every flow result of both levels
 clean-flow:

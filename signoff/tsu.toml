@@ -27,3 +27,11 @@ lef = "build/tsu_port/views/tsu_port.lef"
 gds = "build/tsu_port/final.gds"
 lib = { slow = "build/tsu_port/views/tsu_port_slow.lib", fast = "build/tsu_port/views/tsu_port_fast.lib", typical = "build/tsu_port/views/tsu_port_typical.lib" }
 report = "build/signoff/tsu_port/report.json"
+
+# Scan flops are swapped in and stitched by the flow after synthesis. The RTL
+# declares the scan ports and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout after synthesis"

@@ -36,3 +36,11 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Scan flops are swapped in and stitched by the flow after synthesis. The RTL
+# declares the scan ports and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout after synthesis"

@@ -12,10 +12,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TSU_ODB)
 set ::env(TSU_FLOW) 1
 set ::env(TSU_VIEW) 1
+set routed [expr {[info exists ::env(TSU_SPEF)] && $::env(TSU_SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 
 # Annotate the routed parasitics, or estimate them on a placed partition
-if {[info exists ::env(TSU_SPEF)] && $::env(TSU_SPEF) ne ""} {
+if {$routed} {
     read_spef $::env(TSU_SPEF)
     set_propagated_clock [all_clocks]
 } else {

@@ -74,10 +74,15 @@ export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/common/connect_supplies.tcl
 export TSU_SCAN_PLAN = core_clk:42
 
 # Clock tree
-# Timing is repaired after the tree in POST_CTS_TCL, once the SDC has been
-# read again with the tree built.
-export PRE_CTS_TCL = $(TSU_ROOT)/flow/common/cts_pre.tcl
-export POST_CTS_TCL = $(TSU_ROOT)/flow/common/cts_post.tcl
+# The core_clk trunk, its taps and the partition drops are drawn by
+# clock_tree.tcl, and the tree builder adds only the leaf trees below the taps
+# it lists in CTS_ARGS. The post-tree step hangs the macros on the register
+# tree, balances the taps and drops, and then repairs timing with the SDC read
+# again with the tree built.
+export PRE_CTS_TCL = $(TSU_ROOT)/flow/tsu/clock_tree.tcl
+export POST_CTS_TCL = $(TSU_ROOT)/flow/tsu/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export TSU_SDC_FILE = $(SDC_FILE)
 
