@@ -44,3 +44,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout after synthesis"
+
+# Bit 0 of a time value is the step epoch, which a latency does not carry.
+[[allow]]
+what = "unread_input"
+names = ["rx_latency[0]"]
+reason = "bit 0 of every time value is the step epoch, so the stamp unit reads RX_LATENCY from bit 1"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["events_enable_copy", "u_event_fifo.read_gray", "u_event_fifo.u_read_restart.ack", "u_event_fifo.u_read_restart.req", "u_event_fifo.u_write_restart.ack", "u_event_fifo.u_write_restart.req", "u_event_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.u_core_restart.ack", "u_tx_fifo.u_core_restart.req", "u_tx_fifo.u_tx_restart.ack", "u_tx_fifo.u_tx_restart.req", "u_tx_fifo.write_gray"]
+reason = "Gray pointers of the event and TX FIFOs, the request and acknowledge levels of their restart handshakes and the static events enable, each into a two-flop tsu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_sync.sync_meta", "u_tx_reset_sync.sync_out"]
+modes = ["func"]
+reason = "the transmit reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.sync_meta", "u_rx_reset_sync.sync_out"]
+modes = ["func"]
+reason = "the receive reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_tx_reset_sync.sync_out"]
+modes = ["func"]
+reason = "the synchronized transmit reset level reaches core_clk through its own two-flop tsu_sync, which drops tx_up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.memory"]
+to = ["u_tx_fifo.word"]
+reason = "TX FIFO words are read in tx_clk only from entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_fifo.memory"]
+to = ["u_event_fifo.read_data"]
+reason = "event FIFO words are read in core_clk only from entries that the synchronized write pointer shows written"

@@ -87,5 +87,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TSU_SDC_FILE = $(SDC_FILE)
 
 # Routing and reports
+# Repair slew and load to 80% of the Liberty limits. With no margin a few
+# high-fanout nets stayed 3% over the fast corner's slew limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(TSU_ROOT)/flow/tsu/final_pre.tcl
