@@ -169,3 +169,43 @@ Estimates
 ~~~~~~~~~
 
 The ASAP7 platform provides the ``fakeregfile_128x64`` macro with a typical-only Liberty view, a LEF and no GDS. The macros are therefore timed from that view with a 10% derate at every corner, each is taken at 3 mW for the IR analysis, and the block's GDS holds an empty cell for each macro. Every figure that rests on this model is an estimate: the slack of paths to and from the macros, the block's Liberty arcs that pass through them, its power and its IR drop. The macro's interior is not checked by the block's DRC and LVS, so you must merge the real SRAM layout and check it at chip level.
+
+Own checks
+----------
+
+The sign-off command does not measure the figures below, so the block's own scripts do. Each script prints one ``CHECK`` line per item with its figure and target, ends with a PASS or FAIL line and exits non-zero on any failure. A check that cannot run fails, for example on a missing database or a clock with no built tree. Every target has a ``-fails`` twin (``make clock-report-fails`` and so on), which runs the check on a bad input and passes only when the check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - how to run
+   * - ``core_clk`` insertion and skew, per region at SS and FF
+     - 595 ps to every sink, 80 ps skew in the top, 100 ps across the partition boundary
+     - ``make clock-report``
+   * - ``rx_clk{n}`` and ``tx_clk`` insertion and skew at SS and FF
+     - 350 ps and 80 ps for each ``rx_clk``, 595 ps and 100 ps for ``tx_clk`` over the four partitions
+     - ``make clock-report``
+   * - port register spread at SS and FF
+     - 40 ps of the mean for the top's north port registers, 50 ps for each partition's rx input and tx output registers
+     - ``make clock-report``
+   * - gate-enable slack at SS and FF
+     - setup and hold slack of 0 ps or more at every gate enable
+     - ``make clock-report``
+   * - flat timing, ``func`` and ``shift`` at SS and FF
+     - setup and hold WNS of 0 ps or more for every clock
+     - ``make flat-timing``
+   * - partition utilization
+     - 62% or more of the routed partition's core
+     - ``make utilization``
+   * - channel widths
+     - 10 um at most
+     - ``make channel-widths``
+   * - SLVT share, per level
+     - 32% of the standard cells at most, by count
+     - ``make slvt-share``
+
+The clock report reads each routed level with its SPEF, one corner per session, and the constraints as the flow reads them once the tree is built. Arrival is taken midway between early and late latency on each pin's active edge, as the port budgets take it, and it includes the driving cell that the constraints put on the clock port. The top's regions are the four port regions (the registers and macro clock pins behind gates 0 to 3), the correction pipeline behind gate 4 and the ungated rest. A partition's flops are placed at its pin's arrival plus the minimum and maximum clock tree path of its Liberty view, so the views must be written from the routed partition. Those paths carry the 5% derate, which makes the boundary skew slightly pessimistic.
+
+Flat timing links the top's routed netlist with the partition's netlist in place of its view, reads the partition's SPEF at each of its four instances, and holds the mode by case analysis. The top's constraints do not bound the crossings inside a partition, so in ``func`` the script takes the clock pairs and the bound of those crossings from the partition's functional constraints and puts them on the top's clocks. The utilization counts taps, scan flops, the clock tree and repair buffers as cells, and leaves out fill and decap cells. The SLVT share counts logic cells only, because the fill and decap set has SLVT members. A gap between two macros that holds logic cells, such as the merge logic of a port, is a placement region and is listed without a verdict, while the gaps beside the partitions, under them and between a macro and the die edge are judged as channels.
