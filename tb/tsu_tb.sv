@@ -2610,14 +2610,18 @@ module tsu_tb;
         endtask
 
         // Send groups of one to three Starts two beats apart, each group after 16 quiet rx cycles. The
-        // event FIFO then has room for every one of them, so each must be stamped. Every fourth group
-        // follows a beat with a Start in an illegal lane, whose count must not delay the first stamp.
+        // event FIFO then has room for every one of them, so each must be stamped. Groups of two and
+        // three alternate with single Starts, so that every group meets the FIFO pointers at each
+        // value. Every fourth group follows a beat with a Start in an illegal lane, whose count must
+        // not delay the first stamp.
         task automatic close_starts(int n);
             int lane;
+            int size;
             rx_pause[n] = 1;
             while (receive[n].lanes.size() > 0)
                 rx_edges(n, 1);
-            for (int round = 0; round < 16; round++) begin
+            for (int round = 0; round < 24; round++) begin
+                size = (round % 2 == 1) ? 1 : (round < 12 ? 2 : 3);
                 rx_edges(n, 16);
                 if (round % 4 == 3) begin
                     lane = $urandom_range(1, 7);
@@ -2628,7 +2632,7 @@ module tsu_tb;
                         receive[n].lanes.push_back(9'h055);
                     receive[n].lanes.push_back(TERMINATE);
                 end
-                repeat (1 + round % 3) begin
+                repeat (size) begin
                     receive[n].lanes.push_back(START);
                     repeat (6)
                         receive[n].lanes.push_back(9'h055);
