@@ -219,6 +219,113 @@ scan-shift:
 scan-shift-fails:
 	scripts/scan_shift_fails.sh $(PORT_RESULTS)/3_place.odb $(PORT_RESULTS)/3_scan_chains.txt
 
+# Own checks
+# The figures that the sign-off command does not measure. Each check prints
+# CHECK lines and exits non-zero on any failure. Each -fails twin passes only
+# when its check fails on a bad input.
+CHECK_LOGS := build/checks
+CHECK_TCL = openroad -no_init -exit -threads 2
+CHECK_STA = sta -no_init -exit -threads 2
+export FLOW_HOME
+
+.PHONY: clock-report clock-report-fails flat-timing flat-timing-fails utilization utilization-fails \
+	channel-widths channel-widths-fails slvt-share slvt-share-fails own-checks
+
+# own-checks: every own check of the routed design and its failure demonstrations
+own-checks: clock-report clock-report-fails flat-timing flat-timing-fails utilization utilization-fails \
+	channel-widths channel-widths-fails slvt-share slvt-share-fails scan-shift scan-shift-fails
+
+# clock-report: insertion, skew, port register spread and gate-enable slack of both routed levels at SS and FF
+clock-report:
+	status=0; \
+	for corner in slow fast; do \
+		TSU_LEVEL=tsu_port TSU_CORNER=$$corner TSU_ODB=build/tsu_port/final.odb \
+			TSU_SPEF=build/tsu_port/final.spef $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
+		TSU_LEVEL=tsu TSU_CORNER=$$corner TSU_ODB=build/tsu/final.odb TSU_SPEF=build/tsu/final.spef \
+			TSU_VIEWS=$(PORT_VIEWS) $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# clock-report-fails: show that the clock report refuses the placed partition, whose clocks have no tree
+clock-report-fails:
+	mkdir -p $(CHECK_LOGS)
+	if TSU_LEVEL=tsu_port TSU_CORNER=slow TSU_ODB=build/tsu_port/placed.odb \
+		$(CHECK_TCL) scripts/clock_report.tcl > $(CHECK_LOGS)/clock_report_fails.log 2>&1; then \
+		echo "clock-report-fails: the report passed clocks without a tree"; exit 1; \
+	fi
+	grep -E '^CHECK slow/core_clk/insertion FAIL no clock tree' $(CHECK_LOGS)/clock_report_fails.log
+	@echo "clock-report-fails: the report refused the ideal clocks, as expected"
+
+# flat-timing: setup and hold per clock across the hierarchy, func and shift at SS and FF
+flat-timing:
+	status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			TSU_MODE=$$mode TSU_CORNER=$$corner \
+			TSU_TOP_NETLIST=build/tsu/final.v TSU_TOP_SPEF=build/tsu/final.spef \
+			TSU_PORT_NETLIST=build/tsu_port/final.v TSU_PORT_SPEF=build/tsu_port/final.spef \
+				$(CHECK_STA) scripts/flat_timing.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# flat-timing-fails: show that flat timing fails when core_clk is shortened to 250 ps
+flat-timing-fails:
+	mkdir -p $(CHECK_LOGS)
+	sed 's/-name core_clk -period 1000/-name core_clk -period 250/' constraints/tsu_func.sdc > $(CHECK_LOGS)/tsu_func_short.sdc
+	if TSU_MODE=func TSU_CORNER=slow TSU_SDC=$(CHECK_LOGS)/tsu_func_short.sdc \
+		TSU_TOP_NETLIST=build/tsu/final.v TSU_TOP_SPEF=build/tsu/final.spef \
+		TSU_PORT_NETLIST=build/tsu_port/final.v TSU_PORT_SPEF=build/tsu_port/final.spef \
+		$(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_LOGS)/flat_timing_fails.log 2>&1; then \
+		echo "flat-timing-fails: flat timing passed a 250 ps core_clk"; exit 1; \
+	fi
+	grep -E '^CHECK func/slow/setup/core_clk FAIL' $(CHECK_LOGS)/flat_timing_fails.log
+	@echo "flat-timing-fails: flat timing failed on the short period, as expected"
+
+# utilization: cell area of the routed partition over its core, 62% or more
+utilization:
+	TSU_ODB=build/tsu_port/final.odb $(CHECK_TCL) scripts/utilization.tcl
+
+# utilization-fails: show that the check fails on the placed partition, which lies below the routed target
+utilization-fails:
+	mkdir -p $(CHECK_LOGS)
+	if TSU_ODB=build/tsu_port/placed.odb $(CHECK_TCL) scripts/utilization.tcl > $(CHECK_LOGS)/utilization_fails.log 2>&1; then \
+		echo "utilization-fails: the check passed the placed partition"; exit 1; \
+	fi
+	grep -E '^CHECK partition_utilization FAIL' $(CHECK_LOGS)/utilization_fails.log
+	@echo "utilization-fails: the check failed below 62%, as expected"
+
+# channel-widths: gaps beside and under the partitions and between the macros and the die edge, 10 um at most
+channel-widths:
+	TSU_ODB=build/tsu/final.odb $(CHECK_TCL) scripts/channel_widths.tcl
+
+# channel-widths-fails: show that the check fails with a stricter limit of 3 um
+channel-widths-fails:
+	mkdir -p $(CHECK_LOGS)
+	if TSU_CHANNEL_LIMIT=3 TSU_ODB=build/tsu/placed.odb \
+		$(CHECK_TCL) scripts/channel_widths.tcl > $(CHECK_LOGS)/channel_widths_fails.log 2>&1; then \
+		echo "channel-widths-fails: the check passed 4 um channels against 3 um"; exit 1; \
+	fi
+	grep -E '^CHECK channel/port1-port2 FAIL' $(CHECK_LOGS)/channel_widths_fails.log
+	@echo "channel-widths-fails: the check failed on the stricter limit, as expected"
+
+# slvt-share: SLVT cells of each routed level by count, 32% at most
+slvt-share:
+	status=0; \
+	TSU_ODB=build/tsu_port/final.odb $(CHECK_TCL) scripts/slvt_share.tcl || status=1; \
+	TSU_ODB=build/tsu/final.odb $(CHECK_TCL) scripts/slvt_share.tcl || status=1; \
+	exit $$status
+
+# slvt-share-fails: show that the check fails on the placed top with a limit of 0%
+slvt-share-fails:
+	mkdir -p $(CHECK_LOGS)
+	if TSU_SLVT_LIMIT=0 TSU_ODB=build/tsu/placed.odb \
+		$(CHECK_TCL) scripts/slvt_share.tcl > $(CHECK_LOGS)/slvt_share_fails.log 2>&1; then \
+		echo "slvt-share-fails: the check passed SLVT cells against 0%"; exit 1; \
+	fi
+	grep -E '^CHECK tsu/slvt_share FAIL' $(CHECK_LOGS)/slvt_share_fails.log
+	@echo "slvt-share-fails: the check failed on the stricter limit, as expected"
+
 # clean-flow: remove every flow result of both levels
 clean-flow:
 	rm -rf $(WORK) build/tsu_port build/tsu
