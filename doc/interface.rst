@@ -102,7 +102,7 @@ Ingress timestamps
 
 Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat produces exactly one pulse of ``its{n}_valid`` with the frame's ingress time on ``its{n}_ts``, in the order in which the frames were received, unless one of the exceptions below applies. The stamp is the counter's time, less the port's RX_LATENCY, plus 0.64 ns for a Start in lane 8, less the deskew depth of the PCS lane that carried the Start block (depth times 0.64 ns), so that it gives the time at which the Start left the medium. The stamp's bit 0 is the step epoch at the time the stamp was formed.
 
-A Start in any other lane is not stamped and is counted in RX_DROPn, once per beat however many such Starts the beat holds. So is a Start that finds the event FIFO full, and one received while the receive side is restarting. A Start received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen at all. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
+A Start in any other lane is not stamped and is counted in RX_DROPn, once per beat however many such Starts the beat holds. So is a Start that finds the event FIFO full, and one received while the receive side is restarting. A Start received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen at all. While ``events_enable`` is low, a Start is neither stamped nor counted, so a disabled port drains and goes inactive even while frames keep arriving. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
 
 RX_LATENCYn is the delay from the point that the stamp refers to up to the cycle in which the stamp is formed. Its reset value, 8 ns, is the path inside the block, so with it the stamp refers to the receive tap, and software adds the PCS and PMA delay to it. Let c0 be the core cycle during which the ``rx_clk{n}`` edge that sampled the Start beat occurred. With RX_LATENCYn at its reset value the stamp lies between T(c0) + corrections and T(c0) + corrections + 2 ns, where the corrections are +0.64 ns for lane 8 and the deskew depth times -0.64 ns. Every unit added to RX_LATENCYn moves the stamp one unit earlier. The 2 ns window is set by the crossing from ``rx_clk{n}`` into ``core_clk``.
 

@@ -61,9 +61,11 @@ module tsu_sof (
     end
 
     // Decide stamp or drop
+    // A disabled port writes no events at all, so that its event FIFO drains
+    // and the port can go inactive while frames keep arriving.
     assign stamp_wanted = start_legal && events_enable;
-    assign refused      = start_legal && !(events_enable && write_ready);
-    assign new_drops    = {1'b0, start_illegal} + {1'b0, refused};
+    assign refused      = start_legal && events_enable && !write_ready;
+    assign new_drops    = events_enable ? {1'b0, start_illegal} + {1'b0, refused} : 2'd0;
 
     // A drop without a stamp is not written just before a stamp, so that two
     // words never reach the core side in one cycle and delay the stamp.
