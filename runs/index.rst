@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Timing is at SS (0.63 V, 100 C) in ``func`` with 5% derates and the clock uncertainties, ideal clocks and placement parasitics, as the flow's placed report gives it. Hold, overflow and DRC are not measured before the clock tree and routing, which no run has reached yet, so those columns read "not run".
+Each row is one run that decided something. Up to placement, timing is at SS (0.63 V, 100 C) in ``func`` with 5% derates and the clock uncertainties, ideal clocks and placement parasitics, as the flow's placed report gives it. Hold, overflow and DRC are not measured before the clock tree and routing, so those columns read "not run" there. Routed figures come from the sign-off command's report, with extracted parasitics and propagated clocks, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -78,4 +78,25 @@ Each row is one run that decided something. Timing is at SS (0.63 V, 100 C) in `
      - not run
      - tsu_port 2,455 um2, 59.1%; tsu 13,786 um2, 49.8% of the band
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst`` and ``r06-placement.rst``. Layout pictures of r02 and r04 are in ``images/``.
+   * - r07
+     - tsu
+     - detailed placement
+     - 747782c, 1e3e4e3
+     - core_clk -12.2, rx_clk +564.3, tx_clk +563.3
+     - -70.4 (16 endpoints)
+     - not run
+     - not run
+     - not run
+     - 95,709 cells, 49.7% of the band
+   * - r08
+     - tsu_port
+     - routed, GDS, whole sign-off (FAIL)
+     - 590aee0, 1e3e4e3
+     - +35.2 (func SS)
+     - 0
+     - +5.7 (func FF)
+     - none
+     - 0
+     - 2,667.6 um2, 64.69% routed
+
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst`` and ``r08-partition-route.rst``. Layout pictures are in ``images/``.
