@@ -1,0 +1,297 @@
+# Timing ECO on a routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set start_time [clock seconds]
+
+# Find the routed database and its parasitics
+# TSU_ECO_ODB names a database directly. Otherwise the stage takes 6_final.odb
+# of the flow variant TSU_ECO_FROM (base by default) and the SPEF beside it.
+if {[env_var_exists_and_non_empty TSU_ECO_ODB]} {
+    set odb_file [file normalize $::env(TSU_ECO_ODB)]
+} else {
+    set from [expr {[env_var_exists_and_non_empty TSU_ECO_FROM] ? $::env(TSU_ECO_FROM) : "base"}]
+    set odb_file [file normalize [file join $::env(WORK_HOME) results $::env(PLATFORM) \
+        $::env(DESIGN_NICKNAME) $from 6_final.odb]]
+}
+if {[env_var_exists_and_non_empty TSU_ECO_SPEF]} {
+    set spef_file [file normalize $::env(TSU_ECO_SPEF)]
+} else {
+    set spef_file "[file rootname $odb_file].spef"
+}
+foreach input [list $odb_file $spef_file] {
+    if {![file exists $input]} {
+        error "eco: $input does not exist"
+    }
+}
+# Refuse to stack a second ECO on this variant's own result, since the final
+# report will overwrite that file
+if {$odb_file eq [file normalize $::env(RESULTS_DIR)/6_final.odb]} {
+    error "eco: the input is this variant's own 6_final.odb, run the ECO from another variant"
+}
+
+# Clear the results of an earlier run, so a failed ECO leaves none behind
+file delete $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Load the routed design
+log_cmd read_db $odb_file
+set block [ord::get_db_block]
+if {![design_is_routed]} {
+    error "eco: $odb_file has unrouted nets"
+}
+
+# Annotate the routed parasitics at every corner
+# The platform has one set of extraction rules, so the same SPEF serves both.
+if {![env_var_exists_and_non_empty CORNERS]} {
+    error "eco: CORNERS must name the corners to repair"
+}
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef_file
+}
+
+# Read the constraints with the tree built
+# The port budgets then count from the mean clock arrival at the port
+# registers, as in the flow after the tree.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(TSU_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    log_cmd source $::env(PLATFORM_DIR)/derate.tcl
+}
+log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Summarize timing and electrical checks
+# Slack per corner comes from the scene of that name, so hold at the fast
+# corner is not hidden behind the slow one.
+proc report_eco {label} {
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        foreach {check min_max} {setup max hold min} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+            puts [format "eco: %s %-5s %-5s worst slack %8.1f ps, TNS %9.1f ps" \
+                $label $corner $check $worst $total]
+        }
+    }
+    puts [format "eco: %s failing endpoints: setup %d, hold %d" $label \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    puts [format "eco: %s violations: max slew %d, max capacitance %d" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+report_eco before
+
+# Cell masters and places, and the pins of each net
+# The ECO reroutes only the nets whose pins were added, swapped, resized or
+# moved, so it compares the design before and after the repair.
+proc cell_state {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_state {block} {
+    set state [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+
+# Remove the fill and record the design
+log_cmd remove_fillers
+set cells_before [cell_state $block]
+set nets_before [net_state $block]
+
+# Repair on the routed parasitics
+log_cmd global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize the new and resized cells only
+# Every other placed cell is locked around the placer and released after it,
+# so the routing of untouched nets stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the cells that changed
+set cells_after [cell_state $block]
+set added {}
+set resized {}
+set moved {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        lappend added $name
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+        lappend resized $name
+    } elseif {[dict get $cells_before $name] ne $state} {
+        lappend moved $name
+    }
+}
+set removed 0
+dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        incr removed
+    }
+}
+puts [format "eco: cells added %d, resized %d, moved %d, removed %d" \
+    [llength $added] [llength $resized] [llength $moved] $removed]
+
+# Collect the nets to reroute
+set touched [dict create]
+dict for {name pins} [net_state $block] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach name [concat $added $resized $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+
+# Remove the wires of a list of nets
+proc destroy_wires {block names} {
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+set destroyed [destroy_wires $block [dict keys $touched]]
+puts "eco: rerouting [dict size $touched] nets, $destroyed of them had wires"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Take the detailed route arguments from the flow
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append additional_args " -verbose 1"
+set route_args [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS)
+    : [concat $additional_args {-drc_report_iter_step 5}]}]
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log] $route_args]
+
+# Route, rerouting untouched nets whose pins lost their access
+# On a routed block the router can stop with DRT-1231 (a pin without access
+# point) on a net that the ECO did not touch. Destroy that net's wire as well
+# and route again, which has cleared it before.
+set pin_retries 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set blocked {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend blocked [[$iterm getNet] getName]
+        }
+    }
+    if {![llength $blocked] || [incr pin_retries] > 3} {
+        error "eco: detailed route failed: $message"
+    }
+    puts "eco: no access point on [llength $blocked] pins, rerouting their nets as well"
+    destroy_wires $block $blocked
+    foreach name $blocked {
+        dict set touched $name 1
+    }
+}
+
+# Repair antennas as the flow does after routing
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+    puts "eco: antenna repair rounds $antenna_rounds"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Stop on a dirty route
+set drc_count [drt::detailed_route_num_drvs]
+puts "eco: router DRC count $drc_count"
+if {$drc_count > 0 || ![design_is_routed]} {
+    write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+    error "eco: detailed route ended with $drc_count violations or unrouted nets"
+}
+
+# Fill and connect the supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the database for the final report
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Extract and time the result
+# This is the extraction that the final report repeats, read here at every
+# corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+}
+report_eco after
+
+puts [format "eco: cells added %d, resized %d, moved %d, removed %d, nets rerouted %d, router DRC count %d" \
+    [llength $added] [llength $resized] [llength $moved] $removed [dict size $touched] $drc_count]
+puts "eco: done in [expr {([clock seconds] - $start_time) / 60}] minutes"
