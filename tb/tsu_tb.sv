@@ -1767,7 +1767,10 @@ module tsu_tb;
         endtask
 
         // Apply the resets at the start of a run
+        // Hold every reset pin high at time 0 and lower it before the first clock edge. The reset
+        // synchronizers clear on a falling edge, which a pin that is already low at power-up never gives.
         task automatic reset_all();
+            #(core_period / 10.0);
             set_core_reset(1'b0);
             set_tx_reset(1'b0);
             set_rx_resets(1'b0);
@@ -2751,14 +2754,14 @@ module tsu_tb;
         scan_in = '0;
         scan_clk = 0;
         tod_sync = 0;
-        core_rst_n = 0;
-        tx_rst_n = 0;
-        rx_rst_n0 = 0;
-        rx_rst_n1 = 0;
-        rx_rst_n2 = 0;
-        rx_rst_n3 = 0;
+        core_rst_n = 1;
+        tx_rst_n = 1;
+        rx_rst_n0 = 1;
+        rx_rst_n1 = 1;
+        rx_rst_n2 = 1;
+        rx_rst_n3 = 1;
         foreach (reset_level[i])
-            reset_level[i] = 0;
+            reset_level[i] = 1;
         eg_valid = '0;
         rx_valid = '0;
         rx_lane_wr = '0;
