@@ -356,6 +356,7 @@ module tsu_tb;
     bit          ready_must_be_low[4];
     bit          its_must_be_low[4];
     bit          rx_disabled[4];
+    int          starts_while_disabled[4];
     longint      ready_low_from;
     longint      ready_low_until;
     int          open_low_run[4];
@@ -1346,8 +1347,10 @@ module tsu_tb;
                         model.count(COUNT_RX_DROP + n);
                     continue;
                 end
-                if (rx_disabled[n])
+                if (rx_disabled[n]) begin
+                    starts_while_disabled[n]++;
                     continue;
+                end
                 block_lane = (i == 0) ? rx_lane_now[n] : (rx_lane_now[n] + 1) % 20;
                 tap.port = n;
                 tap.tap_time = $realtime + rx_period[n] / 2.0;
@@ -2473,7 +2476,9 @@ module tsu_tb;
 
         // Disable a port in mid-traffic, wait until it is inactive, and enable it again
         task automatic disable_port(int n, int delay);
-            logic [3:0] enables;
+            logic [3:0]  enables;
+            logic [31:0] drops_before[$];
+            logic [31:0] drops_after[$];
             enables = model.port_enable & ~(4'd1 << n);
             cycles(delay);
             if (n != 0)
@@ -2493,17 +2498,36 @@ module tsu_tb;
             rx_optional_all[n] = 0;
             rx_disabled[n] = 1;
 
-            // Read STATUS, whose bit n must have fallen once the port drained behind its open frame.
-            // Received Starts are held back meanwhile, because the refused ones still pass the event
-            // FIFO and keep the port from going quiet. A read on port 0 while port 0 is disabled is
-            // dropped, so that port is left out.
+            // Read STATUS, whose bit n must have fallen once the port drained behind its open frame, while
+            // received frames keep arriving. Then hold RX_DROPn through more of them, with one Start in an
+            // illegal lane among them. A read on port 0 while port 0 is disabled is dropped, so that port
+            // is left out.
             if (n != 0) begin
-                rx_pause[n] = 1;
+                starts_while_disabled[n] = 0;
                 while (source[n].open && !finished)
                     cycles(1);
                 cycles(DISABLE_SETTLE);
+                if (starts_while_disabled[n] < 4)
+                    fail($sformatf("rx%0d: only %0d Starts arrived while port %0d drained", n,
+                                   starts_while_disabled[n], n));
                 cfg_read({ADDR_STATUS});
-                rx_pause[n] = 0;
+
+                // Let the STATUS read pass first, since a read taken during a capture is not checked
+                wait_egress_idle(0);
+                cycles(4);
+                cfg_capture({ADDR_RX_DROP + 16'(4 * n)}, drops_before);
+                starts_while_disabled[n] = 0;
+                rx_illegal_next[n] = 1;
+                cycles(300);
+                cfg_capture({ADDR_RX_DROP + 16'(4 * n)}, drops_after);
+                if (drops_before.size() > 0 && drops_after.size() > 0 && drops_after[0] != drops_before[0])
+                    fail($sformatf("RX_DROP%0d went from %0d to %0d while port %0d was inactive", n,
+                                   drops_before[0], drops_after[0], n));
+                if (starts_while_disabled[n] < 4)
+                    fail($sformatf("rx%0d: only %0d Starts arrived while RX_DROP%0d was held", n,
+                                   starts_while_disabled[n], n));
+                $display("bench: port %0d inactive, RX_DROP%0d held at %0d through %0d received Starts", n, n,
+                         drops_after.size() > 0 ? drops_after[0] : 0, starts_while_disabled[n]);
             end
         endtask
 
@@ -2524,9 +2548,6 @@ module tsu_tb;
         endtask
 
         task automatic run_enable();
-            logic [31:0] drops_before[$];
-            logic [31:0] drops_after[$];
-
             // Run the transmit clock 0.3% slow, so the pacers skip slots to keep the TX FIFOs level
             tx_period = 1.28384;
             bring_up();
@@ -2560,14 +2581,6 @@ module tsu_tb;
             if (source[3].open)
                 fail("eg3 took a frame offered after it was disabled");
             cycles(60);
-
-            // An inactive port counts no refused Starts, so RX_DROP3 holds while frames keep arriving
-            cfg_capture({ADDR_RX_DROP + 16'd12}, drops_before);
-            cycles(300);
-            cfg_capture({ADDR_RX_DROP + 16'd12}, drops_after);
-            if (drops_before.size() > 0 && drops_after.size() > 0 && drops_after[0] != drops_before[0])
-                fail($sformatf("RX_DROP3 went from %0d to %0d while port 3 was inactive", drops_before[0],
-                               drops_after[0]));
             enable_port(3);
 
             // Port 0 keeps its pacing and its configuration path
@@ -2804,6 +2817,7 @@ module tsu_tb;
             ready_must_be_low[n] = 0;
             its_must_be_low[n] = 0;
             rx_disabled[n] = 0;
+            starts_while_disabled[n] = 0;
             rx_auto[n] = 0;
             rx_beat_count[n] = 0;
             rx_lane_now[n] = 0;
