@@ -3,6 +3,7 @@
 # The flow reads this file with TSU_FLOW=1. It then adds scan_clk and leaves
 # test_mode and scan_en free, so that one session repairs both modes.
 set flow [expr {[info exists ::env(TSU_FLOW)] && $::env(TSU_FLOW)}]
+set view [expr {[info exists ::env(TSU_VIEW)] && $::env(TSU_VIEW)}]
 
 source /opt/signoff/sdc.tcl
 
@@ -35,7 +36,11 @@ if {!$flow} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without a driving cell, because write_timing_model
+# would add the driver's delay to every clock pin arc.
+if {!$view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derates

@@ -35,3 +35,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout after synthesis"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clocks.u_reset.sync_meta", "u_clocks.u_reset.sync_out"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its reset synchronizer at the clock root"
