@@ -2523,9 +2523,9 @@ module tsu_tb;
                 if (drops_before.size() > 0 && drops_after.size() > 0 && drops_after[0] != drops_before[0])
                     fail($sformatf("RX_DROP%0d went from %0d to %0d while port %0d was inactive", n,
                                    drops_before[0], drops_after[0], n));
-                if (starts_while_disabled[n] < 4)
-                    fail($sformatf("rx%0d: only %0d Starts arrived while RX_DROP%0d was held", n,
-                                   starts_while_disabled[n], n));
+                if (starts_while_disabled[n] < 4 || rx_illegal_next[n])
+                    fail($sformatf("rx%0d: only %0d Starts arrived while RX_DROP%0d was held, illegal lane %s", n,
+                                   starts_while_disabled[n], n, rx_illegal_next[n] ? "not sent" : "sent"));
                 $display("bench: port %0d inactive, RX_DROP%0d held at %0d through %0d received Starts", n, n,
                          drops_after.size() > 0 ? drops_after[0] : 0, starts_while_disabled[n]);
             end
