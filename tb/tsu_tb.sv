@@ -503,6 +503,16 @@ module tsu_tb;
         rx_rst_n3 = reset_level[3];
     end
 
+    // Judge the design's assertions only once the first core reset has been released. Its registered
+    // reset copies keep their power-up values for the first two edges, so the assertions would fire on
+    // unreset state.
+    initial begin : assertion_start
+        $assertoff;
+        @(negedge core_rst_n);
+        @(posedge core_rst_n);
+        $asserton;
+    end
+
     function automatic void set_rx_reset(int n, logic level);
         reset_level[n] = level;
         case (n)
@@ -1369,7 +1379,7 @@ module tsu_tb;
 
     for (genvar n = 0; n < 4; n++) begin : rx_drivers
         always @(negedge rx_clk[n])
-            if (rx_period[n] > 0.0 && !finished)
+            if (rx_period[n] > 0.0 && !finished && $realtime > 0.0)
                 rx_step(n);
     end
 
@@ -1529,10 +1539,11 @@ module tsu_tb;
         return first >= 0 && (first + 32 - last) >= 4 && (first + 32 - last) <= 5;
     endfunction
 
+    // Count no falling edge at time 0, where a clock that powers up high is first driven low
     always @(negedge core_clk) begin
         bit release_aligned;
         bit was_running;
-        if (!finished && core_period > 0.0) begin
+        if (!finished && core_period > 0.0 && $realtime > 0.0) begin
             cycle++;
 
             // Advance the model to this cycle
