@@ -209,3 +209,67 @@ The sign-off command does not measure the figures below, so the block's own scri
 The clock report reads each routed level with its SPEF, one corner per session, and the constraints as the flow reads them once the tree is built. Arrival is taken midway between early and late latency on each pin's active edge, as the port budgets take it, and it includes the driving cell that the constraints put on the clock port. The top's regions are the four port regions (the registers and macro clock pins behind gates 0 to 3), the correction pipeline behind gate 4 and the ungated rest. A partition's flops are placed at its pin's arrival plus the minimum and maximum clock tree path of its Liberty view, so the views must be written from the routed partition. Those paths carry the 5% derate, which makes the boundary skew slightly pessimistic.
 
 Flat timing links the top's routed netlist with the partition's netlist in place of its view, reads the partition's SPEF at each of its four instances, and holds the mode by case analysis. The top's constraints do not bound the crossings inside a partition, so in ``func`` the script takes the clock pairs and the bound of those crossings from the partition's functional constraints and puts them on the top's clocks. The utilization counts taps, scan flops, the clock tree and repair buffers as cells, and leaves out fill and decap cells. The SLVT share counts logic cells only, because the fill and decap set has SLVT members. A gap between two macros that holds logic cells, such as the merge logic of a port, is a placement region and is listed without a verdict, while the gaps beside the partitions, under them and between a macro and the die edge are judged as channels.
+
+ECO stage
+---------
+
+``flow/common/eco.tcl`` repairs the last setup, hold, slew and capacitance violations of a routed database of either level without rerunning the flow. It runs as an ORFS ``run`` step with the level's own settings and writes ``6_1_fill.odb`` and ``6_1_fill.sdc`` into the results folder of a new flow variant. The flow's final report and GDS steps then write ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` of that variant from it, as they do after a full run.
+
+You run the stage and the two flow steps with the same ``DESIGN_CONFIG``, ``WORK_HOME`` and ``DONT_USE_CELLS`` as the Makefile passes for the level. For the partition:
+
+.. code-block:: sh
+
+   make -C $FLOW_HOME WORK_HOME=$PWD/build/flow DESIGN_CONFIG=$PWD/flow/tsu_port/config.mk NUM_CORES=4 \
+       DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' FLOW_VARIANT=eco \
+       RUN_SCRIPT=$PWD/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
+   make -C $FLOW_HOME WORK_HOME=$PWD/build/flow DESIGN_CONFIG=$PWD/flow/tsu_port/config.mk NUM_CORES=4 \
+       DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' FLOW_VARIANT=eco do-6_report do-gds
+
+The stage reads its input from the variables below. The margins are those of the level's settings unless you give others on the command line.
+
+======================  =======================================================================  ==================================
+variable                meaning                                                                  default
+======================  =======================================================================  ==================================
+``TSU_ECO_FROM``        flow variant whose ``6_final.odb`` and ``6_final.spef`` are repaired     ``base``
+``TSU_ECO_ODB``         a routed database elsewhere, which replaces the one of ``TSU_ECO_FROM``  unset
+``TSU_ECO_SPEF``        its SPEF                                                                 the database's name with ``.spef``
+``FLOW_VARIANT``        variant that receives the result, never the one that is read             ``base``
+``SETUP_SLACK_MARGIN``  setup margin of the repair                                               0 ps
+``HOLD_SLACK_MARGIN``   hold margin of the repair                                                10 ps
+``SLEW_MARGIN``         slew margin of the repair, in percent of the Liberty limit               20
+``CAP_MARGIN``          capacitance margin of the repair, in percent of the Liberty limit        20
+======================  =======================================================================  ==================================
+
+How the stage works
+~~~~~~~~~~~~~~~~~~~
+
+The stage loads the slow and fast libraries, reads the routed SPEF at both corners, because the platform has one set of extraction rules, and reads the level's constraints as the flow reads them after the tree, with the clocks propagated and the port budgets counted from the mean clock arrival. It prints setup and hold worst slack and TNS per corner, the failing endpoints and the slew and capacitance violations. It then removes the fill, repairs slew and capacitance, setup and hold with the flow's commands and margins, and legalizes with every unchanged cell locked, so only new and resized cells move.
+
+Every net whose pins were added, swapped, resized or moved loses its wire and is routed again by the global and detailed router, with the detailed router's arguments taken from the flow. The other nets keep their wires. The stage then puts the fill back, connects the supplies, writes its result, extracts the parasitics with the platform's rules into ``eco.spef`` and prints the same summary again from them at both corners. Every summary line begins with ``eco:``.
+
+Keep the hold margin near the flow's. With ``HOLD_SLACK_MARGIN`` at 25 ps the hold repair of the partition found 4,061 endpoints and had added more than 3,600 buffers, 9.8% of the area, when it was stopped, which is no longer an ECO.
+
+The stage fails, with a non-zero exit, on any tool error, on an input database with unrouted nets, and when the detailed route ends with violations. In the last case it writes ``6_1_fill-failed.odb`` for you to inspect. When the router stops with DRT-1231 (a pin without an access point) on a net that the repair did not touch, the stage removes that net's wire as well and routes again, up to three times.
+
+Note that the repair sees the routed parasitics on the nets it leaves alone and no estimate on the nets it creates (EST-0027), so its own slack figures for the changed nets are estimates. Judge the ECO by the summary after the route. Its SPEF is the same as the one that the final report of the variant writes.
+
+At the top, the flow looks for the partition's views and GDS in ``results/asap7/tsu_tsu_port/VARIANT``, so you must copy them there for the new variant before you run the stage. The final report copies no SDC, so copy ``6_1_fill.sdc`` to ``6_final.sdc`` of the variant if you need it.
+
+Test run
+~~~~~~~~
+
+The stage was run on the routed partition with ``SETUP_SLACK_MARGIN`` raised to 40 ps, so that setup repair had work to do, and the flow's other margins. The figures below are the stage's own summaries, before from the routed SPEF and after from the extraction of the repaired layout.
+
+==========================  ===========  ==========
+item                        before       after
+==========================  ===========  ==========
+setup worst slack, slow     35.2 ps      40.4 ps
+hold worst slack, slow      20.3 ps      19.8 ps
+setup worst slack, fast     279.4 ps     279.4 ps
+hold worst slack, fast      5.7 ps       10.0 ps
+TNS, setup and hold         0            0
+max slew violations         38           0
+max capacitance violations  0            0
+==========================  ===========  ==========
+
+The repair added 58 buffers (5 for slew on three nets and 53 for hold), swapped one cell to SLVT for setup and moved no other cell. It rerouted 115 nets, and the router ended with 0 violations after four iterations. No DRT-1231 stop or antenna violation occurred, so the stage's retry on DRT-1231 and its antenna rounds did not run. The run took 25 minutes on 4 threads, of which about 17 were detailed routing (up to 5 of them pin access over the whole partition), and a second run gave the same result. The final report and GDS steps of the variant then ran without error in under 2 minutes, and the GDS merge found every cell. The stage has not yet been run on the top, and sign-off has not been run on its result.
