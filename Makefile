@@ -73,7 +73,7 @@ $(STAMPS)/top_place: FORCE
 $(STAMPS)/top_route: FORCE
 	$(call stamp,$(TOP_CORES),$(TOP_SETTINGS) $(ROUTE_SETTINGS) flow/tsu/clock_tree.tcl flow/tsu/cts_post.tcl flow/tsu/final_pre.tcl)
 
-.PHONY: help synth-tsu_port place-tsu_port route-tsu_port views-tsu_port synth-tsu place-tsu route-tsu handoff ci-place \
+.PHONY: help synth-tsu_port place-tsu_port route-tsu_port views-tsu_port synth-tsu place-tsu route-tsu handoff eco-tsu_port eco-tsu ci-place \
 	check-floorplan check-floorplan-fails report-place images scan-shift scan-shift-fails clean-flow
 
 # help: list the targets
@@ -180,6 +180,26 @@ $(TOP_VIEWS)/tsu.lef: build/tsu/final.odb flow/common/write_views.tcl constraint
 			TSU_VIEWS=$(ROOT)/$(TOP_VIEWS) RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+
+# eco-tsu_port: repair the routed partition's last violations in place, as a scripted stage (results/asap7/tsu_port/eco)
+ECO_FROM ?= base
+PORT_ECO_RESULTS := $(WORK)/results/asap7/tsu_port/eco
+TOP_ECO_RESULTS := $(WORK)/results/asap7/tsu/eco
+
+eco-tsu_port:
+	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco TSU_ECO_FROM=$(ECO_FROM) \
+		RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds
+	cp $(PORT_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_final.sdc
+
+# eco-tsu: the same for the top, with the partition's views copied into the ECO variant (results/asap7/tsu/eco)
+eco-tsu:
+	mkdir -p $(WORK)/results/asap7/tsu_tsu_port/eco
+	cp $(BLOCK_VIEWS)/* $(WORK)/results/asap7/tsu_tsu_port/eco/
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco TSU_ECO_FROM=$(ECO_FROM) \
+		RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
 # ci-place: place the partition globally (build/tsu_port/placed_gp.odb), failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 CI_FLOW = $(PORT_FLOW) FLOW_VARIANT=ci

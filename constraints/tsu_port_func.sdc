@@ -63,10 +63,12 @@ set_output_delay {*}$outside -max 600 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Receive tap
+# The top has no register on an rx clock, so its rx budgets count from the
+# clock edge at the port. These inputs are timed against the rx_clk pin too,
+# so that hold repair here covers the partition's own insertion delay.
 set rx_inputs [get_ports {rx_data* rx_ctrl* rx_valid rx_lane_* rx_am_*}]
-set outside [at_mean_arrival rx_clk]
-set_input_delay {*}$outside -max 768 $rx_inputs
-set_input_delay {*}$outside -min 0 $rx_inputs
+set_input_delay -clock rx_clk -max 768 $rx_inputs
+set_input_delay -clock rx_clk -min 0 $rx_inputs
 
 # Transmit
 set tx_outputs [get_ports {tx_data* tx_ctrl*}]

@@ -21,6 +21,16 @@ name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 # Partition port budgets, 60% of each period outside
+# The receive inputs count from the rx_clk pin, as the top's rx budgets do,
+# since the top has no register on an rx clock.
+[[timing.port]]
+name = ["rx_data*", "rx_ctrl*", "rx_valid", "rx_lane_*", "rx_am_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

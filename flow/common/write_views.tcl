@@ -13,16 +13,20 @@ read_db $::env(TSU_ODB)
 set ::env(TSU_FLOW) 1
 set ::env(TSU_VIEW) 1
 set routed [expr {[info exists ::env(TSU_SPEF)] && $::env(TSU_SPEF) ne ""}]
-set ::clock_tree_built $routed
+set tree [expr {$routed || ([info exists ::env(TSU_TREE)] && $::env(TSU_TREE))}]
+set ::clock_tree_built $tree
 read_sdc $::env(SDC_FILE)
 
-# Annotate the routed parasitics, or estimate them on a placed partition
+# Annotate the routed parasitics, or estimate them before routing
+# TSU_TREE=1 marks a database with its clock trees built but not routed.
 if {$routed} {
     read_spef $::env(TSU_SPEF)
-    set_propagated_clock [all_clocks]
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
+}
+if {$tree} {
+    set_propagated_clock [all_clocks]
 }
 
 # Write the Liberty view
