@@ -1,7 +1,7 @@
 Trakai-TSU integration notes
 ============================
 
-Trakai-TSU is delivered as the hard block ``tsu``, about 272 x 136 um, with its four ``tsu_port`` partitions and eight SRAM macros inside. You place sixteen copies on the switch die, one for each group of four ports, with the north edge towards the switch core and the south edge towards the PCS. The four ports run west to east in the PCS lane order. The pins are listed in the Trakai-TSU interface, and the floorplan, clocking and port budgets are in the Trakai-TSU specification.
+Trakai-TSU is delivered as the hard block ``tsu``, 312.0 x 156.1 um, with its four ``tsu_port`` partitions and eight SRAM macros inside. You place sixteen copies on the switch die, one for each group of four ports, with the north edge towards the switch core and the south edge towards the PCS. The four ports run west to east in the PCS lane order. The pins are listed in the Trakai-TSU interface, and the floorplan, clocking and port budgets are in the Trakai-TSU specification.
 
 Instantiation
 -------------
