@@ -81,8 +81,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Keep the tree before repair, for diagnosis
+write_db $::env(RESULTS_DIR)/4_1_cts_pre_repair.odb
+
+# Repair setup, then hold, at both corners
+source [file join [file dirname [info script]] repair_limit.tcl]
+repair_timing_helper -setup
+repair_timing_helper -hold
 
 # Legalize the repair buffers
 detailed_placement

@@ -86,6 +86,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export TSU_SDC_FILE = $(SDC_FILE)
 
+# Bound each timing repair, which otherwise stalls on a few hold endpoints
+# and adds buffers without gain (flow/common/repair_limit.tcl). The useful
+# hold repair after the tree took about 3,400 iterations.
+export TSU_REPAIR_ITERATIONS = 4000
+export PRE_GLOBAL_ROUTE_TCL = $(TSU_ROOT)/flow/common/repair_limit.tcl
+
 # Routing and reports
 # Repair slew and load to 80% of the Liberty limits. With no margin a few
 # high-fanout nets stayed 3% over the fast corner's slew limit.

@@ -39,6 +39,11 @@ set south $::env(TSU_SOUTH_CHANNEL)
 dict for {port partition} $partitions {
     set partition_width [expr {[[$partition getMaster] getWidth] / double($unit)}]
     set x [expr {round(($port * $column + ($column - $partition_width) / 2) / 0.054) * 0.054}]
+
+    # Put the partition's pins on the top's M5 tracks
+    # The pins sit on the partition's own 48 nm M5 grid. Off the top's grid,
+    # the router found no access point to the core_clk pins (DRT-0073).
+    set x [expr {round($x / 0.048) * 0.048}]
     $partition setOrient R0
     $partition setLocation [to_dbu $x $unit] [to_dbu $south $unit]
     $partition setPlacementStatus FIRM
