@@ -37,7 +37,7 @@ PORT_SETTINGS := flow/tsu_port/config.mk flow/tsu_port/pins.tcl flow/tsu_port/pd
 	constraints/tsu_port_func.sdc $(COMMON)
 TOP_SETTINGS := flow/tsu/config.mk flow/tsu/macros.tcl flow/tsu/clock_root.tcl flow/tsu/pins.tcl \
 	flow/tsu/pdn.tcl constraints/tsu_func.sdc $(COMMON)
-ROUTE_SETTINGS := flow/common/cts_pre.tcl flow/common/cts_post.tcl
+ROUTE_SETTINGS := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/repair_limit.tcl
 
 # Stamps by content
 # A stamp is rewritten only when the checksum of its inputs changes, so a
