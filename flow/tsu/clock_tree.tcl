@@ -271,6 +271,39 @@ foreach side {west east} x [list $west_x $east_x] first {0 2} {
 }
 puts "clock_tree: tx_clk tree of three buffers to [llength $tx_pins] partitions"
 
+# Build the scan_clk tree to the partitions
+# In shift the partitions' rx and tx chains take scan_clk from their own pin.
+# The tree builder never sees scan_clk, which shares the core_clk pin in the
+# flow's constraints, so the net would otherwise cross the die unbuffered. It
+# runs just above the partitions, laid out like the tx_clk tree.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_pins {}
+foreach iterm [load_pins $scan_net] {
+    if {[[[$iterm getInst] getMaster] getName] eq "tsu_port"} {
+        lassign [pin_center $iterm] x y
+        lappend scan_pins [list $iterm $x $y]
+    }
+}
+set scan_pins [lsort -integer -index 1 $scan_pins]
+if {[llength $scan_pins] != 4} {
+    error "clock_tree: scan_clk reaches [llength $scan_pins] partitions, expected 4"
+}
+set scan_y [expr {[lindex $scan_pins 0 2] + round(3.0 * $unit)}]
+set west_x [expr {([lindex $scan_pins 0 1] + [lindex $scan_pins 1 1]) / 2}]
+set east_x [expr {([lindex $scan_pins 2 1] + [lindex $scan_pins 3 1]) / 2}]
+add_buffer $block $root_cell scan_clock_root_buffer $scan_net scan_clock_trunk \
+    [expr {($west_x + $east_x) / 2}] $scan_y
+set scan_trunk [$block findNet scan_clock_trunk]
+foreach side {west east} x [list $west_x $east_x] first {0 2} {
+    add_buffer $block $root_cell scan_clock_buffer_$side $scan_trunk scan_clock_$side $x $scan_y
+    foreach entry [lrange $scan_pins $first [expr {$first + 1}]] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect [$block findNet scan_clock_$side]
+    }
+}
+puts "clock_tree: scan_clk tree of three buffers to [llength $scan_pins] partitions"
+
 # Hand the tap nets to the tree builder
 # Only the listed nets get a tree, so the trunk above the taps and the tx_clk
 # tree stay as drawn.
