@@ -98,5 +98,15 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0
      - 2,667.6 um2, 64.69% routed
+   * - r09
+     - tsu_port
+     - rebuilt, routed, GDS, whole sign-off (OPEN: mutants)
+     - 3f4ec5c, 77c5db5
+     - +52.3 (func SS)
+     - 0
+     - +5.2 (func FF)
+     - none
+     - 0
+     - 2,735.4 um2, 66.32% routed
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst`` and ``r08-partition-route.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst`` and ``r09-partition-signoff.rst``. Layout pictures are in ``images/``.
