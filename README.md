@@ -2,30 +2,33 @@
 
 Trakai-TSU stamps the start of every received frame for four 100GbE ports and adds the residence time to the correctionField of one-step PTP event messages as they leave. Sixteen instances sit on the switch die, one per group of four ports. The block is built in ASAP7 at 1.0 GHz as the top level `tsu`, which holds four copies of the hardened partition `tsu_port` in a row along the south edge, eight `fakeregfile_128x64` delay-buffer macros and the regionally gated `core_clk` trunk in the north band.
 
-![tsu placed](runs/images/tsu_placed.png)
+![tsu placed](runs/images/tsu_placed_r07.png)
 
-The design is not signed off. It has been synthesized and placed at both levels; clock trees, routing and sign-off runs have not been made yet, and at the current RTL the top misses the plan's placed timing by 128 ps in one path of `tsu_cfg` (runs/r06-placement.rst). The table below gives each target against what has been measured so far.
+The design is not signed off. The partition `tsu_port` has been routed to GDS and passes every sign-off check but mutants (SIGNOFF OPEN, runs/r09-partition-signoff.rst). The top `tsu` is placed within the plan's 5% of the period (runs/r07-top-placement.rst) and its clock trees, routing and first sign-off run are in progress; its figures below are those of placement unless marked. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at 1.0 GHz, setup at SS before routing | within 5% (50 ps) of the period at placement, 0 at sign-off | current RTL: tsu -128.3 ps (tsu_cfg's read reply), tsu_port +73.8 ps; earlier RTL: tsu -39.1 ps | r06; r04 |
-| rx_clk and tx_clk at 781.25 MHz (rx at 1.2798 ns) | as above | rx +289.9 / +399.6 ps, tx +813.0 / +332.6 ps (tsu / tsu_port) | r06 |
-| hold at SS and FF, 8 ps uncertainty | 0 | not run (no clock tree yet) | |
-| core_clk insertion delay | at most 595 ps | not run | |
-| core_clk skew | 80 ps in the top, 100 ps across the boundary | not run | |
-| rx_clk insertion and skew; tx_clk | 350 and 80 ps; 595 and 100 ps | not run | |
-| five regional gates, enable slack at SS and FF in both modes | met | gates and enable registers in the RTL and placed at the root; slack not run | r04 |
-| partition utilization (routed) | 62% | 59.1% placed, against the placed target of 58.5% | r06 |
-| top channels | at most 10 um | 3.97 um | r04 |
-| block shape | about 2:1 | 312.0 x 156.1 um | r04 |
-| SLVT share | at most 32% | 0% in the partition, 0.2% in the top | r06 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | not run | |
-| centre corridor, top global route | about 70% of the horizontal tracks | 62.5% at the worst cut, no overflow | r05 |
-| size | about 23,000 cells per partition, 18,000 of the top's own | 15,451 (TX_FIFO_DEPTH 12) and about 85,900; over the sign-off bar of 54,000 | r01 |
-| throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100.0 (workload run, all four ports) | function check of commit 590aee0 |
-| sign-off | SIGNOFF PASS at both levels | not run whole; the function checks are OPEN: every bench run passes, and mutants are caught 22 of 30 and 14 of 20 in the top, 24 of 30 and 13 of 20 in the partition (bars 85% and 70%), as `signoff/pending` lists | function checks of commit 04fd219 |
+| core_clk at 1.0 GHz, setup at SS | within 50 ps at placement, 0 at sign-off | tsu -12.2 ps placed; tsu_port +52.3 ps routed (sign-off) | r07 747782c; r09 3f4ec5c |
+| rx_clk and tx_clk at 781.25 MHz (rx at 1.2798 ns) | as above | tsu +564.3 / +563.3 ps placed; tsu_port met routed | r07; r09 |
+| hold at SS and FF, 8 ps uncertainty | 0 | tsu_port +5.2 ps at FF, +25.8 ps at SS (both modes); tsu not yet routed | r09 |
+| core_clk insertion delay | at most 595 ps | tsu_port 145.6 ps SS, 93.6 ps FF; tsu 548 ps SS after the drawn trunk, before repair (placement parasitics) | r09; top tree stage of r07 |
+| core_clk skew | 80 ps in the top, 100 ps across the boundary | tsu_port 12.1 ps; tsu 51 ps over 16,788 sinks before repair | r09; top tree stage of r07 |
+| rx_clk insertion and skew; tx_clk | 350 and 80 ps; 595 and 100 ps | tsu_port rx 144.7 and 6.4 ps, tx 148.3 and 9.4 ps at SS | r09 |
+| port registers within their mean | 40 ps at the top's north edge, 50 ps per partition's rx and tx | tsu_port 2.9 and 3.4 ps; tsu north registers 24.5 ps before repair | r09; top tree stage of r07 |
+| five regional gates, enable slack at SS and FF | met | gates and enable registers placed at the root; slack not measured on a routed top yet | r07 |
+| partition utilization (routed) | 62% | 66.32% | r09 |
+| top channels | at most 10 um | 3.92 to 4.01 um between partitions, 4.32 um south (partitions on the M5 grid) | r07, moved at the tree stage |
+| block shape | about 2:1 | 312.0 x 156.1 um; partition die 74.03 x 59.94 um, core 71.87 x 57.78 um | r07 |
+| SLVT share | at most 32% | tsu_port 0.22%, tsu 0.24% placed | r09; r07 |
+| static IR drop | 1.0% partition, 2.0% top | tsu_port 0.37% | r09 |
+| centre corridor, top global route | about 70% of the horizontal tracks | 62.6% at the worst cut, no overflow | r05 |
+| size | about 23,000 cells per partition, 36,000 of the top's own (bar 54,000) | 15,498 (TX_FIFO_DEPTH 12) and about 85,900; the top is over its bar, as `signoff/pending` lists | r09; r01 |
+| throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100.0 (workload run, all four ports) | r09 |
+| coverage | 90% of lines and branches | tsu_port 99.4% and 98.5% | r09 |
+| mutants | 26 of 30, 14 of 20 in control logic | tsu 26 of 30 and 17 of 20; tsu_port 24 of 30 and 15 of 20 (open) | bench of commit 37ab54d |
+| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF OPEN (mutants); tsu not run whole yet | r09 |
 
 ## Using the repository
 
@@ -43,7 +46,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It runs the function checks of both levels (`signoff run --only lock,design,bench,mutants`), the partition's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state reset simulation and the floorplan check, each with its demonstration that it fails on a bad input. `make help` lists the build targets.
+It runs the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the partition's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state reset simulation and the floorplan check, each with its demonstration that it fails on a bad input. `make help` lists the build targets: `route-tsu_port` and `route-tsu` build each level to GDS, `eco-tsu_port` and `eco-tsu` run the ECO stage on a routed level, `handoff` collects the hand-off views, and `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share and the scan shift simulation), each with its failure demonstration.
 
 ## Tools
 
