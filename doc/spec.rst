@@ -321,7 +321,7 @@ transmit            south  ``tx_clk``     output 510 ps
 
 No other top port may begin with ``eg``, ``its``, ``rx`` or ``tx``, because the locked budgets match these prefixes. Scan outputs are ANDed with ``test_mode``, so they are constant in ``func``.
 
-Every signal between the top and a partition is registered on both sides within about 10 um of the pin. The partition's own budgets give 60% of the period to the outside.
+Every signal between the top and a partition is registered on both sides within about 10 um of the pin. The partition's own budgets give 60% of the period to the outside. The top has no register on an rx clock, so its rx budgets count from the clock edge at the port, and the partition times its rx inputs from its ``rx_clk`` pin as well. Its own hold repair then covers its clock insertion, which the top cannot see.
 
 Binding paths
 ~~~~~~~~~~~~~
