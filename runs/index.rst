@@ -108,7 +108,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0
      - 2,735.4 um2, 66.32% routed
+   * - r10
+     - tsu
+     - clock trees and global route (detailed route running)
+     - 747782c, 2ea301e
+     - +0.1 (global-route estimate, SS)
+     - 0
+     - +10 at the flow's margin
+     - none
+     - not run
+     - 107,238 cells with 5,804 hold buffers
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst`` and ``r09-partition-signoff.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst`` and ``r10-top-route.rst``. Layout pictures are in ``images/``.
