@@ -1,27 +1,9 @@
 # Top channel widths
 
+set check_name channel_widths
+source [file join [file dirname [info script]] check_lib.tcl]
+
 set limit 10.0
-set failures 0
-
-proc verdict {name ok figure target} {
-    global failures
-    if {$ok} {
-        puts "CHECK $name PASS $figure (target $target)"
-    } else {
-        puts "CHECK $name FAIL $figure (target $target)"
-        incr failures
-    }
-}
-
-proc finish {} {
-    global failures
-    if {$failures} {
-        puts "channel_widths FAIL"
-        exit 1
-    }
-    puts "channel_widths PASS"
-    exit 0
-}
 
 # A stricter limit can be given for a failure demonstration, never a looser one
 if {[info exists ::env(TSU_CHANNEL_LIMIT)]} {

@@ -1,32 +1,10 @@
 # Clock report
 
-proc setting {name} {
-    expr {[info exists ::env($name)] ? $::env($name) : ""}
-}
+set check_name clock_report
+source [file join [file dirname [info script]] check_lib.tcl]
 
 set level [setting TSU_LEVEL]
 set corner [setting TSU_CORNER]
-set failures 0
-
-proc verdict {name ok figure target} {
-    global failures
-    if {$ok} {
-        puts "CHECK $name PASS $figure (target $target)"
-    } else {
-        puts "CHECK $name FAIL $figure (target $target)"
-        incr failures
-    }
-}
-
-proc finish {} {
-    global failures
-    if {$failures} {
-        puts "clock_report FAIL"
-        exit 1
-    }
-    puts "clock_report PASS"
-    exit 0
-}
 
 proc ps {seconds} {
     format %.1f [expr {$seconds * 1e12}]

@@ -1,32 +1,10 @@
 # Flat timing across the hierarchy
 
-proc setting {name} {
-    expr {[info exists ::env($name)] ? $::env($name) : ""}
-}
+set check_name flat_timing
+source [file join [file dirname [info script]] check_lib.tcl]
 
 set corner [setting TSU_CORNER]
 set mode [setting TSU_MODE]
-set failures 0
-
-proc verdict {name ok figure target} {
-    global failures
-    if {$ok} {
-        puts "CHECK $name PASS $figure (target $target)"
-    } else {
-        puts "CHECK $name FAIL $figure (target $target)"
-        incr failures
-    }
-}
-
-proc finish {} {
-    global failures
-    if {$failures} {
-        puts "flat_timing FAIL"
-        exit 1
-    }
-    puts "flat_timing PASS"
-    exit 0
-}
 
 # Check the inputs
 set root [file dirname [file dirname [file normalize [info script]]]]

@@ -1,17 +1,9 @@
 # SLVT share
 
-set limit 32.0
-set failures 0
+set check_name slvt_share
+source [file join [file dirname [info script]] check_lib.tcl]
 
-proc verdict {name ok figure target} {
-    global failures
-    if {$ok} {
-        puts "CHECK $name PASS $figure (target $target)"
-    } else {
-        puts "CHECK $name FAIL $figure (target $target)"
-        incr failures
-    }
-}
+set limit 32.0
 
 # A stricter limit can be given for a failure demonstration, never a looser one
 if {[info exists ::env(TSU_SLVT_LIMIT)]} {

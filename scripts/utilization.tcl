@@ -1,17 +1,9 @@
 # Partition utilization
 
-set target 62.0
-set failures 0
+set check_name utilization
+source [file join [file dirname [info script]] check_lib.tcl]
 
-proc verdict {name ok figure target} {
-    global failures
-    if {$ok} {
-        puts "CHECK $name PASS $figure (target $target)"
-    } else {
-        puts "CHECK $name FAIL $figure (target $target)"
-        incr failures
-    }
-}
+set target 62.0
 
 # Open the routed partition
 if {![info exists ::env(TSU_ODB)] || ![file readable $::env(TSU_ODB)]} {
