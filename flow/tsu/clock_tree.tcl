@@ -241,68 +241,48 @@ dict for {index pin} $partition_pins {
     puts "clock_tree: drop to [[$pin getInst] getName] from gate$index"
 }
 
-# Build the tx_clk tree in the south channel
+# Draw a tree of three buffers from a clock net to the four partitions
 # The root buffer stands midway between the two branch buffers, and each branch
 # buffer midway between its two partition pins, so every path has the same
 # wire length.
-set tx_net [[$block findBTerm tx_clk] getNet]
-set tx_pins {}
-foreach iterm [load_pins $tx_net] {
-    lassign [pin_center $iterm] x y
-    lappend tx_pins [list $iterm $x $y]
-}
-set tx_pins [lsort -integer -index 1 $tx_pins]
-if {[llength $tx_pins] != 4} {
-    error "clock_tree: tx_clk reaches [llength $tx_pins] pins, expected 4"
-}
-set channel_y [expr {round(1.35 * $unit)}]
-set west_x [expr {([lindex $tx_pins 0 1] + [lindex $tx_pins 1 1]) / 2}]
-set east_x [expr {([lindex $tx_pins 2 1] + [lindex $tx_pins 3 1]) / 2}]
-set tx_root [add_buffer $block $root_cell tx_clock_root_buffer $tx_net tx_clock_trunk \
-    [expr {($west_x + $east_x) / 2}] $channel_y]
-set tx_trunk [$block findNet tx_clock_trunk]
-foreach side {west east} x [list $west_x $east_x] first {0 2} {
-    add_buffer $block $root_cell tx_clock_buffer_$side $tx_trunk tx_clock_$side $x $channel_y
-    foreach entry [lrange $tx_pins $first [expr {$first + 1}]] {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect [$block findNet tx_clock_$side]
+proc partition_tree {block cell net name y} {
+    set pins {}
+    foreach iterm [load_pins $net] {
+        if {[[[$iterm getInst] getMaster] getName] eq "tsu_port"} {
+            lassign [pin_center $iterm] x pin_y
+            lappend pins [list $iterm $x $pin_y]
+        }
     }
+    set pins [lsort -integer -index 1 $pins]
+    if {[llength $pins] != 4} {
+        error "clock_tree: $name reaches [llength $pins] partitions, expected 4"
+    }
+    if {$y eq "above"} {
+        set y [expr {[lindex $pins 0 2] + round(3.0 * [$block getDbUnitsPerMicron])}]
+    }
+    set west_x [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
+    set east_x [expr {([lindex $pins 2 1] + [lindex $pins 3 1]) / 2}]
+    add_buffer $block $cell ${name}_root_buffer $net ${name}_trunk [expr {($west_x + $east_x) / 2}] $y
+    set trunk [$block findNet ${name}_trunk]
+    foreach side {west east} x [list $west_x $east_x] first {0 2} {
+        add_buffer $block $cell ${name}_buffer_$side $trunk ${name}_$side $x $y
+        foreach entry [lrange $pins $first [expr {$first + 1}]] {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect [$block findNet ${name}_$side]
+        }
+    }
+    puts "clock_tree: $name tree of three buffers to [llength $pins] partitions"
 }
-puts "clock_tree: tx_clk tree of three buffers to [llength $tx_pins] partitions"
 
-# Build the scan_clk tree to the partitions
+# Build the tx_clk tree in the south channel
+partition_tree $block $root_cell [[$block findBTerm tx_clk] getNet] tx_clock [expr {round(1.35 * $unit)}]
+
+# Build the scan_clk tree just above the partitions
 # In shift the partitions' rx and tx chains take scan_clk from their own pin.
 # The tree builder never sees scan_clk, which shares the core_clk pin in the
-# flow's constraints, so the net would otherwise cross the die unbuffered. It
-# runs just above the partitions, laid out like the tx_clk tree.
-set scan_net [[$block findBTerm scan_clk] getNet]
-set scan_pins {}
-foreach iterm [load_pins $scan_net] {
-    if {[[[$iterm getInst] getMaster] getName] eq "tsu_port"} {
-        lassign [pin_center $iterm] x y
-        lappend scan_pins [list $iterm $x $y]
-    }
-}
-set scan_pins [lsort -integer -index 1 $scan_pins]
-if {[llength $scan_pins] != 4} {
-    error "clock_tree: scan_clk reaches [llength $scan_pins] partitions, expected 4"
-}
-set scan_y [expr {[lindex $scan_pins 0 2] + round(3.0 * $unit)}]
-set west_x [expr {([lindex $scan_pins 0 1] + [lindex $scan_pins 1 1]) / 2}]
-set east_x [expr {([lindex $scan_pins 2 1] + [lindex $scan_pins 3 1]) / 2}]
-add_buffer $block $root_cell scan_clock_root_buffer $scan_net scan_clock_trunk \
-    [expr {($west_x + $east_x) / 2}] $scan_y
-set scan_trunk [$block findNet scan_clock_trunk]
-foreach side {west east} x [list $west_x $east_x] first {0 2} {
-    add_buffer $block $root_cell scan_clock_buffer_$side $scan_trunk scan_clock_$side $x $scan_y
-    foreach entry [lrange $scan_pins $first [expr {$first + 1}]] {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect [$block findNet scan_clock_$side]
-    }
-}
-puts "clock_tree: scan_clk tree of three buffers to [llength $scan_pins] partitions"
+# flow's constraints, so the net would otherwise cross the die unbuffered.
+partition_tree $block $root_cell [[$block findBTerm scan_clk] getNet] scan_clock above
 
 # Hand the tap nets to the tree builder
 # Only the listed nets get a tree, so the trunk above the taps and the tx_clk
