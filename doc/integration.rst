@@ -35,9 +35,9 @@ The eight macros are kept off the trees while they are built. Each then gets a b
 
 The taps and drops are then balanced by buffers added ahead of each tap and drop, until its sinks arrive with the latest tap. A partition's flops arrive at its pin plus the clock tree path of its slow Liberty view. The top is padded no further than keeps its latest sink within 595 ps, and a drop that arrives later than that is left as it is. The balance is made at SS only.
 
-``tx_clk`` runs from its south pin through the south channel on three buffers, placed so that the wire to each partition's pin has the same length. Each ``rx_clk{n}`` runs straight from its pin into partition n.
+``tx_clk`` runs from its south pin through the south channel on three buffers, placed so that the wire to each partition's pin has the same length. ``scan_clk`` reaches the partitions' ``scan_clk`` pins through a tree of the same shape just above them, since the tree builder does not see it. Each ``rx_clk{n}`` runs straight from its pin into partition n.
 
-The table gives the trees on the current placement at SS, with placement parasitics and the 5% late derate, before timing repair. The partition's views were written from its placed database, so its ``core_clk`` pin loads the drop with 1.2 pF and its ``tx_clk`` pin carries 581 ps of clock tree path. Both figures will fall once the views come from the routed partition.
+The table gives the trees of run r10 at SS, with placement parasitics and the 5% late derate, before timing repair, against views written from the partition after its own tree. The routed top's figures come from the clock report (``make clock-report``).
 
 .. list-table::
    :header-rows: 1
@@ -46,32 +46,28 @@ The table gives the trees on the current placement at SS, with placement parasit
      - insertion (ps)
      - skew (ps)
      - target
-   * - port 0 to 3, top registers and macros
-     - 554 to 595
-     - 18 to 38
-     - 595, 80
    * - port 0 to 3, with the partition
-     - 554 to 595
-     - 22 to 38
+     - 497 to 548
+     - 20 to 47
      - 595, 100
    * - shared pipeline (gate 4)
-     - 584 to 589
-     - 5
+     - 522 to 541
+     - 18
      - 595, 80
    * - ungated top
-     - 553 to 586
-     - 33
+     - 507 to 548
+     - 41
      - 595, 80
    * - whole top
-     - 553 to 595
-     - 42
+     - 497 to 548
+     - 51
      - 595, 80
    * - north port registers
-     - 553 to 587
-     - within 24 of their mean
+     - 511 to 548
+     - within 24.5 of their mean
      - 40 of the mean
    * - ``tx_clk`` at the partitions' flops
-     - 689 to 690
+     - 249 to 250
      - 1
      - 595, 100
 
