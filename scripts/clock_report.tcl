@@ -19,8 +19,8 @@ if {$level ni {tsu tsu_port} || ![dict exists $corner_tags $corner]} {
 }
 set inputs [list [setting TSU_ODB]]
 if {$level eq "tsu"} {
-    set view [setting TSU_VIEWS]/tsu_port_$corner.lib
-    lappend inputs $view
+    set view_file [setting TSU_VIEWS]/tsu_port_$corner.lib
+    lappend inputs $view_file
 }
 if {[setting TSU_SPEF] ne ""} {
     lappend inputs $::env(TSU_SPEF)
@@ -48,7 +48,7 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
 }
 if {$level eq "tsu"} {
     read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-    read_liberty -corner $corner $view
+    read_liberty -corner $corner $view_file
 }
 puts "clock_report: $level at $corner, reading $::env(TSU_ODB)"
 read_db $::env(TSU_ODB)
@@ -330,9 +330,9 @@ proc view_tree {file pin} {
 set boundary {}
 set ok 1
 foreach {clock pin} {core_clk core_clk tx_clk tx_clk rx_clk rx_clk} {
-    set tree($pin) [view_tree $view $pin]
+    set tree($pin) [view_tree $view_file $pin]
     if {[llength $tree($pin)] != 2 || [lindex $tree($pin) 1] <= 0} {
-        verdict $corner/view/$pin 0 "no clock tree path for $pin in [file tail $view]" "a view of the built tree"
+        verdict $corner/view/$pin 0 "no clock tree path for $pin in [file tail $view_file]" "a view of the built tree"
         set ok 0
     }
 }
