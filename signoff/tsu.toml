@@ -43,3 +43,11 @@ from = ["core_rst_n"]
 to = ["u_clocks.u_reset.sync_meta", "u_clocks.u_reset.sync_out"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through its reset synchronizer at the clock root"
+
+# The receive and transmit resets go straight to the partitions, whose own
+# reset synchronizers take them; the partition's crossing check covers those.
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*", "tx_rst_n"]
+to = ["g_column[*].u_port.rx_rst_n", "g_column[*].u_port.tx_rst_n"]
+reason = "each receive and transmit reset reaches only its partitions' reset pin, behind which the partition's own reset synchronizer takes it"

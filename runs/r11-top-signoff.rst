@@ -1,0 +1,38 @@
+First route and sign-off of the top
+===================================
+
+The top of r10 was routed, filled and written to GDS (detailed route 66 min on eight threads, 0 violations after the fifth iteration; final report 6.8 min), and ``signoff run signoff/tsu.toml --record`` was started whole on it with the partition of r09. The project's own checks were run on the routed top as well.
+
+This is the first top that reached GDS, and it cannot pass. It was floorplanned at 23:28 with the partition's LEF of its r06 placement, and the partition was placed again for r09. Its pins were placed again with it, so they moved: ``eg_data[8]`` stands at x = 12.480 um in the LEF that the top was routed against and at 4.032 um in r09's LEF. The top's wires therefore end where the old pins were, while its GDS holds the r09 partition. Sign-off reads this as 1,385 open nets and 4 shorts in ``lvs``, and as 717 differences from the LEF in ``macros``. The fix is to fix the partition's pin placement (commit the placed pin positions and apply them in every partition run), and then to build the top from its floorplan against the routed partition's views. Neither was done.
+
+Checks as far as the run had printed them when this record was written:
+
+::
+
+    FAIL  crossings    2 of 3 items passed      (the rx and tx resets into the partitions had no entry; listed since, and a crossings run then passed)
+    FAIL  macros       10 of 11 items passed    (lef/tsu_port: 717 differences from the LEF that the layout was made with)
+    FAIL  slack        34 of 42 items passed
+    FAIL  lvs          5 of 7 items passed      (4 shorts, 1,385 open nets at the partitions' pins)
+    FAIL  ir           0 of 2 items passed      (VDD 803% at the macro g_column[0].u_egress.u_ram.u_ram_low, VSS 5.1%)
+    OPEN  size         84,417 cells, buffers and ties aside, against at most 54,000
+    PASS  lock, placement, design, grid, structure, bench, equiv, coverage, parasitics, electrical, corners, power, routing, gatesim
+
+==============================  ==========================================================
+slack item                      worst, endpoints missing
+==============================  ==========================================================
+setup, func SS                  -6.0 ps, 13 of 35,908 (eg0_data[121] to eg_ready)
+hold, func SS / TT / FF         -11.4 / -9.2 / -9.7 ps; 23 / 15 / 126 endpoints (eg1_ts and eg0_ts into input_ts)
+hold, shift SS / TT / FF        -14.8 / -11.1 / -10.9 ps; 41 / 53 / 177 endpoints
+output hold, shift FF           -2.5 ps, 46 of 1,050 (tx2_data[60])
+==============================  ==========================================================
+
+The hold misses are the north input registers, which the repair after the tree and at global route did not close within its iteration bound, and which routing then moved by 10 to 15 ps. They are what the ECO stage is for, and it was not run on the top. The VDD drop of 803% means that the eight macros' supply pins are not joined to the grid: their M5 straps (``memories`` grid) reach M6 only where the core grid's M6 straps cross them, and the core grid is cut over the macros. The macros' grid needs a connection of its own up to the mesh.
+
+The project's own checks on the routed top:
+
+- Clock report at SS: ``core_clk`` insertion at most 424.7 ps and skew 69.1 ps over 16,788 sinks, across the partition boundary 86.0 ps, each ``rx_clk`` 163.3 ps with 17.3 ps, ``tx_clk`` 221.0 ps with 26.0 ps, north port registers within 34.7 ps of their mean, and enable slack of the five gates at least 485 ps (setup) and 378 ps (hold). At FF: insertion 271.0 ps, skew 55.5 ps, boundary skew 56.3 ps, north registers within 30.5 ps. Every item passes.
+- Flat timing across the hierarchy (both netlists, the partition's SPEF by instance): setup in func at SS misses by 5.3 ps (12 endpoints) and passes at FF; hold misses in func by 19.1 ps at SS and 11.7 ps at FF, and in shift by 10.4 and 8.7 ps, all on the core_clk north input registers; every rx and tx clock passes.
+- Scan shift through all 82 chains (30,646 flops, the partitions' routed netlists inside the top's): SCAN PASS in 443 s.
+- SLVT share 0.47% by count. Channels: every item passes (3.92 to 4.01 um between partitions).
+
+The picture is ``images/tsu_routed_r10.png``.
