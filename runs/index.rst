@@ -118,7 +118,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - not run
      - 107,238 cells with 5,804 hold buffers
+   * - r11
+     - tsu
+     - routed, GDS, sign-off run (verdict in the record)
+     - 747782c, 6186722
+     - -6.0 (func SS, 13 endpoints)
+     - -37.9
+     - -14.8 (shift SS), -11.4 (func SS)
+     - none
+     - 0 router violations; LVS 1,385 opens
+     - 107,255 cells, 15,084 um2
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst`` and ``r10-top-route.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst`` and ``r11-top-signoff.rst``. Layout pictures are in ``images/``.

@@ -4,31 +4,31 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 ![tsu placed](runs/images/tsu_placed_r07.png)
 
-The design is not signed off. The partition `tsu_port` has been routed to GDS and passes every sign-off check but mutants (SIGNOFF OPEN, runs/r09-partition-signoff.rst). The top `tsu` is placed within the plan's 5% of the period (runs/r07-top-placement.rst), and its clock trees and global route are done with no overflow and timing met at the global-route estimate (runs/r10-top-route.rst). Its detailed route, GDS and first whole sign-off run were not finished when this was written; its figures below are those of placement or global route, as marked. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives.
+The design is not signed off. The partition `tsu_port` has been routed to GDS and passes every sign-off check but mutants (SIGNOFF OPEN, runs/r09-partition-signoff.rst). The top `tsu` is routed to GDS with no router violations and its first sign-off run fails (runs/r11-top-signoff.rst): it was routed against the partition's pins of an earlier placement, so LVS finds open nets at the partitions, the macros' supplies are not joined to its grid, and hold misses by up to 15 ps on the north input registers. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at 1.0 GHz, setup at SS | within 50 ps at placement, 0 at sign-off | tsu -12.2 ps placed; tsu_port +52.3 ps routed (sign-off) | r07 747782c; r09 3f4ec5c |
+| core_clk at 1.0 GHz, setup at SS | within 50 ps at placement, 0 at sign-off | tsu -12.2 ps placed, -6.0 ps routed (13 endpoints); tsu_port +52.3 ps routed | r07, r11; r09 |
 | rx_clk and tx_clk at 781.25 MHz (rx at 1.2798 ns) | as above | tsu +564.3 / +563.3 ps placed; tsu_port met routed | r07; r09 |
-| hold at SS and FF, 8 ps uncertainty | 0 | tsu_port +5.2 ps at FF, +25.8 ps at SS (both modes); tsu met to the flow's 10 ps margin at the global-route estimate | r09; r10 |
-| core_clk insertion delay | at most 595 ps | tsu_port 145.6 ps SS, 93.6 ps FF; tsu 548 ps SS after the drawn trunk, before repair (placement parasitics) | r09; top tree stage of r07 |
-| core_clk skew | 80 ps in the top, 100 ps across the boundary | tsu_port 12.1 ps; tsu 51 ps over 16,788 sinks before repair | r09; top tree stage of r07 |
+| hold at SS and FF, 8 ps uncertainty | 0 | tsu_port +5.2 ps at FF, +25.8 ps at SS (both modes); tsu -9.2 to -14.8 ps routed, on the north input registers | r09; r11 |
+| core_clk insertion delay | at most 595 ps | tsu_port 145.6 ps SS, 93.6 ps FF; tsu 424.7 ps SS, 271.0 ps FF routed | r09; r11 |
+| core_clk skew | 80 ps in the top, 100 ps across the boundary | tsu_port 12.1 ps; tsu 69.1 ps in the top, 86.0 ps across the boundary at SS | r09; r11 |
 | rx_clk insertion and skew; tx_clk | 350 and 80 ps; 595 and 100 ps | tsu_port rx 144.7 and 6.4 ps, tx 148.3 and 9.4 ps at SS | r09 |
-| port registers within their mean | 40 ps at the top's north edge, 50 ps per partition's rx and tx | tsu_port 2.9 and 3.4 ps; tsu north registers 24.5 ps before repair | r09; top tree stage of r07 |
-| five regional gates, enable slack at SS and FF | met | gates and enable registers placed at the root; slack not measured on a routed top yet | r07 |
+| port registers within their mean | 40 ps at the top's north edge, 50 ps per partition's rx and tx | tsu_port 2.9 and 3.4 ps; tsu north registers 34.7 ps at SS, 30.5 ps at FF | r09; r11 |
+| five regional gates, enable slack at SS and FF | met | at least 485 ps setup and 378 ps hold at SS | r11 |
 | partition utilization (routed) | 62% | 66.32% | r09 |
 | top channels | at most 10 um | 3.92 to 4.01 um between partitions, 4.32 um south (partitions on the M5 grid) | r07, moved at the tree stage |
 | block shape | about 2:1 | 312.0 x 156.1 um; partition die 74.03 x 59.94 um, core 71.87 x 57.78 um | r07 |
-| SLVT share | at most 32% | tsu_port 0.22%, tsu 0.24% placed | r09; r07 |
-| static IR drop | 1.0% partition, 2.0% top | tsu_port 0.37% | r09 |
+| SLVT share | at most 32% | tsu_port 0.22%, tsu 0.47% | r09; r11 |
+| static IR drop | 1.0% partition, 2.0% top | tsu_port 0.37%; tsu fails (the macros' supplies are not joined to the grid) | r09; r11 |
 | centre corridor, top global route | about 70% of the horizontal tracks | 76.1% at the worst cut after the tree, no overflow (open); 62.6% at r04's placement | r10; r05 |
-| size | about 23,000 cells per partition, 36,000 of the top's own (bar 54,000) | 15,498 (TX_FIFO_DEPTH 12) and about 85,900; the top is over its bar, as `signoff/pending` lists | r09; r01 |
+| size | about 23,000 cells per partition, 36,000 of the top's own (bar 54,000) | 15,498 (TX_FIFO_DEPTH 12) and 84,417; the top is over its bar, as `signoff/pending` lists | r09; r11 |
 | throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100.0 (workload run, all four ports) | r09 |
 | coverage | 90% of lines and branches | tsu_port 99.4% and 98.5% | r09 |
 | mutants | 26 of 30, 14 of 20 in control logic | tsu 26 of 30 and 17 of 20; tsu_port 24 of 30 and 15 of 20 (open) | bench of commit 37ab54d |
-| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF OPEN (mutants); tsu not run whole yet | r09 |
+| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF OPEN (mutants); tsu fails slack, LVS, macros and IR (open items listed) | r09; r11 |
 
 ## Using the repository
 
