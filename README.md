@@ -2,7 +2,7 @@
 
 Trakai-TSU stamps the start of every received frame for four 100GbE ports and adds the residence time to the correctionField of one-step PTP event messages as they leave. Sixteen instances sit on the switch die, one per group of four ports. The block is built in ASAP7 at 1.0 GHz as the top level `tsu`, which holds four copies of the hardened partition `tsu_port` in a row along the south edge, eight `fakeregfile_128x64` delay-buffer macros and the regionally gated `core_clk` trunk in the north band.
 
-![tsu placed](runs/images/tsu_placed_r07.png)
+![tsu routed](runs/images/tsu_routed_r10.png)
 
 The design is not signed off. The partition `tsu_port` has been routed to GDS and passes every sign-off check but mutants (SIGNOFF OPEN, runs/r09-partition-signoff.rst). The top `tsu` is routed to GDS with no router violations and its first sign-off run fails (runs/r11-top-signoff.rst): it was routed against the partition's pins of an earlier placement, so LVS finds open nets at the partitions, the macros' supplies are not joined to its grid, and hold misses by up to 15 ps on the north input registers. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives.
 
