@@ -15,6 +15,7 @@ Checks as far as the run had printed them when this record was written:
     FAIL  lvs          5 of 7 items passed      (4 shorts, 1,385 open nets at the partitions' pins)
     FAIL  ir           0 of 2 items passed      (VDD 803% at the macro g_column[0].u_egress.u_ram.u_ram_low, VSS 5.1%)
     FAIL  drc          3 of 5 items passed      (120 M6.W.2 and 5 M7.W.2 markers, widths over 640 nm)
+    FAIL  rtl          4 of 6 items passed      (4,294 of 17,642 registers and 1 of 3,008 macro inputs differ from the RTL in random runs)
     OPEN  size         84,417 cells, buffers and ties aside, against at most 54,000
     PASS  lock, placement, design, grid, structure, bench, equiv, coverage, parasitics, electrical, corners, power, routing, gatesim, mutants
 
@@ -27,7 +28,7 @@ hold, shift SS / TT / FF        -14.8 / -11.1 / -10.9 ps; 41 / 53 / 177 endpoint
 output hold, shift FF           -2.5 ps, 46 of 1,050 (tx2_data[60])
 ==============================  ==========================================================
 
-The hold misses are the north input registers, which the repair after the tree and at global route did not close within its iteration bound, and which routing then moved by 10 to 15 ps. They are what the ECO stage is for, and it was not run on the top. The VDD drop of 803% means that the eight macros' supply pins are not joined to the grid: their M5 straps (``memories`` grid) reach M6 only where the core grid's M6 straps cross them, and the core grid is cut over the macros. The macros' grid needs a connection of its own up to the mesh. The DRC markers are the landing pads of the grid's via stacks between M5 and M8 and down to the partitions' M6 pins, which take the 1.6 um width of the M8 and M9 straps against the 640 nm limit of M6 and M7. The deck ran on 103 of the die's 512 windows.
+The hold misses are the north input registers, which the repair after the tree and at global route did not close within its iteration bound, and which routing then moved by 10 to 15 ps. They are what the ECO stage is for, and it was not run on the top. The VDD drop of 803% means that the eight macros' supply pins are not joined to the grid: their M5 straps (``memories`` grid) reach M6 only where the core grid's M6 straps cross them, and the core grid is cut over the macros. The macros' grid needs a connection of its own up to the mesh. The rtl check compares the layout with the RTL by proof and by random runs. It found 4,294 registers whose next states differ (u_cfg's counters first) and one macro input (``g_column[2].u_port/eg_write``), while equiv, which compares the same layout with its synthesized netlist, passed. The only RTL change since the top's synthesis (747782c) is inside the partition (3f4ec5c), and the cause was not diagnosed. The DRC markers are the landing pads of the grid's via stacks between M5 and M8 and down to the partitions' M6 pins, which take the 1.6 um width of the M8 and M9 straps against the 640 nm limit of M6 and M7. The deck ran on 103 of the die's 512 windows.
 
 The project's own checks on the routed top:
 
