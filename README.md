@@ -28,7 +28,7 @@ The design is not signed off. The partition `tsu_port` has been routed to GDS an
 | throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100.0 (workload run, all four ports) | r09 |
 | coverage | 90% of lines and branches | tsu_port 99.4% and 98.5% | r09 |
 | mutants | 26 of 30, 14 of 20 in control logic | tsu 26 of 30 and 17 of 20; tsu_port 24 of 30 and 15 of 20 (open) | bench of commit 37ab54d |
-| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF OPEN (mutants); tsu fails slack, LVS, macros, IR and DRC (open items listed) | r09; r11 |
+| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF OPEN (mutants); tsu fails slack, LVS, macros, IR, DRC and rtl (open items listed) | r09; r11 |
 
 ## Using the repository
 
