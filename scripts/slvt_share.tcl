@@ -9,8 +9,7 @@ set limit 32.0
 if {[info exists ::env(TSU_SLVT_LIMIT)]} {
     if {![string is double -strict $::env(TSU_SLVT_LIMIT)] || $::env(TSU_SLVT_LIMIT) > $limit} {
         verdict slvt_share 0 "limit $::env(TSU_SLVT_LIMIT) refused" "$limit% or less"
-        puts "slvt_share FAIL"
-        exit 1
+        finish
     }
     set limit $::env(TSU_SLVT_LIMIT)
 }
@@ -18,8 +17,7 @@ if {[info exists ::env(TSU_SLVT_LIMIT)]} {
 # Open the level
 if {![info exists ::env(TSU_ODB)] || ![file readable $::env(TSU_ODB)]} {
     verdict slvt_share 0 "no database" "$limit% or less"
-    puts "slvt_share FAIL"
-    exit 1
+    finish
 }
 puts "slvt_share: reading $::env(TSU_ODB)"
 read_db $::env(TSU_ODB)
@@ -59,8 +57,4 @@ if {$cells == 0} {
     verdict $level/slvt_share [expr {$by_count <= $limit}] $figure "$limit% or less by count"
 }
 
-if {$failures} {
-    puts "slvt_share FAIL"
-    exit 1
-}
-puts "slvt_share PASS"
+finish

@@ -8,8 +8,7 @@ set target 62.0
 # Open the routed partition
 if {![info exists ::env(TSU_ODB)] || ![file readable $::env(TSU_ODB)]} {
     verdict partition_utilization 0 "no database" "$target% or more"
-    puts "utilization FAIL"
-    exit 1
+    finish
 }
 puts "utilization: reading $::env(TSU_ODB)"
 read_db $::env(TSU_ODB)
@@ -67,8 +66,4 @@ if {$cells == 0 || $free_area <= 0} {
     verdict partition_utilization [expr {$utilization >= $target}] $figure "$target% or more"
 }
 
-if {$failures} {
-    puts "utilization FAIL"
-    exit 1
-}
-puts "utilization PASS"
+finish
