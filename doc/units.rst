@@ -293,6 +293,8 @@ Egress port ``tsu_egress``
 
 ``tsu_egress`` has one parameter, ``PORT`` (0 to 3), which the top sets. ``rec_ck_mode`` is 0 for no checksum (layer 2), 1 to update it, 2 for an IPv4 zero checksum that stays zero.
 
+Start and Terminate are decoded twice. The frame tracking (``eg_ready``, the open frame, the discard after an enable) decodes them at the pins, because ready must fall in the cycle after the beat that closes the last open frame of a disabled port. The input register takes the beat as it arrives, and the side line's Start and Terminate flags are decoded from that register a cycle later. This keeps the pins' 500 ps budget for the tracking alone.
+
 The schedule for the worst header (two VLAN tags, IPv6, Start in lane 0) is: beat b is written to the delay buffer in cycle b+1, the extractor's verdict by cycle 8, the record at ``tsu_correct``'s input in cycle 9, granted by cycle 12, the patch back in cycle 18, registered at the merge in cycle 19, and beat b at the merge in cycle b+20. The first changed byte (the UDP checksum) is in beat 4. The output leaves the unit in cycle 23 and enters the partition's input register in cycle 24.
 
 Header extractor ``tsu_extract``

@@ -98,35 +98,30 @@ module tsu_egress #(
         return 16 * (option % 4 + 1) + lane - (option >= 4 ? 16 : 8);
     endfunction
 
-    // Beat decode at the pins
+    // Terminate characters of a beat, one flag per lane
+    function automatic logic [15:0] terminate_lanes(logic [127:0] data, logic [15:0] ctrl);
+        logic [15:0] lanes;
+        for (int lane = 0; lane < 16; lane++) begin
+            lanes[lane] = ctrl[lane] && data[8*lane +: 8] == TERMINATE;
+        end
+        return lanes;
+    endfunction
 
-    logic [15:0] lane_terminate;
+    // Beat decode at the pins
+    // Only frame tracking decodes the beat at the pins, because ready must
+    // fall in the cycle after the Terminate that ends a frame after a
+    // disable. The input register decodes its own copy of the beat a cycle
+    // later, which keeps the pins' 500 ps budget for the tracking alone.
+
     logic        start_low;
     logic        start_high;
     logic        start_any;
     logic        beat_terminate;
-    logic [3:0]  terminate_lane;
-
-    always_comb begin
-        for (int lane = 0; lane < 16; lane++) begin
-            lane_terminate[lane] = eg_ctrl[lane] && eg_data[8*lane +: 8] == TERMINATE;
-        end
-    end
 
     assign start_low      = eg_valid && eg_ctrl[0] && eg_data[7:0] == START;
     assign start_high     = eg_valid && eg_ctrl[8] && eg_data[71:64] == START;
     assign start_any      = start_low || start_high;
-    assign beat_terminate = eg_valid && |lane_terminate;
-
-    // Find the first Terminate
-    always_comb begin
-        terminate_lane = 4'd0;
-        for (int lane = 15; lane >= 0; lane--) begin
-            if (lane_terminate[lane]) begin
-                terminate_lane = 4'(lane);
-            end
-        end
-    end
+    assign beat_terminate = eg_valid && |terminate_lanes(eg_data, eg_ctrl);
 
     // Frame tracking, enable and ready
 
@@ -232,21 +227,13 @@ module tsu_egress #(
     logic         input_taken;
     logic         input_discard_low;
     logic         input_discard_high;
-    logic         input_start_low;
-    logic         input_start_high;
-    logic         input_terminate;
-    logic [3:0]   input_terminate_lane;
 
     always_ff @(posedge clk_input) begin
-        input_data           <= eg_valid ? eg_data : IDLE_BEAT;
-        input_ctrl           <= eg_valid ? eg_ctrl : 16'hFFFF;
-        input_ts             <= eg_ts;
-        input_discard_low    <= discard && !start_low;
-        input_discard_high   <= discard && !start_any;
-        input_start_low      <= start_low;
-        input_start_high     <= start_high;
-        input_terminate      <= beat_terminate;
-        input_terminate_lane <= terminate_lane;
+        input_data         <= eg_valid ? eg_data : IDLE_BEAT;
+        input_ctrl         <= eg_valid ? eg_ctrl : 16'hFFFF;
+        input_ts           <= eg_ts;
+        input_discard_low  <= discard && !start_low;
+        input_discard_high <= discard && !start_any;
     end
 
     always_ff @(posedge clk_input) begin
@@ -256,6 +243,30 @@ module tsu_egress #(
         end else begin
             input_slot  <= eg_ready && run;
             input_taken <= accepted;
+        end
+    end
+
+    // Decode the registered beat
+    // An invalid beat is registered as idle characters, so it decodes as
+    // neither Start nor Terminate.
+    logic [15:0] input_lane_terminate;
+    logic        input_start_low;
+    logic        input_start_high;
+    logic        input_terminate;
+    logic [3:0]  input_terminate_lane;
+
+    assign input_lane_terminate = terminate_lanes(input_data, input_ctrl);
+    assign input_start_low      = input_ctrl[0] && input_data[7:0] == START;
+    assign input_start_high     = input_ctrl[8] && input_data[71:64] == START;
+    assign input_terminate      = |input_lane_terminate;
+
+    // Find the first Terminate
+    always_comb begin
+        input_terminate_lane = 4'd0;
+        for (int lane = 15; lane >= 0; lane--) begin
+            if (input_lane_terminate[lane]) begin
+                input_terminate_lane = 4'(lane);
+            end
         end
     end
 
