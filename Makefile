@@ -11,6 +11,8 @@ STAMPS := build/stamps
 PLACE_CORES := 4
 ROUTE_CORES := 8
 TOP_CORES := 8
+# The top's detailed route runs after the partition's sign-off, on twelve threads.
+TOP_ROUTE_CORES := 12
 NUM_CORES := $(PLACE_CORES)
 
 # Flops map to DFFHQN, which has a scan twin, and never to DFFHQx4. SLVT is
@@ -22,6 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK)
 PORT_FLOW = $(ORFS) NUM_CORES=$(PLACE_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
 PORT_ROUTE_FLOW = $(ORFS) NUM_CORES=$(ROUTE_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu/config.mk
+TOP_ROUTE_FLOW = $(ORFS) NUM_CORES=$(TOP_ROUTE_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu/config.mk
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
 PORT_RESULTS := $(WORK)/results/asap7/tsu_port/base
@@ -30,14 +33,29 @@ TOP_RESULTS := $(WORK)/results/asap7/tsu/base
 PORT_VIEWS := build/tsu_port/views
 BLOCK_VIEWS := $(WORK)/results/asap7/tsu_tsu_port/base
 
-RTL := $(wildcard rtl/*.sv)
-COMMON := flow/common/sync_list.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
-	flow/common/connect_supplies.tcl
-PORT_SETTINGS := flow/tsu_port/config.mk flow/tsu_port/pins.tcl flow/tsu_port/pin_positions.tcl flow/tsu_port/pdn.tcl \
-	constraints/tsu_port_func.sdc $(COMMON)
-TOP_SETTINGS := flow/tsu/config.mk flow/tsu/canonicalize.tcl flow/tsu/macros.tcl flow/tsu/clock_root.tcl flow/tsu/pins.tcl \
-	flow/tsu/pdn.tcl constraints/tsu_func.sdc $(COMMON)
-ROUTE_SETTINGS := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/repair_limit.tcl
+include flow/rtl.mk
+PORT_RTL := $(addprefix rtl/,$(TSU_PORT_RTL))
+TOP_RTL := $(addprefix rtl/,$(TSU_TOP_RTL))
+
+# Inputs of each stage
+# Each level's settings are split by stage (flow/LEVEL/*.mk), and each stage
+# is stamped with its own settings and hook scripts, so a change reruns the
+# flow from the first stage that reads it: a routing setting redoes routing,
+# not synthesis.
+PORT_SYNTH_IN := $(PORT_RTL) flow/rtl.mk flow/tsu_port/config.mk flow/tsu_port/synth.mk \
+	constraints/tsu_port_func.sdc flow/common/sync_list.tcl
+PORT_PLACE_IN := flow/tsu_port/place.mk flow/tsu_port/pins.tcl flow/tsu_port/pin_positions.tcl \
+	flow/tsu_port/pdn.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
+PORT_CTS_IN := flow/tsu_port/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/repair_limit.tcl
+PORT_ROUTE_IN := flow/tsu_port/route.mk
+ECO_IN := flow/common/eco.tcl flow/common/repair_limit.tcl
+TOP_SYNTH_IN := $(TOP_RTL) flow/rtl.mk flow/tsu/config.mk flow/tsu/synth.mk \
+	constraints/tsu_func.sdc flow/tsu/canonicalize.tcl
+TOP_PLACE_IN := flow/tsu/place.mk flow/tsu/macros.tcl flow/tsu/clock_root.tcl flow/tsu/pins.tcl flow/tsu/pdn.tcl \
+	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
+TOP_CTS_IN := flow/tsu/cts.mk flow/tsu/clock_tree.tcl flow/tsu/cts_post.tcl flow/common/cts_post.tcl \
+	flow/common/repair_limit.tcl
+TOP_ROUTE_IN := flow/tsu/route.mk flow/tsu/grt_pre.tcl flow/common/repair_limit.tcl flow/tsu/final_pre.tcl
 
 # Stamps by content
 # A stamp is rewritten only when the checksum of its inputs changes, so a
@@ -53,27 +71,45 @@ endef
 FORCE:
 
 $(STAMPS)/port_synth: FORCE
-	$(call stamp,$(PLACE_CORES),$(RTL) $(PORT_SETTINGS))
+	$(call stamp,$(PLACE_CORES),$(PORT_SYNTH_IN))
 
 $(STAMPS)/port_place: FORCE
-	$(call stamp,$(PLACE_CORES),$(PORT_SETTINGS))
+	$(call stamp,$(PLACE_CORES),$(PORT_PLACE_IN))
+
+$(STAMPS)/port_cts: FORCE
+	$(call stamp,$(ROUTE_CORES),$(PORT_CTS_IN))
+
+$(STAMPS)/port_grt: FORCE
+	$(call stamp,$(ROUTE_CORES),$(PORT_ROUTE_IN))
 
 $(STAMPS)/port_route: FORCE
-	$(call stamp,$(ROUTE_CORES),$(PORT_SETTINGS) $(ROUTE_SETTINGS))
+	$(call stamp,$(ROUTE_CORES),$(PORT_ROUTE_IN))
+
+$(STAMPS)/port_eco: FORCE
+	$(call stamp,$(ROUTE_CORES),$(ECO_IN))
 
 $(STAMPS)/port_views: FORCE
 	$(call stamp,$(VIEW_SOURCE),flow/common/write_views.tcl constraints/tsu_port_func.sdc)
 
 $(STAMPS)/top_synth: FORCE
-	$(call stamp,$(TOP_CORES),$(RTL) $(TOP_SETTINGS))
+	$(call stamp,$(TOP_CORES),$(TOP_SYNTH_IN))
 
 $(STAMPS)/top_place: FORCE
-	$(call stamp,$(TOP_CORES),$(TOP_SETTINGS))
+	$(call stamp,$(TOP_CORES),$(TOP_PLACE_IN))
+
+$(STAMPS)/top_cts: FORCE
+	$(call stamp,$(TOP_CORES),$(TOP_CTS_IN))
+
+$(STAMPS)/top_grt: FORCE
+	$(call stamp,$(TOP_CORES),$(TOP_ROUTE_IN))
 
 $(STAMPS)/top_route: FORCE
-	$(call stamp,$(TOP_CORES),$(TOP_SETTINGS) $(ROUTE_SETTINGS) flow/tsu/clock_tree.tcl flow/tsu/cts_post.tcl flow/tsu/final_pre.tcl)
+	$(call stamp,$(TOP_ROUTE_CORES),$(TOP_ROUTE_IN))
 
-.PHONY: help synth-tsu_port place-tsu_port route-tsu_port views-tsu_port synth-tsu place-tsu route-tsu handoff eco-tsu_port eco-tsu ci-place check-pins check-pins-fails \
+$(STAMPS)/top_eco: FORCE
+	$(call stamp,$(TOP_CORES),$(ECO_IN))
+
+.PHONY: help synth-tsu_port place-tsu_port route-tsu_port views-tsu_port synth-tsu place-tsu route-tsu handoff ci-place check-pins check-pins-fails \
 	check-floorplan check-floorplan-fails report-place images scan-shift scan-shift-fails grid-trial clean-flow
 
 # help: list the targets
@@ -97,15 +133,45 @@ build/tsu_port/placed.odb: build/tsu_port/synth.v $(STAMPS)/port_place
 	$(PORT_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-place
 	cp $(PORT_RESULTS)/3_place.odb $@
 
-# route-tsu_port: build the partition's clock trees, route it and write its GDS (build/tsu_port/final.odb, final.gds)
+# ECO variants of each level
+PORT_ECO_RESULTS := $(WORK)/results/asap7/tsu_port/eco
+TOP_ECO_RESULTS := $(WORK)/results/asap7/tsu/eco
+
+# ECO stage of one level: the flow command, the level and its ECO results
+define eco_stage
+	$(1) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco TSU_ECO_ODB=$(ROOT)/build/$(2)/routed.odb \
+		TSU_ECO_SPEF=$(ROOT)/build/$(2)/routed.spef RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
+	if [ -f $(3)/eco_clean ]; then \
+		for ext in gds spef v odb; do cp build/$(2)/routed.$$ext build/$(2)/final.$$ext; done; \
+	else \
+		$(1) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds && \
+		cp $(3)/6_1_fill.sdc $(3)/6_final.sdc && \
+		for ext in gds spef v odb; do cp $(3)/6_final.$$ext build/$(2)/final.$$ext; done; \
+	fi
+endef
+
+# route-tsu_port: build the partition's clock trees, route it, write its GDS and run its ECO stage (build/tsu_port/final.odb, final.gds)
 route-tsu_port: build/tsu_port/final.odb
 
-build/tsu_port/final.odb: build/tsu_port/placed.odb $(STAMPS)/port_route
-	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-cts do-route do-finish do-gds
+# Each stage restarts from the database that the stage before it saved in the
+# flow's results folder, and copies its own to build/LEVEL/STAGE.odb.
+build/tsu_port/cts.odb: build/tsu_port/placed.odb $(STAMPS)/port_cts
+	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	cp $(PORT_RESULTS)/4_cts.odb $@
+
+build/tsu_port/grt.odb: build/tsu_port/cts.odb $(STAMPS)/port_grt
+	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-grt
+	cp $(PORT_RESULTS)/5_1_grt.odb $@
+
+build/tsu_port/routed.odb: build/tsu_port/grt.odb $(STAMPS)/port_route
+	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	for ext in gds spef v; do cp $(PORT_RESULTS)/6_final.$$ext build/tsu_port/routed.$$ext; done
 	cp $(PORT_RESULTS)/6_final.odb $@
-	cp $(PORT_RESULTS)/6_final.gds build/tsu_port/final.gds
-	cp $(PORT_RESULTS)/6_final.spef build/tsu_port/final.spef
-	cp $(PORT_RESULTS)/6_final.v build/tsu_port/final.v
+
+# The ECO stage repairs what the routed database still misses, by
+# flow/common/eco.tcl; when nothing misses, the routed database is the final one.
+build/tsu_port/final.odb: build/tsu_port/routed.odb $(STAMPS)/port_eco
+	$(call eco_stage,$(PORT_ROUTE_FLOW),tsu_port,$(PORT_ECO_RESULTS))
 
 # views-tsu_port: write the partition's abstract, one corner per session (build/tsu_port/views)
 views-tsu_port: $(PORT_VIEWS)/tsu_port.lef
@@ -144,68 +210,30 @@ build/tsu/placed.odb: build/tsu/synth.v $(STAMPS)/top_place
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-floorplan do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 
-# route-tsu: build the top's clock trees, route it and write its GDS (build/tsu/final.odb, final.gds)
+# route-tsu: build the top's clock trees, route it, write its GDS and run its ECO stage (build/tsu/final.odb, final.gds)
 route-tsu: build/tsu/final.odb
 
-build/tsu/final.odb: build/tsu/placed.odb $(STAMPS)/top_route $(PORT_VIEWS)/tsu_port.lef
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-cts do-route do-finish do-gds
+build/tsu/cts.odb: build/tsu/placed.odb $(STAMPS)/top_cts $(PORT_VIEWS)/tsu_port.lef
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+build/tsu/grt.odb: build/tsu/cts.odb $(STAMPS)/top_grt
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+build/tsu/routed.odb: build/tsu/grt.odb $(STAMPS)/top_route
+	$(TOP_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	for ext in gds spef v; do cp $(TOP_RESULTS)/6_final.$$ext build/tsu/routed.$$ext; done
 	cp $(TOP_RESULTS)/6_final.odb $@
-	cp $(TOP_RESULTS)/6_final.gds build/tsu/final.gds
-	cp $(TOP_RESULTS)/6_final.spef build/tsu/final.spef
-	cp $(TOP_RESULTS)/6_final.v build/tsu/final.v
 
-# handoff: collect the hand-off views of both routed levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode (build/handoff)
-HANDOFF := build/handoff
-TOP_VIEWS := build/tsu/views
-
-handoff: $(PORT_VIEWS)/tsu_port.lef $(TOP_VIEWS)/tsu.lef
-	for level in tsu_port tsu; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-		cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-		cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	done
-	for mode in func shift; do \
-		$(PORT_FLOW) CORNERS=slow TSU_ODB=$(ROOT)/build/tsu_port/final.odb TSU_MODE_SDC=$(ROOT)/constraints/tsu_port_$$mode.sdc \
-			TSU_OUT=$(ROOT)/$(HANDOFF)/tsu_port/tsu_port_$$mode.sdc RUN_SCRIPT=$(ROOT)/flow/common/write_sdc.tcl \
-			RUN_LOG_NAME_STEM=handoff_sdc_$$mode run || exit 1; \
-		$(TOP_FLOW) CORNERS=slow TSU_ODB=$(ROOT)/build/tsu/final.odb TSU_MODE_SDC=$(ROOT)/constraints/tsu_$$mode.sdc \
-			TSU_OUT=$(ROOT)/$(HANDOFF)/tsu/tsu_$$mode.sdc RUN_SCRIPT=$(ROOT)/flow/common/write_sdc.tcl \
-			RUN_LOG_NAME_STEM=handoff_sdc_$$mode run || exit 1; \
-	done
-	ls -l $(HANDOFF)/tsu_port $(HANDOFF)/tsu
-
-$(TOP_VIEWS)/tsu.lef: build/tsu/final.odb flow/common/write_views.tcl constraints/tsu_func.sdc
-	for corner in slow fast typical; do \
-		$(TOP_FLOW) CORNERS=$$corner TSU_ODB=$(ROOT)/build/tsu/final.odb TSU_SPEF=$(ROOT)/build/tsu/final.spef \
-			TSU_VIEWS=$(ROOT)/$(TOP_VIEWS) RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	done
-
-# eco-tsu_port: repair the routed partition's last violations in place, as a scripted stage (results/asap7/tsu_port/eco)
-ECO_FROM ?= base
-PORT_ECO_RESULTS := $(WORK)/results/asap7/tsu_port/eco
-TOP_ECO_RESULTS := $(WORK)/results/asap7/tsu/eco
-
-eco-tsu_port:
-	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco TSU_ECO_FROM=$(ECO_FROM) \
-		RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
-	$(PORT_ROUTE_FLOW) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds
-	cp $(PORT_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_final.sdc
-
-# eco-tsu: the same for the top, with the partition's views copied into the ECO variant; its result becomes build/tsu/final.*
-eco-tsu:
+# The ECO variant sees the partition's views as the base variant does.
+build/tsu/final.odb: build/tsu/routed.odb $(STAMPS)/top_eco
 	mkdir -p $(WORK)/results/asap7/tsu_tsu_port/eco
 	cp $(BLOCK_VIEWS)/* $(WORK)/results/asap7/tsu_tsu_port/eco/
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco TSU_ECO_FROM=$(ECO_FROM) \
-		RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	cp $(TOP_ECO_RESULTS)/6_final.odb build/tsu/final.odb
-	cp $(TOP_ECO_RESULTS)/6_final.gds build/tsu/final.gds
-	cp $(TOP_ECO_RESULTS)/6_final.spef build/tsu/final.spef
-	cp $(TOP_ECO_RESULTS)/6_final.v build/tsu/final.v
+	$(call eco_stage,$(TOP_FLOW),tsu,$(TOP_ECO_RESULTS))
+
+# Hand-off set
+include flow/handoff.mk
 
 # ci-place: place the partition globally (build/tsu_port/placed_gp.odb), failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 CI_FLOW = $(PORT_FLOW) FLOW_VARIANT=ci
@@ -257,7 +285,8 @@ check-floorplan:
 # check-floorplan-fails: show that the check fails on partition settings with the wrong top layer
 check-floorplan-fails:
 	mkdir -p $(WORK)/bad
-	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/tsu_port/config.mk > $(WORK)/bad/config.mk
+	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/tsu_port/place.mk > $(WORK)/bad/place.mk
+	sed 's|^include $$(TSU_ROOT)/flow/tsu_port/place.mk|include $$(TSU_ROOT)/build/flow/bad/place.mk|' flow/tsu_port/config.mk > $(WORK)/bad/config.mk
 	if TSU_LEVEL=tsu_port TSU_ODB=$(PORT_RESULTS)/3_place.odb TSU_SETTINGS=$(WORK)/bad/config.mk \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(WORK)/bad/check.log 2>&1; then \
 		echo "check-floorplan-fails: the check passed on bad settings"; exit 1; \
@@ -279,13 +308,13 @@ images:
 	QT_QPA_PLATFORM=offscreen TSU_ODB=$(TOP_RESULTS)/3_place.odb TSU_IMAGE=$(WORK)/tsu_placed.png \
 		openroad -no_init -gui -exit flow/common/save_image.tcl
 
-# scan-shift: shift every scan chain of the partition, then of the top through its partitions (SCAN_STAGE=3_place for the placed design)
-SCAN_STAGE ?= 6_final
+# scan-shift: shift every scan chain of the final partition, then of the final top through its partitions (SCAN_STAGE=placed for the placed databases)
+SCAN_STAGE ?= final
 scan-shift:
-	python3 scripts/scan_shift.py $(PORT_RESULTS)/$(SCAN_STAGE).odb $(PORT_RESULTS)/3_scan_chains.txt \
+	python3 scripts/scan_shift.py build/tsu_port/$(SCAN_STAGE).odb $(PORT_RESULTS)/3_scan_chains.txt \
 		--work build/scanshift/tsu_port
-	python3 scripts/scan_shift.py $(TOP_RESULTS)/$(SCAN_STAGE).odb $(TOP_RESULTS)/3_scan_chains.txt \
-		--partition $(PORT_RESULTS)/$(SCAN_STAGE).odb $(PORT_RESULTS)/3_scan_chains.txt --work build/scanshift/tsu
+	python3 scripts/scan_shift.py build/tsu/$(SCAN_STAGE).odb $(TOP_RESULTS)/3_scan_chains.txt \
+		--partition build/tsu_port/$(SCAN_STAGE).odb $(PORT_RESULTS)/3_scan_chains.txt --work build/scanshift/tsu
 
 # scan-shift-fails: show that the scan shift check fails on a partition netlist with chain 3 cut
 scan-shift-fails:
@@ -301,20 +330,30 @@ CHECK_STA = sta -no_init -exit -threads 2
 export FLOW_HOME
 
 .PHONY: clock-report clock-report-fails flat-timing flat-timing-fails utilization utilization-fails \
-	channel-widths channel-widths-fails slvt-share slvt-share-fails own-checks
+	channel-widths channel-widths-fails slvt-share slvt-share-fails xcheck xcheck-fails own-checks
 
-# own-checks: every own check of the routed design and its failure demonstrations
+# own-checks: every own check of the final databases and its failure demonstration
 own-checks: clock-report clock-report-fails flat-timing flat-timing-fails utilization utilization-fails \
-	channel-widths channel-widths-fails slvt-share slvt-share-fails scan-shift scan-shift-fails
+	channel-widths channel-widths-fails slvt-share slvt-share-fails scan-shift scan-shift-fails xcheck xcheck-fails
 
-# clock-report: insertion, skew, port register spread and gate-enable slack of both routed levels at SS and FF
+# xcheck: simulate reset with every register unknown and check that no control output stays unknown
+xcheck:
+	scripts/xcheck.sh
+
+# xcheck-fails: show that the reset check fails on a design with one reset removed
+xcheck-fails:
+	scripts/xcheck_fails.sh
+
+# clock-report: insertion, skew and port register spread of both final levels at SS and FF, and gate-enable slack in func and shift
 clock-report:
 	status=0; \
-	for corner in slow fast; do \
-		TSU_LEVEL=tsu_port TSU_CORNER=$$corner TSU_ODB=build/tsu_port/final.odb \
-			TSU_SPEF=build/tsu_port/final.spef $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
-		TSU_LEVEL=tsu TSU_CORNER=$$corner TSU_ODB=build/tsu/final.odb TSU_SPEF=build/tsu/final.spef \
-			TSU_VIEWS=$(PORT_VIEWS) $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			TSU_LEVEL=tsu_port TSU_MODE=$$mode TSU_CORNER=$$corner TSU_ODB=build/tsu_port/final.odb \
+				TSU_SPEF=build/tsu_port/final.spef $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
+			TSU_LEVEL=tsu TSU_MODE=$$mode TSU_CORNER=$$corner TSU_ODB=build/tsu/final.odb TSU_SPEF=build/tsu/final.spef \
+				TSU_VIEWS=$(PORT_VIEWS) $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
+		done; \
 	done; \
 	exit $$status
 
@@ -400,12 +439,46 @@ slvt-share-fails:
 	grep -E '^CHECK tsu/slvt_share FAIL' $(CHECK_LOGS)/slvt_share_fails.log
 	@echo "slvt-share-fails: the check failed on the stricter limit, as expected"
 
-# grid-trial: draw the top's grid again on a saved database and print its stacks and drop (TRIAL_STAGE=3_place or 6_final, TRIAL_PDN)
+# signoff: build both levels to GDS from this checkout, ECO stages included, sign each off and run the own checks (RELEASE=1 applies the release bars)
+# The partition's sign-off runs beside the top's build, which uses eight
+# threads. The top's sign-off reads the partition's report, so it comes last.
+PORT_SIGNOFF_CORES := 6
+TOP_SIGNOFF_CORES := 12
+SIGNOFF_LOGS := build/logs
+SIGNOFF_FLAGS = --record $(if $(filter 1,$(RELEASE)),--release)
+
+.PHONY: signoff signoff-tsu_port signoff-tsu
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@date +%s > $(SIGNOFF_LOGS)/signoff_start
+	@echo "signoff: started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
+	$(MAKE) -j 2 signoff-tsu_port build/tsu/final.odb
+	$(MAKE) signoff-tsu
+	$(MAKE) -k own-checks 2>&1 | tee $(SIGNOFF_LOGS)/own_checks.log
+	@echo "signoff: finished $$(date -u '+%F %T') UTC, wall time $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/signoff_start)) / 60 )) minutes"
+
+# signoff-tsu_port: the whole sign-off of the final partition
+signoff-tsu_port: build/tsu_port/final.odb $(PORT_VIEWS)/tsu_port.lef
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/tsu_port.toml -j $(PORT_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_tsu_port.log 2>&1; \
+		status=$$?; tail -n 30 $(SIGNOFF_LOGS)/signoff_tsu_port.log; exit $$status
+
+# signoff-tsu: the whole sign-off of the final top, after the partition's
+signoff-tsu: build/tsu/final.odb
+	@mkdir -p $(SIGNOFF_LOGS)
+	test -f build/signoff/tsu_port/report.json
+	signoff run signoff/tsu.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_tsu.log 2>&1; \
+		status=$$?; tail -n 30 $(SIGNOFF_LOGS)/signoff_tsu.log; exit $$status
+
+# grid-trial: draw the top's grid again on a saved database and print its stacks and drop (TRIAL_STAGE=3_place or 6_final, TRIAL_PDN, TRIAL_NAME)
 TRIAL_STAGE ?= 6_final
 TRIAL_PDN ?= $(ROOT)/flow/tsu/pdn.tcl
+TRIAL_NAME ?= grid_trial
 grid-trial:
 	$(ORFS) NUM_CORES=2 DESIGN_CONFIG=$(ROOT)/flow/tsu/config.mk CORNERS=slow TSU_TRIAL_STAGE=$(TRIAL_STAGE) \
-		TSU_PDN=$(TRIAL_PDN) RUN_SCRIPT=$(ROOT)/scripts/grid_trial.tcl RUN_LOG_NAME_STEM=grid_trial run
+		TSU_PDN=$(TRIAL_PDN) TSU_TRIAL_NAME=$(TRIAL_NAME) RUN_SCRIPT=$(ROOT)/scripts/grid_trial.tcl \
+		RUN_LOG_NAME_STEM=$(TRIAL_NAME) run
 
 # clean-flow: remove every flow result of both levels
 clean-flow:

@@ -43,6 +43,14 @@ if {!$view} {
 }
 set_load 5 [all_outputs]
 
+# Slew target of the flow's repair
+# The flow repairs slew to 256 ps, 80% of the cells' 320 ps limit. Without it,
+# repair_design left INVx1 drivers of partition inputs at up to 282 ps after
+# global routing, which extraction took over the limit.
+if {$flow} {
+    set_max_transition 256 [current_design]
+}
+
 # Derates
 # The delay buffer macro has only a typical view, so it gets 10%.
 set_timing_derate -early -cell_delay 0.95

@@ -16,15 +16,25 @@ proc verdict {name ok detail} {
     }
 }
 
-# Read the settings
-set settings {}
-set stream [open $::env(TSU_SETTINGS)]
-foreach line [split [read $stream] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
-        dict set settings $name [string trim $value]
+# Read the settings, following the stage files that config.mk includes
+proc read_settings {path root} {
+    set settings {}
+    set stream [open $path]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+            dict set settings $name [string trim $value]
+        } elseif {[regexp {^include\s+\$\(TSU_ROOT\)/(\S+)$} $line -> included]} {
+            set included_path [file join $root $included]
+            if {![file exists $included_path]} {
+                error "check_floorplan: $path includes $included_path, which does not exist"
+            }
+            set settings [dict merge $settings [read_settings $included_path $root]]
+        }
     }
+    close $stream
+    return $settings
 }
-close $stream
+set settings [read_settings $::env(TSU_SETTINGS) [pwd]]
 puts "check_floorplan: $level, [file tail $::env(TSU_ODB)], settings from $::env(TSU_SETTINGS)"
 
 read_db $::env(TSU_ODB)

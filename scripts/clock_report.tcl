@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] check_lib.tcl]
 
 set level [setting TSU_LEVEL]
 set corner [setting TSU_CORNER]
+set mode [expr {[setting TSU_MODE] eq "" ? "func" : [setting TSU_MODE]}]
 
 proc ps {seconds} {
     format %.1f [expr {$seconds * 1e12}]
@@ -13,8 +14,8 @@ proc ps {seconds} {
 # Check the inputs
 set root [file dirname [file dirname [file normalize [info script]]]]
 set corner_tags {slow SS fast FF}
-if {$level ni {tsu tsu_port} || ![dict exists $corner_tags $corner]} {
-    verdict $corner/inputs 0 "level $level, corner $corner" "tsu or tsu_port, slow or fast"
+if {$level ni {tsu tsu_port} || ![dict exists $corner_tags $corner] || $mode ni {func shift}} {
+    verdict $corner/inputs 0 "level $level, corner $corner, mode $mode" "tsu or tsu_port, slow or fast, func or shift"
     finish
 }
 set inputs [list [setting TSU_ODB]]
@@ -55,9 +56,14 @@ read_db $::env(TSU_ODB)
 set block [ord::get_db_block]
 
 # Read the constraints as the flow reads them after the tree
-set ::env(TSU_FLOW) 1
+# Shift mode is read as sign-off reads it, with scan_clk through every mux
+if {$mode eq "func"} {
+    set ::env(TSU_FLOW) 1
+} else {
+    set ::env(TSU_FLOW) 0
+}
 set ::clock_tree_built 1
-read_sdc $root/constraints/${level}_func.sdc
+read_sdc $root/constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[setting TSU_SPEF] ne ""} {
@@ -202,7 +208,7 @@ proc clock_pins_of {clock pins} {
 # The slack means nothing until the tree is built, so a level whose regions
 # were refused gets no verdict here either.
 proc gate_enables {} {
-    global block corner
+    global block corner mode
     set gates 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -212,21 +218,27 @@ proc gate_enables {} {
         set pin [get_pins [string map {\\ {}} [$inst getName]]/ENA]
         regexp {u_gate(\d+)} [$inst getName] -> gate
         if {$::ideal} {
-            verdict $corner/gate$gate/enable_setup 0 "no clock tree" "0 ps or more"
+            verdict $corner/$mode/gate$gate/enable_setup 0 "no clock tree" "0 ps or more"
             continue
         }
         foreach {kind delay} {setup max hold min} {
             set ends [find_timing_paths -to $pin -path_delay $delay]
             if {[llength $ends] == 0} {
-                verdict $corner/gate$gate/enable_$kind 0 "no path to [get_full_name $pin]" "0 ps or more"
+                verdict $corner/$mode/gate$gate/enable_$kind 0 "no path to [get_full_name $pin]" "0 ps or more"
                 continue
             }
             set slack [get_property [lindex $ends 0] slack]
             set start [get_full_name [get_property [lindex $ends 0] startpoint]]
-            verdict $corner/gate$gate/enable_$kind [expr {$slack >= 0}] [format "%.1f ps from %s" $slack $start] "0 ps or more"
+            verdict $corner/$mode/gate$gate/enable_$kind [expr {$slack >= 0}] [format "%.1f ps from %s" $slack $start] "0 ps or more"
         }
     }
     puts "clock_report: $gates clock gates"
+}
+
+# Judge only the gate enables in shift
+if {$mode eq "shift"} {
+    gate_enables
+    finish
 }
 
 # Judge the partition's three clocks

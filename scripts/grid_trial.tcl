@@ -27,7 +27,26 @@ foreach net_name {VDD VSS} {
     }
     puts "grid_trial: $net_name M5-M8 stacks $stacks"
 }
-set_pdnsim_net_voltage -net VDD -voltage 0.63
-analyze_power_grid -net VDD -corner slow
-set_pdnsim_net_voltage -net VSS -voltage 0
-analyze_power_grid -net VSS -corner slow
+# Take each delay buffer macro at 3 mW, as the specification does, and each
+# partition at TSU_TRIAL_PARTITION_MW (its own run's power)
+set partition_mw [expr {[info exists ::env(TSU_TRIAL_PARTITION_MW)] ? $::env(TSU_TRIAL_PARTITION_MW) : 10.0}]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeregfile_128x64"} {
+        psm::set_inst_power $inst [sta::cmd_scene] 3e-3
+    } elseif {$master eq "tsu_port"} {
+        psm::set_inst_power $inst [sta::cmd_scene] [expr {$partition_mw * 1e-3}]
+    }
+}
+
+# Write the database with the trial grid, if asked
+if {[info exists ::env(TSU_TRIAL_ODB)] && $::env(TSU_TRIAL_ODB) ne ""} {
+    write_db $::env(TSU_TRIAL_ODB)
+}
+
+foreach {net_name volts} {VDD 0.63 VSS 0} {
+    set_pdnsim_net_voltage -net $net_name -voltage $volts
+    set voltages $::env(LOG_DIR)/$::env(TSU_TRIAL_NAME)_$net_name.csv
+    analyze_power_grid -net $net_name -corner slow -voltage_file $voltages
+    puts "grid_trial: node voltages in $voltages"
+}

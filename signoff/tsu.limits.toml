@@ -1,9 +1,11 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Twice the planned size of the top's own logic, 86,000 cells as first synthesized
+cells = 172000
 
 [limits]
-ir_drop_pct = 2.0
+# The top's share of the 3% static drop per rail; the partition holds 0.6%
+ir_drop_pct = 2.4
 
 [routing]
 top_layer = "M7"
@@ -93,3 +95,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_port_bits_per_cycle"
 min = 99.8
+
+# Four partitions at 62% utilization, 4 um channels and 2 um edges, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 50110

@@ -1,9 +1,11 @@
 kind = "block"
 kit = "asap7"
-cells = 46000
+# Twice the planned size of the partition, 15,500 cells as first synthesized at TX_FIFO_DEPTH 12
+cells = 31000
 
 [limits]
-ir_drop_pct = 1.0
+# The partition's share of the 3% static drop per rail; the top holds 2.4%
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
@@ -32,3 +34,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# The outline at 62% utilization of the routed partition, taps counted
+[[goal]]
+figure = "die_area_um2"
+max = 4572

@@ -32,7 +32,7 @@ if {$odb_file eq [file normalize $::env(RESULTS_DIR)/6_final.odb]} {
 }
 
 # Clear the results of an earlier run, so a failed ECO leaves none behind
-file delete $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
+file delete $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/eco_clean
 
 # Load the routed design
 log_cmd read_db $odb_file
@@ -86,6 +86,19 @@ proc report_eco {label} {
 }
 
 report_eco before
+
+# Leave a clean database as it is
+# With no setup, hold, slew or load violation at any corner, the stage writes
+# eco_clean and the build takes the routed database as the final one.
+set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+    + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$misses == 0} {
+    set marker [open $::env(RESULTS_DIR)/eco_clean w]
+    puts $marker "no violation on [file tail $odb_file] at corners $::env(CORNERS)"
+    close $marker
+    puts "eco: nothing to repair, the routed database stands"
+    exit 0
+}
 
 # Cell masters and places, and the pins of each net
 # The ECO reroutes only the nets whose pins were added, swapped, resized or
@@ -224,30 +237,80 @@ set route_args [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::en
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log] $route_args]
 
-# Route, rerouting untouched nets whose pins lost their access
+# Nets named in the router's violation report
+# Each violation lists its sources as net:NAME, inst:NAME or obs; the supply
+# nets are left alone, since their wires are the grid.
+proc drc_nets {block report} {
+    set names [dict create]
+    if {![file exists $report]} {
+        return {}
+    }
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set names $name 1
+            }
+        }
+    }
+    close $stream
+    return [dict keys $names]
+}
+
+# Route, rerouting untouched nets whose wires block the repair
 # On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that the ECO did not touch. Destroy that net's wire as well
-# and route again, which has cleared it before.
+# point) on a net that the ECO did not touch, or end with violations against
+# the old wires of untouched nets. Destroy the wires of every net that the
+# failure or the violation report names and route again, while the count of
+# violations falls.
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set pin_retries 0
+set drc_rounds 0
+set last_count -1
 while 1 {
+    file delete $drc_report
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set blocked {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend blocked [[$iterm getNet] getName]
+    if {$failed} {
+        set blocked {}
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend blocked [[$iterm getNet] getName]
+            }
         }
+        if {![llength $blocked] || [incr pin_retries] > 3} {
+            error "eco: detailed route failed: $message"
+        }
+        puts "eco: no access point on [llength $blocked] pins, rerouting their nets as well"
+    } else {
+        set count [drt::detailed_route_num_drvs]
+        if {$count == 0} {
+            break
+        }
+        if {$last_count >= 0 && $count >= $last_count} {
+            puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
+            break
+        }
+        set last_count $count
+        set blocked [drc_nets $block $drc_report]
+        if {![llength $blocked]} {
+            puts "eco: $count violations name no signal net; stopping"
+            break
+        }
+        incr drc_rounds
+        puts "eco: reroute round $drc_rounds: $count violations name [llength $blocked] nets, rerouting them"
     }
-    if {![llength $blocked] || [incr pin_retries] > 3} {
-        error "eco: detailed route failed: $message"
-    }
-    puts "eco: no access point on [llength $blocked] pins, rerouting their nets as well"
+    # Global routing runs incrementally around the destruction, so the nets
+    # get new guides
+    global_route -start_incremental
     destroy_wires $block $blocked
+    global_route -end_incremental
     foreach name $blocked {
         dict set touched $name 1
     }

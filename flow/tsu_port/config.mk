@@ -6,73 +6,11 @@ export DESIGN_NAME = tsu_port
 export DESIGN_NICKNAME = tsu_port
 export PLATFORM = asap7
 
-# Synthesis
-export VERILOG_FILES ?= $(sort $(wildcard $(TSU_ROOT)/rtl/*.sv))
-export SDC_FILE = $(TSU_ROOT)/constraints/tsu_port_func.sdc
-export TSU_FLOW = 1
-export SYNTH_HDL_FRONTEND = slang
-export CORNER = WC
-export ASAP7_USE_VT = LVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS = 1000
-export SYNTH_ARGS = -noabc
-export ADDER_MAP_FILE =
-export SYNTH_CANONICALIZE_TCL = $(TSU_ROOT)/flow/common/sync_list.tcl
-
-# Repair corners
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-# Hold is repaired to 10 ps. At 20 ps the repair stalled on input registers
-# that were already 15 ps clear and went on adding buffers to 20% of the cells.
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-
-# Floorplan
-# The core is sized for 62% utilization once routed: 2,142 um2 synthesized
-# (TX_FIFO_DEPTH 12), times 1.13 measured up to detailed placement and about
-# 1.06 more for the clock tree, hold buffers and routed repair, is 2,570 um2
-# in a core of 4,153 um2. A wide, low outline keeps the top's die near 2:1.
-export DIE_AREA = 0 0 74.034 59.94
-export CORE_AREA = 1.08 1.08 72.954 58.86
-export POST_FLOORPLAN_TCL = $(TSU_ROOT)/flow/common/scan_swap.tcl
-export PDN_TCL = $(TSU_ROOT)/flow/tsu_port/pdn.tcl
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
-
-# Placement
-# Place the pins from the fixed list, so that the abstract stays the one the
-# top is floorplanned and routed with. TSU_FREE_PINS=1 places them again under
-# pins.tcl's constraints.
-ifeq ($(TSU_FREE_PINS),1)
-export PRE_IO_PLACEMENT_TCL = $(TSU_ROOT)/flow/tsu_port/pins.tcl
-else
-export FOOTPRINT_TCL = $(TSU_ROOT)/flow/tsu_port/pin_positions.tcl
-endif
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(TSU_ROOT)/flow/common/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/common/connect_supplies.tcl
-
-# Scan chains by clock domain, in scan_in order
-# Eight chains cannot hold 3,466 scan flops at 400 each. This split keeps the
-# longest chain at 460 flops (tx_clk).
-export TSU_SCAN_PLAN = core_clk:7 rx_clk:1 tx_clk:2
-
-# Clock tree
-# Timing is repaired after the tree in POST_CTS_TCL, once the SDC has been
-# read again with the tree built.
-export PRE_CTS_TCL = $(TSU_ROOT)/flow/common/cts_pre.tcl
-export POST_CTS_TCL = $(TSU_ROOT)/flow/common/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export TSU_SDC_FILE = $(SDC_FILE)
-
-# Routing and reports
-# Repair slew and load to 80% of the Liberty limits. With no margin a few
-# high-fanout nets stayed 3% over the fast corner's slew limit.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
-export SKIP_REPORT_METRICS = 1
-
 # Views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# Stage settings
+include $(TSU_ROOT)/flow/tsu_port/synth.mk
+include $(TSU_ROOT)/flow/tsu_port/place.mk
+include $(TSU_ROOT)/flow/tsu_port/cts.mk
+include $(TSU_ROOT)/flow/tsu_port/route.mk
