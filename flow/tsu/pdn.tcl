@@ -11,7 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps are 0.216 um wide, not the platform's 0.12 um, because the
+# clusters of clock buffers in the band draw up to 16 um along them to the
+# next stack to M8.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Draw the M7, M8 and M9 mesh over the whole die
@@ -50,7 +53,7 @@ add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114} -max_c
 # Reach the delay buffer macros' M4 pins through M5 straps over them
 # Each macro draws 3 mW through its M4 pins into the M5 straps, which carry it
 # up to 16 um to the next M8 strap. Straps of 0.312 um at a 1.08 um pitch
-# give five times the copper of the core grid's 0.12 um at 2.16 um.
+# give five times the copper of 0.12 um straps at 2.16 um.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
 add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.216 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
