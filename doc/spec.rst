@@ -8,12 +8,12 @@ What you see at the pins and registers is specified in the Trakai-TSU interface,
 Levels and names
 ----------------
 
-=========  ============  ==========================  =================  ==========================
-level      module        instances                   cells (estimate)   layers
-=========  ============  ==========================  =================  ==========================
-top        ``tsu``       1                           18,000 of its own  signals M1-M7, power M8-M9
-partition  ``tsu_port``  ``u_port0`` to ``u_port3``  23,000 each        M1-M6, supply pins on M6
-=========  ============  ==========================  =================  ==========================
+=========  ============  ==========================  ============================  ==========================================
+level      module        instances                   cells (first synthesis)       layers
+=========  ============  ==========================  ============================  ==========================================
+top        ``tsu``       1                           about 86,000 of its own       signals M1-M7, power straps on M5-M9
+partition  ``tsu_port``  ``u_port0`` to ``u_port3``  15,451 each                   M1-M6, supply pins on M6
+=========  ============  ==========================  ============================  ==========================================
 
 The partitions are placed west to east in the PCS lane order of the ports. The sign-off configurations are ``signoff/tsu.toml`` and ``signoff/tsu_port.toml``, and each includes the locked limits file of its name.
 
@@ -235,36 +235,32 @@ A Gray pointer is only safe if at most one of its bits is in flight when the des
 Floorplan
 ---------
 
-Partition utilization is the cell area of the routed partition (taps, scan flops, clock tree and repair buffers included, fill and decap excluded) over its core area, and it must come to 62%. The core is therefore sized from the synthesized area times the growth that placement, scan, the tree and repair add, about 1.2 on ASAP7. CI holds the placed design to the matching placed figure.
+Partition utilization is the cell area of the routed partition (taps, scan flops, clock tree and repair buffers included, fill and decap excluded) over its core area, and it must come to 62%. The core is therefore sized from the synthesized area times the growth that placement, scan, the tree and repair add. CI holds the placed design to the matching placed figure.
 
-======================================  ==================================
+The sizes below are those of the first synthesis (r01), at ``TX_FIFO_DEPTH`` 12, and the floorplan drawn from them. The planned 23,000 partition cells and 18,000 top cells were estimates made before any RTL. Each level's size bar is twice its first synthesis, and nothing is added or cut to meet an estimate.
+
+======================================  ====================================================
 item                                    value
-======================================  ==================================
-partition cells (estimate)              23,000
-area per partition cell                 0.12 um^2
-synthesized area                        2,760 um^2
-routed area at growth 1.2               3,312 um^2
-core area at 62%                        5,342 um^2
-partition core                          64 x 83.7 um (310 rows of 0.27 um)
-top cells (estimate, mostly registers)  18,000 at 0.19 um^2
-top routed area at growth 1.2           4,104 um^2
-macros, 8 x 8.36 x 33.6 um              2,247 um^2
-north band                              272 x 48 um
-die                                     272 x 136 um
-======================================  ==================================
+======================================  ====================================================
+partition cells, first synthesis        15,451 (bar 31,000), 2,142 um^2
+partition core                          71.87 x 57.78 um (4,153 um^2), 62% at a growth of 1.2
+partition die                           74.03 x 59.94 um (4,437 um^2, goal at most 4,572)
+top's own cells, first synthesis        about 86,000 (bar 172,000), 12,400 um^2
+macros                                  8 x 8.36 x 33.6 um (2,247 um^2)
+north band                              309.9 x 91.8 um
+die                                     312.01 x 156.06 um (48,693 um^2, goal at most 50,110)
+======================================  ====================================================
 
-The four partitions and their channels tile the width. Each port owns a 68 um column, which is its 64 um partition with 2 um on either side, so the channels between partitions are 4 um wide, well inside the 10 um allowed. The north band is 48 um deep, so that 14.4 um remain beside the 33.6 um macros for the input stage, the merge strip and a routing corridor. The south channel of 4.3 um (16 rows) carries the south pins to the partitions and holds the ``tx_clk`` tree. The die is 4.3 + 83.7 + 48 = 136 um high, about half its width. The band offers 13,056 um^2, of which the macros and the top's cells take about half.
+The four partitions and their channels tile the width. Each port owns a 77.95 um column, which is its 74.03 um partition and a 3.92 um channel, well inside the 10 um allowed. The strip south of the partitions is 3.24 um deep (12 rows) and carries the south pins' buffers and the ``tx_clk`` tree. The north band above the partitions is 91.8 um deep and holds the top's own cells, the eight macros and the clock root. The die is about twice as wide as it is high.
 
-These sizes will be redone from the first synthesis, and the flow engineer will enter the figures of that run here.
-
-===========================  ===============  =========
-region                       x (um)           y (um)
-===========================  ===============  =========
-south channel                0 to 272         0 to 4.3
-``u_port{n}``                2+68n to 66+68n  4.3 to 88
-channels between partitions  4 um wide        4.3 to 88
-north band                   0 to 272         88 to 136
-===========================  ===============  =========
+===========================  ===========================  ===============
+region                       x (um)                       y (um)
+===========================  ===========================  ===============
+south strip                  1.08 to 310.93               1.08 to 4.32
+``u_port{n}``                2.11 + 77.95n, 74.03 wide    4.32 to 64.26
+channels between partitions  3.92 um wide                 4.32 to 64.26
+north band                   1.08 to 310.93               64.26 to 154.98
+===========================  ===========================  ===============
 
 North band
 ~~~~~~~~~~
@@ -281,9 +277,9 @@ Port n's 339 north pins (egress and ingress timestamps) lie within its column on
 Power
 -----
 
-Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps. The top has the same in the north band and the channels, and adds an M8 and M9 mesh over the whole die that reaches the partitions' M6 pins through via stacks. M7 carries the top's signals, apart from the landing pads of those stacks, which lie under the M9 straps and count in the top's routing budget. The top is fed over its M9 straps, as the switch's grid feeds the block.
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps. The top has the same in the north band and the south strip, and adds an M7, M8 and M9 mesh over the whole die that reaches the partitions' M6 pins through via stacks. The M7 straps lie under the M9 straps of their own net and carry the south strip's current up to the M8 straps over the partitions. The rest of M7 carries the top's signals. The top is fed over its M9 straps, as the switch's grid feeds the block.
 
-The drops of the two levels add, so the 3% static drop is shared out as 1.0% inside a partition and 2.0% in the top. Each macro is taken at 3 mW rather than at the power of its typical-only view, so the top's IR results are estimates.
+The drops of the two levels add, so the 3% static drop per rail is shared out as 0.6% inside a partition and 2.4% in the top. The partition measured 0.39% (r14), so most of the budget goes to the top, whose macros and clock buffers draw current over long straps. Each macro is taken at 3 mW rather than at the power of its typical-only view, so the top's IR results are estimates.
 
 Scan
 ----
