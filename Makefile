@@ -142,12 +142,14 @@ define eco_stage
 	$(1) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco TSU_ECO_ODB=$(ROOT)/build/$(2)/routed.odb \
 		TSU_ECO_SPEF=$(ROOT)/build/$(2)/routed.spef RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
 	if [ -f $(3)/eco_clean ]; then \
-		for ext in gds spef v odb; do cp build/$(2)/routed.$$ext build/$(2)/final.$$ext; done; \
+		for ext in gds spef v odb; do cmp -s build/$(2)/routed.$$ext build/$(2)/final.$$ext || \
+			cp build/$(2)/routed.$$ext build/$(2)/final.$$ext; done; \
 	else \
 		$(1) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco do-6_report do-gds && \
 		cp $(3)/6_1_fill.sdc $(3)/6_final.sdc && \
 		for ext in gds spef v odb; do cp $(3)/6_final.$$ext build/$(2)/final.$$ext; done; \
 	fi
+	touch build/$(2)/eco.done
 endef
 
 # route-tsu_port: build the partition's clock trees, route it, write its GDS and run its ECO stage (build/tsu_port/final.odb, final.gds)
@@ -170,7 +172,12 @@ build/tsu_port/routed.odb: build/tsu_port/grt.odb $(STAMPS)/port_route
 
 # The ECO stage repairs what the routed database still misses, by
 # flow/common/eco.tcl; when nothing misses, the routed database is the final one.
-build/tsu_port/final.odb: build/tsu_port/routed.odb $(STAMPS)/port_eco
+# The stage's own marker is eco.done. The final files are rewritten only when
+# their content changes, so an ECO stage that is run again and changes nothing
+# does not send the levels after it round again.
+build/tsu_port/final.odb: build/tsu_port/eco.done ;
+
+build/tsu_port/eco.done: build/tsu_port/routed.odb $(STAMPS)/port_eco
 	$(call eco_stage,$(PORT_ROUTE_FLOW),tsu_port,$(PORT_ECO_RESULTS))
 
 # views-tsu_port: write the partition's abstract, one corner per session (build/tsu_port/views)
@@ -227,7 +234,9 @@ build/tsu/routed.odb: build/tsu/grt.odb $(STAMPS)/top_route
 	cp $(TOP_RESULTS)/6_final.odb $@
 
 # The ECO variant sees the partition's views as the base variant does.
-build/tsu/final.odb: build/tsu/routed.odb $(STAMPS)/top_eco
+build/tsu/final.odb: build/tsu/eco.done ;
+
+build/tsu/eco.done: build/tsu/routed.odb $(STAMPS)/top_eco
 	mkdir -p $(WORK)/results/asap7/tsu_tsu_port/eco
 	cp $(BLOCK_VIEWS)/* $(WORK)/results/asap7/tsu_tsu_port/eco/
 	$(call eco_stage,$(TOP_FLOW),tsu,$(TOP_ECO_RESULTS))

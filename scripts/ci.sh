@@ -35,12 +35,17 @@ verdict() {
     esac
 }
 
-# Run the function checks of both levels
-echo "== function checks"
-signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-tsu 2>&1 | tee build/ci-tsu.log
-verdict build/ci-tsu.log
-signoff run signoff/tsu_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-tsu_port 2>&1 | tee build/ci-tsu_port.log
-verdict build/ci-tsu_port.log
+# Start the function checks of both levels
+# They run beside the flow steps below, four threads each, and are judged at
+# the end.
+echo "== function checks, in the background"
+start=$(date +%s)
+signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-tsu \
+    > build/ci-tsu.log 2>&1 &
+function_tsu=$!
+signoff run signoff/tsu_port.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-tsu_port \
+    > build/ci-tsu_port.log 2>&1 &
+function_port=$!
 
 # Place the partition through global placement
 echo "== partition flow through global placement"
@@ -76,4 +81,18 @@ echo "== four-state reset check"
 scripts/xcheck.sh
 scripts/xcheck_fails.sh
 
-echo "CI PASS"
+# Judge the function checks
+echo "== function checks"
+status=0
+wait $function_tsu || true
+cat build/ci-tsu.log
+verdict build/ci-tsu.log || status=1
+wait $function_port || true
+cat build/ci-tsu_port.log
+verdict build/ci-tsu_port.log || status=1
+if [ $status -ne 0 ]; then
+    echo "CI FAIL: a function check failed"
+    exit 1
+fi
+
+echo "CI PASS in $(( ($(date +%s) - start) / 60 )) minutes"
