@@ -1,271 +1,387 @@
 Trakai-TSU integration notes
 ============================
 
-Trakai-TSU is delivered as the hard block ``tsu``, 312.0 x 156.1 um, with its four ``tsu_port`` partitions and eight SRAM macros inside. You place sixteen copies on the switch die, one for each group of four ports, with the north edge towards the switch core and the south edge towards the PCS. The four ports run west to east in the PCS lane order. The pins are listed in the Trakai-TSU interface, and the floorplan, clocking and port budgets are in the Trakai-TSU specification.
+Trakai-TSU is delivered as the hard block ``tsu``, 312.0 x 156.1 um. Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
+
+The block is not signed off. The partition passed sign-off in r14. The latest routed top, r15, ended SIGNOFF FAIL with 21 checks passed, and what remains open is listed under Open items and limitations. Every figure below names the run that gave it. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
 
 Instantiation
 -------------
 
-Instantiate ``tsu`` with no parameter override. ``TX_FIFO_DEPTH`` is fixed inside the block, and every copy is the same layout.
+Instantiate ``tsu`` with no parameter override. ``TX_FIFO_DEPTH`` is fixed inside the partition, and every copy is the same layout.
 
-The block uses M1 to M7 for its signals and M8 and M9 for its power mesh, so you cannot route chip signals over it. Connect the switch grid to the block's M9 straps. The block's static drop budget of 3% counts from those straps, so the drop of your own grid comes on top of it.
+The block uses M1 to M7 for its cells and signals and carries a power mesh on M8 and M9 over the whole die, so no chip signal can be routed over it.
+
+The die is cut into four columns of 78.0 um, one for each port. The pin script places the pins as below, on M5 and M7, and the LEF gives their exact positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - ``core_clk``, ``scan_clk``, ``tod_sync``
+     - north
+     - within 2 um of the middle (x = 156.0 um)
+   * - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[41:0]``, ``scan_out[41:0]``
+     - north
+     - within 39 um of the middle
+   * - ``eg{n}_*``, ``its{n}_*``, ``scan_in`` and ``scan_out`` bits 42+10n to 51+10n
+     - north
+     - column n
+   * - ``rx{n}_*``, ``tx{n}_*``, ``rx_clk{n}``, ``rx_rst_n{n}``
+     - south
+     - under partition n
+   * - ``tx_clk``, ``tx_rst_n``
+     - south
+     - within 1 um of the middle, in the channel between ``u_port1`` and ``u_port2``
 
 Clocks
 ------
 
-=========  =====================================  ==========================
-pin        source                                 frequency
-=========  =====================================  ==========================
-core_clk   switch core PLL                        1.0 GHz
-rx_clk0-3  recovered PCS clock of each port       781.25 MHz +/-100 ppm
-tx_clk     transmit PLL shared by the four ports  781.25 MHz
-scan_clk   tester                                 100 MHz, in ``shift`` only
-=========  =====================================  ==========================
+.. list-table::
+   :header-rows: 1
 
-The port budgets count from the mean arrival of each clock at the block's port registers. The block's ``core_clk`` insertion is held to 595 ps, so clock your flops across the north edge with the same insertion, and fit your side of every path in the budget that the specification gives (Timing plan, Port budgets). The clock report that comes with the views gives the measured insertion and skew for each region at SS and FF.
+   * - pin
+     - source
+     - period in the constraints
+     - clocks
+   * - ``core_clk``
+     - switch core PLL, 1.0 GHz
+     - 1.000 ns
+     - top registers, macros, the partitions' core side
+   * - ``rx_clk0-3``
+     - recovered PCS clock of port n, 781.25 MHz +/-100 ppm
+     - 1.2798 ns, the +100 ppm period
+     - receive side of partition n
+   * - ``tx_clk``
+     - transmit PLL of the four ports, 781.25 MHz
+     - 1.280 ns
+     - transmit side of all four partitions
+   * - ``scan_clk``
+     - tester, 100 MHz
+     - 10 ns, in ``shift`` only
+     - every flop in ``shift``
 
-The flops behind each reset synchronizer reset synchronously. A reset therefore takes effect only on edges of its clock, and you must keep each clock running while its reset is low.
+Every clock is asynchronous to every other. The block is timed with a setup uncertainty of 30 ps on ``core_clk`` and ``scan_clk`` and 40 ps on the PCS clocks, and a hold uncertainty of 8 ps.
 
-Clock trees
------------
+``core_clk`` passes the scan clock mux at the root, beside which stand the five regional gates. A trunk along the north band carries each branch to its taps, and a drop buffer just north of each partition feeds its ``core_clk`` pin, padded so that the partition's flops arrive with the top's. ``tx_clk`` runs from its pin through the south channel on three buffers, placed so that the wire to each partition has the same length. Each ``rx_clk{n}`` runs straight from its pin into partition n. ``scan_clk`` reaches the root mux and, through a tree of three buffers just above the partitions, their ``scan_clk`` pins.
 
-``core_clk`` enters at the middle of the north edge and passes the scan clock mux, beside which the five regional gates stand. A root buffer below the mux and one below each gate drive a trunk wire along the north band to the taps of their branch. A branch gets one tap for each column that holds at least 150 of its registers, placed at their centre, and smaller groups join the nearest tap. The tree builder is given the 14 tap nets and builds a tree below each of them. Nothing above the taps is rebuilt.
+Latency
+~~~~~~~
 
-The eight macros are kept off the trees while they are built. Each then gets a buffer of its own, fed from the input of the nearest leaf buffer of its port's tree and sized so that the macro is clocked with the flops of that leaf. A drop buffer just north of each partition's ``core_clk`` pin is fed from its port's trunk.
-
-The taps and drops are then balanced by buffers added ahead of each tap and drop, until its sinks arrive with the latest tap. A partition's flops arrive at its pin plus the clock tree path of its slow Liberty view. The top is padded no further than keeps its latest sink within 595 ps, and a drop that arrives later than that is left as it is. The balance is made at SS only.
-
-``tx_clk`` runs from its south pin through the south channel on three buffers, placed so that the wire to each partition's pin has the same length. ``scan_clk`` reaches the partitions' ``scan_clk`` pins through a tree of the same shape just above them, since the tree builder does not see it. Each ``rx_clk{n}`` runs straight from its pin into partition n.
-
-The table gives the trees of run r10 at SS, with placement parasitics and the 5% late derate, before timing repair, against views written from the partition after its own tree. The routed top's figures come from the clock report (``make clock-report``).
+The table gives the insertion delay from each clock pin of the block to its registers on the routed top, with extracted parasitics, as the project's clock report measured it. Partition flops are counted at the partition pin's arrival plus the clock tree path of its Liberty view.
 
 .. list-table::
    :header-rows: 1
 
-   * - region
-     - insertion (ps)
-     - skew (ps)
+   * - clock
+     - insertion at SS
+     - insertion at FF
+     - skew at SS
      - target
-   * - port 0 to 3, with the partition
-     - 497 to 548
-     - 20 to 47
-     - 595, 100
-   * - shared pipeline (gate 4)
-     - 522 to 541
-     - 18
-     - 595, 80
-   * - ungated top
-     - 507 to 548
-     - 41
-     - 595, 80
-   * - whole top
-     - 497 to 548
-     - 51
-     - 595, 80
-   * - north port registers
-     - 511 to 548
-     - within 24.5 of their mean
-     - 40 of the mean
-   * - ``tx_clk`` at the partitions' flops
-     - 249 to 250
-     - 1
-     - 595, 100
+     - run
+   * - ``core_clk``, every sink
+     - 397.7 ps at most
+     - 244.3 ps at most
+     - 49.1 ps (32.4 ps at FF), 49.5 ps across the partition boundary
+     - 595 ps, skew 80 ps in the top and 100 ps across the boundary
+     - r15
+   * - ``rx_clk{n}``
+     - 159.2 ps
+     - not recorded
+     - 17.5 ps
+     - 350 ps, 80 ps
+     - r15
+   * - ``tx_clk``
+     - 220.3 ps
+     - not recorded
+     - 23.9 ps
+     - 595 ps, 100 ps
+     - r15
+   * - ``scan_clk``
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     -
 
-Resets
+The clock report measures ``rx_clk{n}`` and ``tx_clk`` at FF as well, and the hand-off set carries its output. No run record gives those figures, and no run has reported the insertion of ``scan_clk``. The registers behind the north pins lie within 19.5 ps of their mean arrival at SS and 12.6 ps at FF (r15, target 40 ps). Each partition's rx input and tx output registers lie within 3.3 ps and 3.9 ps of theirs (r14, target 50 ps).
+
+Port budgets
+------------
+
+Each budget is the part of the period left to your side of the pin. It counts from the mean arrival of the clock at the block's registers on that clock. For ``core_clk`` this is the mean arrival at the top's own registers. The top has no register of its own on ``rx_clk{n}`` or ``tx_clk``, so for the receive and transmit pins the budget counts from the clock edge at the block's clock pin. Balance the flops on your side of each north pin to the block's mean ``core_clk`` arrival, or take the difference out of your budget.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF in the constraints, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - budget in ``func``
+     - first or last register
+   * - ``eg{n}_data[127:0]``, ``eg{n}_ctrl[15:0]``
+     - ``core_clk``
+     - input 500 ps
+     - Input register of ``g_column[n].u_egress`` in the top, on the ungated branch for port 0 and behind gate n for the others. A select on ``eg{n}_valid`` turns a beat without valid into Idle characters. The Start decode of lanes 0 and 8 and the Terminate decode of all 16 lanes also feed the frame tracking flops (``frame_open``, ``run``, ``discard``, ``eg_ready``) on the ungated branch.
+   * - ``eg{n}_ts[95:0]``
+     - ``core_clk``
+     - input 500 ps
+     - Input register of ``g_column[n].u_egress``, with no logic before it.
+   * - ``eg{n}_valid``
+     - ``core_clk``
+     - input 500 ps
+     - The frame tracking flops and the input register's select, as above.
+   * - ``eg{n}_ready``
+     - ``core_clk``
+     - output 450 ps
+     - The ready pacer's register in ``g_column[n].u_egress``, on the ungated branch, with no logic after it.
+   * - ``its{n}_ts[95:0]``, ``its{n}_valid``
+     - ``core_clk``
+     - output 450 ps
+     - The retiming register of column n in the top, on the ungated branch, with no logic after it. ``its{n}_valid`` is ANDed with the port-active bit before that register.
+   * - ``tod_sync``
+     - ``core_clk``
+     - input 500 ps
+     - ``u_tod`` at the centre of the top. The pin is registered once, and also drives the enable of the counter's start flag and, through one OR gate, the load enable of the registers that hold the increment in force.
+   * - ``rx{n}_data``, ``rx{n}_ctrl``, ``rx{n}_valid``, ``rx{n}_lane_*``, ``rx{n}_am_*``
+     - ``rx_clk{n}``
+     - input 510 ps
+     - ``u_rx_tap`` inside partition n, with no logic before it. The top carries these pins straight to the partition.
+   * - ``tx{n}_data[127:0]``, ``tx{n}_ctrl[15:0]``
+     - ``tx_clk``
+     - output 510 ps
+     - The transmit register of ``u_tx_fifo`` inside partition n, with no logic after it.
+
+Note that the pin decode of the egress inputs is the path that r15 missed by 8.6 ps at SS, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard`` (``tsu:slack`` under Open items and limitations).
+
+The resets are asynchronous inputs. The block bounds only its own wire from each reset pin to its synchronizer (1 ns), and they have no budget for your side. In ``func`` the test inputs are held at 0 and ``scan_out`` is constant, so they have no budget either. In ``shift`` every port has 2 ns of the 10 ns scan period (see Scan).
+
+The switch must keep ``eg{n}_valid`` high in every cycle in which ``eg{n}_ready`` is high, from a Start beat through its Terminate beat, because the block counts beats to hold its fixed latency. ``eg{n}_ready`` is high in 25 of every 32 cycles. The rules are in the Trakai-TSU interface (Egress interface).
+
+Supply
 ------
 
-``core_rst_n``, ``rx_rst_n0-3`` and ``tx_rst_n`` are active low and can be asserted at any time. The block synchronizes each one in its own domain, so you can release them without regard to any clock. Each reset clears only its own domain, and the effect of each, with the outcome for frames in flight, is given in the Trakai-TSU interface (Resets). There is no required order between them.
+The top's supply pins are its M9 straps. They run north to south over the whole die, 1.6 um wide at a pitch of 16.0 um from an offset of 4.0 um, and each pitch holds one VDD and one VSS strap 1.6 um apart. Connect your grid to every strap. Below them an M8 mesh reaches the top's M5 straps, and via stacks from the M9 straps reach each partition's supply pins on its M6 straps.
 
-Time of day
------------
+The static drop limit is 3% of the supply per rail, counted from the M9 straps to the worst cell. The drops of the two levels add, so the 3% is shared out as 2.4% in the top (from the M9 straps to the top's cells and to the partitions' M6 pins) and 0.6% inside a partition. Each macro is taken at 3 mW.
 
-The sixteen counters must show the same time, because a frame is stamped in one instance and corrected in another. The switch drives one ``tod_sync`` pulse to all sixteen, and every time write takes effect at that pulse. Distribute ``tod_sync`` like the egress inputs, so that it reaches every instance in the same ``core_clk`` cycle within the 500 ps input budget.
+The 3% holds none of your grid's drop. Your grid must therefore hold the M9 straps at the nominal supply under the block's full current, so that no cell of the block sees more than 3% below nominal. If your grid drops anything on its way to the straps, the cells see that drop plus the block's 3%, and your drop has to be stated as a chip budget of its own on top of the block's.
 
-Follow these steps for every set, step or rate change.
+The block does not meet its share yet. Sign-off of r15 gave a VDD drop of 375% and a VSS drop of 3.81%, because the band's VDD reached the M8 mesh only through the macros' via stacks. The grid now puts the M8 straps at a pitch of 16.2 um, which joins VDD to the mesh. Drawn on r15's routed database, it gives 4.47% on VDD and 4.55% on VSS in the flow's static analysis, still over 2.4%, and the cells of the south channel are fed only along its M6 straps. No build with the new grid has been run. Inside the partition the latest recorded figure is 0.37% (r09). r14 passed the sign-off drop check against the partition's share of 1.0% that was in force then, and its record gives no figure.
 
-1. Write the shadow registers (TIME_SET_*, TIME_STEP_* or TIME_INCR_*) in every instance, and arm the operation in TIME_CTRL.
-2. Read STATUS in every instance until all sixteen show the operation armed.
-3. Issue one ``tod_sync`` pulse.
+The sign-off power check, on the testbench's workload, gives 161.45 mW for the top (r15) and 9.94 mW for one partition (r14). Both rest on the macros at 3 mW and are estimates.
 
-Each counter holds 0 from reset until the first ``tod_sync``, so start with a set, and use a set for any change too large for a step. Space applied steps and sets as the specification requires (Departure and residence), because each instance keeps only the last one to correct the frames in flight.
+Resets and start-up
+-------------------
+
+``core_rst_n``, ``rx_rst_n0-3`` and ``tx_rst_n`` are active low and can be asserted at any time. Each is synchronized in its own domain, so you can release them in any order and without regard to any clock. ``core_rst_n`` is synchronized once at the root. ``rx_rst_n{n}`` is synchronized in partition n on ``rx_clk{n}``, and ``tx_rst_n`` in each of the four partitions on ``tx_clk``.
+
+The flops behind each synchronizer reset synchronously, so a domain is cleared only on edges of its own clock. Keep a clock running while its reset is low, or the domain is cleared only once the clock starts. The two sides of each crossing FIFO restart together by a handshake, so the FIFO runs only when both sides are out of reset and both clocks are running.
+
+A reset of one domain clears that domain alone. The details, with the outcome for frames in flight, are in the Trakai-TSU interface (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - what you see
+   * - ``core_rst_n``
+     - time counter, registers and error counters, egress pipelines, correction pipeline, the partitions' core sides, and both crossing FIFOs of every port by restart
+     - Every ``eg{n}_ready`` and ``its{n}_valid`` falls within three core cycles and stays low until the block is out of reset, four cycles after the release. Every regional gate is open while the reset is low. The registers return to their reset values, queued stamps are lost, and the counter holds 0 until the next ``tod_sync``.
+   * - ``rx_rst_n{n}``
+     - port n's receive tap, start detection and lane tracker, and its event FIFO by restart
+     - A Start received while the reset is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. One received while the receive side restarts is counted in RX_DROPn. Stamps of frames received before the reset are delivered.
+   * - ``tx_rst_n``
+     - the transmit side of all four ports, and each TX FIFO by restart
+     - Every ``eg{n}_ready`` is low until its TX FIFO runs again, within 18 ns of the release. A frame cut in mid-stream ends with an Error character.
+
+The lane tracker holds the deskew depth of the port's 20 PCS lanes and follows the block rotation. An ``rx_rst_n{n}`` clears both, so your PCS must report every lane's depth again on ``rx{n}_lane_wr`` and mark an alignment marker on ``rx{n}_am_sync`` before the stamps of port n are exact.
+
+Bring the block up as follows.
+
+1. Start ``core_clk`` and ``tx_clk`` with every reset low, and each ``rx_clk{n}`` as its link comes up. Release the resets in any order.
+2. Wait until ``eg0_ready`` toggles, which shows that port 0's transmit path is up. While port 0 is enabled, ``eg0_ready`` stays low until ``core_rst_n`` and ``tx_rst_n`` are both released and its TX FIFO has restarted.
+3. Write the configuration on port 0 (see Configuration).
+4. Start the time counters of all sixteen instances with a set (see Time of day).
 
 Configuration
 -------------
 
-The registers are reached only in-band, through frames with EtherType 0x88B5 on port 0's egress stream (``eg0``). The frame format and the register map are in the Trakai-TSU interface. Your switch software must therefore be able to queue frames to egress port 0 of each instance.
+The registers are reached only in-band, through untagged frames with EtherType 0x88B5 on port 0's egress stream (``eg0``). The frame format is in the Trakai-TSU interface (Configuration frames), and the registers in the Trakai-TSU interface (Register map). Your switch software must be able to queue frames to egress port 0 of each instance.
 
-A write frame is consumed and leaves ``tx0`` as Idle characters. A read frame leaves ``tx0`` as its reply, in the request's place, so the reply is transmitted on port 0's link, and the software that reads registers must receive it there. Port 0 still accepts configuration frames while it is disabled, so you cannot lock yourself out.
+A write frame is consumed. Its lanes leave ``tx0`` as Idle characters, and its writes are committed only if its FCS is good. A read frame leaves ``tx0`` as its reply, in the request's place, so the reply is sent on port 0's link. The block has no other read path, so your design must capture replies from port 0's transmit stream (for example in the PCS) for software to read any register, STATUS included.
 
-EGRESS_LATENCY resets to the delay inside the block, so at start-up you add the transmit delay of your PCS and PMA to it. Add the receive delay of your PCS and PMA to RX_LATENCYn in the same way. Disable the ports you do not use. Their clock gates then close, which saves their dynamic power, and STATUS shows when each port has stopped.
+Every untagged frame with EtherType 0x88B5 on ``eg0`` is taken as a configuration frame. The switch must therefore never forward such a frame from the network to egress port 0 of an instance, because a write frame would change the registers.
 
-Ingress timestamps
-------------------
+At start-up, add the transmit delay of your PCS and PMA to EGRESS_LATENCY, whose reset value covers the path inside the block. Add the receive delay of your PCS and PMA to each RX_LATENCYn in the same way, set ASYMMETRYn for each link, and clear the PORT_ENABLE bits of the ports you do not use.
 
-Your receive logic pairs ``its{n}_ts`` with received frames in order. A Start that gets no stamp is counted in RX_DROPn, and the rules for which Starts are stamped around a disable or an rx reset are in the Trakai-TSU interface (Ingress timestamps). Read RX_DROPn to detect a loss of alignment.
+Time of day
+-----------
 
-Scan
-----
+The sixteen time counters must show the same time, because a frame is stamped in one instance and corrected in another. Set, step and increment writes therefore go to shadow registers, and every armed operation is applied at the next ``tod_sync``. The switch drives one ``tod_sync`` to all sixteen instances, and it must reach every instance in the same ``core_clk`` cycle within the 500 ps input budget.
 
-The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's flops, and chains 42+10n to 51+10n those of partition ``g_column[n].u_port``. Drive ``test_mode`` and ``scan_en`` high and shift on ``scan_clk``. No chain holds more than about 400 flops, so a load takes about 4 us at 100 MHz. The scan flops have only an inverted output, so a pattern is inverted once per flop along a chain, and you must take the length of each chain from the netlist. Synchronizer flops are not on the chains. In ``func``, tie ``test_mode`` and ``scan_en`` low, and ``scan_out`` then reads 0.
+Follow these steps for every set, step or change of increment.
 
-Only ``shift`` is a timed test mode. A capture cycle on ``scan_clk`` (``test_mode`` high, ``scan_en`` low) is not constrained, and paths between the former clock domains are not checked for hold in it.
+1. Write the shadow registers (TIME_SET_*, TIME_STEP_* or TIME_INCR_*) of every instance, then write TIME_CTRL of every instance to arm the operation.
+2. Read STATUS of every instance until all sixteen show the operation armed (bits 10 to 8), and check that TIME_REJECT has not counted.
+3. Drive ``tod_sync`` high for one ``core_clk`` cycle.
+4. Read STATUS again. The armed bits are clear, and bit 12 shows the counter running.
 
-Scan shift simulation
----------------------
+While an operation is armed, every write to a time register or to TIME_CTRL is refused and counted in TIME_REJECT, so no write can reach some instances and miss others. A write that reaches the counter in the same cycle as the registered ``tod_sync`` takes effect at the following ``tod_sync``. If ``tod_sync`` is high in cycle s, a set gives the counter its value in cycle s+2 (Trakai-TSU unit interfaces, Time counter ``tsu_tod``).
 
-``scripts/scan_shift.py`` shifts every chain of a netlist that the flow produced, so you can see that the chains are whole and in the recorded order before you build patterns on them. Give it the level's netlist, or its database, from which it writes the netlist with OpenROAD, and the level's chain list (``3_scan_chains.txt``). For the top, also give the partition's netlist and chain list with ``--partition``, because the top's database holds the partitions as black boxes.
+Each counter holds 0 from reset until the first ``tod_sync``, so start with a set. A set also makes the frames in flight leave unchanged, counted in ERR_RANGEn, so use it only at start-up. A step must be smaller than one second in magnitude, and applied steps and sets must be at least one second apart, because each instance keeps only the last one to correct the frames in flight (Trakai-TSU interface, Time of day).
 
-.. code-block:: sh
+Assert ``core_rst_n`` of the sixteen instances together. A core reset of one instance alone stops its counter at 0 and clears its step epoch and last step, so it no longer agrees with the other fifteen. Frames that are stamped in one of them and corrected in the other are then rejected or wrongly corrected. To bring that instance back, arm a set in it alone and apply it at a ``tod_sync`` whose time your software knows. The other instances have nothing armed and are not changed. If the instance's step epoch (bit 0 of its ``its{n}_ts``) then differs from the others', arm a step of zero in it alone and apply it at a ``tod_sync`` at least one second later. This sequence follows from the counter's rules and has not been simulated.
 
-   results=build/flow/results/asap7
-   python3 scripts/scan_shift.py $results/tsu_port/base/3_place.odb $results/tsu_port/base/3_scan_chains.txt \
-       --work build/scanshift/tsu_port
-   python3 scripts/scan_shift.py $results/tsu/base/3_place.odb $results/tsu/base/3_scan_chains.txt \
-       --partition $results/tsu_port/base/3_place.odb $results/tsu_port/base/3_scan_chains.txt \
-       --work build/scanshift/tsu
+Port enable and the regional gates
+----------------------------------
 
-Point it at ``6_final.odb`` (or ``6_final.v``) of both levels to check the routed design. The cell models are built with Yosys from the typical LVT and SLVT Liberty of the ASAP7 platform, the clock gates and physical-only cells have small models in ``tests/scan/``, and the macros use the project's model. The bench (``tests/scan/scan_shift_tb.sv``) runs in Icarus, because an unknown at ``scan_out`` must show as X.
-
-The script first follows each chain through the netlist, from ``scan_in[i]`` along the SI pins, through any buffer, inverter or ``test_mode`` output gate, to ``scan_out[i]``. In the top, chain 42+10n+j enters partition ``g_column[n].u_port`` at its ``scan_in[j]`` and follows the partition's own chain j. A chain fails when it breaks, forks, reaches a flop twice, ends at the wrong ``scan_out``, or differs from the list in length, first flop or last flop. Every scan flop must lie on a chain.
-
-The bench then holds ``test_mode`` and ``scan_en`` at 1, the functional clocks at 0 and the resets inactive, and clocks ``scan_clk`` at 10 ns. At the partition level it also drives ``scan_clk`` into ``core_clk``, as the top's gated branch does in ``shift``. Every chain receives its own pseudo-random stream for twice the longest chain's length. After the first half, the bench reads every flop of every chain by its hierarchical name and compares it with the bit expected at its position, inverted once per stage. In both halves it compares every ``scan_out`` bit that the stream decides, so an X there fails the chain. It prints one line per chain with its length and either pass or the first mismatch, and the script ends with ``SCAN PASS`` only when the trace and every chain passed. A failure ends with a ``SCAN FAIL`` line and status 1, and a missing file, a tool error or a time-out (``--timeout``, 3600 s for each tool run by default) with status 2.
-
-Flop positions in the report count from 0 at ``scan_in``. The script writes the traced order of every chain to ``chain_order.txt`` in its work folder, with the chain, the position and the flop's instance path, and the full simulation log beside it. The macro model reports a read and a write of one word in the same edge, which the random shift data can cause. These messages are counted and do not fail the check.
-
-``scripts/scan_shift_fails.sh`` shows the check failing. It copies the placed partition netlist, moves the SI pin of chain 3's last flop onto the output of its first flop, which leaves the flops between them off the chain, and passes only if the script then fails on chain 3 in both the trace and the shift.
-
-=================  ==============  ======  =======  ==========  =====
-netlist            chains          flops   compile  simulation  total
-=================  ==============  ======  =======  ==========  =====
-partition, placed  10              3,469   5 s      40 s        49 s
-top, placed        82 (42 + 4x10)  30,570  66 s     389 s       466 s
-=================  ==============  ======  =======  ==========  =====
-
-Each run uses one core. The top's total includes writing both netlists and tracing the chains.
-
-Hand-off views
---------------
-
-The Makefile builds the views below for both levels from their routed databases.
-
-=======  ======================================  ===========================================
-view     one for each                            use
-=======  ======================================  ===========================================
-GDS      level                                   layout for the chip's merge, DRC and LVS
-LEF      level                                   abstract for placement and routing
-Liberty  level and corner (slow, fast, typical)  timing model of the block at its ports
-netlist  level                                   Verilog of the routed design
-SPEF     level                                   parasitics extracted from the routed design
-SDC      level and mode (``func``, ``shift``)    constraints of the block
-=======  ======================================  ===========================================
-
-The routed-database clock report, with insertion delay, skew and gate-enable slack for each region at SS and FF, comes with them.
-
-Estimates
-~~~~~~~~~
-
-The ASAP7 platform provides the ``fakeregfile_128x64`` macro with a typical-only Liberty view, a LEF and no GDS. The macros are therefore timed from that view with a 10% derate at every corner, each is taken at 3 mW for the IR analysis, and the block's GDS holds an empty cell for each macro. Every figure that rests on this model is an estimate: the slack of paths to and from the macros, the block's Liberty arcs that pass through them, its power and its IR drop. The macro's interior is not checked by the block's DRC and LVS, so you must merge the real SRAM layout and check it at chip level.
-
-Own checks
-----------
-
-The sign-off command does not measure the figures below, so the block's own scripts do. Each script prints one ``CHECK`` line per item with its figure and target, ends with a PASS or FAIL line and exits non-zero on any failure. A check that cannot run fails, for example on a missing database or a clock with no built tree. Every target has a ``-fails`` twin (``make clock-report-fails`` and so on), which runs the check on a bad input and passes only when the check fails.
+``core_clk`` is gated in five regions. The gates stand at the clock root, and each is enabled from a register beside it.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - target
-     - how to run
-   * - ``core_clk`` insertion and skew, per region at SS and FF
-     - 595 ps to every sink, 80 ps skew in the top, 100 ps across the partition boundary
-     - ``make clock-report``
-   * - ``rx_clk{n}`` and ``tx_clk`` insertion and skew at SS and FF
-     - 350 ps and 80 ps for each ``rx_clk``, 595 ps and 100 ps for ``tx_clk`` over the four partitions
-     - ``make clock-report``
-   * - port register spread at SS and FF
-     - 40 ps of the mean for the top's north port registers, 50 ps for each partition's rx input and tx output registers
-     - ``make clock-report``
-   * - gate-enable slack at SS and FF
-     - setup and hold slack of 0 ps or more at every gate enable
-     - ``make clock-report``
-   * - flat timing, ``func`` and ``shift`` at SS and FF
-     - setup and hold WNS of 0 ps or more for every clock
-     - ``make flat-timing``
-   * - partition utilization
-     - 62% or more of the routed partition's core
-     - ``make utilization``
-   * - channel widths
-     - 10 um at most
-     - ``make channel-widths``
-   * - SLVT share, per level
-     - 32% of the standard cells at most, by count
-     - ``make slvt-share``
+   * - gate
+     - clocks
+     - open
+   * - 0-3
+     - port region n: its input stage (port 0's excepted), two macros, extractor, merge, FCS update and output stage, and partition n's ``core_clk`` pin
+     - unless port n is disabled and drained
+   * - 4
+     - the correction pipeline ``tsu_correct``
+     - when a port region signals a record one cycle ahead, and while the pipeline is busy
 
-The clock report reads each routed level with its SPEF, one corner per session, and the constraints as the flow reads them once the tree is built. Arrival is taken midway between early and late latency on each pin's active edge, as the port budgets take it, and it includes the driving cell that the constraints put on the clock port. The top's regions are the four port regions (the registers and macro clock pins behind gates 0 to 3), the correction pipeline behind gate 4 and the ungated rest. A partition's flops are placed at its pin's arrival plus the minimum and maximum clock tree path of its Liberty view, so the views must be written from the routed partition. Those paths carry the 5% derate, which makes the boundary skew slightly pessimistic.
+The time counter, the configuration, port 0's input stage, the ready pacers, the ``its{n}_valid`` qualifiers, the enable registers and the core reset synchronizer are never gated. Every gate is open while the core reset is low and, through ``test_mode``, in ``shift``. You control the gates only through PORT_ENABLE. In r15 the gate enables meet setup by at least 513.3 ps and hold by at least 350.1 ps.
 
-Flat timing links the top's routed netlist with the partition's netlist in place of its view, reads the partition's SPEF at each of its four instances, and holds the mode by case analysis. The top's constraints do not bound the crossings inside a partition, so in ``func`` the script takes the clock pairs and the bound of those crossings from the partition's functional constraints and puts them on the top's clocks. The utilization counts taps, scan flops, the clock tree and repair buffers as cells, and leaves out fill and decap cells. The SLVT share counts logic cells only, because the fill and decap set has SLVT members. A gap between two macros that holds logic cells, such as the merge logic of a port, is a placement region and is listed without a verdict, while the gaps beside the partitions, under them and between a macro and the die edge are judged as channels.
+When you clear bit n of PORT_ENABLE, the port stops taking new frames. ``eg{n}_ready`` falls in the next cycle if no frame is open, and otherwise after the beat that closes the open frame. Receive events stop, so a Start is neither stamped nor counted. Stamps already queued are delivered while the port drains its egress pipeline, TX FIFO, event FIFO and timestamp queue. After 32 quiet cycles gate n closes and bit n of STATUS clears. A disabled port saves the dynamic power of its core side. Its receive and transmit sides still run on ``rx_clk{n}`` and ``tx_clk``.
 
-ECO stage
----------
+When you set the bit again, the gate opens, the port's core side is cleared, its FIFOs restart, and ``eg{n}_ready`` rises at the next pacer slot. Beats up to the next Start are discarded.
 
-``flow/common/eco.tcl`` repairs the last setup, hold, slew and capacitance violations of a routed database of either level without rerunning the flow. It runs as an ORFS ``run`` step with the level's own settings and writes ``6_1_fill.odb`` and ``6_1_fill.sdc`` into the results folder of a new flow variant. The flow's final report and GDS steps then write ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` of that variant from it, as they do after a full run.
+Port 0 is the exception. While it is disabled, ``eg0_ready`` stays paced and write frames are still parsed and committed, so you cannot lock yourself out. Every other frame on ``eg0``, read frames included, is dropped whole and counted in DROP0, so you cannot read any register while port 0 is disabled.
 
-You run the stage and the two flow steps with the same ``DESIGN_CONFIG``, ``WORK_HOME`` and ``DONT_USE_CELLS`` as the Makefile passes for the level. For the partition:
+Ingress timestamps
+------------------
 
-.. code-block:: sh
+Your receive logic pairs ``its{n}_ts`` with received frames in order. A Start that gets no stamp is counted in RX_DROPn, and the rules for which Starts are stamped around a disable or an ``rx_rst_n{n}`` are in the Trakai-TSU interface (Ingress timestamps). Read RX_DROPn to detect a loss of alignment.
 
-   make -C $FLOW_HOME WORK_HOME=$PWD/build/flow DESIGN_CONFIG=$PWD/flow/tsu_port/config.mk NUM_CORES=4 \
-       DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' FLOW_VARIANT=eco \
-       RUN_SCRIPT=$PWD/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run
-   make -C $FLOW_HOME WORK_HOME=$PWD/build/flow DESIGN_CONFIG=$PWD/flow/tsu_port/config.mk NUM_CORES=4 \
-       DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' FLOW_VARIANT=eco do-6_report do-gds
+Scan
+----
 
-The stage reads its input from the variables below. The margins are those of the level's settings unless you give others on the command line.
+The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's own flops, all on ``core_clk``. Chains 42+10n to 51+10n pass through partition ``g_column[n].u_port``, where chain 42+10n+j enters the partition at its ``scan_in[j]``. In each partition, chains 0 to 6 hold ``core_clk`` flops, chain 7 ``rx_clk`` flops and chains 8 and 9 ``tx_clk`` flops. A chain holds flops of one clock domain only, so it needs no lockup latch, and no chain holds more than 400 flops. The chains of r15 hold 30,626 flops, and every chain passed the scan shift simulation (``make scan-shift``) on the routed top.
 
-======================  =======================================================================  ==================================
-variable                meaning                                                                  default
-======================  =======================================================================  ==================================
-``TSU_ECO_FROM``        flow variant whose ``6_final.odb`` and ``6_final.spef`` are repaired     ``base``
-``TSU_ECO_ODB``         a routed database elsewhere, which replaces the one of ``TSU_ECO_FROM``  unset
-``TSU_ECO_SPEF``        its SPEF                                                                 the database's name with ``.spef``
-``FLOW_VARIANT``        variant that receives the result, never the one that is read             ``base``
-``SETUP_SLACK_MARGIN``  setup margin of the repair                                               0 ps
-``HOLD_SLACK_MARGIN``   hold margin of the repair                                                10 ps
-``SLEW_MARGIN``         slew margin of the repair, in percent of the Liberty limit               20
-``CAP_MARGIN``          capacitance margin of the repair, in percent of the Liberty limit        20
-======================  =======================================================================  ==================================
+Synchronizer and reset synchronizer flops are not on the chains. The scan flops have only an inverted output, so a chain inverts once at every flop. Take each chain's length, order and polarity from the scan files of the hand-off set (see Hand-off views). A load of 400 flops takes 4 us at 100 MHz.
 
-How the stage works
-~~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-The stage loads the slow and fast libraries, reads the routed SPEF at both corners, because the platform has one set of extraction rules, and reads the level's constraints as the flow reads them after the tree, with the clocks propagated and the port budgets counted from the mean clock arrival. It prints setup and hold worst slack and TNS per corner, the failing endpoints and the slew and capacitance violations. It then removes the fill, repairs slew and capacitance, setup and hold with the flow's commands and margins, and legalizes with every unchanged cell locked, so only new and resized cells move.
+   * - input
+     - ``func``
+     - ``shift``
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_clk``
+     - held at 0
+     - 100 MHz
+   * - ``scan_in``
+     - held at 0
+     - shift data
+   * - ``core_clk``, ``rx_clk0-3``, ``tx_clk``
+     - running
+     - held at 0
+   * - resets
+     - as needed
+     - held high, as in the scan shift simulation
 
-Every net whose pins were added, swapped, resized or moved loses its wire and is routed again by the global and detailed router, with the detailed router's arguments taken from the flow. The other nets keep their wires. The stage then puts the fill back, connects the supplies, writes its result, extracts the parasitics with the platform's rules into ``eco.spef`` and prints the same summary again from them at both corners. Every summary line begins with ``eco:``.
+In ``shift``, ``test_mode`` selects ``scan_clk`` at every clock mux (the root mux in the top, and the ``rx_clk`` and ``tx_clk`` muxes in each partition), opens every regional gate and holds every reset synchronizer's output inactive. The muxes are plain AND-OR gates with no glitch protection, so change ``test_mode`` only while the clocks are stopped. In ``func``, ``scan_out`` reads 0, because every chain output is ANDed with ``test_mode``.
 
-Keep the hold margin near the flow's. With ``HOLD_SLACK_MARGIN`` at 25 ps the hold repair of the partition found 4,061 endpoints and had added more than 3,600 buffers, 9.8% of the area, when it was stopped, which is no longer an ECO.
+The shift constraints (``constraints/tsu_shift.sdc`` and ``constraints/tsu_port_shift.sdc``) time ``scan_clk`` at 10 ns with 30 ps of setup and 8 ps of hold uncertainty. Every data input and output, the scan pins included, has 2 ns of the period outside the block, counted from the mean arrival of ``scan_clk`` at the registers, with the same driver and load as in ``func``. ``test_mode`` and ``scan_en`` are held at 1, and ``core_clk``, ``rx_clk0-3`` and ``tx_clk`` at 0. In r15 shift meets setup by 1,016.3 ps at SS and hold by 0.3 ps at FF.
 
-The stage fails, with a non-zero exit, on any tool error, on an input database with unrouted nets, and when the detailed route ends with violations. In the last case it writes ``6_1_fill-failed.odb`` for you to inspect. When the router stops with DRT-1231 (a pin without an access point) on a net that the repair did not touch, the stage removes that net's wire as well and routes again, up to three times.
+Only ``shift`` is a timed test mode. A capture cycle on ``scan_clk`` (``test_mode`` high, ``scan_en`` low) is not constrained, and paths between the functional clock domains are not checked for hold in it.
 
-Note that the repair sees the routed parasitics on the nets it leaves alone and no estimate on the nets it creates (EST-0027), so its own slack figures for the changed nets are estimates. Judge the ECO by the summary after the route. Its SPEF is the same as the one that the final report of the variant writes.
+Hand-off views
+--------------
 
-At the top, the flow looks for the partition's views and GDS in ``results/asap7/tsu_tsu_port/VARIANT``, so you must copy them there for the new variant before you run the stage. The final report copies no SDC, so copy ``6_1_fill.sdc`` to ``6_final.sdc`` of the variant if you need it.
+``make handoff`` collects the hand-off set of both levels from their routed databases into ``build/handoff/tsu`` and ``build/handoff/tsu_port``, and lists every file with its source in ``build/handoff/MANIFEST.tsv`` (``RUN`` names the run). Each level's folder holds the files below, named after the level.
 
-Test run
-~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-The stage was run on the routed partition with ``SETUP_SLACK_MARGIN`` raised to 40 ps, so that setup repair had work to do, and the flow's other margins. The figures below are the stage's own summaries, before from the routed SPEF and after from the extraction of the repaired layout.
+   * - file
+     - contents
+   * - ``tsu.gds``
+     - layout for the chip's merge, DRC and LVS, with an empty cell for each macro
+   * - ``tsu.lef``
+     - abstract for placement and routing
+   * - ``tsu.v``, ``tsu_physical.v``
+     - netlist, logical and with fill, taps, decap and supplies
+   * - ``tsu.spef``
+     - parasitics of the routed design, one extraction for every corner
+   * - ``tsu_slow.lib``, ``tsu_typical.lib``, ``tsu_fast.lib``
+     - timing model at SS, TT and FF
+   * - ``tsu_func.sdc``, ``tsu_shift.sdc``
+     - constraints of each mode
+   * - ``tsu_pins.tsv``, ``tsu_supply.tsv``
+     - pin list, and the supply pins and straps
+   * - ``tsu_scan.txt``, ``tsu_scan_order.tsv``
+     - scan chains with the shift protocol, and every scan flop in shift order with its polarity
+   * - ``tsu_clock_report_slow.log``, ``tsu_clock_report_fast.log``
+     - insertion delay, skew and gate-enable slack of each region at SS and FF
 
-==========================  ===========  ==========
-item                        before       after
-==========================  ===========  ==========
-setup worst slack, slow     35.2 ps      40.4 ps
-hold worst slack, slow      20.3 ps      19.8 ps
-setup worst slack, fast     279.4 ps     279.4 ps
-hold worst slack, fast      5.7 ps       10.0 ps
-TNS, setup and hold         0            0
-max slew violations         38           0
-max capacitance violations  0            0
-==========================  ===========  ==========
+The Liberty views are written without a driving cell on the inputs, so your timing applies its own drivers.
 
-The repair added 58 buffers (5 for slew on three nets and 53 for hold), swapped one cell to SLVT for setup and moved no other cell. It rerouted 115 nets, and the router ended with 0 violations after four iterations. No DRT-1231 stop or antenna violation occurred, so the stage's retry on DRT-1231 and its antenna rounds did not run. The run took 25 minutes on 4 threads, of which about 17 were detailed routing (up to 5 of them pin access over the whole partition), and a second run gave the same result. The final report and GDS steps of the variant then ran without error in under 2 minutes, and the GDS merge found every cell. The stage has not yet been run on the top, and sign-off has not been run on its result.
+Estimates
+~~~~~~~~~
+
+The delay-buffer macro ``fakeregfile_128x64`` of the ASAP7 platform comes with a typical-only Liberty view, a LEF and no GDS. The macros are therefore timed from that view with a 10% derate at every corner, each is taken at 3 mW for power and drop, and the block's GDS holds an empty cell for each macro. Every figure that rests on this model is an estimate, which covers the slack of paths to and from the macros, the block's Liberty arcs through them, its power and its drop. The macro's interior is not checked by the block's DRC and LVS, so you must merge the real SRAM layout and check it at chip level.
+
+Open items and limitations
+--------------------------
+
+Each row of ``signoff/pending`` is a check that the latest run missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - ``tsu:slack``
+     - Setup misses by 8.6 ps in ``func`` at SS on 11 of 35,868 endpoints, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard``. Hold passes at every corner of both modes. The ECO stage that would repair the miss failed to route on the top (607 router violations).
+     - r15
+   * - ``flat_timing``
+     - Flat timing across the hierarchy misses setup by 8.8 ps in ``func`` at SS on 12 endpoints into ``g_column[0].u_egress.discard``. Hold passes in both modes at SS and FF (worst +0.2 ps, ``func`` at FF).
+     - r15
+   * - ``tsu:electrical``
+     - Two nets break the 0.32 ns slew limit at SS in both modes (``_099598_/Y`` 0.3443 ns, ``_117626_/Y`` 0.3248 ns), for want of the same ECO.
+     - r15
+   * - ``tsu:ir``
+     - VDD drops 375% and VSS 3.81% against the top's share of 2.4%. The changed grid gives 4.47% and 4.55% on r15's routed database (see Supply).
+     - r15
+   * - ``tsu:macros``
+     - The top was built against the abstract of the placed partition, whose obstructions differ from the routed partition's LEF in 10 places (x = 0.768 to 73.176 um instead of 0.757 to 73.283 um, none on SLVTN and SLVTP). The pins agree, and a top built by ``make`` takes the routed views.
+     - r15
+   * - ``tsu:size``
+     - 85,030 cells in the routed top, buffers and ties aside, against a bar of 54,000. The four egress units, their FCS updates and ``tsu_cfg`` hold most of them.
+     - r15
+   * - ``corridor``
+     - The top's global route after the tree crosses the centre columns at 74.9% of the horizontal tracks at the worst cut (x = 96.1 um), against about 70% in the plan, with no overflow.
+     - r15
+
+The block has these further limitations.
+
+* The top is not signed off, and r15's database still has the old grid, under which the band's VDD is not joined to the M8 mesh. A top built with the new grid has not been run.
+* Hold at FF is met by 0.3 ps in the top (r15) and by 7.0 ps in the partition (r14).
+* The macros' figures are estimates, and their layout is not in the block's GDS (see Estimates).
+* Registers can be read only through replies sent on port 0's link, and not while port 0 is disabled.
+* The testbench holds one instance, so the agreement of sixteen counters rests on the ``tod_sync`` rule and is not simulated. The recovery from a core reset of one instance has not been simulated either.
+* Steps and sets must be at least one second apart, and a set makes the frames in flight leave unchanged.
+* The scan capture cycle is not timed.
+* No run record gives the FF insertion of ``rx_clk{n}`` and ``tx_clk``, or the insertion of ``scan_clk``.

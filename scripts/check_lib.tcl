@@ -26,3 +26,18 @@ proc finish {} {
     puts "$check_name PASS"
     exit 0
 }
+
+# Read the cell libraries of one corner and the macro's view, for the timer alone
+proc read_corner_libraries {corner tag} {
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    suppress_msg 1212
+    define_corners $corner
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        foreach threshold {LVT SLVT} {
+            foreach file [glob $lib_dir/asap7sc7p5t_${group}_${threshold}_${tag}_nldm_*] {
+                read_liberty -corner $corner $file
+            }
+        }
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+}

@@ -21,17 +21,7 @@ foreach name {TSU_TOP_NETLIST TSU_PORT_NETLIST TSU_TOP_SPEF TSU_PORT_SPEF} {
 }
 
 # Read one corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-suppress_msg 1212
-define_corners $corner
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach threshold {LVT SLVT} {
-        foreach file [glob $lib_dir/asap7sc7p5t_${group}_${threshold}_[dict get $corner_tags $corner]_nldm_*] {
-            read_liberty -corner $corner $file
-        }
-    }
-}
-read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+read_corner_libraries $corner [dict get $corner_tags $corner]
 
 # Link the top with the partition's netlist in place of its view
 puts "flat_timing: $mode at $corner"

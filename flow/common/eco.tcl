@@ -141,7 +141,10 @@ set cells_before [cell_state $block]
 set nets_before [net_state $block]
 
 # Repair on the routed parasitics
-log_cmd global_route -start_incremental
+# Incremental global routing allows overflow here, as the detailed router
+# resolves it. Without it, r15's ECO stopped in global_route -end_incremental
+# after adding 203 cells in the crowded north band.
+log_cmd global_route -start_incremental -allow_congestion
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -225,7 +228,7 @@ proc destroy_wires {block names} {
 
 set destroyed [destroy_wires $block [dict keys $touched]]
 puts "eco: rerouting [dict size $touched] nets, $destroyed of them had wires"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Take the detailed route arguments from the flow
 set additional_args ""
@@ -314,9 +317,9 @@ while 1 {
     }
     # Global routing runs incrementally around the destruction, so the nets
     # get new guides
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     destroy_wires $block $blocked
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     foreach name $blocked {
         dict set touched $name 1
     }
