@@ -1,17 +1,28 @@
 # Horizontal track usage across the centre columns
 #
-# Run in openroad with TSU_ODB (the placed top) and TSU_OUT (a folder). It
-# routes the top globally, as the flow would, and counts the global-route
-# guides that cross each vertical cut line in the north band on every
-# horizontal layer, against the tracks of that layer along the cut. Cuts
-# inside a macro's span see only the layers above it.
+# Run in openroad with TSU_ODB (the top after its tree) and TSU_OUT (a
+# folder). It routes the top globally, with the flow's layer adjustments, and
+# counts the global-route guides that cross each vertical cut line in the
+# north band on every horizontal layer, against three quarters of the tracks
+# of that layer along the cut, the measure of r10 to r15. Cuts inside a
+# macro's span see only the layers above it.
 
 set out $::env(TSU_OUT)
 file mkdir $out
 read_db $::env(TSU_ODB)
 
 # Route as the flow does
+# The layer adjustments are those of the flow's global route hook, read from
+# it; the platform's flat 25% applies where it sets none.
 set_global_routing_layer_adjustment M2-M7 0.25
+set stream [open [file join [file dirname [info script]] .. flow tsu grt_pre.tcl]]
+foreach line [split [read $stream] "\n"] {
+    if {[string match "set_global_routing_layer_adjustment *" $line]} {
+        puts "corridor: $line"
+        eval $line
+    }
+}
+close $stream
 set_routing_layers -signal M2-M7
 global_route -guide_file $out/route.guide -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
@@ -36,31 +47,40 @@ set layers {M2 M4 M6}
 set pitch [dict create M2 [expr {0.27 / 7}] M4 0.048 M6 0.064]
 set adjustment 0.25
 
-# Read the guides
+# Count the guides that cross each cut
 set demand [dict create]
-set stream [open $out/route.guide]
-set net ""
-while {[gets $stream line] >= 0} {
-    set words [split [string trim $line]]
-    if {[llength $words] == 5} {
-        lassign $words x1 y1 x2 y2 layer
-        if {[lsearch $layers $layer] < 0} {
-            continue
-        }
-        set x1 [expr {$x1 / double($unit)}]
-        set x2 [expr {$x2 / double($unit)}]
-        set ymid [expr {($y1 + $y2) / 2.0 / $unit}]
-        if {$ymid < $band_bottom} {
-            continue
-        }
-        foreach cut $cuts {
-            if {$x1 < $cut && $x2 > $cut} {
-                dict incr demand "$cut $layer"
-            }
+proc count_guide {x1 y1 x2 y2 layer} {
+    global layers unit band_bottom cuts demand
+    if {[lsearch $layers $layer] < 0} {
+        return
+    }
+    set x1 [expr {$x1 / double($unit)}]
+    set x2 [expr {$x2 / double($unit)}]
+    set ymid [expr {($y1 + $y2) / 2.0 / $unit}]
+    if {$ymid < $band_bottom} {
+        return
+    }
+    foreach cut $cuts {
+        if {$x1 < $cut && $x2 > $cut} {
+            dict incr demand "$cut $layer"
         }
     }
 }
+set guides 0
+set stream [open $out/route.guide]
+while {[gets $stream line] >= 0} {
+    set words [split [string trim $line]]
+    if {[llength $words] == 5} {
+        count_guide {*}$words
+        incr guides
+    }
+}
 close $stream
+if {$guides == 0} {
+    puts "CORRIDOR FAIL: no global-route guides read"
+    exit 1
+}
+puts "corridor: $guides guides read"
 
 # Take out the tracks that macros block along each cut
 proc blocked_height {block unit cut layer} {
