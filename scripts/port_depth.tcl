@@ -29,12 +29,12 @@ proc path_cells {path} {
     set seen {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
             continue
         }
-        set inst [get_property $pin instance]
+        set inst [$pin instance]
         set name [get_full_name $inst]
-        if {$name in $seen || [get_property $pin direction] ne "output"} {
+        if {$name in $seen} {
             continue
         }
         lappend seen $name

@@ -25,10 +25,22 @@ if {[info commands ::repair_timing_unbounded] eq ""} {
             ::repair_timing_unbounded {*}$args {*}$setup_bounds
         } elseif {"-hold" in $args} {
             ::tsu_repair_hold $args
+            ::tsu_repair_slew_after_hold
         } else {
             # Split a combined call, as repair_timing itself runs it
             ::repair_timing_unbounded -setup {*}$args {*}$setup_bounds
             ::tsu_repair_hold [concat -hold $args]
+            ::tsu_repair_slew_after_hold
+        }
+    }
+
+    # Repair slew again after hold repair
+    # Hold repair adds delay cells, whose outputs are slow, and checks no
+    # slew. With TSU_REPAIR_DESIGN_AFTER_HOLD set, repair_design runs again
+    # after it (r16: a hold buffer's output at 331 ps against 320 ps).
+    proc ::tsu_repair_slew_after_hold {} {
+        if {[info exists ::env(TSU_REPAIR_DESIGN_AFTER_HOLD)] && $::env(TSU_REPAIR_DESIGN_AFTER_HOLD)} {
+            repair_design_helper
         }
     }
     proc ::tsu_repair_hold {args} {

@@ -377,5 +377,25 @@ foreach inst [$block getInsts] {
 }
 report_region "tx_clk partitions" $values
 
+# Keep hold buffers off the pins that the decode shares
+# An input register needs hold delay on its own branch, but repair put it on
+# the pin's net ahead of the port buffer, where the decode into the frame
+# tracking (ready, discard) waits for it too (r16: 135 ps on eg0_data[9]).
+# The pins' nets and the port buffers' outputs are kept as they are, so the
+# delay goes behind the fanout.
+set kept 0
+foreach port [get_ports $::env(TSU_SHARED_INPUTS)] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set_dont_touch [get_nets [$net getName]]
+    incr kept
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+        }
+    }
+}
+puts "cts_post: hold repair kept off $kept shared input nets and their port buffers' outputs"
+
 # Repair timing on the built tree
 source [file join $here .. common cts_post.tcl]
