@@ -1,9 +1,9 @@
 Trakai-TSU integration notes
 ============================
 
-Trakai-TSU is delivered as the hard block ``tsu``, 312.0 x 156.1 um. Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
+Trakai-TSU is delivered as the hard block ``tsu``, 312.01 x 156.06 um in r16. Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
 
-The block is not signed off. The partition passed sign-off in r14. The latest routed top, r15, ended SIGNOFF FAIL with 21 checks passed, and what remains open is listed under Open items and limitations. Every figure below names the run that gave it. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
+The block is not signed off. Both levels were built again by ``make`` in r16. The partition ``tsu_port`` reads SIGNOFF PASS there with 27 checks passed, and its figures are the same as in r14. The top passes LVS, routing, the macro views, the size bar and the static drop, but it misses setup in ``func`` at SS by 21.8 ps on one egress input path and two of its pins break the slew limit. What remains open is listed under Open items and limitations. Every figure below names the run that gave it. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
 
 Instantiation
 -------------
@@ -82,23 +82,23 @@ The table gives the insertion delay from each clock pin of the block to its regi
      - target
      - run
    * - ``core_clk``, every sink
-     - 397.7 ps at most
-     - 244.3 ps at most
-     - 49.1 ps (32.4 ps at FF), 49.5 ps across the partition boundary
+     - 396.4 ps at most, mean 367.4 ps
+     - 240.9 ps at most, mean 221.9 ps
+     - 62.9 ps (43.9 ps at FF), the same across the partition boundary
      - 595 ps, skew 80 ps in the top and 100 ps across the boundary
-     - r15
+     - r16
    * - ``rx_clk{n}``
-     - 159.2 ps
-     - not recorded
-     - 17.5 ps
+     - 159.1 ps
+     - 96.5 ps
+     - 17.5 ps (12.2 ps at FF)
      - 350 ps, 80 ps
-     - r15
+     - r16
    * - ``tx_clk``
-     - 220.3 ps
-     - not recorded
-     - 23.9 ps
+     - 214.1 ps
+     - 134.1 ps
+     - 21.4 ps (14.9 ps at FF)
      - 595 ps, 100 ps
-     - r15
+     - r16
    * - ``scan_clk``
      - not recorded
      - not recorded
@@ -106,7 +106,7 @@ The table gives the insertion delay from each clock pin of the block to its regi
      - none
      -
 
-The clock report measures ``rx_clk{n}`` and ``tx_clk`` at FF as well, and the hand-off set carries its output. No run record gives those figures, and no run has reported the insertion of ``scan_clk``. The registers behind the north pins lie within 19.5 ps of their mean arrival at SS and 12.6 ps at FF (r15, target 40 ps). Each partition's rx input and tx output registers lie within 3.3 ps and 3.9 ps of theirs (r14, target 50 ps).
+The ``core_clk`` mean is taken over the 16,752 sinks of the top. The registers behind the north pins arrive at a mean of 370.9 ps at SS and 226.3 ps at FF, and lie within 22.6 ps and 12.9 ps of it (r16, target 40 ps). Each partition's rx input and tx output registers lie within 3.3 ps and 3.9 ps of theirs (r16, as in r14, target 50 ps).
 
 Port budgets
 ------------
@@ -155,7 +155,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF
      - output 510 ps
      - The transmit register of ``u_tx_fifo`` inside partition n, with no logic after it.
 
-Note that the pin decode of the egress inputs is the path that r15 missed by 8.6 ps at SS, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard`` (``tsu:slack`` under Open items and limitations).
+Note that the pin decode of the egress inputs is the path that r16 misses by 21.8 ps at SS, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard`` (``tsu:slack`` under Open items and limitations).
 
 The resets are asynchronous inputs. The block bounds only its own wire from each reset pin to its synchronizer (1 ns), and they have no budget for your side. In ``func`` the test inputs are held at 0 and ``scan_out`` is constant, so they have no budget either. In ``shift`` every port has 2 ns of the 10 ns scan period (see Scan).
 
@@ -164,15 +164,77 @@ The switch must keep ``eg{n}_valid`` high in every cycle in which ``eg{n}_ready`
 Supply
 ------
 
-The top's supply pins are its M9 straps. They run north to south over the whole die, 1.6 um wide at a pitch of 16.0 um from an offset of 4.0 um, and each pitch holds one VDD and one VSS strap 1.6 um apart. Connect your grid to every strap. Below them an M8 mesh reaches the top's M5 straps, and via stacks from the M9 straps reach each partition's supply pins on its M6 straps.
+The top's supply pins are its M9 straps. They run north to south over the whole die, 1.6 um wide at a pitch of 16.0 um from an offset of 4.0 um, and each pitch holds one VDD and one VSS strap 1.6 um apart. Connect your grid to every strap. Via stacks from the M9 straps reach each partition's supply pins on its M6 straps, and the rest of the top's grid lies below, as built in r16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width and pitch
+     - direction
+     - reaches
+   * - M8
+     - 1.6 um at 16.2 um
+     - horizontal
+     - the M9 straps, and the M5 straps of the north band and of the macros through via stacks
+   * - M7
+     - 0.544 um, one of each net under each M9 strap of that net
+     - vertical
+     - the M6 straps of the strip south of the partitions, which has no M8 strap over it, and the M8 straps over the partitions
+   * - M6
+     - 0.288 um at 5.4 um
+     - horizontal
+     - the M5 straps
+   * - M5, north band and channels
+     - 0.216 um at 5.4 um
+     - vertical
+     - the M1 and M2 rails
+   * - M5, over the macros
+     - 0.312 um at 1.08 um
+     - vertical
+     - the macros' M4 supply pins
 
 The static drop limit is 3% of the supply per rail, counted from the M9 straps to the worst cell. The drops of the two levels add, so the 3% is shared out as 2.4% in the top (from the M9 straps to the top's cells and to the partitions' M6 pins) and 0.6% inside a partition. Each macro is taken at 3 mW.
 
 The 3% holds none of your grid's drop. Your grid must therefore hold the M9 straps at the nominal supply under the block's full current, so that no cell of the block sees more than 3% below nominal. If your grid drops anything on its way to the straps, the cells see that drop plus the block's 3%, and your drop has to be stated as a chip budget of its own on top of the block's.
 
-The block does not meet its share yet. Sign-off of r15 gave a VDD drop of 375% and a VSS drop of 3.81%, because the band's VDD reached the M8 mesh only through the macros' via stacks. The grid now puts the M8 straps at a pitch of 16.2 um, which joins VDD to the mesh. Drawn on r15's routed database, it gives 4.47% on VDD and 4.55% on VSS in the flow's static analysis, still over 2.4%, and the cells of the south channel are fed only along its M6 straps. No build with the new grid has been run. Inside the partition the latest recorded figure is 0.37% (r09). r14 passed the sign-off drop check against the partition's share of 1.0% that was in force then, and its record gives no figure.
+Both levels meet their shares. The sign-off drop check of r16, at TT, gives the figures below.
 
-The sign-off power check, on the testbench's workload, gives 161.45 mW for the top (r15) and 9.94 mW for one partition (r14). Both rest on the macros at 3 mW and are estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rail
+     - worst drop
+     - worst place
+     - share
+     - run
+   * - ``tsu``
+     - VDD
+     - 1.83%
+     - the east delay-buffer macro ``g_column[3].u_egress.u_ram.u_ram_high``
+     - 2.4%
+     - r16
+   * - ``tsu``
+     - VSS
+     - 1.09%
+     - clock buffers at (283, 137) um
+     - 2.4%
+     - r16
+   * - ``tsu``, strip south of the partitions
+     - either
+     - 0.08%
+     -
+     - 2.4%
+     - r16
+   * - ``tsu_port``
+     - either
+     - 0.39%
+     -
+     - 0.6%
+     - r16
+
+The sign-off of r16 puts the top's power at 161 mW (TT) and one partition's at 9.94 mW. Both rest on the macros at 3 mW, so these figures and the drops above are estimates.
 
 Resets and start-up
 -------------------
@@ -255,7 +317,31 @@ Port enable and the regional gates
      - the correction pipeline ``tsu_correct``
      - when a port region signals a record one cycle ahead, and while the pipeline is busy
 
-The time counter, the configuration, port 0's input stage, the ready pacers, the ``its{n}_valid`` qualifiers, the enable registers and the core reset synchronizer are never gated. Every gate is open while the core reset is low and, through ``test_mode``, in ``shift``. You control the gates only through PORT_ENABLE. In r15 the gate enables meet setup by at least 513.3 ps and hold by at least 350.1 ps.
+The time counter, the configuration, port 0's input stage, the ready pacers, the ``its{n}_valid`` qualifiers, the enable registers and the core reset synchronizer are never gated. Every gate is open while the core reset is low and, through ``test_mode``, in ``shift``. You control the gates only through PORT_ENABLE. The enables of all five gates meet setup and hold with the least slack below (r16, the project's clock report on the routed top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup slack
+     - hold slack
+     - run
+   * - ``func``, SS
+     - 499.9 ps
+     - 358.7 ps
+     - r16
+   * - ``func``, FF
+     - 690.8 ps
+     - 215.2 ps
+     - r16
+   * - ``shift``, SS
+     - 9,499.9 ps
+     - 358.7 ps
+     - r16
+   * - ``shift``, FF
+     - not recorded
+     - 215.2 ps
+     - r16
 
 When you clear bit n of PORT_ENABLE, the port stops taking new frames. ``eg{n}_ready`` falls in the next cycle if no frame is open, and otherwise after the beat that closes the open frame. Receive events stop, so a Start is neither stamped nor counted. Stamps already queued are delivered while the port drains its egress pipeline, TX FIFO, event FIFO and timestamp queue. After 32 quiet cycles gate n closes and bit n of STATUS clears. A disabled port saves the dynamic power of its core side. Its receive and transmit sides still run on ``rx_clk{n}`` and ``tx_clk``.
 
@@ -271,7 +357,7 @@ Your receive logic pairs ``its{n}_ts`` with received frames in order. A Start th
 Scan
 ----
 
-The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's own flops, all on ``core_clk``. Chains 42+10n to 51+10n pass through partition ``g_column[n].u_port``, where chain 42+10n+j enters the partition at its ``scan_in[j]``. In each partition, chains 0 to 6 hold ``core_clk`` flops, chain 7 ``rx_clk`` flops and chains 8 and 9 ``tx_clk`` flops. A chain holds flops of one clock domain only, so it needs no lockup latch, and no chain holds more than 400 flops. The chains of r15 hold 30,626 flops, and every chain passed the scan shift simulation (``make scan-shift``) on the routed top.
+The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's own flops, all on ``core_clk``. Chains 42+10n to 51+10n pass through partition ``g_column[n].u_port``, where chain 42+10n+j enters the partition at its ``scan_in[j]``. In each partition, chains 0 to 6 hold ``core_clk`` flops, chain 7 ``rx_clk`` flops and chains 8 and 9 ``tx_clk`` flops. A chain holds flops of one clock domain only, so it needs no lockup latch, and no chain holds more than 400 flops. The chains of r15 hold 30,610 flops, and every chain passed the scan shift simulation (``make scan-shift``) on that routed top. No record of r16 gives these figures yet.
 
 Synchronizer and reset synchronizer flops are not on the chains. The scan flops have only an inverted output, so a chain inverts once at every flop. Take each chain's length, order and polarity from the scan files of the hand-off set (see Hand-off views). A load of 400 flops takes 4 us at 100 MHz.
 
@@ -302,7 +388,7 @@ Synchronizer and reset synchronizer flops are not on the chains. The scan flops 
 
 In ``shift``, ``test_mode`` selects ``scan_clk`` at every clock mux (the root mux in the top, and the ``rx_clk`` and ``tx_clk`` muxes in each partition), opens every regional gate and holds every reset synchronizer's output inactive. The muxes are plain AND-OR gates with no glitch protection, so change ``test_mode`` only while the clocks are stopped. In ``func``, ``scan_out`` reads 0, because every chain output is ANDed with ``test_mode``.
 
-The shift constraints (``constraints/tsu_shift.sdc`` and ``constraints/tsu_port_shift.sdc``) time ``scan_clk`` at 10 ns with 30 ps of setup and 8 ps of hold uncertainty. Every data input and output, the scan pins included, has 2 ns of the period outside the block, counted from the mean arrival of ``scan_clk`` at the registers, with the same driver and load as in ``func``. ``test_mode`` and ``scan_en`` are held at 1, and ``core_clk``, ``rx_clk0-3`` and ``tx_clk`` at 0. In r15 shift meets setup by 1,016.3 ps at SS and hold by 0.3 ps at FF.
+The shift constraints (``constraints/tsu_shift.sdc`` and ``constraints/tsu_port_shift.sdc``) time ``scan_clk`` at 10 ns with 30 ps of setup and 8 ps of hold uncertainty. Every data input and output, the scan pins included, has 2 ns of the period outside the block, counted from the mean arrival of ``scan_clk`` at the registers, with the same driver and load as in ``func``. ``test_mode`` and ``scan_en`` are held at 1, and ``core_clk``, ``rx_clk0-3`` and ``tx_clk`` at 0. In r15 shift meets setup by 1,016.3 ps at SS and hold by 0.3 ps at FF. No record of r16 gives these figures yet.
 
 Only ``shift`` is a timed test mode. A capture cycle on ``scan_clk`` (``test_mode`` high, ``scan_en`` low) is not constrained, and paths between the functional clock domains are not checked for hold in it.
 
@@ -337,6 +423,8 @@ Hand-off views
 
 The Liberty views are written without a driving cell on the inputs, so your timing applies its own drivers.
 
+The timing model check (``make model-check``) compares the top's Liberty views with flat timing of the routed top. On r15's databases the input arcs agree to 0.0 ps, but the clock-to-output arcs at SS are early, by up to 58.6 ps on the functional outputs (``its0_ts[33]``) and 74.8 ps on ``scan_out``. Each output's port buffer (BUFx2) drives up to 34 fF of wire to its pin, and the view leaves that wire out. When you time against the Liberty views, add that margin to the outputs' clock-to-output, until the port buffers are placed at the pins. The check has not been run on r16.
+
 Estimates
 ~~~~~~~~~
 
@@ -345,7 +433,7 @@ The delay-buffer macro ``fakeregfile_128x64`` of the ASAP7 platform comes with a
 Open items and limitations
 --------------------------
 
-Each row of ``signoff/pending`` is a check that the latest run missed.
+Each row of ``signoff/pending`` is a check that missed in the latest run of that check.
 
 .. list-table::
    :header-rows: 1
@@ -354,34 +442,28 @@ Each row of ``signoff/pending`` is a check that the latest run missed.
      - figure
      - run
    * - ``tsu:slack``
-     - Setup misses by 8.6 ps in ``func`` at SS on 11 of 35,868 endpoints, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard``. Hold passes at every corner of both modes. The ECO stage that would repair the miss failed to route on the top (607 router violations).
-     - r15
+     - Setup misses by 21.8 ps in ``func`` at SS on 3 of 35,836 endpoints, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard``, after the ECO stage. Hold repair put 135 ps of delay (BUFx2 and HB4xp67) on the pin's net ahead of the port buffer, for the input register's hold, and the frame tracking waits for it too. The flow now keeps hold repair off those nets (``TSU_SHARED_INPUTS``), and no build has run with it. Hold passes at every corner of both modes.
+     - r16
    * - ``flat_timing``
-     - Flat timing across the hierarchy misses setup by 8.8 ps in ``func`` at SS on 12 endpoints into ``g_column[0].u_egress.discard``. Hold passes in both modes at SS and FF (worst +0.2 ps, ``func`` at FF).
-     - r15
+     - Flat timing across the hierarchy misses setup by 20.2 ps in ``func`` at SS on 3 endpoints into ``g_column[0].u_egress.discard``, the same miss as ``tsu:slack``.
+     - r16
    * - ``tsu:electrical``
-     - Two nets break the 0.32 ns slew limit at SS in both modes (``_099598_/Y`` 0.3443 ns, ``_117626_/Y`` 0.3248 ns), for want of the same ECO.
-     - r15
-   * - ``tsu:ir``
-     - VDD drops 375% and VSS 3.81% against the top's share of 2.4%. The changed grid gives 4.47% and 4.55% on r15's routed database (see Supply).
-     - r15
-   * - ``tsu:macros``
-     - The top was built against the abstract of the placed partition, whose obstructions differ from the routed partition's LEF in 10 places (x = 0.768 to 73.176 um instead of 0.757 to 73.283 um, none on SLVTN and SLVTP). The pins agree, and a top built by ``make`` takes the routed views.
-     - r15
-   * - ``tsu:size``
-     - 85,030 cells in the routed top, buffers and ties aside, against a bar of 54,000. The four egress units, their FCS updates and ``tsu_cfg`` hold most of them.
+     - Two pins break the 320 ps slew limit at SS in both modes. ``port_buffer_scan_in_4_/A`` (0.3335 ns) is the wire from the ``scan_in`` pin to its port buffer, and ``hold19996/Y`` (0.3311 ns) is a delay cell that hold repair added after the last slew repair. The flow now repairs slew again after hold repair, and no build has run with it. Port buffers are not yet placed at their pins.
+     - r16
+   * - ``model_check``
+     - The Liberty views give the outputs' clock-to-output up to 58.6 ps early at SS, and 74.8 ps on ``scan_out`` (see Hand-off views).
      - r15
    * - ``corridor``
-     - The top's global route after the tree crosses the centre columns at 74.9% of the horizontal tracks at the worst cut (x = 96.1 um), against about 70% in the plan, with no overflow.
-     - r15
+     - With the flow's layer adjustments, the top's global route after the tree uses 77.8% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r15 gave 74.9%.
+     - r16
 
 The block has these further limitations.
 
-* The top is not signed off, and r15's database still has the old grid, under which the band's VDD is not joined to the M8 mesh. A top built with the new grid has not been run.
-* Hold at FF is met by 0.3 ps in the top (r15) and by 7.0 ps in the partition (r14).
+* The top is not signed off. The fixes for its setup and slew misses are in the flow, and no top has been built with them.
+* Hold passes at every corner of both modes in the top (r16), and the margin at FF was 0.3 ps in r15. The partition meets hold by 7.0 ps at FF and 25.5 ps at SS (r16).
 * The macros' figures are estimates, and their layout is not in the block's GDS (see Estimates).
 * Registers can be read only through replies sent on port 0's link, and not while port 0 is disabled.
 * The testbench holds one instance, so the agreement of sixteen counters rests on the ``tod_sync`` rule and is not simulated. The recovery from a core reset of one instance has not been simulated either.
 * Steps and sets must be at least one second apart, and a set makes the frames in flight leave unchanged.
 * The scan capture cycle is not timed.
-* No run record gives the FF insertion of ``rx_clk{n}`` and ``tx_clk``, or the insertion of ``scan_clk``.
+* No run has reported the insertion of ``scan_clk``.
