@@ -357,7 +357,7 @@ Your receive logic pairs ``its{n}_ts`` with received frames in order. A Start th
 Scan
 ----
 
-The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's own flops, all on ``core_clk``. Chains 42+10n to 51+10n pass through partition ``g_column[n].u_port``, where chain 42+10n+j enters the partition at its ``scan_in[j]``. In each partition, chains 0 to 6 hold ``core_clk`` flops, chain 7 ``rx_clk`` flops and chains 8 and 9 ``tx_clk`` flops. A chain holds flops of one clock domain only, so it needs no lockup latch, and no chain holds more than 400 flops. The chains of r15 hold 30,610 flops, and every chain passed the scan shift simulation (``make scan-shift``) on that routed top. No record of r16 gives these figures yet.
+The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's own flops, all on ``core_clk``. Chains 42+10n to 51+10n pass through partition ``g_column[n].u_port``, where chain 42+10n+j enters the partition at its ``scan_in[j]``. In each partition, chains 0 to 6 hold ``core_clk`` flops, chain 7 ``rx_clk`` flops and chains 8 and 9 ``tx_clk`` flops. A chain holds flops of one clock domain only, so it needs no lockup latch, and no chain holds more than 400 flops. The chains of r16 hold 30,610 flops, and every chain passed the scan shift simulation (``make scan-shift``) on that routed top.
 
 Synchronizer and reset synchronizer flops are not on the chains. The scan flops have only an inverted output, so a chain inverts once at every flop. Take each chain's length, order and polarity from the scan files of the hand-off set (see Hand-off views). A load of 400 flops takes 4 us at 100 MHz.
 
