@@ -173,6 +173,27 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - 0 router violations; sign-off drc and LVS pass
      - 101,479 instances, 85,030 cells by sign-off's count
 
+   * - r16
+     - tsu_port
+     - rebuilt by make, whole sign-off: SIGNOFF PASS (27 passed)
+     - 470b0a3, 084e978
+     - +43.4 (func SS)
+     - 0
+     - +7.0 (FF)
+     - none
+     - 0 router violations; drop 0.39%
+     - 2,636.3 um2, 63.93% routed; die 4,437.6 um2
+   * - r16
+     - tsu
+     - rebuilt by make with its ECO stage, whole sign-off: slack and electrical open
+     - 470b0a3, 084e978
+     - -21.8 (func SS, 3 endpoints)
+     - -50.7
+     - met at every corner of both modes
+     - none
+     - 0 router violations; sign-off drc and LVS pass; drop 1.83% VDD, 1.09% VSS
+     - die 48,693 um2
+
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst`` and ``r15-top-rebuild.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst`` and ``r16-closure.rst``. Layout pictures are in ``images/``.
