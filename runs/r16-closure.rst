@@ -158,7 +158,7 @@ top global route and repair    32 min        no overflow; setup +0.07 ps, hold +
 top detailed route             53 min        0 violations
 top fill, final report, GDS    8 min
 top ECO stage                  64 min        setup -24.8 to -22.7 ps, hold -0.2 to +9.9 ps (FF)
-top sign-off (``-j 14``)       over 100 min
+top sign-off (``-j 14``)       111 min
 =============================  ============  ============================================================
 
 The ECO stage was the only step that did not gain what it was for. Its setup repair reached +0.6 ps on the routed parasitics by 12 Vt swaps and one resize, but its hold repair then added 137 delay cells, 7 of them for endpoints that the Vt swaps had pushed under zero, and the route of the touched nets gave back the setup. ``make signoff`` was not run end to end. From these times it would take about 4.8 hours: 36 minutes for the partition, 2 hours 30 for the top up to its ECO stage (the partition's sign-off beside it), about an hour for the ECO stage when it has to repair, and the top's sign-off. The binding stage is the top's sign-off.
@@ -204,8 +204,17 @@ The top's whole run (``signoff run signoff/tsu.toml -j 14 --record``, started at
     FAIL  ir           2 of 3 items passed, 1856 s
     PASS  drc          3 of 3 items passed, 3187 s
     PASS  rtl          7 of 7 items passed, 4248 s
+    PASS  exceptions   3 of 3 items passed, 6366 s
+    PASS  clocks       10 of 10 items passed, 6369 s
+    PASS  constrained  19 of 19 items passed, 6380 s
+    PASS  sdc          26 of 26 items passed, 6382 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tsu (not signed off): 24 passed; failed: size, macros, ir; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-    (the timing audits at SS, which decide clocks, sdc, constrained and exceptions, were still running when this was written)
+The run took 111 minutes, 106 of them in the timing audits at SS. Setup: func -21.8 / +131.5 / +204.7 ps (SS / TT / FF), shift +990.2 / +993.6 / +995.1 ps. Hold: func and shift +14.2 / +13.8 / +9.9 ps. The top holds 84,744 logic cells of its own against a bar of 172,000, draws 161.4 mW, and its die is 48,693 um2 against at most 50,110. Coverage 99.32% of lines and 98.59% of branches; mutants 26 of 30, 17 of 20 in control logic. With the pending list as it now stands, the three FAIL lines are rows that no longer exist, so the same results read SIGNOFF OPEN on slack and electrical; that rests on the reading above and on the ``--only`` run below, and the whole run was not repeated.
 
 ``signoff run --only size,macros,electrical,slack`` with the updated pending list (its own ``--out``) read ``size`` and ``macros`` as PASS and ``electrical`` and ``slack`` as OPEN.
 

@@ -1,18 +1,18 @@
 name,figure,value
 tsu,bench_port_bits_per_cycle,100
-tsu,cell_area_um2,14847
+tsu,cell_area_um2,14905.1
 tsu,core_area_um2,47686.2
 tsu,die_area_um2,48692.6
 tsu,excepted_endpoints,40
 tsu,exceptions,11
-tsu,hold_slack_ns,0.00025
+tsu,hold_slack_ns,0.009875
 tsu,max_delays_ns,1
 tsu,period_ns,1
-tsu,power_mw,161.45
-tsu,setup_slack_ns,-0.008608
-tsu,synth_cells,91393
-tsu,timed_endpoints,73839
-tsu,wire_length_um,647659
+tsu,power_mw,161.406
+tsu,setup_slack_ns,-0.021766
+tsu,synth_cells,91116
+tsu,timed_endpoints,73775
+tsu,wire_length_um,649804
 tsu_port,bench_port_bits_per_cycle,100
 tsu_port,cell_area_um2,2636.33
 tsu_port,core_area_um2,4152.88

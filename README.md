@@ -4,7 +4,7 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 ![tsu routed](runs/images/tsu_routed_r16.png)
 
-The design is not signed off as a whole. Both levels were built again by `make` alone in r16 (runs/r16-closure.rst). The partition `tsu_port` reads SIGNOFF PASS with 27 checks passed. The top `tsu` routes clean and passes LVS, routing, the supply drop (VDD 1.83%, VSS 1.09% against 2.4%), the macro views and its size bar, but misses setup by 21.8 ps at func SS on three endpoints of one egress input path, and two pins break the slew limit by up to 13.5 ps. `signoff/pending` lists both with their cause, and the fixes for both are in the flow but not yet built. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (one so far, 470b0a3).
+The design is not signed off as a whole. Both levels were built again by `make` alone in r16 (runs/r16-closure.rst). The partition `tsu_port` reads SIGNOFF PASS with 27 checks passed. The top `tsu` read SIGNOFF FAIL with 24 checks passed, failing only on three pending rows that this run made obsolete and are now removed, and open on slack and electrical. It routes clean and passes LVS, routing, the supply drop (VDD 1.83%, VSS 1.09% against 2.4%), the macro views and its size bar, but misses setup by 21.8 ps at func SS on three endpoints of one egress input path, and two pins break the slew limit by up to 13.5 ps. `signoff/pending` lists both with their cause, and the fixes for both are in the flow but not yet built. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (one so far, 470b0a3).
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Figures are from r16 unless the row names another run.
 |---|---|---|---|
 | core_clk at 1.0 GHz, setup at SS | 0 at sign-off | tsu_port +43.4 ps; tsu -21.8 ps (3 endpoints, eg0_data[9] into the egress frame tracking), flat -20.2 ps | r16 |
 | rx_clk and tx_clk at 781.25 MHz | as above | met at both levels | r16 |
-| setup at TT and FF, shift | met | tsu_port +231.8 / +263.8 ps func, +992.1 ps shift at SS; tsu: see runs/r16-closure.rst | r16 |
-| hold at SS and FF, 8 ps uncertainty | 0 | tsu_port +25.5 ps SS, +7.0 ps FF (both modes); tsu +14.2 ps SS, +9.9 ps FF in the flow after the ECO stage, met in sign-off at every corner of both modes | r16 |
+| setup at TT and FF, shift | met | tsu_port +231.8 / +263.8 ps func, +992.1 ps shift at SS; tsu func +131.5 / +204.7 ps, shift +990.2 ps at SS | r16 |
+| hold at SS and FF, 8 ps uncertainty | 0 | tsu_port +25.5 ps SS, +7.0 ps FF (both modes); tsu +14.2 ps SS, +9.9 ps FF (both modes) | r16 |
 | core_clk insertion delay | at most 595 ps | tsu_port 144.7 ps SS, 93.0 ps FF; tsu 396.4 ps SS, 240.9 ps FF | r16 |
 | core_clk skew | 80 ps in the top, 100 ps across the boundary | tsu_port 10.9 ps; tsu 62.9 ps in the top and across the boundary at SS, 43.9 ps at FF | r16 |
 | rx_clk and tx_clk | 350 and 80 ps; 595 and 100 ps | tsu_port rx 139.6 and 6.6 ps, tx 148.0 and 9.2 ps; tsu rx 159.1 and 17.5 ps, tx 214.1 and 21.4 ps (SS) | r16 |
@@ -27,11 +27,11 @@ Figures are from r16 unless the row names another run.
 | SLVT share | at most 32% | tsu_port 0.25%, tsu 0.42% by count | r16 |
 | static IR drop | 0.6% partition, 2.4% top, per rail | tsu_port 0.39%; tsu VDD 1.83%, VSS 1.09% (r15: 375% and 3.81%) | r16 |
 | centre corridor, top global route | about 70% of the horizontal tracks | 77.8% at x = 96.1 um, no overflow (open) | r16 |
-| size | at most 31,000 cells per partition, 172,000 of the top's own | 15,498 and under its bar (sign-off size check passes) | r16 |
+| size | at most 31,000 cells per partition, 172,000 of the top's own | 15,498 and 84,744 logic cells | r16 |
 | throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100 | r16 |
 | coverage | 90% of lines and branches | tsu_port 99.43% and 98.48%; tsu passed | r16 |
-| mutants | 26 of 30, 14 of 20 in control logic | tsu_port 27 of 30 and 15 of 20; tsu passed | r16 |
-| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF PASS; tsu not signed off: slack (-21.8 ps) and electrical (two slew pins) open, everything else that reported passed | r16 |
+| mutants | 26 of 30, 14 of 20 in control logic | tsu_port 27 of 30 and 15 of 20; tsu 26 of 30 and 17 of 20 | r16 |
+| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF PASS; tsu SIGNOFF FAIL, 24 passed, failing only on three pending rows that are now removed and open on slack and electrical, so it reads OPEN with the current list | r16 |
 
 ## Using the repository
 
