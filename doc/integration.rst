@@ -442,7 +442,7 @@ Each row of ``signoff/pending`` is a check that missed in the latest run of that
      - figure
      - run
    * - ``tsu:slack``
-     - Setup misses by 21.8 ps in ``func`` at SS on 3 of 35,836 endpoints, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard``, after the ECO stage. Hold repair put 135 ps of delay (BUFx2 and HB4xp67) on the pin's net ahead of the port buffer, for the input register's hold, and the frame tracking waits for it too. The flow now keeps hold repair off those nets (``TSU_SHARED_INPUTS``), and no build has run with it. Hold passes at every corner of both modes.
+     - Setup misses by 21.8 ps in ``func`` at SS on 3 of 35,836 endpoints, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard``, after the ECO stage. Hold repair put 135 ps of delay (BUFx2 and HB4xp67) on the pin's net ahead of the port buffer, for the input register's hold, and the frame tracking waits for it too. The flow now keeps hold repair off every input pin's net and its port buffer's small fanouts, and no build has run with it. Hold passes at every corner of both modes.
      - r16
    * - ``flat_timing``
      - Flat timing across the hierarchy misses setup by 20.2 ps in ``func`` at SS on 3 endpoints into ``g_column[0].u_egress.discard``, the same miss as ``tsu:slack``.

@@ -50,7 +50,7 @@ The decode now has seven logic cells (r15: ten), but the egress path still misse
     NOR2, OAI21                            1308.7
     discard/D (capture clock 344.3 ps)     1285.2 required, slack -23.5 ps
 
-The input register needs that delay: it is clocked about 50 ps after the reference register at FF, and hold wants 8 ps of uncertainty and 10 ps of margin on top. The delay belongs on the register's own branch. The fix, which keeps hold repair off the shared pins' nets and the port buffers' outputs (``TSU_SHARED_INPUTS`` in ``flow/tsu/cts.mk``), is written but not yet built.
+The input register needs that delay: it is clocked about 50 ps after the reference register at FF, and hold wants 8 ps of uncertainty and 10 ps of margin on top. The delay belongs on the register's own branch. The fix keeps hold repair off every input pin's net, and off its port buffer's output where that splits to two to four loads (``flow/tsu/cts_post.tcl``), so the delay goes on the register's branch. It is written but not yet built.
 
 Slew
 ----
@@ -246,7 +246,7 @@ The centre corridor reads 77.8% of three quarters of the horizontal tracks at x 
 What is open
 ------------
 
-- Setup at the top: -21.8 ps at func SS on three endpoints of the egress frame tracking. The hold delay on the egress pins' nets is the cause, and the fix (hold repair kept off those nets) is committed at 22de3d5 and not yet built. A trial on this build's database before its tree repair marked the 580 nets and ran two passes of hold repair: ``eg0_data[9]``'s net still held only its port buffer, 445 hold buffers went elsewhere, and two passes did not reach the 10 ps margin. A whole build with it has not been run.
+- Setup at the top: -21.8 ps at func SS on three endpoints of the egress frame tracking. The hold delay on the egress pins' nets is the cause, and the fix (hold repair kept off the input pins' nets and the port buffers' small fanouts) is committed and not yet built. A first form that named the egress pins (22de3d5) was tried on this build's database before its tree repair: it marked 580 nets, and after two passes of hold repair ``eg0_data[9]``'s net still held only its port buffer, 445 hold buffers went elsewhere, and the 10 ps margin was not yet reached. The committed form applies to every input and was only seen to mark its nets (2,235 on the same database). A whole build with it has not been run.
 - Slew at the top: two pins up to 13.5 ps over 320 ps. The repair of slew after hold repair is committed at 22de3d5 and not yet built. The scan_in port buffer's input, which is driven over a long wire from its pin, needs the port buffers placed at their pins, which no script does yet.
 - The timing model check found the top's clock-to-output up to 58.6 ps early (r15's databases), for the same reason: port buffers far from their pins. It has not been run on r16.
 - The centre corridor, 77.8% against about 70%.

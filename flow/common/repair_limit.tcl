@@ -36,12 +36,10 @@ if {[info commands ::repair_timing_unbounded] eq ""} {
 
     # Repair slew again after hold repair
     # Hold repair adds delay cells, whose outputs are slow, and checks no
-    # slew. With TSU_REPAIR_DESIGN_AFTER_HOLD set, repair_design runs again
-    # after it (r16: a hold buffer's output at 331 ps against 320 ps).
+    # slew, so repair_design runs again after it (r16: a hold buffer's output
+    # at 331 ps against 320 ps).
     proc ::tsu_repair_slew_after_hold {} {
-        if {[info exists ::env(TSU_REPAIR_DESIGN_AFTER_HOLD)] && $::env(TSU_REPAIR_DESIGN_AFTER_HOLD)} {
-            repair_design_helper
-        }
+        repair_design_helper
     }
     proc ::tsu_repair_hold {args} {
         if {![info exists ::env(TSU_HOLD_ROUND_PASSES)]} {

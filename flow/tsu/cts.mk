@@ -20,7 +20,3 @@ export TSU_SDC_FILE = $(SDC_FILE)
 # repair once stalled on endpoints that setup keeps it from mending.
 export TSU_REPAIR_ITERATIONS = 4000
 export TSU_HOLD_ROUND_PASSES = 5
-export TSU_REPAIR_DESIGN_AFTER_HOLD = 1
-
-# Egress pins whose nets feed both an input register and the frame tracking
-export TSU_SHARED_INPUTS = eg*_data* eg*_ctrl* eg*_valid

@@ -377,25 +377,37 @@ foreach inst [$block getInsts] {
 }
 report_region "tx_clk partitions" $values
 
-# Keep hold buffers off the pins that the decode shares
-# An input register needs hold delay on its own branch, but repair put it on
-# the pin's net ahead of the port buffer, where the decode into the frame
-# tracking (ready, discard) waits for it too (r16: 135 ps on eg0_data[9]).
-# The pins' nets and the port buffers' outputs are kept as they are, so the
-# delay goes behind the fanout.
+# Keep hold delay behind the fanout of each input
+# Hold repair puts delay where the violating register's path begins, which
+# for an input is the pin's net ahead of its port buffer, so every other
+# load of the pin waits for it too (r16: 135 ps on eg0_data[9], which the
+# frame tracking's setup path shares with the input register). Each input
+# pin's net is kept as it is, and so is its port buffer's output where that
+# splits to two to four loads, so the delay goes on the branch of the register
+# that needs it. Wider fanouts (resets, scan_en, valid) stay free, because
+# repair_design must be able to buffer them in every later stage.
 set kept 0
-foreach port [get_ports $::env(TSU_SHARED_INPUTS)] {
+foreach port [all_inputs -no_clocks] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
     set_dont_touch [get_nets [$net getName]]
     incr kept
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set loads [expr {$output eq "NULL" ? 0 : [llength [$output getITerms]] - 1}]
+        if {$loads >= 2 && $loads <= 4} {
+            set_dont_touch [get_nets [$output getName]]
+            incr kept
         }
     }
 }
-puts "cts_post: hold repair kept off $kept shared input nets and their port buffers' outputs"
+puts "cts_post: hold repair kept off $kept input pin nets and port buffer outputs"
 
 # Repair timing on the built tree
 source [file join $here .. common cts_post.tcl]
