@@ -77,9 +77,69 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# Place every port buffer at its pin
+# The placer leaves a port buffer anywhere on the line between its pin and its
+# logic, so the pin's own net ran up to 176 um (r16: scan_out[41]). Sign-off
+# drives such an input wire from the constraints' driving cell alone (r16:
+# port_buffer_scan_in_4_/A at 334 ps against 320 ps), and the Liberty view of
+# the level leaves an output's wire out of its clock-to-output (the model
+# check read up to 58.6 ps early at SS). At its pin, a port buffer has the
+# long wire behind it, where repair_design buffers it below. Clock ports keep
+# their buffers, which lead the tree.
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set buffer ""
+    if {[$bterm getIoType] eq "INPUT"} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]} {
+            set buffer [[lindex $iterms 0] getInst]
+        }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] && [is_buffer [lindex $iterms 0]]} {
+            set buffer [[lindex $iterms 0] getInst]
+        }
+    }
+    if {$buffer eq "" || [$buffer isFixed]} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+}
+puts "cts_post: placed $moved port buffers at their pins"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Buffer the wires that now run from the port buffers to their logic
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
+# A level's own step ahead of timing repair, with the port buffers in place
+if {[info procs ::tsu_before_repair] ne ""} {
+    ::tsu_before_repair
+}
 
 # Keep the tree before repair, for diagnosis
 write_db $::env(RESULTS_DIR)/4_1_cts_pre_repair.odb

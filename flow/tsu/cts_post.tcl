@@ -385,29 +385,49 @@ report_region "tx_clk partitions" $values
 # pin's net is kept as it is, and so is its port buffer's output where that
 # splits to two to four loads, so the delay goes on the branch of the register
 # that needs it. Wider fanouts (resets, scan_en, valid) stay free, because
-# repair_design must be able to buffer them in every later stage.
-set kept 0
-foreach port [all_inputs -no_clocks] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set_dont_touch [get_nets [$net getName]]
-    incr kept
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+# repair_design must be able to buffer them in every later stage. A chain of
+# single buffers from the pin to the split is kept too.
+# The common step calls this once the port buffers stand at their pins and
+# the wires behind them are buffered.
+proc ::tsu_before_repair {} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach port [all_inputs -no_clocks] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        if {$net eq "NULL"} {
             continue
         }
-        set output [[$inst findITerm Y] getNet]
-        set loads [expr {$output eq "NULL" ? 0 : [llength [$output getITerms]] - 1}]
-        if {$loads >= 2 && $loads <= 4} {
-            set_dont_touch [get_nets [$output getName]]
-            incr kept
+        set_dont_touch [get_nets [$net getName]]
+        incr kept
+        # Walk the chain of single buffers from the pin to the net where it
+        # splits, since repair_design may have buffered the wire behind the
+        # port buffer
+        set pin_net $net
+        while {$net ne "NULL"} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                if {$net ne $pin_net} {
+                    set_dont_touch [get_nets [$net getName]]
+                    incr kept
+                }
+                set net [[[lindex $loads 0] getInst] findITerm Y]
+                set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
+                continue
+            }
+            if {$net ne $pin_net && [llength $loads] >= 2 && [llength $loads] <= 4} {
+                set_dont_touch [get_nets [$net getName]]
+                incr kept
+            }
+            break
         }
     }
+    puts "cts_post: hold repair kept off $kept input pin nets and port buffer outputs"
 }
-puts "cts_post: hold repair kept off $kept input pin nets and port buffer outputs"
 
 # Repair timing on the built tree
 source [file join $here .. common cts_post.tcl]
