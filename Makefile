@@ -20,7 +20,9 @@ NUM_CORES := $(PLACE_CORES)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK)
+# ORFS runs its stages one at a time: under `make -j` its goals (clean_synth
+# and synth, do-floorplan and do-place) would otherwise run side by side.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK)
 PORT_FLOW = $(ORFS) NUM_CORES=$(PLACE_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
 PORT_ROUTE_FLOW = $(ORFS) NUM_CORES=$(ROUTE_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/tsu/config.mk

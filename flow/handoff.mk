@@ -17,7 +17,7 @@ HANDOFF_CORES := 4
 # Sessions of the hand-off
 # They run as their own flow variant, so their logs and the partition views
 # that the top reads stay apart from the build's.
-HANDOFF_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(abspath $(HANDOFF_WORK)) FLOW_VARIANT=handoff \
+HANDOFF_FLOW = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(abspath $(HANDOFF_WORK)) FLOW_VARIANT=handoff \
 	NUM_CORES=$(HANDOFF_CORES)
 HANDOFF_PORT_FLOW = $(HANDOFF_FLOW) DESIGN_CONFIG=$(ROOT)/flow/tsu_port/config.mk
 HANDOFF_TOP_FLOW = $(HANDOFF_FLOW) DESIGN_CONFIG=$(ROOT)/flow/tsu/config.mk
