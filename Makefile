@@ -456,7 +456,10 @@ slvt-share-fails:
 PORT_SIGNOFF_CORES := 6
 TOP_SIGNOFF_CORES := 12
 SIGNOFF_LOGS := build/logs
-SIGNOFF_FLAGS = --record $(if $(filter 1,$(RELEASE)),--release)
+# A release run compares its figures with runs/signoff.csv, which an earlier
+# whole run of the same design wrote with --record: sign-off takes no
+# --record with --release.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release,--record)
 
 .PHONY: signoff signoff-tsu_port signoff-tsu
 
