@@ -146,7 +146,30 @@ set nets_before [net_state $block]
 # after adding 203 cells in the crowded north band.
 log_cmd global_route -start_incremental -allow_congestion
 repair_design_helper
-repair_timing_helper -setup
+
+# Release the nets that the tree step kept from hold repair during setup repair
+# r17's top stopped in setup repair on one of them (ODB-0373, "Attempt to
+# connect iterm to dont_touch net"), ten iterations in. They are kept again
+# for hold repair, so that hold delay still goes behind each input's split.
+# Setup repair removes no buffer here, so every port buffer stays.
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets [$net getName]
+        $net setDoNotTouch 0
+    }
+}
+puts "eco: released [llength $kept_nets] kept nets for setup repair"
+repair_timing_helper -setup -skip_buffer_removal
+set kept_again 0
+foreach name $kept_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+        incr kept_again
+    }
+}
+puts "eco: kept $kept_again of them again for hold repair"
 repair_timing_helper -hold
 
 # Legalize the new and resized cells only
