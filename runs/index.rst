@@ -193,7 +193,27 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0 router violations; sign-off drc and LVS pass; drop 1.83% VDD, 1.09% VSS
      - die 48,693 um2
+   * - r17
+     - tsu_port
+     - built by ``make signoff`` from a fresh checkout, whole sign-off: SIGNOFF PASS (27 passed)
+     - 470b0a3, c9ac0b4
+     - +40.8 (func SS)
+     - 0
+     - +6.7 (FF)
+     - none
+     - 0 router violations; drop 0.39%
+     - 2,634.0 um2, 63.88% routed; die 4,437.6 um2
+   * - r17
+     - tsu
+     - built by ``make signoff`` with its ECO stage; whole sign-off started, verdict not yet recorded
+     - 470b0a3, c9ac0b4
+     - -14.7 routed, +3.7 after the ECO stage (the stage's own analysis, func SS)
+     - 0 after the ECO stage
+     - +7.2 (FF, the stage's own analysis)
+     - none
+     - 0 router violations; two pins over the slew limit after the ECO stage
+     - not yet measured by sign-off
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst`` and ``r16-closure.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst`` and ``r17-record.rst``. Layout pictures are in ``images/``.

@@ -14,16 +14,16 @@ tsu,synth_cells,91116
 tsu,timed_endpoints,73775
 tsu,wire_length_um,649804
 tsu_port,bench_port_bits_per_cycle,100
-tsu_port,cell_area_um2,2636.33
+tsu_port,cell_area_um2,2633.98
 tsu_port,core_area_um2,4152.88
 tsu_port,die_area_um2,4437.6
 tsu_port,excepted_endpoints,374
 tsu_port,exceptions,11
-tsu_port,hold_slack_ns,0.006974
+tsu_port,hold_slack_ns,0.006655
 tsu_port,max_delays_ns,1.9
 tsu_port,period_ns,1
-tsu_port,power_mw,9.93965
-tsu_port,setup_slack_ns,0.043388
+tsu_port,power_mw,9.94735
+tsu_port,setup_slack_ns,0.040849
 tsu_port,synth_cells,15498
 tsu_port,timed_endpoints,14482
-tsu_port,wire_length_um,71257.7
+tsu_port,wire_length_um,72273.2

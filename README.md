@@ -4,7 +4,7 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 ![tsu routed](runs/images/tsu_routed_r16.png)
 
-The design is not signed off as a whole. Both levels were built again by `make` alone in r16 (runs/r16-closure.rst). The partition `tsu_port` reads SIGNOFF PASS with 27 checks passed. The top `tsu` read SIGNOFF FAIL with 24 checks passed, failing only on three pending rows that this run made obsolete and are now removed, and open on slack and electrical. It routes clean and passes LVS, routing, the supply drop (VDD 1.83%, VSS 1.09% against 2.4%), the macro views and its size bar, but misses setup by 21.8 ps at func SS on three endpoints of one egress input path, and two pins break the slew limit by up to 13.5 ps. `signoff/pending` lists both with their cause, and the fixes for both are in the flow but not yet built. Also open: the centre corridor (77.8% against about 70%), and the timing-model check of the hand-off views, which finds the top's clock-to-output up to 58.6 ps early (run on r15's databases). Release 1.0 has not been made. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (one so far, 470b0a3).
+The design is not signed off as a whole. r17 (runs/r17-record.rst) built both levels with `make signoff` from a fresh checkout on an empty build folder. The partition `tsu_port` reads SIGNOFF PASS with 27 checks passed, as in r16. The top `tsu` routed clean; its main flow left setup at -14.7 ps at func SS on 25 input data registers, and its ECO stage repaired that to +3.7 ps at SS with hold +7.2 ps at FF, by the stage's own analysis, but left two pins over the 320 ps slew limit (324.8 and 320.9 ps, on the wire to an output's port buffer), which the stage does not judge again after routing. The top's whole sign-off of r17 had not ended when this page was written, so the top's figures below are still r16's, whose sign-off failed on setup (-21.8 ps) and slew. Also open: the centre corridor (77.5% against about 70%), and the timing-model check of the hand-off views, last run on r15's databases. Release 1.0 has not been made. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (one so far, 470b0a3).
 
 ## Targets and results
 
