@@ -135,103 +135,6 @@ proc net_state {block} {
     return $state
 }
 
-# Remove the fill and record the design
-log_cmd remove_fillers
-set cells_before [cell_state $block]
-set nets_before [net_state $block]
-
-# Repair on the routed parasitics
-# Incremental global routing allows overflow here, as the detailed router
-# resolves it. Without it, r15's ECO stopped in global_route -end_incremental
-# after adding 203 cells in the crowded north band.
-log_cmd global_route -start_incremental -allow_congestion
-repair_design_helper
-
-# Release the nets that the tree step kept from hold repair during setup repair
-# r17's top stopped in setup repair on one of them (ODB-0373, "Attempt to
-# connect iterm to dont_touch net"), ten iterations in. They are kept again
-# for hold repair, so that hold delay still goes behind each input's split.
-# Setup repair removes no buffer here, so every port buffer stays.
-set kept_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        lappend kept_nets [$net getName]
-        $net setDoNotTouch 0
-    }
-}
-puts "eco: released [llength $kept_nets] kept nets for setup repair"
-repair_timing_helper -setup -skip_buffer_removal
-set kept_again 0
-foreach name $kept_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        $net setDoNotTouch 1
-        incr kept_again
-    }
-}
-puts "eco: kept $kept_again of them again for hold repair"
-repair_timing_helper -hold
-
-# Legalize the new and resized cells only
-# Every other placed cell is locked around the placer and released after it,
-# so the routing of untouched nets stays valid.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-log_cmd detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Count the cells that changed
-set cells_after [cell_state $block]
-set added {}
-set resized {}
-set moved {}
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name]} {
-        lappend added $name
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
-        lappend resized $name
-    } elseif {[dict get $cells_before $name] ne $state} {
-        lappend moved $name
-    }
-}
-set removed 0
-dict for {name state} $cells_before {
-    if {![dict exists $cells_after $name]} {
-        incr removed
-    }
-}
-puts [format "eco: cells added %d, resized %d, moved %d, removed %d" \
-    [llength $added] [llength $resized] [llength $moved] $removed]
-
-# Collect the nets to reroute
-set touched [dict create]
-dict for {name pins} [net_state $block] {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set touched $name 1
-    }
-}
-foreach name [concat $added $resized $moved] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-
 # Remove the wires of a list of nets
 proc destroy_wires {block names} {
     set count 0
@@ -248,10 +151,6 @@ proc destroy_wires {block names} {
     }
     return $count
 }
-
-set destroyed [destroy_wires $block [dict keys $touched]]
-puts "eco: rerouting [dict size $touched] nets, $destroyed of them had wires"
-log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Take the detailed route arguments from the flow
 set additional_args ""
@@ -293,101 +192,241 @@ proc drc_nets {block report} {
     return [dict keys $names]
 }
 
-# Route, rerouting untouched nets whose wires block the repair
-# On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that the ECO did not touch, or end with violations against
-# the old wires of untouched nets. Destroy the wires of every net that the
-# failure or the violation report names and route again, while the count of
-# violations falls.
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set pin_retries 0
-set drc_rounds 0
-set last_count -1
+# Repair and route in rounds
+# A round repairs on the current parasitics, legalizes, reroutes the touched
+# nets and extracts the result. r17's top ended its single round with two
+# pins over the cells' 320 ps slew limit (324.8 and 320.9 ps), on a wire that
+# only the detailed route made long, so the result is judged again at the
+# cells' own limits, and another round runs while that leaves violations
+# and they fall, up to TSU_ECO_ROUNDS rounds (3 by default).
+set rounds [expr {[env_var_exists_and_non_empty TSU_ECO_ROUNDS] ? $::env(TSU_ECO_ROUNDS) : 3}]
+set round 1
+set last_misses -1
+set total_added 0
+set total_resized 0
+set total_moved 0
+set total_removed 0
+set total_touched [dict create]
 while 1 {
-    file delete $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set route_log [utl::teeStringEnd]
-    if {$failed} {
-        set blocked {}
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend blocked [[$iterm getNet] getName]
+    puts "eco: round $round"
+    # Remove the fill and record the design
+    log_cmd remove_fillers
+    set cells_before [cell_state $block]
+    set nets_before [net_state $block]
+
+    # Repair on the routed parasitics
+    # Incremental global routing allows overflow here, as the detailed router
+    # resolves it. Without it, r15's ECO stopped in global_route -end_incremental
+    # after adding 203 cells in the crowded north band.
+    log_cmd global_route -start_incremental -allow_congestion
+    repair_design_helper
+
+    # Release the nets that the tree step kept from hold repair during setup repair
+    # r17's top stopped in setup repair on one of them (ODB-0373, "Attempt to
+    # connect iterm to dont_touch net"), ten iterations in. They are kept again
+    # for hold repair, so that hold delay still goes behind each input's split.
+    # Setup repair removes no buffer here, so every port buffer stays.
+    set kept_nets {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            lappend kept_nets [$net getName]
+            $net setDoNotTouch 0
+        }
+    }
+    puts "eco: released [llength $kept_nets] kept nets for setup repair"
+    repair_timing_helper -setup -skip_buffer_removal
+    set kept_again 0
+    foreach name $kept_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 1
+            incr kept_again
+        }
+    }
+    puts "eco: kept $kept_again of them again for hold repair"
+    repair_timing_helper -hold
+
+    # Legalize the new and resized cells only
+    # Every other placed cell is locked around the placer and released after it,
+    # so the routing of untouched nets stays valid.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+                && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    log_cmd detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Count the cells that changed
+    set cells_after [cell_state $block]
+    set added {}
+    set resized {}
+    set moved {}
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name]} {
+            lappend added $name
+        } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+            lappend resized $name
+        } elseif {[dict get $cells_before $name] ne $state} {
+            lappend moved $name
+        }
+    }
+    set removed 0
+    dict for {name state} $cells_before {
+        if {![dict exists $cells_after $name]} {
+            incr removed
+        }
+    }
+    puts [format "eco: cells added %d, resized %d, moved %d, removed %d" \
+        [llength $added] [llength $resized] [llength $moved] $removed]
+
+    # Collect the nets to reroute
+    set touched [dict create]
+    dict for {name pins} [net_state $block] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    foreach name [concat $added $resized $moved] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
             }
         }
-        if {![llength $blocked] || [incr pin_retries] > 3} {
-            error "eco: detailed route failed: $message"
-        }
-        puts "eco: no access point on [llength $blocked] pins, rerouting their nets as well"
-    } else {
-        set count [drt::detailed_route_num_drvs]
-        if {$count == 0} {
-            break
-        }
-        if {$last_count >= 0 && $count >= $last_count} {
-            puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
-            break
-        }
-        set last_count $count
-        set blocked [drc_nets $block $drc_report]
-        if {![llength $blocked]} {
-            puts "eco: $count violations name no signal net; stopping"
-            break
-        }
-        incr drc_rounds
-        puts "eco: reroute round $drc_rounds: $count violations name [llength $blocked] nets, rerouting them"
     }
-    # Global routing runs incrementally around the destruction, so the nets
-    # get new guides
-    global_route -start_incremental -allow_congestion
-    destroy_wires $block $blocked
-    global_route -end_incremental -allow_congestion
-    foreach name $blocked {
-        dict set touched $name 1
+
+    set destroyed [destroy_wires $block [dict keys $touched]]
+    puts "eco: rerouting [dict size $touched] nets, $destroyed of them had wires"
+    log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+    # Route, rerouting untouched nets whose wires block the repair
+    # On a routed block the router can stop with DRT-1231 (a pin without access
+    # point) on a net that the ECO did not touch, or end with violations against
+    # the old wires of untouched nets. Destroy the wires of every net that the
+    # failure or the violation report names and route again, while the count of
+    # violations falls.
+    set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+    set pin_retries 0
+    set drc_rounds 0
+    set last_count -1
+    while 1 {
+        file delete $drc_report
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set route_log [utl::teeStringEnd]
+        if {$failed} {
+            set blocked {}
+            foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+                set iterm [$block findITerm $pin]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend blocked [[$iterm getNet] getName]
+                }
+            }
+            if {![llength $blocked] || [incr pin_retries] > 3} {
+                error "eco: detailed route failed: $message"
+            }
+            puts "eco: no access point on [llength $blocked] pins, rerouting their nets as well"
+        } else {
+            set count [drt::detailed_route_num_drvs]
+            if {$count == 0} {
+                break
+            }
+            if {$last_count >= 0 && $count >= $last_count} {
+                puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
+                break
+            }
+            set last_count $count
+            set blocked [drc_nets $block $drc_report]
+            if {![llength $blocked]} {
+                puts "eco: $count violations name no signal net; stopping"
+                break
+            }
+            incr drc_rounds
+            puts "eco: reroute round $drc_rounds: $count violations name [llength $blocked] nets, rerouting them"
+        }
+        # Global routing runs incrementally around the destruction, so the nets
+        # get new guides
+        global_route -start_incremental -allow_congestion
+        destroy_wires $block $blocked
+        global_route -end_incremental -allow_congestion
+        foreach name $blocked {
+            dict set touched $name 1
+        }
     }
-}
 
-# Repair antennas as the flow does after routing
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        detailed_route {*}$route_args
-        incr antenna_rounds
+    # Repair antennas as the flow does after routing
+    if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+        set antenna_rounds 0
+        while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+            repair_antennas
+            detailed_route {*}$route_args
+            incr antenna_rounds
+        }
+        puts "eco: antenna repair rounds $antenna_rounds"
     }
-    puts "eco: antenna repair rounds $antenna_rounds"
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+    # Stop on a dirty route
+    set drc_count [drt::detailed_route_num_drvs]
+    puts "eco: router DRC count $drc_count"
+    if {$drc_count > 0 || ![design_is_routed]} {
+        write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+        error "eco: detailed route ended with $drc_count violations or unrouted nets"
+    }
+
+    # Fill and connect the supplies
+    log_cmd filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+
+    # Write the database for the final report
+    log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+    # Extract and time the result
+    # This is the extraction that the final report repeats, read here at every
+    # corner.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco.spef
+    foreach corner $::env(CORNERS) {
+        log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+    }
+    report_eco after
+
+    set total_added [expr {$total_added + [llength $added]}]
+    set total_resized [expr {$total_resized + [llength $resized]}]
+    set total_moved [expr {$total_moved + [llength $moved]}]
+    set total_removed [expr {$total_removed + $removed}]
+    set total_touched [dict merge $total_touched $touched]
+
+    # Judge the result as the gate before the repair does
+    set_max_transition 1e6 [current_design]
+    set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+        + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: round $round left $misses violations against the cells' limits ([sta::max_slew_violation_count] of slew)"
+    if {$misses == 0 || $round >= $rounds || ($last_misses >= 0 && $misses >= $last_misses)} {
+        break
+    }
+    set last_misses $misses
+    log_cmd read_sdc $::env(TSU_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# Stop on a dirty route
-set drc_count [drt::detailed_route_num_drvs]
-puts "eco: router DRC count $drc_count"
-if {$drc_count > 0 || ![design_is_routed]} {
-    write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-    error "eco: detailed route ended with $drc_count violations or unrouted nets"
-}
-
-# Fill and connect the supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Write the database for the final report
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Extract and time the result
-# This is the extraction that the final report repeats, read here at every
-# corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco.spef
-foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
-}
-report_eco after
+report_check_types -max_slew -max_capacitance -violators
 
 puts [format "eco: cells added %d, resized %d, moved %d, removed %d, nets rerouted %d, router DRC count %d" \
-    [llength $added] [llength $resized] [llength $moved] $removed [dict size $touched] $drc_count]
+    $total_added $total_resized $total_moved $total_removed [dict size $total_touched] $drc_count]
+puts "eco: $round rounds"
 puts "eco: done in [expr {([clock seconds] - $start_time) / 60}] minutes"
