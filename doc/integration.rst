@@ -3,7 +3,7 @@ Trakai-TSU integration notes
 
 Trakai-TSU is delivered as the hard block ``tsu``, 312.01 x 156.06 um in r16. Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
 
-The block is not signed off. Both levels were built again by ``make`` in r16. The partition ``tsu_port`` reads SIGNOFF PASS there with 27 checks passed, and its figures are the same as in r14. The top passes LVS, routing, the macro views, the size bar and the static drop, but it misses setup in ``func`` at SS by 21.8 ps on one egress input path and two of its pins break the slew limit. What remains open is listed under Open items and limitations. Every figure below names the run that gave it. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
+The block is not signed off. Both levels were built by ``make signoff`` from a fresh checkout in r17. The partition ``tsu_port`` reads SIGNOFF PASS there with 27 checks passed. The top passes 28 checks, setup and hold among them at every corner of both modes, and fails only on electrical: two pins break the 320 ps slew limit at SS by up to 4.8 ps. The figures further down this page are still r16's unless they name r17; r17 moved the port buffers to their pins, which changes the outputs' clock-to-output (see the model check below). What remains open is listed under Open items and limitations. Every figure below names the run that gave it. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
 
 Instantiation
 -------------
@@ -423,7 +423,7 @@ Hand-off views
 
 The Liberty views are written without a driving cell on the inputs, so your timing applies its own drivers.
 
-The timing model check (``make model-check``) compares the top's Liberty views with flat timing of the routed top. On r15's databases the input arcs agree to 0.0 ps, but the clock-to-output arcs at SS are early, by up to 58.6 ps on the functional outputs (``its0_ts[33]``) and 74.8 ps on ``scan_out``. Each output's port buffer (BUFx2) drives up to 34 fF of wire to its pin, and the view leaves that wire out. When you time against the Liberty views, add that margin to the outputs' clock-to-output, until the port buffers are placed at the pins. The check has not been run on r16.
+The timing model check (``make model-check``) compares the top's Liberty views with flat timing of the routed top. On r17's databases, with every port buffer at its pin, the functional input arcs agree to within 2.3 ps and every group passes at FF (the scan group within the check's own tolerance for scan, with ``scan_in`` setup up to 39.2 ps apart), but at SS the clock-to-output of the ingress timestamps is up to 9.4 ps early (``its0_ts[76]``, tolerance 5.0 ps) and of the transmit outputs 8.3 ps (``tx2_data[49]``, tolerance 6.4 ps). When you time against the Liberty views at SS, add 10 ps to those outputs' clock-to-output. On r15's databases, with the port buffers away from their pins, the error was 58.6 ps.
 
 Estimates
 ~~~~~~~~~
@@ -441,26 +441,20 @@ Each row of ``signoff/pending`` is a check that missed in the latest run of that
    * - item
      - figure
      - run
-   * - ``tsu:slack``
-     - Setup misses by 21.8 ps in ``func`` at SS on 3 of 35,836 endpoints, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard``, after the ECO stage. Hold repair put 135 ps of delay (BUFx2 and HB4xp67) on the pin's net ahead of the port buffer, for the input register's hold, and the frame tracking waits for it too. The flow now keeps hold repair off every input pin's net and its port buffer's small fanouts, and no build has run with it. Hold passes at every corner of both modes.
-     - r16
-   * - ``flat_timing``
-     - Flat timing across the hierarchy misses setup by 20.2 ps in ``func`` at SS on 3 endpoints into ``g_column[0].u_egress.discard``, the same miss as ``tsu:slack``.
-     - r16
    * - ``tsu:electrical``
-     - Two pins break the 320 ps slew limit at SS in both modes. ``port_buffer_scan_in_4_/A`` (0.3335 ns) is the wire from the ``scan_in`` pin to its port buffer, and ``hold19996/Y`` (0.3311 ns) is a delay cell that hold repair added after the last slew repair. The flow now repairs slew again after hold repair, and no build has run with it. Port buffers are not yet placed at their pins.
-     - r16
+     - Two pins break the 320 ps slew limit at SS in both modes: ``output2241/A`` (0.3248 ns) and ``wire19611/Y`` (0.3209 ns), a repair buffer driving the wire to an output's port buffer at its pin. The ECO stage now repairs in rounds; one more round on r17's final top mended both, but that database has not been rebuilt by ``make`` nor signed off.
+     - r17
    * - ``model_check``
-     - The Liberty views give the outputs' clock-to-output up to 58.6 ps early at SS, and 74.8 ps on ``scan_out`` (see Hand-off views).
-     - r15
+     - The Liberty views give the outputs' clock-to-output up to 9.4 ps early at SS in r17 (58.6 ps in r15, before the port buffers stood at their pins; see Hand-off views).
+     - r17
    * - ``corridor``
-     - With the flow's layer adjustments, the top's global route after the tree uses 77.8% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r15 gave 74.9%.
-     - r16
+     - With the flow's layer adjustments, the top's global route after the tree uses 77.5% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r16 gave 77.8%, r15 74.9%.
+     - r17
 
 The block has these further limitations.
 
-* The top is not signed off. The fixes for its setup and slew misses are in the flow, and no top has been built with them.
-* Hold passes at every corner of both modes in the top (r16), and the margin at FF was 0.3 ps in r15. The partition meets hold by 7.0 ps at FF and 25.5 ps at SS (r16).
+* The top is not signed off: r17 fails only on two slew pins, which the ECO stage's rounds mend, not yet rebuilt by ``make``. The main flow leaves 25 input registers behind ``eg{2,3}_valid`` to the ECO stage (-14.7 ps before it, +3.7 ps after).
+* Hold passes at every corner of both modes at both levels (r17): the top's own paths by +8.2 ps at FF in sign-off and +4.8 ps in flat timing, the partition by +6.7 ps. The margin is thin.
 * The macros' figures are estimates, and their layout is not in the block's GDS (see Estimates).
 * Registers can be read only through replies sent on port 0's link, and not while port 0 is disabled.
 * The testbench holds one instance, so the agreement of sixteen counters rests on the ``tod_sync`` rule and is not simulated. The recovery from a core reset of one instance has not been simulated either.

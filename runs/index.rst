@@ -205,14 +205,14 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - 2,634.0 um2, 63.88% routed; die 4,437.6 um2
    * - r17
      - tsu
-     - built by ``make signoff`` with its ECO stage; whole sign-off started, verdict not yet recorded
+     - built by ``make signoff`` with its ECO stage, whole sign-off: SIGNOFF FAIL on electrical only (28 passed)
      - 470b0a3, c9ac0b4
-     - -14.7 routed, +3.7 after the ECO stage (the stage's own analysis, func SS)
-     - 0 after the ECO stage
-     - +7.2 (FF, the stage's own analysis)
+     - +3.7 (func SS; -14.7 before the ECO stage)
+     - 0
+     - +7.1 (FF), met at every corner of both modes
      - none
-     - 0 router violations; two pins over the slew limit after the ECO stage
-     - not yet measured by sign-off
+     - 0 router violations; sign-off drc and LVS pass; two pins over the slew limit; drop 1.83%
+     - die 48,693 um2
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
