@@ -92,12 +92,19 @@ report_eco before
 # eco_clean and the build takes the routed database as the final one. Slew is
 # judged here against the cells' own limits, as sign-off judges it, and the
 # flow's tighter target is restored for the repair.
-set_max_transition 1e6 [current_design]
-set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
-    + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: [sta::max_slew_violation_count] slew violations against the cells' limits"
-log_cmd read_sdc $::env(TSU_SDC_FILE)
-set_propagated_clock [all_clocks]
+proc eco_misses {} {
+    set_max_transition 1e6 [current_design]
+    set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+        + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $misses violations against the cells' limits, [sta::max_slew_violation_count] of them slew"
+    return $misses
+}
+proc eco_constraints {} {
+    log_cmd read_sdc $::env(TSU_SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+set misses [eco_misses]
+eco_constraints
 if {$misses == 0} {
     set marker [open $::env(RESULTS_DIR)/eco_clean w]
     puts $marker "no violation on [file tail $odb_file] at corners $::env(CORNERS)"
@@ -412,16 +419,13 @@ while 1 {
     set total_touched [dict merge $total_touched $touched]
 
     # Judge the result as the gate before the repair does
-    set_max_transition 1e6 [current_design]
-    set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
-        + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "eco: round $round left $misses violations against the cells' limits ([sta::max_slew_violation_count] of slew)"
+    puts "eco: round $round ends"
+    set misses [eco_misses]
     if {$misses == 0 || $round >= $rounds || ($last_misses >= 0 && $misses >= $last_misses)} {
         break
     }
     set last_misses $misses
-    log_cmd read_sdc $::env(TSU_SDC_FILE)
-    set_propagated_clock [all_clocks]
+    eco_constraints
     incr round
 }
 report_check_types -max_slew -max_capacitance -violators
