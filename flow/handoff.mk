@@ -26,7 +26,7 @@ HANDOFF_TCL = openroad -no_init -exit -threads $(HANDOFF_CORES)
 PORT_IN := $(abspath $(HANDOFF_PORT))
 TOP_IN := $(abspath $(HANDOFF_TOP))
 
-.PHONY: handoff-tsu_port handoff-tsu model-check model-check-fails
+.PHONY: handoff-tsu_port handoff-tsu model-check model-check-fails partition-slews-fails
 
 # handoff: collect the hand-off set of both routed levels with its manifest (build/handoff, RUN names the run)
 handoff: handoff-tsu_port handoff-tsu
@@ -92,11 +92,32 @@ define handoff_level
 endef
 
 # Partition views for the top's sessions
-$(HANDOFF_BLOCK)/tsu_port.lef: $(HANDOFF_PORT)/views/tsu_port.lef
-	mkdir -p $(@D)
-	cp $(HANDOFF_PORT)/views/tsu_port_slow.lib $(HANDOFF_PORT)/views/tsu_port_fast.lib $(@D)/
-	cp $(HANDOFF_PORT)/views/tsu_port_typical.lib $(@D)/tsu_port_typ.lib
-	cp $(HANDOFF_PORT)/views/tsu_port.lef $@
+# write_timing_model folds the partition's clock trees and input paths into
+# arcs at the slews that its input pins see when the view is written. The
+# build's views see none (no driving cell), which made the top's transmit
+# outputs 7.7 ps early at SS against flat timing. Here each corner's view is
+# written again in its own session, from the partition's constraints and the
+# slews that the routed top gives each input pin (partition_input_slews.tcl).
+SLEW_WORK := $(HANDOFF_WORK)/handoff/partition_slews
+$(HANDOFF_BLOCK)/tsu_port.lef: $(HANDOFF_PORT)/views/tsu_port.lef $(HANDOFF_PORT)/final.odb $(HANDOFF_PORT)/final.spef \
+		$(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef scripts/partition_input_slews.tcl \
+		flow/common/write_views.tcl constraints/tsu_port_func.sdc
+	rm -rf $(@D) $(SLEW_WORK)
+	mkdir -p $(@D) $(SLEW_WORK)
+	for corner in slow fast typical; do \
+		TSU_CORNER=$$corner TSU_TOP_NETLIST=$(TOP_IN)/final.v TSU_TOP_SPEF=$(TOP_IN)/final.spef \
+			TSU_PORT_LIB=$(HANDOFF_PORT)/views/tsu_port_$$corner.lib TSU_OUT=$(SLEW_WORK)/slews_$$corner.sdc \
+			$(MODEL_STA) scripts/partition_input_slews.tcl > $(SLEW_WORK)/slews_$$corner.log 2>&1 || \
+			{ tail -n 5 $(SLEW_WORK)/slews_$$corner.log; exit 1; }; \
+		grep -E '^CHECK ' $(SLEW_WORK)/slews_$$corner.log; \
+		cat constraints/tsu_port_func.sdc $(SLEW_WORK)/slews_$$corner.sdc > $(SLEW_WORK)/tsu_port_func_$$corner.sdc; \
+		$(HANDOFF_PORT_FLOW) CORNERS=$$corner TSU_ODB=$(PORT_IN)/final.odb TSU_SPEF=$(PORT_IN)/final.spef \
+			TSU_VIEWS=$(abspath $(@D)) SDC_FILE=$(abspath $(SLEW_WORK))/tsu_port_func_$$corner.sdc \
+			RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=partition_views_$$corner run || exit 1; \
+		test -s $(@D)/tsu_port_$$corner.lib || exit 1; \
+	done
+	mv $(@D)/tsu_port_typical.lib $(@D)/tsu_port_typ.lib
+	test -s $@
 
 # Top views
 # write_views.tcl reads the constraints without a driving cell and writes one
@@ -154,3 +175,16 @@ model-check-fails: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_
 	fi
 	grep -q -E '^CHECK slow/egress_inputs FAIL' $(MODEL_SCRATCH)/model_check.log
 	@echo "model-check-fails: the check failed on the driven view, as expected"
+
+# partition-slews-fails: show that the slew measure fails on a partition view without clock pins
+partition-slews-fails: $(HANDOFF_PORT)/views/tsu_port.lef $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef
+	rm -rf $(SLEW_WORK)_fails
+	mkdir -p $(SLEW_WORK)_fails
+	sed '/clock : true;/d' $(HANDOFF_PORT)/views/tsu_port_slow.lib > $(SLEW_WORK)_fails/tsu_port_slow.lib
+	if TSU_CORNER=slow TSU_TOP_NETLIST=$(TOP_IN)/final.v TSU_TOP_SPEF=$(TOP_IN)/final.spef \
+		TSU_PORT_LIB=$(SLEW_WORK)_fails/tsu_port_slow.lib TSU_OUT=$(SLEW_WORK)_fails/slews.sdc \
+		$(MODEL_STA) scripts/partition_input_slews.tcl > $(SLEW_WORK)_fails/slews.log 2>&1; then \
+		echo "partition-slews-fails: the measure passed a view without clock pins"; exit 1; \
+	fi
+	grep -q -E '^CHECK slow/view FAIL' $(SLEW_WORK)_fails/slews.log
+	@echo "partition-slews-fails: the measure failed on a view without clock pins, as expected"

@@ -10,8 +10,7 @@ set model_file [setting TSU_MODEL]
 # The model comes from the same timer, netlists and parasitics as flat
 # timing, with the same clocks and no driving cell, so the two differ only
 # where the model folds a path into one number: the partition view's scalar
-# checks ignore the slew at the partition's pins, and a clock-to-output table
-# swaps the load on the port's driver for the outside load. Whatever the model
+# checks ignore the slew at the partition's pins. Whatever the model
 # misses comes out of the chip's cycle on that clock, so the limit is 0.5% of
 # the clock's period (5 ps on core_clk, 6.4 ps on rx_clk and tx_clk, 50 ps on
 # scan_clk), a sixth of the functional clocks' setup uncertainty.
@@ -33,8 +32,11 @@ foreach name {TSU_MODEL TSU_TOP_NETLIST TSU_PORT_NETLIST TSU_TOP_SPEF TSU_PORT_S
 puts "model_check: the model must lie within [expr {$tolerance_share * 100}]% of the clock period of flat timing"
 
 # Read the model's arcs
-# Each arc is kept as {pin clock type} with its rise and fall tables.
+# Each arc is kept as {pin clock type} with its rise and fall tables, and each
+# pin's capacitance in pin_caps.
 proc read_model {file} {
+    global pin_caps
+    set pin_caps {}
     set stream [open $file]
     set arcs {}
     set cell ""
@@ -44,8 +46,12 @@ proc read_model {file} {
     while {[gets $stream line] >= 0} {
         if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
             set cell $name
+        } elseif {[regexp {^\s*bus\s*\(} $line]} {
+            set pin ""
         } elseif {[regexp {^\s*pin\s*\(\s*"([^"]+)"\s*\)} $line -> name]} {
             set pin $name
+        } elseif {$pin ne "" && [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> value]} {
+            dict set pin_caps $pin $value
         } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
             set related ""
             set type ""
@@ -173,14 +179,27 @@ puts "model_check: each error is the model's value less the flat one, so a negat
 sta::worst_slack_cmd max
 
 # Largest value of the model's arcs of one kind at a port
+# A clock-to-output table is indexed by the whole capacitance of the net that
+# the output drives. write_timing_model gives the output pin the capacitance
+# of the wire inside the block, from the port's driver to the pin, and a
+# timer adds that pin capacitance to the outside load, so the table is read at
+# their sum. An output pin without a capacitance can't be read and fails.
 proc model_value {pin clock types} {
-    global model_arcs load
+    global model_arcs load pin_caps
     set found {}
     foreach type $types {
         set key [list $pin $clock $type]
         if {[dict exists $model_arcs $key]} {
+            if {$type eq "rising_edge"} {
+                if {![dict exists $pin_caps $pin]} {
+                    return ""
+                }
+                set net_load [expr {$load + [dict get $pin_caps $pin]}]
+            } else {
+                set net_load $load
+            }
             foreach table [dict get $model_arcs $key] {
-                lappend found [lookup $table $load]
+                lappend found [lookup $table $net_load]
             }
         }
     }
@@ -228,7 +247,7 @@ foreach {name clock inputs outputs} $groups {
         set model [model_value [get_name $port] $pin_clock $type]
         set flat [flat_value $port $kind $period]
         if {$model eq "" || $flat eq ""} {
-            lappend unmeasured "[get_name $port] $kind ([expr {$model eq "" ? "no model arc" : "no flat path"}])"
+            lappend unmeasured "[get_name $port] $kind ([expr {$model eq "" ? "no model arc or pin capacitance" : "no flat path"}])"
             continue
         }
         incr compared
