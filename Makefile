@@ -452,7 +452,8 @@ slvt-share-fails:
 
 # signoff: build both levels to GDS from this checkout, ECO stages included, sign each off and run the own checks (RELEASE=1 applies the release bars)
 # The partition's sign-off runs beside the top's build, which uses eight
-# threads. The top's sign-off reads the partition's report, so it comes last.
+# threads. The top's sign-off reads the partition's report, so it comes after
+# it, beside the own checks.
 PORT_SIGNOFF_CORES := 6
 TOP_SIGNOFF_CORES := 12
 SIGNOFF_LOGS := build/logs
@@ -461,16 +462,24 @@ SIGNOFF_LOGS := build/logs
 # --record with --release.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release,--record)
 
-.PHONY: signoff signoff-tsu_port signoff-tsu
+.PHONY: signoff signoff-tsu_port signoff-tsu own-checks-logged
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@date +%s > $(SIGNOFF_LOGS)/signoff_start
 	@echo "signoff: started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) -j 2 signoff-tsu_port build/tsu/final.odb
-	$(MAKE) signoff-tsu
-	$(MAKE) -k own-checks 2>&1 | tee $(SIGNOFF_LOGS)/own_checks.log
+	$(MAKE) -j 2 signoff-tsu own-checks-logged
 	@echo "signoff: finished $$(date -u '+%F %T') UTC, wall time $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/signoff_start)) / 60 )) minutes"
+
+# own-checks-logged: the own checks of both final levels, logged to build/logs/own_checks.log, failing if any check fails
+# They read only the final databases, so they run beside the top's sign-off.
+own-checks-logged:
+	@mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(SIGNOFF_LOGS)/own_checks.status
+	{ $(MAKE) -k own-checks 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } | tee $(SIGNOFF_LOGS)/own_checks.log
+	@test "$$(cat $(SIGNOFF_LOGS)/own_checks.status)" = 0 || \
+		{ echo "signoff: an own check failed (see $(SIGNOFF_LOGS)/own_checks.log)"; exit 1; }
 
 # signoff-tsu_port: the whole sign-off of the final partition
 signoff-tsu_port: build/tsu_port/final.odb $(PORT_VIEWS)/tsu_port.lef

@@ -41,3 +41,16 @@ proc read_corner_libraries {corner tag} {
     }
     read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
+
+# Read the top's functional constraints as its views are written
+# TSU_FLOW=1 keeps scan_clk and the test controls free, and TSU_VIEW=1 leaves
+# out the driving cell. The trees are propagated only after the port delays
+# are read, so that they carry no reference pin and can be replaced.
+proc read_view_constraints {root} {
+    set ::env(TSU_FLOW) 1
+    set ::env(TSU_VIEW) 1
+    set ::clock_tree_built 0
+    read_sdc $root/constraints/tsu_func.sdc
+    set_propagated_clock [all_clocks]
+    set_clock_latency -source 0 [all_clocks]
+}

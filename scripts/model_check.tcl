@@ -123,16 +123,8 @@ foreach partition $partitions {
     read_spef -path [get_full_name $partition] $::env(TSU_PORT_SPEF)
 }
 
-# Read the constraints as the view was written
-# TSU_FLOW=1 keeps scan_clk and the test controls free, and TSU_VIEW=1 leaves
-# out the driving cell. The trees are propagated only after the port delays
-# are read, so that they carry no reference pin and can be replaced below.
-set ::env(TSU_FLOW) 1
-set ::env(TSU_VIEW) 1
-set ::clock_tree_built 0
-read_sdc $root/constraints/tsu_func.sdc
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+# Read the constraints as the view was written (check_lib.tcl)
+read_view_constraints $root
 
 # Measure from the clock pins alone
 # The model's setup and hold values leave out the clock uncertainty and the

@@ -37,12 +37,7 @@ read_verilog $::env(TSU_TOP_NETLIST)
 link_design tsu
 read_spef $::env(TSU_TOP_SPEF)
 set root [file dirname [file dirname [file normalize [info script]]]]
-set ::env(TSU_FLOW) 1
-set ::env(TSU_VIEW) 1
-set ::clock_tree_built 0
-read_sdc $root/constraints/tsu_func.sdc
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+read_view_constraints $root
 
 set partitions [get_cells -filter "ref_name == tsu_port" *]
 if {[llength $partitions] != 4} {
