@@ -474,10 +474,13 @@ signoff:
 
 # own-checks-logged: the own checks of both final levels, logged to build/logs/own_checks.log, failing if any check fails
 # They read only the final databases, so they run beside the top's sign-off.
+# The checks run under a job count of their own: under the caller's jobserver
+# they took both of its slots, and the top's sign-off waited for them.
+OWN_CHECK_JOBS := 2
 own-checks-logged:
 	@mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/own_checks.status
-	{ $(MAKE) -k own-checks 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } | tee $(SIGNOFF_LOGS)/own_checks.log
+	{ $(MAKE) -j $(OWN_CHECK_JOBS) -k own-checks 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.status; } | tee $(SIGNOFF_LOGS)/own_checks.log
 	@test "$$(cat $(SIGNOFF_LOGS)/own_checks.status)" = 0 || \
 		{ echo "signoff: an own check failed (see $(SIGNOFF_LOGS)/own_checks.log)"; exit 1; }
 
