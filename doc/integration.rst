@@ -1,9 +1,9 @@
 Trakai-TSU integration notes
 ============================
 
-Trakai-TSU is delivered as the hard block ``tsu``, 312.01 x 156.06 um in r16. Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
+Trakai-TSU is delivered as the hard block ``tsu``, 312.01 x 156.06 um in release 1.0 (run rel1.0). Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
 
-The block is not signed off. Both levels were built by ``make signoff`` from a fresh checkout in r17. The partition ``tsu_port`` reads SIGNOFF PASS there with 27 checks passed. The top passes 28 checks, setup and hold among them at every corner of both modes, and fails only on electrical: two pins break the 320 ps slew limit at SS by up to 4.8 ps. The figures further down this page are still r16's unless they name r17; r17 moved the port buffers to their pins, which changes the outputs' clock-to-output (see the model check below). What remains open is listed under Open items and limitations. Every figure below names the run that gave it. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
+The block is signed off. Release 1.0 (run rel1.0, commit 64e9d84) built both levels by one ``make signoff RELEASE=1`` from a fresh clone on an empty build folder, ECO stages included, and each level reads SIGNOFF PASS under ``--release``: the partition ``tsu_port`` with 28 checks passed, the top ``tsu`` with 30. Every figure below names the run that gave it; rel1.0 is the release run, and runs/rel1.0-record.rst holds its record. What remains open is listed under Open items and limitations. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
 
 Instantiation
 -------------
@@ -82,31 +82,31 @@ The table gives the insertion delay from each clock pin of the block to its regi
      - target
      - run
    * - ``core_clk``, every sink
-     - 396.4 ps at most, mean 367.4 ps
-     - 240.9 ps at most, mean 221.9 ps
-     - 62.9 ps (43.9 ps at FF), the same across the partition boundary
+     - 396.4 ps at most, mean 367.3 ps
+     - 242.5 ps at most, mean 221.6 ps
+     - 65.4 ps (47.4 ps at FF), the same across the partition boundary
      - 595 ps, skew 80 ps in the top and 100 ps across the boundary
-     - r16
+     - rel1.0
    * - ``rx_clk{n}``
-     - 159.1 ps
-     - 96.5 ps
-     - 17.5 ps (12.2 ps at FF)
+     - 158.2 to 158.4 ps
+     - 95.9 to 96.0 ps
+     - 16.4 ps (11.3 ps at FF)
      - 350 ps, 80 ps
-     - r16
+     - rel1.0
    * - ``tx_clk``
-     - 214.1 ps
-     - 134.1 ps
-     - 21.4 ps (14.9 ps at FF)
+     - 216.1 ps
+     - 135.2 ps
+     - 22.3 ps (15.7 ps at FF)
      - 595 ps, 100 ps
-     - r16
+     - rel1.0
    * - ``scan_clk``
-     - not recorded
-     - not recorded
+     - mean 397.1 ps (sign-off's mean arrival at the registers, in ``shift``)
+     - mean 232.0 ps
      - not recorded
      - none
-     -
+     - rel1.0
 
-The ``core_clk`` mean is taken over the 16,752 sinks of the top. The registers behind the north pins arrive at a mean of 370.9 ps at SS and 226.3 ps at FF, and lie within 22.6 ps and 12.9 ps of it (r16, target 40 ps). Each partition's rx input and tx output registers lie within 3.3 ps and 3.9 ps of theirs (r16, as in r14, target 50 ps).
+The ``core_clk`` mean is taken over the 16,752 sinks of the top. The registers behind the north pins arrive at a mean of 371.5 ps at SS and 226.4 ps at FF, and lie within 24.0 ps and 15.0 ps of it (rel1.0, target 40 ps). Each partition's rx input and tx output registers lie within 2.3 ps and 3.9 ps of theirs at SS (rel1.0, target 50 ps).
 
 Port budgets
 ------------
@@ -155,7 +155,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF
      - output 510 ps
      - The transmit register of ``u_tx_fifo`` inside partition n, with no logic after it.
 
-Note that the pin decode of the egress inputs is the path that r16 misses by 21.8 ps at SS, from ``eg0_data[9]`` into ``g_column[0].u_egress.discard`` (``tsu:slack`` under Open items and limitations).
+The egress inputs carry the block's deepest logic between pin and register: the frame tracking decodes Start and Terminate at the pins, and ``eg{n}_valid`` selects every data bit of the input register through an AND gate. On the routed top before its ECO stage, 25 input registers of ports 2 and 3 miss setup at SS by up to 14.7 ps on paths from ``eg{2,3}_valid``, and the ECO stage repairs them (rel1.0, as in r17 and r18; see Open items and limitations).
 
 The resets are asynchronous inputs. The block bounds only its own wire from each reset pin to its synchronizer (1 ns), and they have no budget for your side. In ``func`` the test inputs are held at 0 and ``scan_out`` is constant, so they have no budget either. In ``shift`` every port has 2 ns of the 10 ns scan period (see Scan).
 
@@ -164,7 +164,7 @@ The switch must keep ``eg{n}_valid`` high in every cycle in which ``eg{n}_ready`
 Supply
 ------
 
-The top's supply pins are its M9 straps. They run north to south over the whole die, 1.6 um wide at a pitch of 16.0 um from an offset of 4.0 um, and each pitch holds one VDD and one VSS strap 1.6 um apart. Connect your grid to every strap. Via stacks from the M9 straps reach each partition's supply pins on its M6 straps, and the rest of the top's grid lies below, as built in r16.
+The top's supply pins are its M9 straps. They run north to south over the whole die, 1.6 um wide at a pitch of 16.0 um from an offset of 4.0 um, and each pitch holds one VDD and one VSS strap 1.6 um apart. Connect your grid to every strap. Via stacks from the M9 straps reach each partition's supply pins on its M6 straps, and the rest of the top's grid lies below, as built in rel1.0 (the grid is unchanged since r16).
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The static drop limit is 3% of the supply per rail, counted from the M9 straps t
 
 The 3% holds none of your grid's drop. Your grid must therefore hold the M9 straps at the nominal supply under the block's full current, so that no cell of the block sees more than 3% below nominal. If your grid drops anything on its way to the straps, the cells see that drop plus the block's 3%, and your drop has to be stated as a chip budget of its own on top of the block's.
 
-Both levels meet their shares. The sign-off drop check of r16, at TT, gives the figures below.
+Both levels meet their shares. The sign-off drop check of rel1.0, at TT, gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -214,27 +214,27 @@ Both levels meet their shares. The sign-off drop check of r16, at TT, gives the 
      - 1.83%
      - the east delay-buffer macro ``g_column[3].u_egress.u_ram.u_ram_high``
      - 2.4%
-     - r16
+     - rel1.0
    * - ``tsu``
      - VSS
-     - 1.09%
-     - clock buffers at (283, 137) um
+     - 0.94%
+     - the supply pins of partition ``g_column[3].u_port``
      - 2.4%
-     - r16
-   * - ``tsu``, strip south of the partitions
-     - either
-     - 0.08%
-     -
-     - 2.4%
-     - r16
+     - rel1.0
    * - ``tsu_port``
-     - either
+     - VDD
      - 0.39%
-     -
+     - ``core_clk`` leaf buffer at (47.5, 20.3) um
      - 0.6%
-     - r16
+     - rel1.0
+   * - ``tsu_port``
+     - VSS
+     - 0.34%
+     - ``core_clk`` buffer at (47.7, 43.7) um
+     - 0.6%
+     - rel1.0
 
-The sign-off of r16 puts the top's power at 161 mW (TT) and one partition's at 9.94 mW. Both rest on the macros at 3 mW, so these figures and the drops above are estimates.
+The sign-off of rel1.0 puts the top's power at 161.3 mW (TT, on the testbench's workload; 108.1 mW of it in the eight delay-buffer macros and the four partitions, each partition counted at the 9.95 mW of its own run) and one partition's at 9.95 mW. Both rest on the macros at 3 mW, so these figures and the drops above are estimates.
 
 Resets and start-up
 -------------------
@@ -317,7 +317,7 @@ Port enable and the regional gates
      - the correction pipeline ``tsu_correct``
      - when a port region signals a record one cycle ahead, and while the pipeline is busy
 
-The time counter, the configuration, port 0's input stage, the ready pacers, the ``its{n}_valid`` qualifiers, the enable registers and the core reset synchronizer are never gated. Every gate is open while the core reset is low and, through ``test_mode``, in ``shift``. You control the gates only through PORT_ENABLE. The enables of all five gates meet setup and hold with the least slack below (r16, the project's clock report on the routed top).
+The time counter, the configuration, port 0's input stage, the ready pacers, the ``its{n}_valid`` qualifiers, the enable registers and the core reset synchronizer are never gated. Every gate is open while the core reset is low and, through ``test_mode``, in ``shift``. You control the gates only through PORT_ENABLE. The enables of all five gates meet setup and hold with the least slack below (rel1.0, the project's clock report on the routed top).
 
 .. list-table::
    :header-rows: 1
@@ -327,21 +327,21 @@ The time counter, the configuration, port 0's input stage, the ready pacers, the
      - hold slack
      - run
    * - ``func``, SS
-     - 499.9 ps
-     - 358.7 ps
-     - r16
+     - 505.7 ps
+     - 351.1 ps
+     - rel1.0
    * - ``func``, FF
-     - 690.8 ps
-     - 215.2 ps
-     - r16
+     - 695.1 ps
+     - 209.9 ps
+     - rel1.0
    * - ``shift``, SS
-     - 9,499.9 ps
-     - 358.7 ps
-     - r16
+     - 9,505.7 ps
+     - 351.1 ps
+     - rel1.0
    * - ``shift``, FF
-     - not recorded
-     - 215.2 ps
-     - r16
+     - 9,695.1 ps
+     - 209.9 ps
+     - rel1.0
 
 When you clear bit n of PORT_ENABLE, the port stops taking new frames. ``eg{n}_ready`` falls in the next cycle if no frame is open, and otherwise after the beat that closes the open frame. Receive events stop, so a Start is neither stamped nor counted. Stamps already queued are delivered while the port drains its egress pipeline, TX FIFO, event FIFO and timestamp queue. After 32 quiet cycles gate n closes and bit n of STATUS clears. A disabled port saves the dynamic power of its core side. Its receive and transmit sides still run on ``rx_clk{n}`` and ``tx_clk``.
 
@@ -357,7 +357,7 @@ Your receive logic pairs ``its{n}_ts`` with received frames in order. A Start th
 Scan
 ----
 
-The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's own flops, all on ``core_clk``. Chains 42+10n to 51+10n pass through partition ``g_column[n].u_port``, where chain 42+10n+j enters the partition at its ``scan_in[j]``. In each partition, chains 0 to 6 hold ``core_clk`` flops, chain 7 ``rx_clk`` flops and chains 8 and 9 ``tx_clk`` flops. A chain holds flops of one clock domain only, so it needs no lockup latch, and no chain holds more than 400 flops. The chains of r16 hold 30,610 flops, and every chain passed the scan shift simulation (``make scan-shift``) on that routed top.
+The block has 82 scan chains on ``scan_in[81:0]`` and ``scan_out[81:0]``. Chains 0 to 41 hold the top's own flops, all on ``core_clk``. Chains 42+10n to 51+10n pass through partition ``g_column[n].u_port``, where chain 42+10n+j enters the partition at its ``scan_in[j]``. In each partition, chains 0 to 6 hold ``core_clk`` flops, chain 7 ``rx_clk`` flops and chains 8 and 9 ``tx_clk`` flops. A chain holds flops of one clock domain only, so it needs no lockup latch, and no chain holds more than 400 flops. The chains of rel1.0 hold 30,610 flops, the longest 399, and every chain passed the scan shift simulation (``make scan-shift``) on that routed top.
 
 Synchronizer and reset synchronizer flops are not on the chains. The scan flops have only an inverted output, so a chain inverts once at every flop. Take each chain's length, order and polarity from the scan files of the hand-off set (see Hand-off views). A load of 400 flops takes 4 us at 100 MHz.
 
@@ -388,7 +388,7 @@ Synchronizer and reset synchronizer flops are not on the chains. The scan flops 
 
 In ``shift``, ``test_mode`` selects ``scan_clk`` at every clock mux (the root mux in the top, and the ``rx_clk`` and ``tx_clk`` muxes in each partition), opens every regional gate and holds every reset synchronizer's output inactive. The muxes are plain AND-OR gates with no glitch protection, so change ``test_mode`` only while the clocks are stopped. In ``func``, ``scan_out`` reads 0, because every chain output is ANDed with ``test_mode``.
 
-The shift constraints (``constraints/tsu_shift.sdc`` and ``constraints/tsu_port_shift.sdc``) time ``scan_clk`` at 10 ns with 30 ps of setup and 8 ps of hold uncertainty. Every data input and output, the scan pins included, has 2 ns of the period outside the block, counted from the mean arrival of ``scan_clk`` at the registers, with the same driver and load as in ``func``. ``test_mode`` and ``scan_en`` are held at 1, and ``core_clk``, ``rx_clk0-3`` and ``tx_clk`` at 0. In r15 shift meets setup by 1,016.3 ps at SS and hold by 0.3 ps at FF. No record of r16 gives these figures yet.
+The shift constraints (``constraints/tsu_shift.sdc`` and ``constraints/tsu_port_shift.sdc``) time ``scan_clk`` at 10 ns with 30 ps of setup and 8 ps of hold uncertainty. Every data input and output, the scan pins included, has 2 ns of the period outside the block, counted from the mean arrival of ``scan_clk`` at the registers, with the same driver and load as in ``func``. ``test_mode`` and ``scan_en`` are held at 1, and ``core_clk``, ``rx_clk0-3`` and ``tx_clk`` at 0. In rel1.0 the top meets shift setup by 988.6 ps at SS and shift hold by 7.4 ps at FF in sign-off, and by 870.4 ps and 3.8 ps in the project's flat timing with the partitions' netlists linked.
 
 Only ``shift`` is a timed test mode. A capture cycle on ``scan_clk`` (``test_mode`` high, ``scan_en`` low) is not constrained, and paths between the functional clock domains are not checked for hold in it.
 
@@ -423,7 +423,47 @@ Hand-off views
 
 The Liberty views are written without a driving cell on the inputs, so your timing applies its own drivers.
 
-The timing model check (``make model-check``) compares the top's Liberty views with flat timing of the routed top. On r17's databases, with every port buffer at its pin, the functional input arcs agree to within 2.3 ps and every group passes at FF (the scan group within the check's own tolerance for scan, with ``scan_in`` setup up to 39.2 ps apart), but at SS the clock-to-output of the ingress timestamps is up to 9.4 ps early (``its0_ts[76]``, tolerance 5.0 ps) and of the transmit outputs 8.3 ps (``tx2_data[49]``, tolerance 6.4 ps). When you time against the Liberty views at SS, add 10 ps to those outputs' clock-to-output. On r15's databases, with the port buffers away from their pins, the error was 58.6 ps.
+The timing model check (``make model-check``) compares the top's Liberty views with flat timing of the routed top, per port group at SS and at FF: setup and hold of each input and the clock-to-output of each output, every port of a group timed from zero at its clock pin. The tolerance is 0.5% of the clock's period (5 ps on ``core_clk``, 6.4 ps on ``rx_clk`` and ``tx_clk``, 50 ps on ``scan_clk``), a sixth of the functional clocks' setup uncertainty, since what the model misses comes out of your cycle on that clock. The clock-to-output tables are read at the constraints' 5 fF load plus the output pin's own capacitance, because the views carry the wire inside the block as that pin's capacitance and index their tables by the total load on the net.
+
+The top's views are written from partition views that see the slews of the routed top at the partition's input pins (``scripts/partition_input_slews.tcl``, the mean of the four partitions, pin by pin and corner by corner). The partition's own views are written without a driving cell, and ``write_timing_model`` folds the partition's clock trees into its arcs at the slew that each clock pin sees when the view is written, which is none there; the routed top gives ``tx_clk`` 27.6 ps at the partitions' pins at SS, and the tree in the view was 7.3 ps fast for it. With both changes, the clock-to-output error that r17 read at SS (9.4 ps early on the ingress timestamps and 8.3 ps on the transmit outputs) fell to 1.3 ps. On the release's databases every group passes at SS and at FF (rel1.0, ``make model-check``); a negative error means the model is optimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - worst error at SS
+     - worst error at FF
+     - tolerance
+   * - egress inputs (1,928 arcs)
+     - 0.0 ps
+     - 0.0 ps
+     - 5.0 ps
+   * - ``eg{n}_ready``
+     - clock-to-output -0.6 ps
+     - -0.5 ps
+     - 5.0 ps
+   * - ingress timestamps
+     - clock-to-output -1.3 ps (``its2_ts[25]``)
+     - -1.1 ps
+     - 5.0 ps
+   * - receive inputs
+     - setup -0.9 ps, hold -1.6 ps
+     - setup -0.5 ps, hold -0.8 ps
+     - 6.4 ps
+   * - transmit outputs
+     - clock-to-output +0.4 ps
+     - -0.5 ps
+     - 6.4 ps
+   * - ``tod_sync``
+     - 0.0 ps
+     - 0.0 ps
+     - 5.0 ps
+   * - scan pins
+     - setup -9.7 ps, hold -11.8 ps, clock-to-output -1.6 ps
+     - setup +9.1 ps, hold -10.1 ps, clock-to-output -2.2 ps
+     - 50 ps
+
+The check fails as it should on views written with a driving cell on the inputs (``make model-check-fails``), where the egress inputs' setup moves by 7.8 ps and the transmit outputs' clock-to-output by 13.1 ps at SS (rel1.0).
 
 Estimates
 ~~~~~~~~~
@@ -433,7 +473,7 @@ The delay-buffer macro ``fakeregfile_128x64`` of the ASAP7 platform comes with a
 Open items and limitations
 --------------------------
 
-Each row of ``signoff/pending`` is a check that missed in the latest run of that check.
+``signoff/pending`` holds one row, the project's own measure of the centre corridor, which no sign-off check judges.
 
 .. list-table::
    :header-rows: 1
@@ -441,23 +481,18 @@ Each row of ``signoff/pending`` is a check that missed in the latest run of that
    * - item
      - figure
      - run
-   * - ``tsu:electrical``
-     - Two pins break the 320 ps slew limit at SS in both modes: ``output2241/A`` (0.3248 ns) and ``wire19611/Y`` (0.3209 ns), a repair buffer driving the wire to an output's port buffer at its pin. The ECO stage now repairs in rounds; one more round on r17's final top mended both, but that database has not been rebuilt by ``make`` nor signed off.
-     - r17
-   * - ``model_check``
-     - The Liberty views give the outputs' clock-to-output up to 9.4 ps early at SS in r17 (58.6 ps in r15, before the port buffers stood at their pins; see Hand-off views).
-     - r17
    * - ``corridor``
-     - With the flow's layer adjustments, the top's global route after the tree uses 77.5% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r16 gave 77.8%, r15 74.9%.
-     - r17
+     - With the flow's layer adjustments, the top's global route after the tree uses 77.5% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r17 gave 77.5%, r16 77.8%, r15 74.9%.
+     - rel1.0
 
 The block has these further limitations.
 
-* The top is not signed off: r17 fails only on two slew pins, which the ECO stage's rounds mend, not yet rebuilt by ``make``. The main flow leaves 25 input registers behind ``eg{2,3}_valid`` to the ECO stage (-14.7 ps before it, +3.7 ps after).
-* Hold passes at every corner of both modes at both levels (r17): the top's own paths by +8.2 ps at FF in sign-off and +4.8 ps in flat timing, the partition by +6.7 ps. The margin is thin.
+* The main flow does not close the top alone. Before its ECO stage the routed top misses setup at SS by up to 14.7 ps on 25 input registers behind ``eg{2,3}_valid`` and hold at FF by 0.6 ps on one endpoint, and the ECO stage's two rounds repair them (rel1.0). A trial that let hold repair act at each input's split closed ``func`` in the main flow but failed flat ``shift`` hold at FF by 1.5 ps, and was not adopted (r19).
+* The hold margins are thin (rel1.0): the top's by +7.4 ps at FF in sign-off (``shift``; +8.5 ps in ``func``) and by +3.8 ps in flat ``shift`` timing and +4.8 ps in flat ``func`` timing, the partition's by +6.7 ps.
+* The partition views that the top's build reads are written without the routed top's input slews. The hand-off views of the top are written from partition views that see them (see Hand-off views).
 * The macros' figures are estimates, and their layout is not in the block's GDS (see Estimates).
 * Registers can be read only through replies sent on port 0's link, and not while port 0 is disabled.
 * The testbench holds one instance, so the agreement of sixteen counters rests on the ``tod_sync`` rule and is not simulated. The recovery from a core reset of one instance has not been simulated either.
 * Steps and sets must be at least one second apart, and a set makes the frames in flight leave unchanged.
 * The scan capture cycle is not timed.
-* No run has reported the insertion of ``scan_clk``.
+* The project's clock report does not report ``scan_clk``: its latency above is sign-off's mean arrival at the top's registers, and its maximum and skew are not recorded.

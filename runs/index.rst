@@ -213,7 +213,57 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0 router violations; sign-off drc and LVS pass; two pins over the slew limit; drop 1.83%
      - die 48,693 um2
+   * - r18
+     - tsu_port
+     - ECO stages in rounds rebuilt on r17's build folder; whole sign-off with ``--record``: SIGNOFF PASS (27 passed)
+     - 470b0a3, 274222c
+     - +40.8 (func SS)
+     - 0
+     - +6.7 (FF)
+     - none
+     - 0 router violations
+     - as r17
+   * - r18
+     - tsu
+     - ECO stage's two rounds; sign-off with ``--record`` cut off by a machine replacement before its verdict
+     - 470b0a3, 274222c
+     - +3.7 (func SS)
+     - 0
+     - +7.4 (FF)
+     - none
+     - 0 slew and capacitance violations at the cells' limits (ECO stage's own analysis)
+     - cell area 14,887.3 um2
+   * - r19
+     - tsu
+     - trial, not adopted: hold repair free at each input's split; routed and through the ECO stage's gate, not signed off
+     - 470b0a3, 208b9d3 and one change
+     - +0.1 (func SS, before any ECO)
+     - 0
+     - +3.8 (func FF); flat shift hold -1.5 at FF
+     - none
+     - 28,559 to 0 router violations
+     - not measured
+   * - rel1.0
+     - tsu_port
+     - release 1.0: ``make signoff RELEASE=1`` from a fresh clone: SIGNOFF PASS under ``--release`` (28 passed)
+     - 470b0a3, 64e9d84
+     - +40.8 (func SS)
+     - 0
+     - +6.7 (FF)
+     - none
+     - 0 router violations; drop 0.39% VDD, 0.34% VSS
+     - 2,634.0 um2, 63.88% routed; die 4,437.6 um2
+   * - rel1.0
+     - tsu
+     - release 1.0, the same run, ECO stage included: SIGNOFF PASS under ``--release`` (30 passed)
+     - 470b0a3, 64e9d84
+     - +3.7 (func SS; -14.7 before the ECO stage)
+     - 0
+     - +7.4 (shift FF), +8.5 (func FF)
+     - none
+     - 0 router violations; sign-off drc and LVS pass; 0 slew pins; drop 1.83% VDD, 0.94% VSS
+     - die 48,692.6 um2
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst`` and ``r17-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst`` and ``rel1.0-record.rst``. Layout pictures are in ``images/``.

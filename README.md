@@ -2,36 +2,41 @@
 
 Trakai-TSU stamps the start of every received frame for four 100GbE ports and adds the residence time to the correctionField of one-step PTP event messages as they leave. Sixteen instances sit on the switch die, one per group of four ports. The block is built in ASAP7 at 1.0 GHz as the top level `tsu`, which holds four copies of the hardened partition `tsu_port` in a row along the south edge, eight `fakeregfile_128x64` delay-buffer macros and the regionally gated `core_clk` trunk in the north band.
 
-![tsu routed](runs/images/tsu_routed_r17.png)
+![tsu routed](runs/images/tsu_routed_rel1.0.png)
 
-The design is not signed off as a whole. r17 (runs/r17-record.rst) built both levels with `make signoff` from a fresh checkout on an empty build folder, and ran the whole sign-off of each with `--record`. The partition `tsu_port` reads SIGNOFF PASS with 27 checks passed. The top `tsu` reads SIGNOFF FAIL with 28 checks passed, failing only on electrical: two pins over the 320 ps slew limit at SS (324.8 and 320.9 ps), on the wire from a repair buffer to an output's port buffer at its pin. Setup and hold pass at every corner of both modes at both levels (the top's setup +3.7 ps at func SS, after its ECO stage repaired the main flow's -14.7 ps). The ECO stage now works in rounds, and one more round on r17's final top mended both pins with the slack unchanged; it has not yet been rebuilt by `make` nor signed off. Also open: the centre corridor (77.5% against about 70%), and the timing-model check, which passes at FF but finds two output groups 8 to 9 ps early at SS. Release 1.0 has not been made. The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (one so far, 470b0a3).
+The design is signed off. Release 1.0 is commit 64e9d84. From a fresh clone of it on an empty build folder, one `make signoff RELEASE=1` built both levels to GDS, ECO stages included, ran the whole sign-off of each with `signoff run --release` and the own checks, in 213 minutes (run rel1.0, runs/rel1.0-record.rst). `tsu_port` reads `SIGNOFF PASS tsu_port: 28 passed` and `tsu` reads `SIGNOFF PASS tsu: 30 passed`. `make handoff RUN=rel1.0` and `make model-check` then ran in the same clone. doc/release-1.0.rst describes the release: its contents, verdicts, figures, open rows, known limitations and how to rebuild it. Commits after 64e9d84 add the release's records and documents and one Makefile change (the own checks' job count); none changes a stage input.
+
+Closed at the release: setup and hold at every corner of both modes at both levels, slew and capacitance, the static drop of each level within its share, the macros, the size, both die-area goals, and the timing-model check of the top's Liberty views against flat timing. Open: the centre corridor (77.5% of the horizontal tracks against about 70% in the plan, the project's own row in `signoff/pending`, which no sign-off check judges). The main flow leaves 25 input registers behind `eg{2,3}_valid` (-14.7 ps at SS) and one hold endpoint (-0.6 ps at FF) to the top's ECO stage, which repairs them in two rounds; the hold margins are thin (+7.4 ps at FF at the top, +6.7 ps in the partition). The known limitations are listed in doc/integration.rst (Open items and limitations). The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (one so far, 470b0a3).
 
 ## Targets and results
 
-Figures are from r17, on databases that `make signoff` built from a fresh checkout (stage inputs of commit c9ac0b4), unless the row names another run.
+Figures are from rel1.0, the release run, unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at 1.0 GHz, setup at SS | 0 at sign-off | tsu_port +40.8 ps; tsu +3.7 ps after the ECO stage (-14.7 ps before it, 25 input registers behind eg{2,3}_valid), flat +3.7 ps | r17 |
-| rx_clk and tx_clk at 781.25 MHz | as above | met at both levels | r17 |
-| setup at TT and FF, shift | met | tsu_port +231.6 / +263.7 ps func, +992.3 ps shift at SS; tsu func +141.3 / +211.9 ps, shift +988.6 ps at SS | r17 |
-| hold at SS and FF, 8 ps uncertainty | 0 | tsu_port +26.2 ps SS, +6.7 ps FF (both modes); tsu +14.9 ps SS, +8.2 ps FF func and +7.1 ps FF shift; flat +4.8 ps FF | r17 |
-| core_clk insertion delay | at most 595 ps | tsu_port 145.8 ps SS, 93.9 ps FF; tsu 396.5 ps SS, 242.5 ps FF | r17 |
-| core_clk skew | 80 ps in the top, 100 ps across the boundary | tsu_port 11.7 ps; tsu 65.5 ps in the top and across the boundary at SS, 47.4 ps at FF | r17 |
-| rx_clk and tx_clk | 350 and 80 ps; 595 and 100 ps | tsu_port rx 138.7 and 5.5 ps, tx 147.9 and 9.9 ps; tsu rx 158.2 and 16.4 ps, tx 216.1 and 22.3 ps (SS) | r17 |
-| north port registers | within 40 ps of their mean | 24.0 ps at SS, 15.0 ps at FF | r17 |
-| five regional gates, enable slack | met at SS and FF in both modes | setup at least 505.7 ps, hold at least 209.9 ps (func and shift) | r17 |
-| partition utilization (routed) | 62% | 63.88% | r17 |
-| die area | at most 4,572 um2 (partition), 50,110 um2 (top) | 4,437.6 um2 (74.03 x 59.94 um); 48,693 um2 (312.01 x 156.06 um) | r17 |
-| top channels | at most 10 um | 3.92 to 4.01 um between partitions, 4.32 um south | r17 |
-| SLVT share | at most 32% | tsu_port 0.25%, tsu 0.62% by count | r17 |
-| static IR drop | 0.6% partition, 2.4% top, per rail | tsu_port 0.39%; tsu 1.83% on the worst rail (r16: VDD 1.83%, VSS 1.09%) | r17 |
-| centre corridor, top global route | about 70% of the horizontal tracks | 77.5% at x = 96.1 um, no overflow (open) | r17 |
-| size | at most 31,000 cells per partition, 172,000 of the top's own | 15,498 and 84,744 logic cells | r17 |
-| throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100 | r17 |
-| coverage | 90% of lines and branches | tsu_port 99.43% and 98.48%; tsu 99.32% and 98.59% | r17 |
-| mutants | 26 of 30, 14 of 20 in control logic | tsu_port 27 of 30 and 15 of 20; tsu 26 of 30 and 17 of 20 | r17 |
-| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF PASS (27 passed); tsu SIGNOFF FAIL (28 passed, failed: electrical, two slew pins) | r17 |
+| core_clk at 1.0 GHz, setup at SS | 0 at sign-off | tsu_port +40.8 ps; tsu +3.7 ps after the ECO stage (-14.7 ps before it, 25 input registers behind eg{2,3}_valid); flat +3.7 ps | rel1.0 |
+| rx_clk and tx_clk at 781.25 MHz | as above | met at both levels (flat: rx +226.6 ps, tx +266.3 ps at SS) | rel1.0 |
+| setup at TT and FF, shift | met | tsu_port func +231.6 / +263.7 ps, shift +992.3 ps at SS; tsu func +141.7 / +212.2 ps, shift +988.6 ps at SS | rel1.0 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | tsu_port +26.2 / +14.7 / +6.7 ps (both modes); tsu func +15.1 / +13.1 / +8.5 ps, shift +15.1 / +13.1 / +7.4 ps; flat +4.8 ps func, +3.8 ps shift at FF | rel1.0 |
+| core_clk insertion delay | at most 595 ps | tsu_port 145.8 ps SS, 93.9 ps FF; tsu 396.4 ps SS, 242.5 ps FF | rel1.0 |
+| core_clk skew | 80 ps in the top, 100 ps across the boundary | tsu_port 11.7 ps; tsu 65.4 ps in the top and across the boundary at SS, 47.4 ps at FF | rel1.0 |
+| rx_clk and tx_clk | 350 and 80 ps; 595 and 100 ps | tsu_port rx 138.7 and 5.5 ps, tx 147.9 and 9.9 ps; tsu rx 158.4 and 16.4 ps, tx 216.1 and 22.3 ps (SS) | rel1.0 |
+| north port registers | within 40 ps of their mean | 24.0 ps at SS, 15.0 ps at FF | rel1.0 |
+| five regional gates, enable slack | met at SS and FF in both modes | setup at least 505.7 ps, hold at least 209.9 ps (func and shift) | rel1.0 |
+| partition utilization (routed) | 62% | 63.88% | rel1.0 |
+| die area | at most 4,572 um2 (partition), 50,110 um2 (top) | 4,437.6 um2 (74.03 x 59.94 um); 48,692.6 um2 (312.01 x 156.06 um) | rel1.0 |
+| top channels | at most 10 um | 3.92 to 4.01 um between partitions, 4.32 um south | rel1.0 |
+| SLVT share | at most 32% | tsu_port 0.25%, tsu 0.62% by count | rel1.0 |
+| slew and capacitance | cells' limits, 320 ps | 0 pins over at both levels; worst 255.6 ps (tsu, SS) | rel1.0 |
+| static IR drop | 0.6% partition, 2.4% top, per rail | tsu_port VDD 0.39%, VSS 0.34%; tsu VDD 1.83%, VSS 0.94% | rel1.0 |
+| power at TT | estimate | tsu_port 9.95 mW; tsu 161.3 mW, 108.1 mW of it in the delay-buffer macros and the four partitions (each partition at the 9.95 mW of its own run); the macros' share is an estimate | rel1.0 |
+| timing model against flat timing | within 0.5% of each clock's period | every port group passes at SS and FF; worst functional error 1.6 ps (rx0_data[46] hold at SS), scan 11.8 ps against 50 ps | rel1.0 |
+| centre corridor, top global route | about 70% of the horizontal tracks | 77.5% at x = 96.1 um, no overflow (open) | rel1.0 |
+| size | at most 31,000 cells per partition, 172,000 of the top's own | 15,498 and 91,116 synthesized; 14,304 and 84,744 logic cells | rel1.0 |
+| throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100 | rel1.0 |
+| coverage | 90% of lines and branches | tsu_port 99.43% and 98.48%; tsu 99.32% and 98.59% | rel1.0 |
+| mutants | 26 of 30, 14 of 20 in control logic | tsu_port 27 of 30 and 15 of 20; tsu 26 of 30 and 17 of 20 | rel1.0 |
+| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF PASS (28 passed); tsu SIGNOFF PASS (30 passed), both under --release | rel1.0 |
 
 ## Using the repository
 
@@ -49,9 +54,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It runs the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`) in the background beside the partition's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state reset simulation, the floorplan check and the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`), each with its demonstration that it fails on a bad input. It took 26 to 36 minutes with the function checks run first. With them in the background it passed in 22.6 minutes (1,355 s) on an otherwise idle machine, at commit df13443, against the aim of 20 minutes; on a machine loaded by a full build it took 47 minutes.
+It runs the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`) in the background beside the partition's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state reset simulation, the floorplan check and the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`), each with its demonstration that it fails on a bad input. It took 26 to 36 minutes with the function checks run first. With them in the background it passed in 1,053 s (17.6 minutes) at commit 64e9d84, on a 15-core machine while the release run's ECO stage, own checks and top sign-off ran beside it, against the aim of 20 minutes; at commit df13443 it took 1,355 s on an idle machine of an earlier kind.
 
-`make help` lists the build targets. `route-tsu_port` and `route-tsu` build each level to GDS through its ECO stage, each stage rerun only when its own inputs change (`build/stamps`). `make signoff` builds both levels, runs the whole sign-off of each with `--record` (the partition's beside the top's build) and the own checks. `make signoff RELEASE=1` runs the sign-off with the release bars instead, which compare the run's figures with `runs/signoff.csv`, so a release needs an earlier recorded run of the same stage inputs. r17 ran it from a fresh checkout in three invocations, about 7 hours in all with one ECO stage run twice (runs/r17-record.rst); the stages that bind are the top's global route with repair, detailed route, ECO stage and sign-off. `handoff` writes the hand-off set with its manifest, `model-check` compares the top's Liberty model with flat timing, and `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share, the scan shift simulation and the four-state reset), each with its failure demonstration.
+`make help` lists the build targets. `route-tsu_port` and `route-tsu` build each level to GDS through its ECO stage, each stage rerun only when its own inputs change (`build/stamps`). `make signoff` builds both levels, runs the whole sign-off of each with `--record` (the partition's beside the top's build) and the own checks. `make signoff RELEASE=1` runs the sign-off with the release bars instead, which compare the run's figures with `runs/signoff.csv`, so a release needs an earlier recorded run of the same stage inputs. The release run rel1.0 took 213 minutes from a fresh clone on a 15-core machine, against the goal of five hours (runs/rel1.0-record.rst): the partition's flow 16 minutes, the top's flow 130 minutes, of which detailed route 28 and the ECO stage 59, and the top's sign-off 61, which started 6 minutes after the own checks instead of beside them (a Makefile fix followed the release). `handoff` writes the hand-off set with its manifest, `model-check` compares the top's Liberty model with flat timing, and `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share, the scan shift simulation and the four-state reset), each with its failure demonstration.
 
 ## Tools
 
