@@ -105,7 +105,7 @@ coverage, lines and branches             99.43%, 98.48%                   99.32%
 mutants caught, all and control          27 of 30, 15 of 20               26 of 30, 17 of 20
 throughput, bits per cycle per port      100                              100
 centre corridor (plan: about 70%)                                         77.5%, no overflow (open)
-CI (``.ci/run``), at the release commit  1,053 s, beside the release run
+CI (``.ci/run``), at the release commit  1,053 s, beside the release run; 700 s idle (6a60037)
 =======================================  ===============================  ===============================
 
 Open rows
