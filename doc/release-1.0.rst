@@ -105,8 +105,9 @@ coverage, lines and branches             99.43%, 98.48%                   99.32%
 mutants caught, all and control          27 of 30, 15 of 20               26 of 30, 17 of 20
 throughput, bits per cycle per port      100                              100
 centre corridor (plan: about 70%)                                         77.5%, no overflow (open)
-CI (``.ci/run``), at the release commit  1,053 s, beside the release run; 700 s idle (6a60037)
 =======================================  ===============================  ===============================
+
+CI (``.ci/run``) passed in 1,053 s at the release commit, beside the release run's later stages, and in 700 s at commit 6a60037 on the idle machine, against the aim of 20 minutes.
 
 Open rows
 ---------
