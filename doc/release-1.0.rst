@@ -121,8 +121,8 @@ Open rows
      - figure and cause
      - run
    * - ``corridor``
-     - With the flow's layer adjustments, the top's global route after the tree uses 77.5% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The north band is crowded left of centre, where the correction pipeline and the clock root stand. The figure is the plan's own; no check of sign-off judges it.
-     - r17 (r16: 77.8%, r15: 74.9%)
+     - With the flow's layer adjustments, the top's global route after the tree uses 77.5% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre: the cuts at x = 117.1, 156.1, 195.1 and 215.1 um read 55.6% to 60.3%. The figure is the plan's own; no check of sign-off judges it.
+     - rel1.0 (r17: 77.5%, r16: 77.8%, r15: 74.9%)
 
 Known limitations
 -----------------

@@ -17,7 +17,7 @@ The machine ran nothing else until 17:53 UTC. From then on the CI script (``.ci/
 
 ``make handoff RUN=rel1.0`` and ``make model-check`` ran afterwards in the same clone (below). Nothing was built by hand, resumed or copied from an earlier run. The stage stamps were all new, so every stage ran.
 
-The same stage inputs were built once before, from commit 208b9d3 on an earlier machine, with the same figures at every stage that it reached; that machine was replaced before the record of that build landed, and nothing of it is used here.
+The same stage inputs were built once before, from commit 208b9d3 on an earlier machine, which was replaced before the record of that build landed; nothing of that build is used here.
 
 Stage times
 -----------
@@ -213,6 +213,22 @@ The top's scan file gives 82 chains and 30,610 flops, the longest 399, so that a
     CHECK fast/scan PASS ... setup +9.1 ps, hold -10.1 ps, clock_to_output -2.2 ps
 
 (The lines are shortened; the egress inputs and ``tod_sync`` also pass at FF with 0.0 ps.) ``make model-check-fails`` ran the same check on views written with a driving cell, and it failed as it should: egress inputs setup +7.8 ps and hold -7.4 ps, egress ready +5.6 ps, ingress timestamps +5.7 ps and transmit outputs +13.1 ps at SS. ``make partition-slews-fails`` failed as it should on a view without clock pins.
+
+The centre corridor
+-------------------
+
+``scripts/corridor_usage.tcl`` ran on the release's tree database (``build/tsu/cts.odb``, openroad with 2 threads, beside the top's sign-off). It routes the top globally with the flow's layer adjustments (M2 0.45, M3 0.40, M4 0.30, M5 to M7 0.20; no overflow) and counts the guides across each cut of the north band against three quarters of the horizontal tracks:
+
+::
+
+    CORRIDOR x   96.1 um: 3326 of 4294 horizontal tracks, 77.5%
+    CORRIDOR x  117.1 um: 2591 of 4294 horizontal tracks, 60.3%
+    CORRIDOR x  156.1 um: 2437 of 4294 horizontal tracks, 56.8%
+    CORRIDOR x  195.1 um: 2388 of 4294 horizontal tracks, 55.6%
+    CORRIDOR x  215.1 um: 2539 of 4294 horizontal tracks, 59.1%
+    CORRIDOR worst 77.5% (plan: about 70%)
+
+The figure is r17's again, and the ``corridor`` row of ``signoff/pending`` stays open, now naming this run.
 
 Layout
 ------

@@ -10,7 +10,7 @@ Closed at the release: setup and hold at every corner of both modes at both leve
 
 ## Targets and results
 
-Figures are from rel1.0, the release run, unless the row names another run.
+Figures are from rel1.0, the release run at commit 64e9d84 (runs/rel1.0-record.rst), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
