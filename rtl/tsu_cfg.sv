@@ -202,6 +202,7 @@ module tsu_cfg (
 
     logic [31:0] crc;
     logic [31:0] crc_base;
+    logic [127:0] crc_folded;
     logic [31:0] crc_next;
     logic        crc_restart;
 
@@ -214,8 +215,12 @@ module tsu_cfg (
         end else begin
             crc_base = crc;
         end
+
+        // Fold the state into the first 32 data bits, whose matrix columns are the
+        // same as the state's, so each shared pair is summed once
+        crc_folded = {beat_data[127:32], beat_data[31:0] ^ crc_base};
         for (int bit_index = 0; bit_index < 32; bit_index++) begin
-            crc_next[bit_index] = ^(CRC_MATRIX[160*bit_index +: 160] & {beat_data, crc_base});
+            crc_next[bit_index] = ^(CRC_MATRIX[160*bit_index + 32 +: 128] & crc_folded);
         end
     end
 
