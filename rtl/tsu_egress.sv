@@ -867,14 +867,14 @@ module tsu_egress #(
             localparam int ENTRY     = IS_DATA ? FIELD / 8 : 0;
             localparam int INDEX     = IS_DATA ? 32 * ENTRY + 24 - 8 * (FIELD % 8 - 4) : 0;
 
-            assign reply_option_byte[option] = IS_STATUS ? 8'h80 : frame_store[INDEX +: 8];
+            assign reply_option_byte[option] = IS_STATUS ? 8'h80 : IS_DATA ? frame_store[INDEX +: 8] : 8'h00;
             assign reply_option_hit[option]  = IS_STATUS || (IS_DATA && frame_count > 3'(ENTRY));
         end
 
         assign lane_replace[lane]    = cf_hit || ck_hit || (reply_on && reply_option_hit[reply_option]);
         assign lane_byte[8*lane +: 8] = cf_hit ? cf_rotated[8*lane +: 8]
                                       : ck_hit ? (ck_index[0] ? frame_store[7:0] : frame_store[15:8])
-                                      : reply_option_byte[reply_option];
+                                      : CONFIG_PORT || reply_on ? reply_option_byte[reply_option] : 8'h00;
 
         assign frame_lanes[lane] = frame_here && (!side_terminate || terminate_mask[lane]);
         assign next_lanes[lane]  = side_start_low || (side_start_high && UPPER);
