@@ -102,6 +102,21 @@ if {$flow} {
     set_case_analysis 0 [get_ports {scan_in* scan_clk}]
 }
 
+# Shift budgets on the functional ports
+# Shift mode gives every port 2 ns of the scan period outside. They are added
+# beside the functional budgets, so that hold repair also sees the shift
+# paths from the ports (r19: eg0_valid to in_data[25] at FF), which scan_clk's
+# exclusive group would otherwise leave untimed in the flow. Timing views
+# leave them out, since the shift view has its own constraints.
+if {$flow && !$view} {
+    set shift_inputs [get_ports {eg*_data* eg*_ctrl* eg*_ts* eg*_valid tod_sync rx?_*}]
+    set shift_outputs [get_ports {eg*_ready its* tx?_data* tx?_ctrl*}]
+    set_input_delay {*}$outside -max 2000 -add_delay $shift_inputs
+    set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
+    set_output_delay {*}$outside -max 2000 -add_delay $shift_outputs
+    set_output_delay {*}$outside -min 0 -add_delay $shift_outputs
+}
+
 # Partition scan outputs
 # Each partition ANDs its scan_out with test_mode, so they are 0 in func. The
 # partition's Liberty view cannot show that, so it is stated here.

@@ -10,7 +10,10 @@
 # again with the tree built.
 export PRE_CTS_TCL = $(TSU_ROOT)/flow/tsu/clock_tree.tcl
 export POST_CTS_TCL = $(TSU_ROOT)/flow/tsu/cts_post.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# The builder's dummy loads are left out. In rel1.0 they were 1,701 cells and
+# 146.7 um2 of the top's area (r21). The post-tree step reports the skew under
+# each tap, which they would narrow.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
 	-buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export TSU_SDC_FILE = $(SDC_FILE)

@@ -129,6 +129,7 @@ foreach inst [$block getInsts] {
             if {$nearest eq "" || $distance < $nearest_distance} {
                 set nearest $leaf
                 set nearest_distance $distance
+                set nearest_tap $net
             }
         }
     }
@@ -144,7 +145,7 @@ foreach inst [$block getInsts] {
     set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -round(2.0 * $unit) : round(0.5 * $unit)}]
     $buffer setLocation [expr {$pin_x + $side}] $pin_y
     $buffer setPlacementStatus PLACED
-    dict set macro_buffers $buffer [list $read_pin [sinks_below [[$nearest findITerm Y] getNet]]]
+    dict set macro_buffers $buffer [list $read_pin [sinks_below [[$nearest findITerm Y] getNet]] $leaf_input $nearest_tap $inst]
     puts "cts_post: [$inst getName] hung beside [$nearest getName]"
 }
 
@@ -250,6 +251,127 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "cts_post: round $round padded [expr {[llength $padded] / 2}] taps and drops, pad delay [format %.1f $pad_delay] ps"
 }
 
+# Find a register's clock pin
+proc clock_iterm {inst} {
+    foreach name {CLK core_clk rclk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Trace a net's cone through logic to the registers at its end
+proc cone_registers {net forward} {
+    set registers {}
+    set seen [dict create]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {$forward != ([$iterm getIoType] eq "INPUT")} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[clock_iterm $inst] ne "NULL"} {
+                lappend registers $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set type [$other getIoType]
+                if {[$other getNet] ne "NULL" && ($forward ? $type eq "OUTPUT" : $type eq "INPUT")
+                        && ![$other isSpecial] && [[$other getNet] getSigType] eq "SIGNAL"} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+# Clock each macro with the registers that write it
+# A macro input holds 50 ps after the macro's clock. Hung beside the flops of
+# its own column, a macro was clocked up to 30 ps after the input registers
+# that launch its write data, so hold repair delayed those registers' outputs
+# ahead of logic that they share with setup paths (rel1.0: hold17922, 82 ps on
+# the worst path at SS). Each macro buffer is now fed from the level of its
+# column's tree, and given the size, that clock the macro nearest to the mean
+# arrival of its launching registers.
+proc tree_levels {net tap_net} {
+    set levels [list $net]
+    while {[$net getName] ne [$tap_net getName]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend levels $net
+    }
+    return $levels
+}
+set macro_targets [dict create]
+set macro_levels [dict create]
+dict for {buffer entry} $macro_buffers {
+    lassign $entry read_pin flops leaf_input tap_net macro
+    set launch [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach register [cone_registers $net 0] {
+            dict set launch [$register getName] [clock_iterm $register]
+        }
+    }
+    if {![dict size $launch]} {
+        error "cts_post: no register launches into [$macro getName]"
+    }
+    dict set macro_targets $buffer [mean_arrival [dict values $launch]]
+    dict set macro_levels $buffer [tree_levels $leaf_input $tap_net]
+    puts [format "cts_post: %s written by %d registers at %.1f ps, %d tree levels to feed from" [$macro getName] \
+        [dict size $launch] [dict get $macro_targets $buffer] [llength [dict get $macro_levels $buffer]]]
+}
+set macro_choice [dict create]
+set deepest [tcl::mathfunc::max {*}[lmap levels [dict values $macro_levels] {llength $levels}]]
+for {set level 0} {$level < $deepest} {incr level} {
+    foreach cell {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+        set master [[ord::get_db] findMaster $cell]
+        set tried {}
+        dict for {buffer levels} $macro_levels {
+            if {$level >= [llength $levels]} {
+                continue
+            }
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [lindex $levels $level]
+            $buffer swapMaster $master
+            lappend tried $buffer
+        }
+        estimate_parasitics -placement
+        foreach buffer $tried {
+            set read_pin [lindex [dict get $macro_buffers $buffer] 0]
+            set error [expr {abs([arrival $read_pin] - [dict get $macro_targets $buffer])}]
+            if {![dict exists $macro_choice $buffer] || $error < [lindex [dict get $macro_choice $buffer] 0]} {
+                dict set macro_choice $buffer [list $error $level $master]
+            }
+        }
+    }
+}
+dict for {buffer choice} $macro_choice {
+    lassign $choice error level master
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex [dict get $macro_levels $buffer] $level]
+    $buffer swapMaster $master
+    puts [format "cts_post: %s fed %d levels above its leaf as %s, %.1f ps from its launching registers" \
+        [$buffer getName] $level [$master getName] $error]
+}
+estimate_parasitics -placement
+
 # Report insertion and skew by region
 proc report_region {name arrivals} {
     set arrivals [lsort -real $arrivals]
@@ -296,46 +418,6 @@ dict for {group net} $taps {
 }
 
 # Report the north port registers against their mean
-proc clock_iterm {inst} {
-    foreach name {CLK core_clk rclk} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-# Trace a port's cone through logic to the registers at its end
-proc cone_registers {net forward} {
-    set registers {}
-    set seen [dict create]
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        if {[dict exists $seen [$current getName]]} {
-            continue
-        }
-        dict set seen [$current getName] 1
-        foreach iterm [$current getITerms] {
-            if {$forward != ([$iterm getIoType] eq "INPUT")} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[clock_iterm $inst] ne "NULL"} {
-                lappend registers $inst
-                continue
-            }
-            foreach other [$inst getITerms] {
-                set type [$other getIoType]
-                if {[$other getNet] ne "NULL" && ($forward ? $type eq "OUTPUT" : $type eq "INPUT")
-                        && ![$other isSpecial] && [[$other getNet] getSigType] eq "SIGNAL"} {
-                    lappend pending [$other getNet]
-                }
-            }
-        }
-    }
-    return $registers
-}
 set port_registers [dict create]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -376,6 +458,179 @@ foreach inst [$block getInsts] {
     }
 }
 report_region "tx_clk partitions" $values
+
+# Restitch each scan chain by clock leaf
+# The chains were stitched by location before the tree existed, so each
+# neighbour on a chain was often on another leaf or branch, up to 50 ps
+# apart, and hold repair gave about 2,600 scan inputs a delay cell (rel1.0).
+# The interior of every chain is ordered again leaf by leaf. Leaves follow
+# each other by distance, with a penalty for a leaf clocked later than the
+# one before it, and the flops of a leaf by distance. The first and last
+# flop of each chain stay, so the ports, the chain list and the scan-out
+# gates are unchanged, and the last flop's leaf is visited last.
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Find the flop whose scan input a flop drives, through repair buffers
+proc next_on_chain {flop} {
+    set pending [list [[$flop findITerm QN] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                dict set ::chain_buffers $inst 1
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return NULL
+}
+proc nearest {items x y {arrival ""}} {
+    set best ""
+    set best_cost 0
+    foreach item $items {
+        lassign $item name item_x item_y item_arrival
+        set cost [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$arrival ne ""} {
+            set cost [expr {$cost + 2000 * max(0.0, $item_arrival - $arrival - 5.0)}]
+        }
+        if {$best eq "" || $cost < $best_cost} {
+            set best $item
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+set ::chain_buffers [dict create]
+set chain_file [open $::env(RESULTS_DIR)/3_scan_chains.txt]
+set chain_rows [split [string trim [read $chain_file]] "\n"]
+close $chain_file
+proc chain_length {flops} {
+    set total 0
+    lassign [center_of [lindex $flops 0]] x y
+    foreach flop [lrange $flops 1 end] {
+        lassign [center_of $flop] next_x next_y
+        set total [expr {$total + abs($next_x - $x) + abs($next_y - $y)}]
+        set x $next_x
+        set y $next_y
+    }
+    return $total
+}
+set moved_pins 0
+set length_before 0
+set length_after 0
+foreach row $chain_rows {
+    lassign [split $row "\t"] index domain length first_name last_name
+    set first [$block findInst $first_name]
+    set last [$block findInst $last_name]
+    if {$first eq "NULL" || $last eq "NULL"} {
+        error "cts_post: chain $index ends are not in the design"
+    }
+    set order [list $first]
+    set flop $first
+    while {$flop ne $last} {
+        set flop [next_on_chain $flop]
+        if {$flop eq "NULL" || [llength $order] > $length} {
+            error "cts_post: chain $index breaks after [llength $order] flops"
+        }
+        lappend order $flop
+    }
+    if {[llength $order] != $length} {
+        error "cts_post: chain $index holds [llength $order] flops, the list says $length"
+    }
+
+    # Group the interior by leaf
+    set leaves [dict create]
+    foreach flop [lrange $order 1 end-1] {
+        set clock [[$flop findITerm CLK] getNet]
+        dict lappend leaves [$clock getName] $flop
+    }
+    set leaf_items {}
+    dict for {leaf flops} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach flop $flops {
+            lassign [center_of $flop] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $flops]
+        set leaf_arrival [arrival [[lindex $flops 0] findITerm CLK]]
+        lappend leaf_items [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf_arrival]
+    }
+
+    # Order the leaves, then the flops of each
+    lassign [center_of $first] x y
+    set arrival [arrival [$first findITerm CLK]]
+    set new_order [list $first]
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
+    set final_item [lsearch -inline -index 0 -exact $leaf_items $last_leaf]
+    set leaf_items [lsearch -all -inline -not -index 0 -exact $leaf_items $last_leaf]
+    while {[llength $leaf_items] || $final_item ne ""} {
+        if {[llength $leaf_items]} {
+            set leaf [nearest $leaf_items $x $y $arrival]
+            set leaf_items [lsearch -all -inline -not -exact $leaf_items $leaf]
+        } else {
+            set leaf $final_item
+            set final_item ""
+        }
+        set arrival [lindex $leaf 3]
+        set flop_items {}
+        foreach flop [dict get $leaves [lindex $leaf 0]] {
+            lappend flop_items [list $flop {*}[center_of $flop]]
+        }
+        while {[llength $flop_items]} {
+            set item [nearest $flop_items $x $y]
+            set flop_items [lsearch -all -inline -not -exact $flop_items $item]
+            lassign $item flop x y
+            lappend new_order $flop
+        }
+    }
+    lappend new_order $last
+    set length_before [expr {$length_before + [chain_length $order]}]
+    set length_after [expr {$length_after + [chain_length $new_order]}]
+
+    # Reconnect the scan inputs
+    for {set position 1} {$position < [llength $new_order]} {incr position} {
+        set flop [lindex $new_order $position]
+        set source [[[lindex $new_order [expr {$position - 1}]] findITerm QN] getNet]
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne $source} {
+            $si disconnect
+            $si connect $source
+            incr moved_pins
+        }
+    }
+}
+
+# Remove the chain's repair buffers that no longer drive anything
+set removed_buffers 0
+foreach inst [lreverse [dict keys $::chain_buffers]] {
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr loads
+        }
+    }
+    if {$loads == 0 && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed_buffers
+    }
+}
+puts "cts_post: restitched [llength $chain_rows] scan chains by clock leaf, $moved_pins scan inputs moved, $removed_buffers idle buffers removed"
+puts [format "cts_post: scan chains %.0f um long between flops, %.0f um before" \
+    [expr {$length_after / double($unit)}] [expr {$length_before / double($unit)}]]
+estimate_parasitics -placement
 
 # Keep hold delay behind the fanout of each input
 # Hold repair puts delay where the violating register's path begins, which
