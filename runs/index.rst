@@ -263,7 +263,37 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0 router violations; sign-off drc and LVS pass; 0 slew pins; drop 1.83% VDD, 0.94% VSS
      - die 48,692.6 um2
+   * - r20
+     - tsu
+     - unit table: each of the top's units synthesized alone at the top's synthesis settings (RTL of 64e9d84)
+     - 64e9d84, bccbec0
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - units' sum 92,322 cells, 12,341.9 um2; egress columns 72.8% of it
+   * - r21
+     - tsu
+     - cell census of rel1.0's databases: cells added by stage, hold cells by the endpoints they serve, the top drawn by unit
+     - 64e9d84, af631a3
+     - as rel1.0
+     - as rel1.0
+     - 5,392 hold cells at the end, 2,889 of them on scan inputs
+     - as rel1.0
+     - as rel1.0
+     - own cells 14,887.3 um2, 12,389.6 um2 synthesized
+   * - r22
+     - tsu
+     - global route: shift budgets on the functional ports in the flow, macros clocked with their writing registers
+     - 64e9d84, r22 trial on 4d03b3b
+     - -9.3 (func SS, global-route estimate; 9 input registers of column 0)
+     - -33.3
+     - +10.0 (func FF), +4.6 (shift FF), estimates
+     - none
+     - not run
+     - 5,559 hold cells at global route (rel1.0: 5,196)
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst`` and ``rel1.0-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst`` and ``r22-trial.rst``. Layout pictures are in ``images/``.
