@@ -99,9 +99,20 @@ proc eco_misses {} {
     puts "eco: $misses violations against the cells' limits, [sta::max_slew_violation_count] of them slew"
     return $misses
 }
+
+# Restore the flow's slew target by itself
+# A second read_sdc in one session is refused once a port carries input delays
+# with reference pins on two clocks, as the top's ports do with the shift
+# budgets beside the functional ones, so only the target is set again.
+set ::flow_slew ""
+set stream [open $::env(TSU_SDC_FILE)]
+regexp -line {^\s*set_max_transition\s+(\S+)\s+\[current_design\]} [read $stream] -> ::flow_slew
+close $stream
+puts "eco: flow slew target [expr {$::flow_slew eq "" ? "none" : "$::flow_slew ps"}]"
 proc eco_constraints {} {
-    log_cmd read_sdc $::env(TSU_SDC_FILE)
-    set_propagated_clock [all_clocks]
+    if {$::flow_slew ne ""} {
+        log_cmd set_max_transition $::flow_slew [current_design]
+    }
 }
 set misses [eco_misses]
 eco_constraints
