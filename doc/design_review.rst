@@ -1,7 +1,7 @@
 Trakai-TSU design review
 ========================
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. They worked concrete cases through it (area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards) and reported only faults they could show. The first review gave findings DR-1 to DR-19. A second review of the revised plan gave R2-1 to R2-5. Every fix below is part of the specification, and any later change to the architecture is reviewed the same way.
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. They worked concrete cases through it (area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards) and reported only faults they could show. The first review gave findings DR-1 to DR-19. A second review of the revised plan gave R2-1 to R2-5. A review of the area-recovery plan after release 1.0 gave AR-1 to AR-5. Every fix below is part of the specification, and any later change to the architecture is reviewed the same way.
 
 A bench run is named by its plusarg of the top-level testbench (``+test=NAME``). The other entries name a run of the physical flow or one of the project's own scripts.
 
@@ -159,3 +159,33 @@ A bench run is named by its plusarg of the top-level testbench (``+test=NAME``).
      - serious
      - The sequencer tracks whether a frame is open after each accepted beat. Ready drops at once if none is open, and otherwise after the first beat that leaves none open.
      - bench ``enable``
+   * - 25
+     - AR-1
+     - The top's bench catches 26 of 30 drawn mutants, exactly the bar. A rewritten unit brings new draws while the bench is locked, so one new survivor would block a release, which takes no open row.
+     - serious
+     - An RTL change stays on the main line only while coverage and mutants pass on the locked bench. A change that needs a better test is held back and named with the bench run it needs.
+     - the function checks (``signoff run --only lock,design,bench,coverage,mutants``) on each RTL change and on their combination (26 of 30, 17 of 20, the release's survivors). The seconds check of ``tsu_egress`` is held back on its own branch, since a variant of it left a survivor that only a port 3 run stepping ToD back across a 64-second boundary would catch.
+   * - 26
+     - AR-2
+     - The locked bench misses 4 of 30 mutants at the top, and sign-off's equivalence checks compare netlists with the new RTL only, so neither shows that a rewritten unit is unchanged.
+     - serious
+     - Each rewritten unit is proved equal to its 1.0 RTL at its ports, combinationally where the registers stay and by a sequential miter where stages move. The proof script is seen to fail on a unit with one changed bit.
+     - the equivalence logs in the record of run r23. The ``tsu_fcs`` rewrite, whose stages move, has no decided proof and is held back.
+   * - 27
+     - AR-3
+     - Moving the input delays' reference to save hold cells would fail the port budgets in the whole sign-off, although the early check passes it.
+     - serious
+     - The reference stays as the specification has it. Hold cells are counted by the endpoints they serve before any is cut, and each group is fixed at its cause.
+     - run r21 (hold cells by group: scan inputs, north input registers, macro pins, band registers), run r22 (the north input registers' hold traced to the column-0 tap), run r23 (hold cells after the scan restitch and the macro feed)
+   * - 28
+     - AR-4
+     - About 44 ps of the worst path's 81 ps is nominal skew between the ungated column-0 branch and gate0's column-1 tap, and about 37 ps is the 5% OCV of two branches that split at the root gates. Delaying the capture tap by 81 ps would break the 80 ps skew limit and eat the FF hold margins.
+     - serious
+     - The capture tap is not delayed by the whole gap. The 82.5 ps hold cell on that path is removed at its cause, a macro clocked after the registers that write it. The nominal gap comes from the column-0 trunk wire, which is early at SS and late at FF (run r22), and is not yet balanced.
+     - the clock report and the worst paths of run r23
+   * - 29
+     - AR-5
+     - The flow's constraints make ``scan_clk`` exclusive with the functional clocks and give only the scan ports delays on it, so the r19 path (``eg0_valid`` to ``in_data[25]``, shift, FF) is never timed in the flow, and a global hold margin would slow every short path.
+     - serious
+     - The flow's constraints give the functional ports the shift mode's budgets beside their own, so that hold repair sees shift.
+     - runs r22 and r23 (shift hold at global route), and the count of endpoints that the ECO stage of run r23 repairs
