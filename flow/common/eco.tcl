@@ -210,6 +210,46 @@ proc drc_nets {block report} {
     return [dict keys $names]
 }
 
+# Name the signal nets of every cell within a margin of a violation
+# Some violations come back after their own nets are rerouted, because the
+# nets beside them and the pins they reach keep the same wires and access
+# points (r23: ten around VSS straps and cell pins in the north band).
+proc drc_neighbour_nets {block report margin} {
+    set names [dict create]
+    if {![file exists $report]} {
+        return {}
+    }
+    set unit [$block getDbUnitsPerMicron]
+    set boxes {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {expr {round($value * $unit)}}]
+        }
+    }
+    close $stream
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                    dict set names [$net getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
 # Repair and route in rounds
 # A round repairs on the current parasitics, legalizes, reroutes the touched
 # nets and extracts the result. r17's top ended its single round with two
@@ -337,6 +377,7 @@ while 1 {
     set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
     set pin_retries 0
     set drc_rounds 0
+    set widened 0
     set last_count -1
     while 1 {
         file delete $drc_report
@@ -360,12 +401,21 @@ while 1 {
             if {$count == 0} {
                 break
             }
+            set widen 0
             if {$last_count >= 0 && $count >= $last_count} {
-                puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
-                break
+                if {$widened >= 2} {
+                    puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
+                    break
+                }
+                incr widened
+                set widen 1
             }
             set last_count $count
             set blocked [drc_nets $block $drc_report]
+            if {$widen} {
+                set blocked [lsort -unique [concat $blocked [drc_neighbour_nets $block $drc_report [expr {1.0 * $widened}]]]]
+                puts "eco: $count violations stay, rerouting [llength $blocked] nets within $widened um of them"
+            }
             if {![llength $blocked]} {
                 puts "eco: $count violations name no signal net; stopping"
                 break
