@@ -6,7 +6,9 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 The design is signed off. Release 1.0 is commit 64e9d84. From a fresh clone of it on an empty build folder, one `make signoff RELEASE=1` built both levels to GDS, ECO stages included, ran the whole sign-off of each with `signoff run --release` and the own checks, in 213 minutes (run rel1.0, runs/rel1.0-record.rst). `tsu_port` reads `SIGNOFF PASS tsu_port: 28 passed` and `tsu` reads `SIGNOFF PASS tsu: 30 passed`. `make handoff RUN=rel1.0` and `make model-check` then ran in the same clone. doc/release-1.0.rst describes the release: its contents, verdicts, figures, open rows, known limitations and how to rebuild it. Commits after 64e9d84 add the release's records and documents and one Makefile change (the own checks' job count); none changes a stage input.
 
-Closed at the release: setup and hold at every corner of both modes at both levels, slew and capacitance, the static drop of each level within its share, the macros, the size, both die-area goals, and the timing-model check of the top's Liberty views against flat timing. Open: the centre corridor (77.5% of the horizontal tracks against about 70% in the plan, the project's own row in `signoff/pending`, which no sign-off check judges). The main flow leaves 25 input registers behind `eg{2,3}_valid` (-14.7 ps at SS) and one hold endpoint (-0.6 ps at FF) to the top's ECO stage, which repairs them in two rounds; the hold margins are thin (+7.4 ps at FF at the top, +6.7 ps in the partition). The known limitations are listed in doc/integration.rst (Open items and limitations). The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (one so far, 470b0a3).
+Closed at the release: setup and hold at every corner of both modes at both levels, slew and capacitance, the static drop of each level within its share, the macros, the size, both die-area goals, and the timing-model check of the top's Liberty views against flat timing. Open: the centre corridor (77.5% of the horizontal tracks against about 70% in the plan, the project's own row in `signoff/pending`, which no sign-off check judges). The main flow leaves 25 input registers behind `eg{2,3}_valid` (-14.7 ps at SS) and one hold endpoint (-0.6 ps at FF) to the top's ECO stage, which repairs them in two rounds; the hold margins are thin (+7.4 ps at FF at the top, +6.7 ps in the partition). The known limitations are listed in doc/integration.rst (Open items and limitations). The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (470b0a3 for release 1.0, and 69b1416 and 96701e0 since, each naming the row of the unit table that it answers).
+
+Release 1.1, which recovers area in the top's own logic with the same function at the pins, is in progress on the main line and is not released. Since 4d03b3b the main line carries two RTL changes (``tsu_cfg`` and ``tsu_egress``, each proved equal to its 1.0 RTL at its ports by ``scripts/equiv_unit.sh``), flow changes that remove three causes of hold cells and the tree builder's dummy loads, and two fixes of the ECO stage. Run r23 (runs/r23-record.rst) built the top with them: the routed top's own cell area is 14,299.1 um2 before the ECO stage (rel1.0: 14,865.4 um2 at that stage, 14,887.3 um2 at sign-off), the main flow leaves 4 setup endpoints (-6.4 ps at SS) and no hold endpoint to the ECO stage, and the corridor reads 75.9%. The run stopped in the ECO stage with ten router violations, so the top has no sign-off at the main line's stage inputs yet. The 10% area target (13,398 um2) and the corridor target (70%) are not met. The unit table is runs/r20-unit-table.rst and the hold-cell census runs/r21-cell-census.rst. Release 1.0 is rebuilt from commit 64e9d84.
 
 ## Targets and results
 
@@ -54,7 +56,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It runs the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`) in the background beside the partition's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state reset simulation, the floorplan check and the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`), each with its demonstration that it fails on a bad input. It took 26 to 36 minutes with the function checks run first. With them in the background it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 on the same machine while the release run's ECO stage, own checks and top sign-off ran beside it, against the aim of 20 minutes; at commit df13443 it took 1,355 s on an idle machine of an earlier kind.
+It runs the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`) in the background beside the partition's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state reset simulation, the floorplan check and the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`), each with its demonstration that it fails on a bad input. It took 26 to 36 minutes with the function checks run first. With them in the background it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 on the same machine while the release run's ECO stage, own checks and top sign-off ran beside it, against the aim of 20 minutes, and in 932 s at commit ed4296c beside a top's ECO stage; at commit df13443 it took 1,355 s on an idle machine of an earlier kind.
 
 `make help` lists the build targets. `route-tsu_port` and `route-tsu` build each level to GDS through its ECO stage, each stage rerun only when its own inputs change (`build/stamps`). `make signoff` builds both levels, runs the whole sign-off of each with `--record` (the partition's beside the top's build) and the own checks. `make signoff RELEASE=1` runs the sign-off with the release bars instead, which compare the run's figures with `runs/signoff.csv`, so a release needs an earlier recorded run of the same stage inputs. The release run rel1.0 took 213 minutes from a fresh clone on a 15-core machine, against the goal of five hours (runs/rel1.0-record.rst): the partition's flow 16 minutes, the top's flow 130 minutes, of which detailed route 28 and the ECO stage 59, and the top's sign-off 61, which started 6 minutes after the own checks instead of beside them (a Makefile fix followed the release). `handoff` writes the hand-off set with its manifest, `model-check` compares the top's Liberty model with flat timing, and `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share, the scan shift simulation and the four-state reset), each with its failure demonstration.
 
