@@ -182,10 +182,10 @@ A bench run is named by its plusarg of the top-level testbench (``+test=NAME``).
      - About 44 ps of the worst path's 81 ps is nominal skew between the ungated column-0 branch and gate0's column-1 tap, and about 37 ps is the 5% OCV of two branches that split at the root gates. Delaying the capture tap by 81 ps would break the 80 ps skew limit and eat the FF hold margins.
      - serious
      - The capture tap is not delayed by the whole gap. The 82.5 ps hold cell on that path is removed at its cause, a macro clocked after the registers that write it. The nominal gap comes from the column-0 trunk wire, which is early at SS and late at FF (run r22), and is not yet balanced.
-     - the clock report and the worst paths of run r23
+     - run r22 (the worst path's hold cell traced to the macro's write-data hold, and the column-0 tap's corner skew), run r23 (the macros within 8.3 ps of their writing registers at the tree step). The sign-off clock report and worst paths of a routed 1.1 top are still to come.
    * - 29
      - AR-5
      - The flow's constraints make ``scan_clk`` exclusive with the functional clocks and give only the scan ports delays on it, so the r19 path (``eg0_valid`` to ``in_data[25]``, shift, FF) is never timed in the flow, and a global hold margin would slow every short path.
      - serious
      - The flow's constraints give the functional ports the shift mode's budgets beside their own, so that hold repair sees shift.
-     - runs r22 and r23 (shift hold at global route), and the count of endpoints that the ECO stage of run r23 repairs
+     - run r22 (shift hold at global route) and run r23 (no hold endpoint left to the ECO stage, against one in rel1.0). The ECO stage's count of repaired endpoints in a completed 1.1 run is still to come.

@@ -95,6 +95,20 @@ Hold repair after the tree met 2,029 failing endpoints (rel1.0: 4,194):
     repair_limit: hold round 1: worst -77.0 to -17.3 ps, TNS -48156.2 to -1656.0 ps, failing endpoints 1531 to 340, buffers and delay cells +2157
     repair_limit: hold round 2: worst -17.3 to 2.6 ps, TNS -1656.0 to 0.0 ps, failing endpoints 340 to 0, buffers and delay cells +718
 
+Hold cells after the tree, traced by ``scripts/hold_cells.tcl`` to the endpoints they serve (tree databases, fast corner, placement parasitics):
+
+==========================================  =================  =================
+group                                       rel1.0 (r21)       r23
+==========================================  =================  =================
+north input registers                       1,845, 188.3 um2   1,862, 190.0 um2
+macro pins                                  444, 45.3 um2      224, 22.9 um2
+registers in the band, D pins               35, 3.6 um2        65, 6.6 um2
+scan inputs                                 2,644, 269.7 um2   722, 73.6 um2
+other                                       3                  2
+==========================================  =================  =================
+
+The scan restitch and the macro feed took the two groups they aimed at down by 73% and 50%. The north input registers did not move: their hold comes from the port budgets and from the column-0 tap, which is early at SS and late at FF (run r22), and neither was changed.
+
 Clock tree
 ----------
 
