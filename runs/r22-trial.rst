@@ -1,7 +1,7 @@
 r22: hold repair in both modes, macros clocked with their writers
 ===================================================================
 
-Run r22 rebuilt the top from synthesis to global route with two changes on the release's stage inputs (commit 4d03b3b, RTL as released). The flow's constraints gave the functional ports the shift mode's budgets beside their own, and each macro was fed from the level of its column's tree that clocks it with the registers that launch its write data. The partition's stages were reused from rel1.0. The scan restitch, the removal of the tree builder's dummy loads and the RTL changes of commit 30ea932 and its two predecessors were not in this run. It ran with 8 threads, from 23:34 to 00:44 UTC.
+Run r22 rebuilt the top from synthesis to global route with two changes on the release's stage inputs (commit 4d03b3b, RTL as released). The flow's constraints gave the functional ports the shift mode's budgets beside their own, and each macro was fed from the level of its column's tree that clocks it with the registers that launch its write data. The partition's stages were reused from rel1.0. The scan restitch and the removal of the tree builder's dummy loads (both in commit 30ea932) and the RTL changes of commits 69b1416 and 96701e0 were not in this run. It ran with 8 threads, from 23:34 to 00:44 UTC.
 
 Cause
 -----
