@@ -303,7 +303,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 10 router violations after the ECO stage's first round
      - own cells 14,299.1 um2 routed (rel1.0 14,865.4); corridor 75.9%
+   * - r24
+     - tsu
+     - placement (trial: the held-back ``tsu_fcs`` and ``tsu_egress`` rewrites on c5a2d7f)
+     - d2d7cdc, f8fe0d9 (RTL, off the main line); c5a2d7f (flow)
+     - -3.1 (placed, 1 endpoint; r23 placed -13.9, 9)
+     - -3.1
+     - not run
+     - not run
+     - not run
+     - own cells 13,111.3 um2 placed (r23 13,486.9); synthesized 11,767.5 (r23 12,122.0)
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst`` and ``r23-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst`` and ``r24-trial.rst``. Layout pictures are in ``images/``.
