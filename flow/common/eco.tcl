@@ -210,137 +210,22 @@ proc drc_nets {block report} {
     return [dict keys $names]
 }
 
-# Name the signal nets of every cell within a margin of a violation
-# Some violations come back after their own nets are rerouted, because the
-# nets beside them and the pins they reach keep the same wires and access
-# points (r23: ten around VSS straps and cell pins in the north band).
-proc drc_neighbour_nets {block report margin} {
-    set names [dict create]
-    if {![file exists $report]} {
-        return {}
-    }
-    set unit [$block getDbUnitsPerMicron]
-    set boxes {}
-    set stream [open $report]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-            lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
-                [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {expr {round($value * $unit)}}]
+# Every signal net with wires
+# Used when rerouting the nets at the violations no longer lowers their count:
+# in r23 and r25 the same ten violations (spacing to the VSS via stacks under
+# the M5 straps, two M2 shorts and an end-of-line keep-out, all among the
+# north band's hold cells) stayed through the rerouting of their own 9 nets,
+# of the round's cells moved away from them (7 of 8, up to 5.8 um) and of
+# the 514 and 1,181 nets within 1 and 2 um, while the flow's detailed route
+# of the whole top had ended with none.
+proc all_signal_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            lappend names [$net getName]
         }
     }
-    close $stream
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-                    dict set names [$net getName] 1
-                }
-            }
-        }
-    }
-    return [dict keys $names]
-}
-
-# Cells of this round at a violation
-# A violation can stay however often its own nets and their neighbours are
-# rerouted, when it comes from the pin access of a cell that the round placed
-# against another (r23: ten violations, each at a hold cell or repair buffer
-# that the ECO stage had placed abutting a flop or gate, such as hold18087
-# against u_cfg.commit_code[0][6] and wire18006, through 1,181 rerouted nets).
-# A cell of the round is named when it connects to a net that the report
-# names or lies within the margin of a violation.
-proc drc_round_cells {block report margin names} {
-    set round [dict create]
-    foreach name $names {
-        dict set round $name 1
-    }
-    set found [dict create]
-    foreach net_name [drc_nets $block $report] {
-        foreach iterm [[$block findNet $net_name] getITerms] {
-            set name [[$iterm getInst] getName]
-            if {[dict exists $round $name]} {
-                dict set found $name 1
-            }
-        }
-    }
-    set unit [$block getDbUnitsPerMicron]
-    set boxes {}
-    set stream [open $report]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-            lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
-                [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {expr {round($value * $unit)}}]
-        }
-    }
-    close $stream
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-                dict set found $name 1
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
-# Move cells of the round away from their neighbours
-# Every other cell is locked, the named cells are padded by three sites on
-# each side and legalized to the nearest such place, and their padding is
-# then the flow's again. Returns the signal nets of the cells that moved.
-proc shift_round_cells {block names} {
-    set before [dict create]
-    foreach name $names {
-        dict set before $name [[$block findInst $name] getLocation]
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $before [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-    set insts [lmap name $names {sta::find_instance $name}]
-    set_placement_padding -global -left $pad -right $pad
-    set_placement_padding -instances $insts -left [expr {$pad + 3}] -right [expr {$pad + 3}]
-    log_cmd detailed_placement
-    set_placement_padding -instances $insts -left $pad -right $pad
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    set nets [dict create]
-    set shifted 0
-    dict for {name location} $before {
-        set inst [$block findInst $name]
-        if {[$inst getLocation] eq $location} {
-            continue
-        }
-        incr shifted
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-                dict set nets [$net getName] 1
-            }
-        }
-    }
-    puts "eco: moved $shifted of [llength $names] cells of the round at the violations"
-    return [dict keys $nets]
+    return $names
 }
 
 # Repair and route in rounds
@@ -466,15 +351,14 @@ while 1 {
     # point) on a net that the ECO did not touch, or end with violations against
     # the old wires of untouched nets. Destroy the wires of every net that the
     # failure or the violation report names and route again, while the count of
-    # violations falls.
+    # violations falls. When it stops falling, every signal net is routed again
+    # once, from the guides, and the stage stops if that leaves violations too.
     set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
     set pin_retries 0
     set drc_rounds 0
-    set widened 0
-    set shifted_cells 0
+    set whole 0
     set last_count -1
     while 1 {
-        set shift {}
         file delete $drc_report
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
@@ -496,44 +380,32 @@ while 1 {
             if {$count == 0} {
                 break
             }
-            set widen 0
             if {$last_count >= 0 && $count >= $last_count} {
-                if {!$shifted_cells} {
-                    set shifted_cells 1
-                    set shift [drc_round_cells $block $drc_report 0.5 [concat $added $resized]]
+                # Rerouting the named nets no longer helps: route every
+                # signal net again from the guides, once, as the flow's
+                # detailed route does
+                if {$whole} {
+                    puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
+                    break
                 }
-                if {![llength $shift]} {
-                    if {$widened >= 2} {
-                        puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
-                        break
-                    }
-                    incr widened
-                    set widen 1
+                set whole 1
+                set blocked [all_signal_nets $block]
+                incr drc_rounds
+                puts "eco: $count violations stay; reroute round $drc_rounds destroys the wires of all [llength $blocked] signal nets and routes them again"
+            } else {
+                set blocked [drc_nets $block $drc_report]
+                if {![llength $blocked]} {
+                    puts "eco: $count violations name no signal net; stopping"
+                    break
                 }
+                incr drc_rounds
+                puts "eco: reroute round $drc_rounds: $count violations name [llength $blocked] nets, rerouting them"
             }
             set last_count $count
-            set blocked [drc_nets $block $drc_report]
-            if {[llength $shift]} {
-                puts "eco: $count violations stay, moving [llength $shift] cells of the round at them"
-            }
-            if {$widen} {
-                set blocked [lsort -unique [concat $blocked [drc_neighbour_nets $block $drc_report [expr {1.0 * $widened}]]]]
-                puts "eco: $count violations stay, rerouting [llength $blocked] nets within $widened um of them"
-            }
-            if {![llength $blocked] && ![llength $shift]} {
-                puts "eco: $count violations name no signal net; stopping"
-                break
-            }
-            incr drc_rounds
-            puts "eco: reroute round $drc_rounds: $count violations name [llength $blocked] nets, rerouting them"
         }
         # Global routing runs incrementally around the destruction, so the nets
         # get new guides
         global_route -start_incremental -allow_congestion
-        if {[llength $shift]} {
-            set blocked [lsort -unique [concat $blocked [shift_round_cells $block $shift]]]
-            set shift {}
-        }
         destroy_wires $block $blocked
         global_route -end_incremental -allow_congestion
         foreach name $blocked {
