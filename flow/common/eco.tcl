@@ -344,6 +344,21 @@ while 1 {
 
     set destroyed [destroy_wires $block [dict keys $touched]]
     puts "eco: rerouting [dict size $touched] nets, $destroyed of them had wires"
+
+    # Compute every pin's access points again, as the flow's global route step
+    # does before routing
+    # The database keeps the access points of the flow's own pin access, and
+    # the router reuses them for cells that the round did not change. Beside
+    # the round's new cells some are no longer valid: in r25 the router
+    # stopped once with DRT-1231 and then kept the same ten violations through
+    # every reroute, even of all 99,742 signal nets, while pin_access and
+    # detailed_route on the written database in a session of their own ended
+    # with none.
+    set pin_access_args ""
+    append_env_var pin_access_args dbProcessNode -db_process_node 1
+    append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    log_cmd pin_access {*}$pin_access_args
     log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
     # Route, rerouting untouched nets whose wires block the repair
