@@ -313,7 +313,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - not run
      - not run
      - own cells 13,111.3 um2 placed (r23 13,486.9); synthesized 11,767.5 (r23 12,122.0)
+   * - r25
+     - tsu
+     - ``make signoff`` of the 1.1 stage inputs on an empty build folder: routed, stopped twice in the ECO stage (10 router violations); partition SIGNOFF PASS beside it
+     - 69b1416, 96701e0 (RTL); 6c52ead, then 1fcb7c2 (flow)
+     - -6.4 (func SS, the ECO stage's extraction, before repair; 4 endpoints)
+     - -11.8
+     - +2.4 (FF), before the ECO stage
+     - none
+     - 10 router violations after the ECO stage's round 1, through a reroute of all 99,742 signal nets; 0 after pin_access and detailed_route on the failed database in a session of their own
+     - own cells 14,299.1 um2 routed, 14,311.2 with the ECO round; corridor 75.9%
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst`` and ``r24-trial.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst`` and ``r25-record.rst``. Layout pictures are in ``images/``.
