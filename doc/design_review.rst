@@ -188,4 +188,4 @@ A bench run is named by its plusarg of the top-level testbench (``+test=NAME``).
      - The flow's constraints make ``scan_clk`` exclusive with the functional clocks and give only the scan ports delays on it, so the r19 path (``eg0_valid`` to ``in_data[25]``, shift, FF) is never timed in the flow, and a global hold margin would slow every short path.
      - serious
      - The flow's constraints give the functional ports the shift mode's budgets beside their own, so that hold repair sees shift.
-     - run r22 (shift hold at global route) and run r23 (no hold endpoint left to the ECO stage, against one in rel1.0). The ECO stage's count of repaired endpoints in a completed 1.1 run is still to come.
+     - run r22 (shift hold at global route) and run r23 (no hold endpoint left to the ECO stage, against one in rel1.0), repeated by run r25 on another machine. The ECO stage's count of repaired endpoints in a completed 1.1 run is still to come: r23 and r25 stopped in the ECO stage on router violations.
