@@ -323,7 +323,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 10 router violations after the ECO stage's round 1, through a reroute of all 99,742 signal nets; 0 after pin_access and detailed_route on the failed database in a session of their own
      - own cells 14,299.1 um2 routed, 14,311.2 with the ECO round; corridor 75.9%
+   * - r26
+     - tsu
+     - ``make signoff`` with the ECO stage's pin access: routed clean, SIGNOFF FAIL on slack; partition SIGNOFF PASS
+     - 69b1416, 96701e0 (RTL); 02862c9 (flow)
+     - -7.2 (func SS, sign-off; 9 endpoints)
+     - -37.2
+     - +5.3 (shift FF), +6.3 (func FF)
+     - none
+     - 0
+     - own cells 14,312.8 um2; power 158.1 mW (rel1.0 161.3)
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst`` and ``r25-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst`` and ``r26-record.rst``. Layout pictures are in ``images/``.
