@@ -171,12 +171,14 @@ proc destroy_wires {block names} {
 }
 
 # Take the detailed route arguments from the flow
-set additional_args ""
-append_env_var additional_args dbProcessNode -db_process_node 1
+# The access arguments serve pin_access as well, as in the flow's global route step.
+set pin_access_args ""
+append_env_var pin_access_args dbProcessNode -db_process_node 1
+append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set additional_args $pin_access_args
 append_env_var additional_args OR_SEED -or_seed 1
 append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
@@ -208,24 +210,6 @@ proc drc_nets {block report} {
     }
     close $stream
     return [dict keys $names]
-}
-
-# Every signal net with wires
-# Used when rerouting the nets at the violations no longer lowers their count:
-# in r23 and r25 the same ten violations (spacing to the VSS via stacks under
-# the M5 straps, two M2 shorts and an end-of-line keep-out, all among the
-# north band's hold cells) stayed through the rerouting of their own 9 nets,
-# of the round's cells moved away from them (7 of 8, up to 5.8 um) and of
-# the 514 and 1,181 nets within 1 and 2 um, while the flow's detailed route
-# of the whole top had ended with none.
-proc all_signal_nets {block} {
-    set names {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            lappend names [$net getName]
-        }
-    }
-    return $names
 }
 
 # Repair and route in rounds
@@ -354,10 +338,6 @@ while 1 {
     # every reroute, even of all 99,742 signal nets, while pin_access and
     # detailed_route on the written database in a session of their own ended
     # with none.
-    set pin_access_args ""
-    append_env_var pin_access_args dbProcessNode -db_process_node 1
-    append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     log_cmd pin_access {*}$pin_access_args
     log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
@@ -366,12 +346,10 @@ while 1 {
     # point) on a net that the ECO did not touch, or end with violations against
     # the old wires of untouched nets. Destroy the wires of every net that the
     # failure or the violation report names and route again, while the count of
-    # violations falls. When it stops falling, every signal net is routed again
-    # once, from the guides, and the stage stops if that leaves violations too.
+    # violations falls.
     set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
     set pin_retries 0
     set drc_rounds 0
-    set whole 0
     set last_count -1
     while 1 {
         file delete $drc_report
@@ -396,26 +374,16 @@ while 1 {
                 break
             }
             if {$last_count >= 0 && $count >= $last_count} {
-                # Rerouting the named nets no longer helps: route every
-                # signal net again from the guides, once, as the flow's
-                # detailed route does
-                if {$whole} {
-                    puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
-                    break
-                }
-                set whole 1
-                set blocked [all_signal_nets $block]
-                incr drc_rounds
-                puts "eco: $count violations stay; reroute round $drc_rounds destroys the wires of all [llength $blocked] signal nets and routes them again"
-            } else {
-                set blocked [drc_nets $block $drc_report]
-                if {![llength $blocked]} {
-                    puts "eco: $count violations name no signal net; stopping"
-                    break
-                }
-                incr drc_rounds
-                puts "eco: reroute round $drc_rounds: $count violations name [llength $blocked] nets, rerouting them"
+                puts "eco: reroute round $drc_rounds left $count violations, no fewer than $last_count; stopping"
+                break
             }
+            set blocked [drc_nets $block $drc_report]
+            if {![llength $blocked]} {
+                puts "eco: $count violations name no signal net; stopping"
+                break
+            }
+            incr drc_rounds
+            puts "eco: reroute round $drc_rounds: $count violations name [llength $blocked] nets, rerouting them"
             set last_count $count
         }
         # Global routing runs incrementally around the destruction, so the nets
