@@ -41,7 +41,7 @@ The ECO stage
     eco: 2 rounds
     eco: done in 68 minutes
 
-With the access points computed again, round 1 routed clean (2,074 violations in the first iteration, 0 after eight), which r23 and r25 never reached. The stage entered with 4 setup endpoints and no hold endpoint (runs/r25-record.rst) and left 9 setup endpoints at SS: its rounds repaired setup and slew on the routed parasitics, and the detailed route of each round moved the paths of column 0's extractor past zero again. It stopped after round 2, because the count of misses did not fall.
+With the access points computed again, round 1 routed clean (the router's count fell from 2,074 to 0), which r23 and r25 never reached. The stage entered with 4 setup endpoints and no hold endpoint (runs/r25-record.rst) and left 9 setup endpoints at SS. Why its two rounds end worse than they began was not analysed. It stopped after round 2, because the count of misses did not fall. The whole-top reroute of commit 1fcb7c2 was in the stage but did not run, since no round stalled; a later commit takes it out.
 
 Figures
 -------
@@ -73,3 +73,8 @@ What was not run
 ----------------
 
 The worst setup paths were not read beyond the worst endpoint that the flat check names, and no fix of them was tried in this session. The record run and the release run of 1.1 are still to come.
+
+Picture
+-------
+
+``images/tsu_routed_r26.png``: the routed top after the ECO stage (``build/tsu/final.odb``), drawn by ``flow/common/save_image.tcl`` (``QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit``), with the four partitions along the south edge and the band's wiring above them.
