@@ -57,7 +57,7 @@ TOP_PLACE_IN := flow/tsu/place.mk flow/tsu/macros.tcl flow/tsu/clock_root.tcl fl
 	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 TOP_CTS_IN := flow/tsu/cts.mk flow/tsu/clock_tree.tcl flow/tsu/cts_post.tcl flow/common/cts_post.tcl \
 	flow/common/repair_limit.tcl
-TOP_ROUTE_IN := flow/tsu/route.mk flow/tsu/grt_pre.tcl flow/common/repair_limit.tcl flow/tsu/final_pre.tcl
+TOP_ROUTE_IN := flow/tsu/route.mk flow/tsu/grt_pre.tcl flow/tsu/tap_trim.tcl flow/common/repair_limit.tcl flow/tsu/final_pre.tcl
 
 # Stamps by content
 # A stamp is rewritten only when the checksum of its inputs changes, so a

@@ -13,3 +13,26 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.20
+
+# Trim the clock taps before the first repair
+# The flow's first repair after global routing is repair_design_helper, with
+# global-route parasitics estimated; the trim goes ahead of it, once
+# (flow/tsu/tap_trim.tcl).
+source [file join [file dirname [info script]] tap_trim.tcl]
+if {[info commands ::tsu_repair_design_untrimmed] eq ""} {
+    rename ::repair_design_helper ::tsu_repair_design_untrimmed
+    proc ::repair_design_helper {args} {
+        if {![info exists ::tsu_taps_trimmed]} {
+            set ::tsu_taps_trimmed 1
+            ::tsu_trim_taps
+        }
+        ::tsu_repair_design_untrimmed {*}$args
+    }
+}
+
+# Repair setup to 20 ps above zero at global route
+# The tree step repairs to zero. In r26 the top went from +0.03 ps after
+# repair at global route to -6.4 ps at SS on the extracted route, before the
+# ECO stage, so the repair here keeps a margin for that step. The ECO stage
+# takes the flow's setting (0).
+set ::env(SETUP_SLACK_MARGIN) 20
