@@ -10,9 +10,12 @@
 # all of them. It runs once, before the first repair at global route, so that
 # setup and hold repair see the trimmed tree.
 #
-# ::tsu_trim_taps is called with global-route parasitics estimated. It
-# legalizes the pads and routes their nets itself, incrementally, and
-# estimates the parasitics again.
+# ::tsu_trim_taps is called with global-route parasitics estimated. The pads
+# are added and removed with the resizer's own commands (insert_buffer,
+# remove_buffers), which route the changed nets incrementally: the same edits
+# made on the database directly left the parasitics estimator with nets that
+# it counted as invalid, and the flow's repair_design then stopped with
+# EST-0104 (inconsistent parasitics state).
 
 namespace eval ::tsu_trim {
     variable pad_cell BUFx4f_ASAP7_75t_L
@@ -111,33 +114,18 @@ proc ::tsu_trim::pads_ahead {first} {
 
 proc ::tsu_trim::add_pad {block first name} {
     variable pad_cell
-    set input [$first findITerm A]
-    set net [$input getNet]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] $name]
-    [$pad findITerm A] connect $net
-    $input disconnect
-    $input connect $output
-    [$pad findITerm Y] connect $output
     set box [$first getBBox]
-    $pad setOrient [$first getOrient]
-    $pad setLocation [$box xMin] [$box yMin]
-    $pad setPlacementStatus PLACED
+    set unit [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$first getName]/A] \
+        -location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]] \
+        -buffer_name $name -net_name ${name}_net
+    set pad [[$first findITerm A] getNet]
+    $pad setSigType CLOCK
 }
 
 # Take out a pad: its loads move to its input net
 proc ::tsu_trim::remove_pad {pad} {
-    set input_net [[$pad findITerm A] getNet]
-    set output_net [[$pad findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] ne $pad} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output_net
+    remove_buffers [get_cells [$pad getName]]
 }
 
 proc ::tsu_trim::median {values} {
@@ -188,7 +176,10 @@ proc ::tsu_trim::run {} {
     set pad [pad_delay $block]
     puts [format "tap_trim: target %.1f ps, a pad %.1f ps at the slow corner" $target $pad]
 
+    # Initialize the detailed placer, which insert_buffer legalizes with
     global_route -start_incremental -allow_congestion
+    detailed_placement
+    global_route -end_incremental -allow_congestion
     set added 0
     set removed 0
     foreach item $items value $means {
@@ -210,6 +201,7 @@ proc ::tsu_trim::run {} {
             puts [format "tap_trim: %s %+d pads" $name $count]
         }
     }
+    global_route -start_incremental -allow_congestion
     detailed_placement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
