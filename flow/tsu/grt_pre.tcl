@@ -36,3 +36,40 @@ if {[info commands ::tsu_repair_design_untrimmed] eq ""} {
 # ECO stage, so the repair here keeps a margin for that step. The ECO stage
 # takes the flow's setting (0).
 set ::env(SETUP_SLACK_MARGIN) 20
+
+# Release the kept input nets for setup repair
+# The tree step keeps each input pin's net, and its port buffer's output where
+# that splits, from hold repair (flow/tsu/cts_post.tcl). With the margin above,
+# setup repair reaches the input paths and stopped on one of those nets
+# (ODB-0373, "Attempt to connect iterm to dont_touch net"), as the ECO stage's
+# did in r17. As there, setup repair runs with the nets released and without
+# buffer removal, so every port buffer stays, and they are kept again for
+# hold repair.
+if {[info commands ::tsu_repair_timing_kept] eq ""} {
+    rename ::repair_timing_helper ::tsu_repair_timing_kept
+    proc ::repair_timing_helper {args} {
+        if {"-hold" in $args} {
+            ::tsu_repair_timing_kept {*}$args
+            return
+        }
+        set block [ord::get_db_block]
+        set kept_nets {}
+        foreach net [$block getNets] {
+            if {[$net isDoNotTouch]} {
+                lappend kept_nets [$net getName]
+                $net setDoNotTouch 0
+            }
+        }
+        puts "grt_pre: released [llength $kept_nets] kept nets for setup repair"
+        ::tsu_repair_timing_kept -setup -skip_buffer_removal {*}[lsearch -all -inline -not -exact $args -setup]
+        foreach name $kept_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 1
+            }
+        }
+        if {"-setup" ni $args} {
+            ::tsu_repair_timing_kept -hold {*}$args
+        }
+    }
+}
