@@ -333,7 +333,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0
      - own cells 14,312.8 um2; power 158.1 mW (rel1.0 161.3)
+   * - r27
+     - both
+     - ``make signoff`` with the tap trim and a 20 ps setup margin at global route: SIGNOFF PASS at both levels
+     - 69b1416, 96701e0 (RTL); 9f12c0c (flow)
+     - +7.0 (func SS, sign-off; +27.7 before the ECO stage)
+     - 0
+     - +3.4 (func and shift FF; -3.5 on 7 endpoints before the ECO stage)
+     - none
+     - 0
+     - own cells 14,315.6 um2; power 158.1 mW (rel1.0 161.3)
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst`` and ``r26-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst`` and ``r27-record.rst``. Layout pictures are in ``images/``.
