@@ -343,7 +343,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0
      - own cells 14,315.6 um2; power 158.1 mW (rel1.0 161.3)
+   * - r28
+     - tsu
+     - trial: the ECO stage alone on r27's routed top, hold repaired to 4 and to 6 ps instead of 10; not signed off
+     - 69b1416, 96701e0 (RTL); 96db803 with a copy of ``flow/common/eco.tcl``
+     - +26.0 (4 ps), +24.5 (6 ps), ECO stage's extraction at SS
+     - 0
+     - +1.0 (4 ps), +4.9 (6 ps) at FF
+     - none
+     - 0
+     - 45 and 55 cells added (r27's ECO stage: 177)
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst`` and ``r27-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst`` and ``r28-trial.rst``. Layout pictures are in ``images/``.

@@ -65,6 +65,19 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 source [file join [file dirname [info script]] repair_limit.tcl]
 
+# Repair hold only as far as routing moved it
+# The flow repairs hold to HOLD_SLACK_MARGIN (10 ps) up to global route. In
+# the ECO stage that margin reached 177 endpoints of r27's routed top, of
+# which 7 failed, and its 149 hold cells included an 83.5 ps delay cell
+# (hold18082) on the output of g_column[1].u_egress.merge_data[107], which 18
+# setup paths into the FCS share: setup at SS fell from +27.7 to +7.0 ps. The
+# stage repairs hold to TSU_ECO_HOLD_MARGIN, 6 ps unless set. In trial r28 on
+# that routed top, 6 ps reached 31 endpoints and ended at +24.5 ps of setup
+# at SS and +4.9 ps of hold at FF; 4 ps ended at +26.0 and +1.0 ps.
+set ::env(HOLD_SLACK_MARGIN) [expr {[env_var_exists_and_non_empty TSU_ECO_HOLD_MARGIN]
+    ? $::env(TSU_ECO_HOLD_MARGIN) : 6}]
+puts "eco: hold repair margin $::env(HOLD_SLACK_MARGIN) ps"
+
 # Summarize timing and electrical checks
 # Slack per corner comes from the scene of that name, so hold at the fast
 # corner is not hidden behind the slow one.
