@@ -20,6 +20,9 @@ The own checks passed on the same databases (``build/logs/own_checks.log``, stat
 What changed
 ------------
 
+Two earlier starts of ``make signoff`` stopped in global route, and r27 is the third. At 5edc377 the trim added its pads with direct database edits, and repair_design then stopped with ``[ERROR EST-0104] inconsistent parasitics state``. A scratch session on r26's tree database then compared that with the resizer's ``insert_buffer`` and ``remove_buffers``, which repaired without the error (b442a0c). At b442a0c, setup repair with the 20 ps margin stopped on a kept input net (``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net net844``), which 9f12c0c releases for it.
+
+
 r26 failed setup at SS on 9 endpoints. Its worst path runs from ``g_column[0].u_egress.input_discard_low`` to ``g_column[0].u_egress.u_extract.hdr_cf[51]``: launched on the ungated column-0 tap at 421.0 ps and captured on gate0's column-0 tap at 318.6 ps (SS, derates in). A probe of r26's signed-off database (mean arrival under each tap, SS) read 412.8 ps under the ungated column-0 tap and 379.8 ps under gate0's, and of the 249 endpoints under +30 ps at SS, the only 60 that failed ran between those two taps. The tree step balances the taps on placement estimates, and the two column-0 taps were 18 ps apart there already, one pad of 15.8 ps over and under the target.
 
 - ``flow/tsu/tap_trim.tcl``: at global route, before the first repair, every core_clk tap and partition drop is measured again on global-route parasitics and padded or unpadded to the median of all of them, with the resizer's own ``insert_buffer`` and ``remove_buffers``. In r27 it took one pad off the ungated column-0 tap and added one to gate0's column-0 tap, gate3's column-3 tap and the drops of partitions 0 and 3; the spread of the means fell from 39.9 to 16.9 ps (global-route estimate, slow corner)::

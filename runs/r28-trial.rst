@@ -27,6 +27,19 @@ stage time                 46 min              42 min              39 min
 
 Both trials closed setup and hold in one round with a clean route. The reroute cost hold about 3 ps against the repair's margin (4 ps repaired, +1.0 ps after), as it cost r27's 10 ps margin 6.6 ps. At 6 ps it cost 1.1 ps (+4.9 ps after). The stage's default in ``flow/common/eco.tcl`` is now 6 ps: it keeps 4.9 ps of hold at FF for the flat check and gives up 1.5 ps of setup against 4 ps.
 
+The 6 ps trial's log (``build/flow/logs/asap7/tsu/eco6/eco.log``)::
+
+    eco: hold repair margin 6 ps
+    eco: before failing endpoints: setup 0, hold 7
+    [INFO RSZ-0046] Found 31 endpoints with hold violations.
+    eco: cells added 55, resized 6, moved 0, removed 0, nets rerouted 114, router DRC count 0
+    eco: after slow  setup worst slack     24.5 ps, TNS       0.0 ps
+    eco: after fast  hold  worst slack      4.9 ps, TNS       0.0 ps
+    eco: after failing endpoints: setup 0, hold 0
+    eco: done in 39 minutes
+
+Picture: ``images/tsu_eco6_r28.png``, the 6 ps trial's database (``6_1_fill.odb`` of the ``eco6`` variant), drawn by ``flow/common/save_image.tcl``.
+
 What was not run
 ----------------
 

@@ -8,7 +8,7 @@ The design is signed off. Release 1.0 is commit 64e9d84. From a fresh clone of i
 
 Closed at the release: setup and hold at every corner of both modes at both levels, slew and capacitance, the static drop of each level within its share, the macros, the size, both die-area goals, and the timing-model check of the top's Liberty views against flat timing. Open: the centre corridor (77.5% of the horizontal tracks against about 70% in the plan, the project's own row in `signoff/pending`, which no sign-off check judges). The main flow leaves 25 input registers behind `eg{2,3}_valid` (-14.7 ps at SS) and one hold endpoint (-0.6 ps at FF) to the top's ECO stage, which repairs them in two rounds; the hold margins are thin (+7.4 ps at FF at the top, +6.7 ps in the partition). The known limitations are listed in doc/integration.rst (Open items and limitations). The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (470b0a3 for release 1.0, and 69b1416 and 96701e0 since, each naming the row of the unit table that it answers).
 
-Release 1.1, which recovers area in the top's own logic with the same function at the pins, is in progress on the main line and is not released. Since 4d03b3b the main line carries two RTL changes (``tsu_cfg`` and ``tsu_egress``, each proved equal to its 1.0 RTL at its ports by ``scripts/equiv_unit.sh``), flow changes that give hold repair both modes, clock each macro with the registers that write it, restitch the scan chains by clock leaf and leave out the tree builder's dummy loads, and fixes of the ECO stage. Runs r23 and r25 (runs/r23-record.rst, runs/r25-record.rst) built the top with them and gave the same figures on two machines: the routed top's own cell area is 14,299.1 um2 before the ECO stage and 14,311.2 um2 with its first round (rel1.0: 14,865.4 um2 at that stage, 14,887.3 um2 at sign-off), the main flow leaves 4 setup endpoints (-6.4 ps at SS) and no hold endpoint to the ECO stage, and the corridor reads 75.9%. Both runs stopped in the ECO stage with ten router violations that no reroute cleared, even of every signal net; the same database routed clean in a session that first computed every pin's access points again, and commit 02862c9 makes the ECO stage do so. With it, run r26 (runs/r26-record.rst) routed the top clean, but its sign-off read SIGNOFF FAIL on slack alone (-7.2 ps at SS on 9 endpoints between column 0's ungated and gate0 taps, which the tree step had left 33 ps apart). Since 9f12c0c, global route trims the core_clk taps and partition drops to the median on global-route parasitics (``flow/tsu/tap_trim.tcl``) and repairs setup to a 20 ps margin. Run r27 (runs/r27-record.rst) is the record at 9f12c0c: both levels read SIGNOFF PASS, and ``runs/signoff.csv`` holds its figures. The main flow reaches +27.7 ps of setup at SS and leaves 7 hold endpoints at FF (-3.5 ps, port 0's macro write data) to the ECO stage; after it, setup at SS is +7.0 ps and hold at FF +3.4 ps (func and shift). The ECO stage's hold repair took the flow's 10 ps margin, reached 177 endpoints and put an 83.5 ps delay cell on a net that 18 setup paths share, which cost the 20 ps. Since the commit after r27's record, the ECO stage repairs hold to 6 ps instead (trial r28, runs/r28-trial.rst: +24.5 ps of setup at SS and +4.9 ps of hold at FF on r27's routed top, in the stage's own extraction); that change has not been signed off, and the next ``make signoff`` records it. Own cell area 14,315.6 um2 (rel1.0 14,887.3 um2), power 158.1 mW (rel1.0 161.3 mW), corridor 75.9% (r25, rel1.0 77.5%). The 10% area target (13,398 um2) and the corridor target (70%) are not met; the aim of +20 ps of setup at SS is met by the main flow and missed after the ECO stage. Release 1.1 itself, from a fresh clone on an empty build folder, has not been run. The unit table is runs/r20-unit-table.rst and the hold-cell census runs/r21-cell-census.rst. Release 1.0 is rebuilt from commit 64e9d84.
+Release 1.1, which recovers area in the top's own logic with the same function at the pins, is in progress on the main line and is not released. Since 4d03b3b the main line carries two RTL changes (``tsu_cfg`` and ``tsu_egress``, each proved equal to its 1.0 RTL at its ports by ``scripts/equiv_unit.sh``), flow changes that give hold repair both modes, clock each macro with the registers that write it, restitch the scan chains by clock leaf and leave out the tree builder's dummy loads, and fixes of the ECO stage. Runs r23 and r25 (runs/r23-record.rst, runs/r25-record.rst) built the top with them and gave the same figures on two machines: the routed top's own cell area is 14,299.1 um2 before the ECO stage and 14,311.2 um2 with its first round (rel1.0: 14,865.4 um2 at that stage, 14,887.3 um2 at sign-off), the main flow leaves 4 setup endpoints (-6.4 ps at SS) and no hold endpoint to the ECO stage, and the corridor reads 75.9%. Both runs stopped in the ECO stage with ten router violations that no reroute cleared, even of every signal net; the same database routed clean in a session that first computed every pin's access points again, and commit 02862c9 makes the ECO stage do so. With it, run r26 (runs/r26-record.rst) routed the top clean, but its sign-off read SIGNOFF FAIL on slack alone (-7.2 ps at SS on 9 endpoints between column 0's ungated and gate0 taps, which the tree step had left 33 ps apart). Since 9f12c0c, global route trims the core_clk taps and partition drops to the median on global-route parasitics (``flow/tsu/tap_trim.tcl``) and repairs setup to a 20 ps margin. Run r27 (runs/r27-record.rst) is the record at 9f12c0c: both levels read SIGNOFF PASS, and ``runs/signoff.csv`` holds its figures. The main flow reaches +27.7 ps of setup at SS and leaves 7 hold endpoints at FF (-3.5 ps, port 0's macro write data) to the ECO stage; after it, setup at SS is +7.0 ps and hold at FF +3.4 ps (func and shift). The ECO stage's hold repair took the flow's 10 ps margin, reached 177 endpoints and put an 83.5 ps delay cell on a net that 18 setup paths share, which cost the 20 ps. Since d8715c4, the ECO stage repairs hold to 6 ps instead (trial r28, runs/r28-trial.rst: +24.5 ps of setup at SS and +4.9 ps of hold at FF on r27's routed top, in the stage's own extraction); that change has not been signed off, and the next ``make signoff`` records it. Own cell area 14,315.6 um2 (rel1.0 14,887.3 um2), power 158.1 mW (rel1.0 161.3 mW), corridor 75.9% (r25, rel1.0 77.5%). The 10% area target (13,398 um2) and the corridor target (70%) are not met; the aim of +20 ps of setup at SS is met by the main flow and missed after the ECO stage. Release 1.1 itself, from a fresh clone on an empty build folder, has not been run. The unit table is runs/r20-unit-table.rst and the hold-cell census runs/r21-cell-census.rst. Release 1.0 is rebuilt from commit 64e9d84.
 
 ## Targets and results
 
