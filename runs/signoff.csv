@@ -1,18 +1,18 @@
 name,figure,value
 tsu,bench_port_bits_per_cycle,100
-tsu,cell_area_um2,14315.6
+tsu,cell_area_um2,14303.2
 tsu,core_area_um2,47686.2
 tsu,die_area_um2,48692.6
 tsu,excepted_endpoints,40
 tsu,exceptions,11
-tsu,hold_slack_ns,0.003447
+tsu,hold_slack_ns,0.004898
 tsu,max_delays_ns,1
 tsu,period_ns,1
-tsu,power_mw,158.143
-tsu,setup_slack_ns,0.006951
+tsu,power_mw,158.131
+tsu,setup_slack_ns,0.026116
 tsu,synth_cells,88838
 tsu,timed_endpoints,73763
-tsu,wire_length_um,643425
+tsu,wire_length_um,643229
 tsu_port,bench_port_bits_per_cycle,100
 tsu_port,cell_area_um2,2633.98
 tsu_port,core_area_um2,4152.88
