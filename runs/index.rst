@@ -353,7 +353,27 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0
      - 45 and 55 cells added (r27's ECO stage: 177)
+   * - rel1.1
+     - both
+     - release 1.1: ``make signoff RELEASE=1`` from a fresh clone on an empty build folder, ECO stages included: SIGNOFF PASS under ``--release`` at both levels (tsu_port 27 passed, tsu 30)
+     - 69b1416, 96701e0 (RTL); 0c67e36
+     - +26.1 (func SS; +27.7 before the ECO stage)
+     - 0
+     - +4.9 (func and shift FF; -3.5 on 7 endpoints before the ECO stage)
+     - none
+     - 0 router violations; sign-off drc and LVS pass; drop 1.83% VDD, 0.94% VSS
+     - own cells 14,303.2 um2 (rel1.0 14,887.3); power 158.1 mW; corridor 75.9%
+   * - r29
+     - both
+     - ``make signoff`` (``--record``) of 0c67e36 on an empty build folder, beside rel1.1: SIGNOFF PASS at both levels
+     - 69b1416, 96701e0 (RTL); 0c67e36
+     - +26.1 (func SS; +27.7 before the ECO stage)
+     - 0
+     - +4.9 (func and shift FF)
+     - none
+     - 0
+     - as rel1.1 (identical netlists); the top's first sign-off was killed for memory and ran again alone; writes runs/signoff.csv
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst`` and ``r28-trial.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst`` and ``r29-record.rst``. Layout pictures are in ``images/``.
