@@ -182,10 +182,10 @@ A bench run is named by its plusarg of the top-level testbench (``+test=NAME``).
      - About 44 ps of the worst path's 81 ps is nominal skew between the ungated column-0 branch and gate0's column-1 tap, and about 37 ps is the 5% OCV of two branches that split at the root gates. Delaying the capture tap by 81 ps would break the 80 ps skew limit and eat the FF hold margins.
      - serious
      - The capture tap is not delayed by the whole gap. The 82.5 ps hold cell on that path is removed at its cause, a macro clocked after the registers that write it. The nominal gap is balanced at global route: every tap and partition drop is measured on global-route parasitics and padded or unpadded to the median of all of them (``flow/tsu/tap_trim.tcl``), one pad at a time, so no tap moves by the whole gap.
-     - run r22 (the worst path's hold cell traced to the macro's write-data hold, and the column-0 tap's corner skew), run r23 (the macros within 8.3 ps of their writing registers at the tree step), run r26 (the ungated column-0 tap 33 ps after gate0's column-0 tap at SS on the routed top, and the only failing paths between them), run r27 (the trim takes the spread of the tap means from 39.9 to 16.9 ps at global route; the top's own sinks within 49.4 ps at SS in the sign-off clock report; setup at SS +27.7 ps before the ECO stage and +7.0 ps after it, SIGNOFF PASS).
+     - run r22 (the worst path's hold cell traced to the macro's write-data hold, and the column-0 tap's corner skew), run r23 (the macros within 8.3 ps of their writing registers at the tree step), run r26 (the ungated column-0 tap 33 ps after gate0's column-0 tap at SS on the routed top, and the only failing paths between them), run r27 (the trim takes the spread of the tap means from 39.9 to 16.9 ps at global route; the top's own sinks within 49.4 ps at SS in the sign-off clock report; setup at SS +27.7 ps before the ECO stage and +7.0 ps after it, SIGNOFF PASS), release run rel1.1 (the same trim; +27.7 ps before the ECO stage and +26.1 ps at sign-off, SIGNOFF PASS under ``--release``).
    * - 29
      - AR-5
      - The flow's constraints make ``scan_clk`` exclusive with the functional clocks and give only the scan ports delays on it, so the r19 path (``eg0_valid`` to ``in_data[25]``, shift, FF) is never timed in the flow, and a global hold margin would slow every short path.
      - serious
      - The flow's constraints give the functional ports the shift mode's budgets beside their own, so that hold repair sees shift.
-     - run r22 (shift hold at global route) and run r23 (no hold endpoint left to the ECO stage, against one in rel1.0), repeated by run r25 on another machine. In run r27 the main flow left 7 hold endpoints at FF (-3.5 ps, write data into port 0's macros) and no setup endpoint to the ECO stage, which repaired them in one round (177 cells added, since its hold repair took the flow's 10 ps margin), and the top is signed off.
+     - run r22 (shift hold at global route) and run r23 (no hold endpoint left to the ECO stage, against one in rel1.0), repeated by run r25 on another machine. In run r27 the main flow left 7 hold endpoints at FF (-3.5 ps, write data into port 0's macros) and no setup endpoint to the ECO stage, which repaired them in one round (177 cells added, since its hold repair took the flow's 10 ps margin), and the top is signed off. In the release run rel1.1 the same 7 endpoints were left, and the ECO stage, repairing hold to 6 ps, took in 31 endpoints with 55 cells in one round; hold at FF is +4.9 ps in both modes at sign-off and +0.9 ps in flat shift timing.

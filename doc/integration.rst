@@ -3,7 +3,7 @@ Trakai-TSU integration notes
 
 Trakai-TSU is delivered as the hard block ``tsu``, 312.01 x 156.06 um in release 1.0 (run rel1.0). Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
 
-The block is signed off. Release 1.0 (run rel1.0, commit 64e9d84) built both levels by one ``make signoff RELEASE=1`` from a fresh clone on an empty build folder, ECO stages included, and each level reads SIGNOFF PASS under ``--release``: the partition ``tsu_port`` with 28 checks passed, the top ``tsu`` with 30. Every figure below names the run that gave it; rel1.0 is the release run, and runs/rel1.0-record.rst holds its record. What remains open is listed under Open items and limitations. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
+The block is signed off. Release 1.1 (run rel1.1, commit 0c67e36) built both levels by one ``make signoff RELEASE=1`` from a fresh clone on an empty build folder, ECO stages included, and each level reads SIGNOFF PASS under ``--release``: the partition ``tsu_port`` with 27 checks passed, the top ``tsu`` with 30 (runs/rel1.1-record.rst). Release 1.1 has the same pins, outline, partition and macros as release 1.0 (run rel1.0, commit 64e9d84), and the same function at the pins; it recovers area in the top's own logic and closes the top's timing with more setup margin. Every figure below names the run that gave it; where it names rel1.0 and release 1.1 moved it, doc/release-1.1.rst gives the new figure. What remains open is listed under Open items and limitations. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
 
 Instantiation
 -------------
@@ -155,7 +155,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF
      - output 510 ps
      - The transmit register of ``u_tx_fifo`` inside partition n, with no logic after it.
 
-The egress inputs carry the block's deepest logic between pin and register: the frame tracking decodes Start and Terminate at the pins, and ``eg{n}_valid`` selects every data bit of the input register through an AND gate. On the routed top before its ECO stage, 25 input registers of ports 2 and 3 miss setup at SS by up to 14.7 ps on paths from ``eg{2,3}_valid``, and the ECO stage repairs them (rel1.0, as in r17 and r18; see Open items and limitations).
+The egress inputs carry the block's deepest logic between pin and register: the frame tracking decodes Start and Terminate at the pins, and ``eg{n}_valid`` selects every data bit of the input register through an AND gate. They are the top's worst setup paths: ``eg3_valid`` and ``eg0_valid`` into the input registers at +24.5 ps at SS in flat timing of the final top (rel1.1), which the main flow met before the ECO stage. In release 1.0, 25 input registers of ports 2 and 3 missed setup at SS by up to 14.7 ps on paths from ``eg{2,3}_valid`` before the ECO stage, which repaired them (rel1.0).
 
 The resets are asynchronous inputs. The block bounds only its own wire from each reset pin to its synchronizer (1 ns), and they have no budget for your side. In ``func`` the test inputs are held at 0 and ``scan_out`` is constant, so they have no budget either. In ``shift`` every port has 2 ns of the 10 ns scan period (see Scan).
 
@@ -482,13 +482,13 @@ Open items and limitations
      - figure
      - run
    * - ``corridor``
-     - With the flow's layer adjustments, the top's global route after the tree uses 77.5% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r17 gave 77.5%, r16 77.8%, r15 74.9%.
-     - rel1.0
+     - With the flow's layer adjustments, the top's global route after the tree uses 75.9% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. rel1.0 gave 77.5%, r17 77.5%, r16 77.8%, r15 74.9%.
+     - rel1.1
 
 The block has these further limitations.
 
-* The main flow does not close the top alone. Before its ECO stage the routed top misses setup at SS by up to 14.7 ps on 25 input registers behind ``eg{2,3}_valid`` and hold at FF by 0.6 ps on one endpoint, and the ECO stage's two rounds repair them (rel1.0). A trial that let hold repair act at each input's split closed ``func`` in the main flow but failed flat ``shift`` hold at FF by 1.5 ps, and was not adopted (r19).
-* The hold margins are thin (rel1.0): the top's by +7.4 ps at FF in sign-off (``shift``; +8.5 ps in ``func``) and by +3.8 ps in flat ``shift`` timing and +4.8 ps in flat ``func`` timing, the partition's by +6.7 ps.
+* The main flow closes setup at the top (+27.7 ps at SS before the ECO stage) but leaves 7 hold endpoints at FF (-3.5 ps, write data into port 0's macros) to the ECO stage, which repairs them in one round (rel1.1).
+* The hold margins at FF are thin (rel1.1): the top's +4.9 ps in sign-off (both modes), +4.9 ps in flat ``func`` timing and +0.9 ps in flat ``shift`` timing, the partition's +6.7 ps.
 * The partition views that the top's build reads are written without the routed top's input slews. The hand-off views of the top are written from partition views that see them (see Hand-off views).
 * The macros' figures are estimates, and their layout is not in the block's GDS (see Estimates).
 * Registers can be read only through replies sent on port 0's link, and not while port 0 is disabled.
