@@ -372,7 +372,7 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - +4.9 (func and shift FF)
      - none
      - 0
-     - as rel1.1 (identical netlists); the top's first sign-off was killed for memory and ran again alone; writes runs/signoff.csv
+     - as rel1.1 (identical netlists); the top's first sign-off was killed for memory and ran again on the same databases; writes runs/signoff.csv
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 

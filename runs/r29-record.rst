@@ -8,7 +8,7 @@ The top's sign-off was killed
 
 At 01:03:42 UTC, a few minutes into both top sign-offs, with both runs' own checks running beside them, the machine ran out of memory and the kernel killed r29's sign-off process (``Out of memory: Killed process 23915 (python3) ... anon-rss:6521104kB``). Its log ends after ``PASS crossings`` with ``Killed``, and ``make signoff`` stopped with ``make: *** [Makefile:472: signoff] Error 2``. The partition's sign-off and the own checks had passed (``own_checks.status`` 0).
 
-Nothing was rebuilt. At 01:41:30 UTC the top's sign-off alone ran again on the same databases, ``make signoff-tsu``, with the kernel told to kill it first should memory run out again (``oom_score_adj`` 1000), so that the release run was not at risk. It ended at 02:31:50 UTC with status 0. Two top sign-offs at twelve threads, with the own checks of both, need more than the machine's 48 GB; one top sign-off beside its own checks, as in rel1.0, fits.
+Nothing was rebuilt. At 01:41:30 UTC the top's sign-off step ran again on the same databases, ``make signoff-tsu``, beside the release run's own top sign-off, with the kernel told to kill it first should memory run out again (``oom_score_adj`` 1000), so that the release run was not at risk. It ended at 02:31:50 UTC with status 0. Two top sign-offs at twelve threads, with the own checks of both, need more than the machine's 48 GB; one top sign-off beside its own checks, as in rel1.0, fits.
 
 Verdicts
 --------
@@ -39,3 +39,8 @@ ECO stage                           31 endpoints, 55 cells      177 endpoints, 1
 ==================================  ==========================  ==========================
 
 ``runs/signoff.csv`` now holds these figures: the top's setup slack 0.026116 ns, hold slack 0.004898 ns, cell area 14,303.2 um2, power 158.131 mW and wire length 643,229 um changed; the partition's rows are unchanged.
+
+Picture
+-------
+
+The databases equal the release run's, whose picture is ``images/tsu_routed_rel1.1.png``; no picture of its own was drawn.

@@ -20,7 +20,7 @@ Run r29, ``make signoff`` (``--record``) of the same commit in another checkout 
 The lock
 --------
 
-The clone stood in a folder of its own, where sign-off found no lock to compare with, and the partition's sign-off, which ran first, reads ``N/A lock there is no ../shared/lock, so nothing was compared``. Before the top's sign-off started, the lock was made reachable from the clone (a link beside it, outside the repository), and the top's whole sign-off under ``--release`` reads ``PASS lock 3 of 3 items passed``. The lock compares the project's files, which both levels share. After the run, ``signoff run signoff/tsu_port.toml --only lock`` in the clone (its own ``--out``) read ``PASS lock 3 of 3 items passed`` (SIGNOFF PARTIAL, as ``--only`` gives; ``--release`` refuses ``--only``). The partition's release verdict therefore counts 27 checks and not 28 as in rel1.0.
+The clone stood in a folder of its own, where sign-off found no lock to compare with, and the partition's sign-off, which ran first, reads the lock check as not applicable, with nothing compared. Before the top's sign-off started, the lock was made reachable from the clone (a link beside it, outside the repository), and the top's whole sign-off under ``--release`` reads ``PASS lock 3 of 3 items passed``. The lock compares the project's files, which both levels share. After the run, ``signoff run signoff/tsu_port.toml --only lock`` in the clone (its own ``--out``) read ``PASS lock 3 of 3 items passed`` (SIGNOFF PARTIAL, as ``--only`` gives; ``--release`` refuses ``--only``). The partition's release verdict therefore counts 27 checks and not 28 as in rel1.0.
 
 Stage times
 -----------
