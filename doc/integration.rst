@@ -279,7 +279,7 @@ A write frame is consumed. Its lanes leave ``tx0`` as Idle characters, and its w
 
 Every untagged frame with EtherType 0x88B5 on ``eg0`` is taken as a configuration frame. The switch must therefore never forward such a frame from the network to egress port 0 of an instance, because a write frame would change the registers.
 
-At start-up, add the transmit delay of your PCS and PMA to EGRESS_LATENCY, whose reset value covers the path inside the block. Add the receive delay of your PCS and PMA to each RX_LATENCYn in the same way, set ASYMMETRYn for each link, and clear the PORT_ENABLE bits of the ports you do not use.
+At start-up, add the transmit delay of each port's PCS, FEC and PMA to that port's EGRESS_LATENCYn, whose reset value covers the path inside the block. Software written for release 1.1 writes EGRESS_LATENCY instead, which sets all four ports to one value. Add the receive delay of your PCS and PMA to each RX_LATENCYn in the same way, set ASYMMETRYn for each link, and clear the PORT_ENABLE bits of the ports you do not use.
 
 Time of day
 -----------

@@ -170,7 +170,7 @@ For every PTP event frame the port forms the residence time
 
     residence = departure - eg{n}_ts
 
-where departure is the time of day in the cycle in which the Start beat is taken, plus EGRESS_LATENCY, plus 0.64 ns when the Start is in lane 8. When the step epoch of ``eg{n}_ts`` differs from the current epoch, the last applied step is subtracted first. A residence that is negative or at least one second, or that spans an applied set, is rejected: the frame leaves unchanged and ERR_RANGEn counts it.
+where departure is the time of day in the cycle in which the Start beat is taken, plus the port's EGRESS_LATENCYn, plus 0.64 ns when the Start is in lane 8. When the step epoch of ``eg{n}_ts`` differs from the current epoch, the last applied step is subtracted first. A residence that is negative or at least one second, or that spans an applied set, is rejected: the frame leaves unchanged and ERR_RANGEn counts it.
 
 Otherwise the frame leaves with
 
@@ -239,7 +239,7 @@ Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns u
      - EGRESS_LATENCY
      - RW
      - 0x0024851F
-     - added to the departure time (36.52 ns)
+     - a write sets EGRESS_LATENCYn of all four ports, and a read returns EGRESS_LATENCY0
    * - 0x010+4n
      - RX_LATENCYn
      - RW
@@ -330,6 +330,11 @@ Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns u
      - RC
      - 0
      - time writes rejected
+   * - 0x0D0+4n
+     - EGRESS_LATENCYn
+     - RW
+     - 0x0024851F
+     - added to port n's departure time (36.52 ns), release 1.2 only (release 1.1 reads 0 here)
 
 Counters (RC) are 16 bits, saturate at 0xFFFF, and are cleared by a write of any value. A write wins over a count in the same cycle.
 
@@ -352,6 +357,9 @@ records of four ports in one cycle                          served in round-robi
 configuration write and ``tod_sync`` in one cycle           the write takes effect at the next ``tod_sync``
 read of a register written by an earlier frame              the read returns the new value
 two writes to one address in one frame                      the later entry wins
+writes to 0x00C and to 0x0D0+4n in one frame                port n takes the later entry's value, and the other ports take the value written to 0x00C
+EGRESS_LATENCYn written with frames of port n in flight     each frame uses the value in effect when its Start beat was taken (see below)
+EGRESS_LATENCYn written while port n is disabled            the register takes the value at once, and the first frame that port n sends after the next enable uses it (unless a later write applies to that frame)
 counter clear and count in one cycle                        the clear wins, the count is lost
 disable while a frame is open                               ``eg{n}_ready`` drops after the beat that leaves no frame open
 disable of an idle port                                     ``eg{n}_ready`` drops in the next cycle
@@ -359,6 +367,8 @@ enable                                                      the port discards be
 step while event frames are in flight                       their residence is exact (the step is removed)
 set while event frames are in flight                        they leave unchanged and are counted
 ==========================================================  ==============================================================
+
+A frame of port n uses one egress latency, chosen by the cycle in which its Start beat is taken. Let t be the cycle in which the Terminate beat of an accepted write frame is taken on ``eg0``, and let i be the position in that frame of the entry that writes EGRESS_LATENCYn or EGRESS_LATENCY (0 for the first entry). A frame whose Start beat is taken on ``eg{n}`` in cycle t+4+i or later uses the new value, and one whose Start beat is taken in cycle t+3+i or earlier uses the old value, even if it is still in the delay buffer. The rule is exact for every port, port 0 included, when the configuration frames are at least 64 bytes long. A shorter write frame that closely follows a read frame can commit its entries a cycle or more later, because they wait for that read's reply. The rule also holds for the first frames after an enable, because the port's column is clocked again at least eight cycles before the port takes its first Start.
 
 Resets
 ------

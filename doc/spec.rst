@@ -107,7 +107,7 @@ Departure and residence
 
 The departure time and the residence are formed in each port region by the rules in the Trakai-TSU interface (PTP event frames). The region reads the time from its column's copy, two cycles behind the counter, and corrects for the copy's delay.
 
-The reset value of EGRESS_LATENCY covers the 24 cycles, the partition's fixed core-side stages, the TX FIFO at its set occupancy and the transmit register. Software adds the PCS and PMA delay.
+The reset value of each port's EGRESS_LATENCYn covers the 24 cycles, the partition's fixed core-side stages, the TX FIFO at its set occupancy and the transmit register. Software adds the PCS and PMA delay.
 
 The residence is held in 46 bits of 2^-16 ns. A residence that is negative or at least one second is rejected, and one second is 6.55 x 10^13 units, below 2^46 (7.04 x 10^13). Because the range check follows the step removal, a frame stamped before a negative step is not rejected by mistake. For example, a frame stamped at 100 s that spends 4 us in the switch while a -10 us step is applied would show -6 us without the removal. The last applied step is held in ``tsu_tod`` on the ungated clock, so that a region whose gate was closed at the step still sees it.
 
