@@ -127,11 +127,13 @@ def main():
             def expected_index(instance, bit):
                 return own + width * int(re.search(r"\[(\d+)\]", instance).group(1)) + bit
 
+            # A chain that passes top flops ahead of the partition keeps the level's row
             for instance in instances:
                 for chain in partition_chains:
-                    if chain.index in partition_rows:
+                    index = expected_index(instance, chain.index)
+                    if chain.index in partition_rows and index not in rows:
                         domain, length, first, last = partition_rows[chain.index]
-                        rows[expected_index(instance, chain.index)] = (domain, length, (instance, first), (instance, last))
+                        rows[index] = (domain, length, (instance,) + first, (instance,) + last)
 
         # Trace the level's chains and hold them to the list
         say(f"tracing the chains of {arguments.level}")
@@ -142,8 +144,6 @@ def main():
         row = rows.get(chain.index)
         if row is None:
             chain.errors.append("is not in the chain list")
-        elif isinstance(row[2], tuple):
-            tracer.compare_with_list(chain, (row[0], row[1], row[2][1], row[3][1]), (row[2][0],))
         else:
             tracer.compare_with_list(chain, row)
         failures += [f"chain {chain.index} {error}" for error in chain.errors]

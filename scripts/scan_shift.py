@@ -423,20 +423,21 @@ def read_chain_list(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
                 raise RunFailed(f"{path} line {number} is not 'chain, domain, length, first, last'")
-            rows[int(fields[0])] = (fields[1], int(fields[2]), plain_name(fields[3]), plain_name(fields[4]))
+            first, last = (tuple(plain_name(field).split("/")) for field in fields[3:5])
+            rows[int(fields[0])] = (fields[1], int(fields[2]), first, last)
     return rows
 
 
-def compare_with_list(chain, row, prefix=()):
+def compare_with_list(chain, row):
     domain, length, first, last = row
     traced = len(chain.flops)
     complete = not chain.errors and chain.out_parity is not None
     if complete and traced != length:
         chain.errors.append(f"holds {traced} flops, the list says {length}")
-    if chain.flops and chain.flops[0] != prefix + (first,):
-        chain.errors.append(f"starts at {'/'.join(chain.flops[0])}, the list says {'/'.join(prefix + (first,))}")
-    if complete and chain.flops and chain.flops[-1] != prefix + (last,):
-        chain.errors.append(f"ends at {'/'.join(chain.flops[-1])}, the list says {'/'.join(prefix + (last,))}")
+    if chain.flops and chain.flops[0] != first:
+        chain.errors.append(f"starts at {'/'.join(chain.flops[0])}, the list says {'/'.join(first)}")
+    if complete and chain.flops and chain.flops[-1] != last:
+        chain.errors.append(f"ends at {'/'.join(chain.flops[-1])}, the list says {'/'.join(last)}")
 
 
 # Bench generation
@@ -655,13 +656,18 @@ def main():
             column = int(re.search(r"\[(\d+)\]", instance).group(1)) if "[" in instance else instances.index(instance)
             return own + width * column + bit
 
+        # A partition's chain may pass top flops ahead of the partition. The
+        # level's list then gives that chain's whole length and its first
+        # flop, and names the partition's last flop as INSTANCE/FLOP.
         for instance in instances:
             for chain in partition_chains:
                 index = expected_index(instance, chain.index)
+                row = partition_rows.get(chain.index, ("unlisted", len(chain.flops), ("",), ("",)))
                 if index in rows:
-                    failures.append(f"chain {index} is listed for {level_name} but belongs to {instance}")
-                rows[index] = partition_rows.get(chain.index, ("unlisted", len(chain.flops), "", ""))
-                rows[index] = rows[index][:2] + ((instance, rows[index][2]), (instance, rows[index][3]))
+                    if rows[index][3] != (instance,) + row[3]:
+                        failures.append(f"chain {index} is listed for {level_name} but belongs to {instance}")
+                    continue
+                rows[index] = row[:2] + ((instance,) + row[2], (instance,) + row[3])
     say(f"tracing the chains of {level_name}")
     chains, orphans = trace_module(module, directions, inner_chains, expected_index)
     for chain in chains:
@@ -669,10 +675,7 @@ def main():
         if row is None:
             chain.errors.append("is not in the chain list")
             continue
-        if isinstance(row[2], tuple):
-            compare_with_list(chain, (row[0], row[1], row[2][1], row[3][1]), (row[2][0],))
-        else:
-            compare_with_list(chain, row)
+        compare_with_list(chain, row)
     for index in sorted(rows):
         if index >= len(chains):
             failures.append(f"chain {index} is listed but {level_name} has only {len(chains)} scan ports")
