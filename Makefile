@@ -244,8 +244,8 @@ build/tsu/eco.done: build/tsu/routed.odb $(STAMPS)/top_eco
 	$(call eco_stage,$(TOP_FLOW),tsu,$(TOP_ECO_RESULTS))
 
 # Hand-off set
-include flow/handoff.mk
 include flow/tsu_eco/eco.mk
+include flow/handoff.mk
 
 # ci-place: place the partition globally (build/tsu_port/placed_gp.odb), failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 CI_FLOW = $(PORT_FLOW) FLOW_VARIANT=ci

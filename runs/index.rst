@@ -373,7 +373,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0
      - as rel1.1 (identical netlists); the top's first sign-off was killed for memory and ran again on the same databases; writes runs/signoff.csv
+   * - r30
+     - tsu (ECO)
+     - functional ECO of release 1.2 by hand on r29's routed top, four trials, stopped in the first detailed route
+     - f6d0807 (patched RTL); scripts of f81fbbc before commit
+     - -540.1 (func SS, every net estimated from placement)
+     - -26,390.6
+     - -39.1 (FF, on untouched paths, from the estimate)
+     - not run
+     - not run
+     - change of 1,464 cells; the patched ripple adds too slow, copies of column 0's routed add instead (309 cells)
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst`` and ``r29-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst`` and ``r30-trial.rst``. Layout pictures are in ``images/``.
