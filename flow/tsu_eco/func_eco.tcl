@@ -298,6 +298,39 @@ for {set pass 0} {$pass < 8} {incr pass} {
 if {[dict size $placed] != [llength $new_insts]} {
     error "func_eco: [expr {[llength $new_insts] - [dict size $placed]}] new cells connect to no placed cell"
 }
+
+# Put each new gate that drives one cell beside that cell
+# In run r31 the read terms sat at the mean of their inputs, east of the
+# reply registers, and their 320 outputs crossed the routed read tree to the
+# inserted gates: the detailed route kept 603 violations there after ten
+# passes. A gate with one load now starts at its load, so that the wires into
+# the tree are the latency bits and word selects, which each feed many gates.
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $new_cells {
+        if {[dict exists $copies [$inst getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]]} {
+                set loads {}
+                break
+            }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    lappend loads [$other getInst]
+                }
+            }
+        }
+        if {[llength $loads] == 1} {
+            $inst setLocation {*}[[lindex $loads 0] getLocation]
+        }
+    }
+}
 proc lock_start_cells {block start_cells} {
     set locked {}
     foreach inst [$block getInsts] {
