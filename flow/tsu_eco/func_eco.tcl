@@ -183,7 +183,7 @@ foreach line $lines {
                 error "func_eco: no routed net $wire or cell $load"
             }
             set inst [odb::dbInst_create $block [find_master $master] "eco_insert_[plain $name]"]
-            set output [odb::dbNet_create $block "eco_insert_[plain $name]"]
+            set output [odb::dbNet_create $block "eco_term_[plain $name]"]
             set inputs [lsort [lmap mterm [[$inst getMaster] getMTerms] {
                 expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
             }]]
@@ -203,6 +203,13 @@ foreach line $lines {
     }
 }
 puts "func_eco: [llength $new_registers] registers and [llength $new_cells] cells added, $rewired pins rewired"
+
+# Refuse a cell and a net of one name, which a Verilog netlist cannot hold
+foreach inst [concat $new_registers $new_cells] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        error "func_eco: cell [$inst getName] has the name of a net"
+    }
+}
 
 # Remove the logic that drives nothing now
 # Only cells behind the rewired pins are candidates, so every other cell of
