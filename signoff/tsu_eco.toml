@@ -60,6 +60,19 @@ reason = "each receive and transmit reset reaches only its partitions' reset pin
 [frozen]
 start = "build/tsu/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+    "_131477_", "_131480_", "_131481_", "_131483_", "_131484_", "_131487_", "_131488_", "_131490_",
+    "_131491_", "_131493_", "_131495_", "_131497_", "_131498_", "_131500_", "_131501_", "_131503_",
+    "_131504_", "_131506_", "_131507_", "_131510_", "_131512_", "_131513_", "_131515_", "_131516_",
+    "_131519_", "_131520_", "_131522_", "_131523_", "_131524_", "_131525_", "_131526_", "_131529_",
+    "_131530_", "_131532_", "_131533_", "_131534_", "_131535_", "_131536_", "_131538_", "_131540_",
+    "_131542_", "_131543_", "_131545_", "_131546_", "_131548_", "_131549_", "_131550_", "_131551_",
+    "_131552_", "_131554_", "_131555_", "_131556_", "_131557_", "_131558_", "_131560_", "_131561_",
+    "_131563_", "_131564_", "_131566_", "_131567_", "_131568_", "_131569_", "_131570_", "_131573_",
+    "_131574_", "_131575_", "_131576_", "_131577_", "_131578_", "_131579_", "_131580_", "_131581_",
+    "_131582_", "_153428_", "_153429_", "place10353", "place10386"
+]
+reason = "the 77 cells of release 1.1 behind the rewired register pins drive nothing after the change, and the ECO removes them and no other start cell"
 
 # Goals of the ECO, counted from the change before the run: 1,590 cells
 # derived (96 registers, 1,025 cells of the patched synthesis, 309 copies of
