@@ -73,6 +73,11 @@ proc net_pins {block} {
 set start_pins [net_pins $block]
 log_cmd remove_fillers
 
+# Let the incremental global route see every net that the change makes
+# A net made before -start_incremental gets no guide and stays unrouted: in
+# run r33 the new registers' outputs were left so after a clean detailed route.
+log_cmd global_route -start_incremental -allow_congestion
+
 # Apply the change
 # Each line names a new register, a new cell, a pin to rewire or a gate to
 # insert, with its nets as old:NAME (a routed net), new:NAME (a net of the
@@ -655,13 +660,13 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/func_eco_route_drc.rpt
 set route_args [concat [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 5] $route_args]
 
+# The caller starts the incremental global route before it changes the nets.
 proc route_nets {names} {
     global block pin_access_args route_args drc_report
     set routed [dict create]
     foreach name $names {
         dict set routed $name 1
     }
-    log_cmd global_route -start_incremental -allow_congestion
     set destroyed [destroy_wires $block $names]
     puts "func_eco: routing [llength $names] nets, $destroyed of them had wires"
     log_cmd pin_access {*}$pin_access_args
@@ -782,7 +787,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "func_eco: repair round $round"
     set before [net_pins $block]
-    log_cmd remove_fillers
+    log_cmd global_route -start_incremental -allow_congestion
     repair_design_helper
 
     # Release the nets that the tree step kept from hold repair during setup repair
