@@ -393,7 +393,27 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none at global route
      - 603 router violations after pass 9, 1,022 of pass 5's 1,065 in a 15 um window of the read tree
      - change of 1,590 cells; read-term outputs crossed the routed read tree
+   * - r32
+     - both
+     - ``make signoff`` (``--record``) at d5d1c71, stopped in the ECO's first route: the inserted gates and their nets shared names, which sign-off's frozen check could not read
+     - f6d0807 (patched RTL); d5d1c71
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - new cells 2.8 um from their wanted place on average (r31: 4.0); frozen check on its changed database: 1,590 cells added, 0 moved, 77 removed
+   * - r33
+     - both
+     - ``make signoff`` (``--record``) at 691b5af: SIGNOFF PASS tsu_port; the ECO's first detailed route clean in 7 passes, but the new nets unrouted (no guides)
+     - f6d0807 (patched RTL); 691b5af
+     - not timed (stopped before extraction)
+     - not timed
+     - not timed
+     - none at global route
+     - 0 router violations after pass 7 (r31: 603 after pass 9)
+     - the incremental global route started after the change, so it never saw the new nets
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst``, ``r30-trial.rst`` and ``r31-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst``, ``r30-trial.rst``, ``r31-record.rst`` and ``r32-r33-record.rst``. Layout pictures are in ``images/``.
