@@ -1,7 +1,7 @@
 Trakai-TSU design review
 ========================
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. They worked concrete cases through it (area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards) and reported only faults they could show. The first review gave findings DR-1 to DR-19. A second review of the revised plan gave R2-1 to R2-5. A review of the area-recovery plan after release 1.0 gave AR-1 to AR-5. Every fix below is part of the specification, and any later change to the architecture is reviewed the same way.
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. They worked concrete cases through it (area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards) and reported only faults they could show. The first review gave findings DR-1 to DR-19. A second review of the revised plan gave R2-1 to R2-5. A review of the area-recovery plan after release 1.0 gave AR-1 to AR-5, and a review of the plan for release 1.2 (per-port egress latency as a functional ECO on release 1.1) gave EC-1 to EC-5. Every fix below is part of the specification, and any later change to the architecture is reviewed the same way.
 
 A bench run is named by its plusarg of the top-level testbench (``+test=NAME``). The other entries name a run of the physical flow or one of the project's own scripts.
 
@@ -189,3 +189,33 @@ A bench run is named by its plusarg of the top-level testbench (``+test=NAME``).
      - serious
      - The flow's constraints give the functional ports the shift mode's budgets beside their own, so that hold repair sees shift.
      - run r22 (shift hold at global route) and run r23 (no hold endpoint left to the ECO stage, against one in rel1.0), repeated by run r25 on another machine. In run r27 the main flow left 7 hold endpoints at FF (-3.5 ps, write data into port 0's macros) and no setup endpoint to the ECO stage, which repaired them in one round (177 cells added, since its hold repair took the flow's 10 ps margin), and the top is signed off. In the release run rel1.1 the same 7 endpoints were left, and the ECO stage, repairing hold to 6 ps, took in 31 endpoints with 55 cells in one round; hold at FF is +4.9 ps in both modes at sign-off and +0.9 ps in flat shift timing.
+   * - 30
+     - EC-1
+     - The top's own 42 chains hold 16,731 flops against 16,800 places at 400 a chain, so 96 new flops would put some chain over 400, and the frozen ports allow no new scan port.
+     - serious
+     - The top's chains take new flops up to 400 each, and the rest go into the top's section ahead of the partitions' ``core_clk`` chains (42 + 10n + j, 378 or 379 flops each), between the scan input buffer and the partition's pin (``flow/tsu_eco/func_eco.tcl``). The ECO writes the top's chain list, and the scan shift check takes a chain that passes top flops ahead of a partition.
+     - runs r31 to r33: the ECO stitched its 96 registers into 46 chains, 69 into the top's own and 27 ahead of partition 1's chains 53, 54, 56 and 58 (22, 2, 2 and 1), the longest 400 flops; the scan shift simulation of the ECO's netlist (``make scan-shift``) is part of the ECO's record run and has not yet passed
+   * - 31
+     - EC-2
+     - New flops hung on ``u_cfg``'s leaf buffers delay every existing sink there, ``u_cfg.crc[4]``'s scan input among them (+0.9 ps of flat shift hold at FF in release 1.1), and those nets are not new or changed.
+     - serious
+     - The new flops take leaves of the ungated branch with fewer than 10 sinks, hold and slew are repaired on every endpoint of the design after the change is routed and extracted, and flat timing of both modes at SS and FF is the ECO's exit check. ``make leaf-arrivals`` reports every existing sink's arrival on the loaded leaves before and after.
+     - runs r31 to r33: 96 registers on 48 ungated leaves of at most 10 sinks; the flat timing and the leaf arrival report of the ECO's netlist are part of its record run and have not yet been run
+   * - 32
+     - EC-3
+     - The bench of release 1.1 writes 0x00C and 0x058 and reads every word from 0x000 to 0x0C4 plus 0x058, 0x07C, 0x0C8 and 0x0FC, expecting 0 where nothing is mapped, so new registers at 0x058 + 4n or 0x060 + 4n would fail it.
+     - serious
+     - The new registers are at 0x0D0 + 4n, which that bench never touches.
+     - CI: release 1.1's bench passes, unchanged, on the patched RTL (``signoff/tsu_eco_base_bench.toml``, ``--only lock,design,bench``); on the ECO's netlists it runs in ``make base-bench`` (gatesim), not yet run
+   * - 33
+     - EC-4
+     - A goal set from a size estimate of a few hundred cells leaves out the read path's 160 reply bits, the three ``latency_lane8`` adds that flat synthesis had shared and the hold cells, about 1,000 cells in all.
+     - serious
+     - The goals on cells added and nets rerouted are the count that ``derive_change.py`` made of the change before the run, with 250 cells for repair (``signoff/tsu_eco.toml``).
+     - sign-off's frozen check on run r32's changed database before routing: 1,590 cells added against the goal of 1,840, none moved or resized, 77 removed and listed; the routed figures come with the ECO's record run
+   * - 34
+     - EC-5
+     - ``runs/signoff.csv`` holds rows for ``tsu`` and ``tsu_port`` only, and the record check fails a configuration without one.
+     - serious
+     - A committed ``--record`` run of ``tsu_eco`` comes before the release run.
+     - open: ``runs/signoff.csv`` has no ``tsu_eco`` row yet, since runs r31 to r33 stopped in the ECO

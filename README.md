@@ -6,6 +6,8 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 The design is signed off. Release 1.1 is commit 0c67e36. From a fresh clone of it on an empty build folder, one `make signoff RELEASE=1` built both levels to GDS, ECO stages included, ran the whole sign-off of each with `signoff run --release` and the own checks, in 237 minutes, beside a record run of the same commit (run rel1.1, runs/rel1.1-record.rst). `tsu_port` reads `SIGNOFF PASS tsu_port: 27 passed` (the lock was not found where the clone stood and read not applicable; a later `--only lock` run passed it) and `tsu` reads `SIGNOFF PASS tsu: 30 passed`, the lock among them. `make handoff RUN=rel1.1` and `make model-check` then ran in the same clone. doc/release-1.1.rst describes the release: what changed and why, the unit table before and after, its figures, the targets, the open rows, the known limitations and how to rebuild 1.1 and 1.0. Release 1.0 (commit 64e9d84, run rel1.0, doc/release-1.0.rst) stays buildable from its own commit. Commits after 0c67e36 add the release's records and documents; none changes a stage input.
 
+Release 1.2, which gives each port its own egress latency (EGRESS_LATENCYn at 0x0D0 + 4n), is in preparation and not yet released. It is a functional ECO on the routed top of release 1.1, described in doc/eco.rst: the RTL, model and bench change is the patch `eco/release-1.2.patch`, which `make eco-src` applies to a copy in `build/tsu_eco/src`, the stage inputs of release 1.1 are unchanged, and `make eco` makes the change on release 1.1's routed top with every cell of 1.1 in its place. `make signoff` now signs off the partition and the ECO's top (`signoff/tsu_eco.toml`), and the own checks judge the ECO's top. The patched bench passes with coverage and mutants at the bars, and release 1.1's bench passes unchanged on the patched RTL (CI). The ECO's record runs have not yet completed: runs r31 to r33 stopped in the ECO's routing (runs/r31-record.rst, runs/r32-r33-record.rst), each on a cause that the next commit fixed, so the ECO's top has no sign-off verdict and no row in `runs/signoff.csv` yet. Until then release 1.1 is the signed-off release, and the figures below are its own.
+
 Release 1.1 recovers area in the top's own logic with the same function at the pins, and makes the top's main flow close setup with margin. The partition, the macros, the ports, the outline and the 24-cycle egress latency are as in 1.0, and the bench is the one locked at 1.0. It carries two RTL changes, each proved equal to its 1.0 RTL at its ports (``tsu_cfg`` 69b1416, ``tsu_egress`` 96701e0); flow changes that give hold repair both modes, clock each macro with the registers that write it, restitch the scan chains by clock leaf and leave out the tree builder's dummy loads (30ea932); a trim of the ``core_clk`` taps and partition drops to their median at global route with a 20 ps setup margin there (5edc377, b442a0c, 9f12c0c); and an ECO stage that computes the pins' access points again and repairs hold to 6 ps (02862c9, 2d0f0f9, d8715c4).
 
 Closed at 1.1: setup and hold at every corner of both modes at both levels, slew and capacitance, the static drop of each level within its share, the macros, the size, both die-area goals, the timing-model check, and the power target (158.1 mW against 161.3 mW). The main flow closes setup at the top with +27.7 ps at SS before the ECO stage (aim +20 ps), and sign-off reads +26.1 ps (rel1.0 +3.7 ps); the ECO stage repairs 7 failing hold endpoints at FF (31 under its 6 ps margin) in one round with 55 cells. Open: the top's own cell area, 14,303.2 um2 against the target of 13,398 um2 (rel1.0 14,887.3 um2), missed after three attempts; the centre corridor, 75.9% of the horizontal tracks against about 70% (rel1.0 77.5%), the project's own row in `signoff/pending`, which no sign-off check judges. The hold margins at FF are thin: +4.9 ps at the top in sign-off, +0.9 ps in the own flat `shift` timing, +6.7 ps in the partition. The known limitations are listed in doc/release-1.1.rst and doc/integration.rst (Open items and limitations). The RTL is frozen at commit 3f4ec5c: from there on, an RTL change needs a reason from a report, a review or a failing test, which its commit message gives (470b0a3 for release 1.0, 69b1416 and 96701e0 for 1.1, each naming the row of the unit table that it answers). The unit table is runs/r20-unit-table.rst, with the 1.1 units in runs/r23-record.rst, and the hold-cell census runs/r21-cell-census.rst.
@@ -57,9 +59,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It runs the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`) in the background beside the partition's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state reset simulation, the floorplan check and the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`), each with its demonstration that it fails on a bad input. It took 26 to 36 minutes with the function checks run first. With them in the background it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 on the same machine while the release run's ECO stage, own checks and top sign-off ran beside it, against the aim of 20 minutes, and in 932 s at commit ed4296c beside a top's ECO stage; at commit df13443 it took 1,355 s on an idle machine of an earlier kind.
+It applies the patch of release 1.2 to a copy of the sources (`make eco-src`) and runs, in the background, the function checks (`signoff run --only lock,design,bench,coverage,mutants`) of the partition and of the ECO's top on the patched RTL and bench, beside release 1.1's lock, design and bench checks and release 1.1's bench on the patched RTL (`signoff/tsu_eco_base_bench.toml`). Release 1.1's RTL and bench are locked and unchanged, so its coverage and mutants cannot move, and CI no longer runs them. In the foreground it runs the partition's flow through global placement with its own checks, `signoff run --early` on the partition and on the patched top's synthesis, the four-state reset simulation on the patched RTL, the floorplan check and the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`), each with its demonstration that it fails on a bad input. It passed in 826 s at commit 9aab0ad from a fresh clone with an empty HOME, beside run r31's functional ECO and partition sign-off. It took 26 to 36 minutes with the function checks run first. With them in the background it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 on the same machine while the release run's ECO stage, own checks and top sign-off ran beside it, against the aim of 20 minutes, and in 932 s at commit ed4296c beside a top's ECO stage; at commit df13443 it took 1,355 s on an idle machine of an earlier kind.
 
-`make help` lists the build targets. `route-tsu_port` and `route-tsu` build each level to GDS through its ECO stage, each stage rerun only when its own inputs change (`build/stamps`). `make signoff` builds both levels, runs the whole sign-off of each with `--record` (the partition's beside the top's build) and the own checks. `make signoff RELEASE=1` runs the sign-off with the release bars instead, which compare the run's figures with `runs/signoff.csv`, within 2% (a slack within 2% of the period), so a release needs an earlier recorded run of nearly the same figures. The release run rel1.1 took 237 minutes from a fresh clone on a 15-core machine, beside a record run of the same commit (runs/rel1.1-record.rst: the top's flow 166 minutes, of which global route 25, detailed route 40 and the ECO stage 60, and the top's sign-off 49). The release run rel1.0 took 213 minutes from a fresh clone on a 15-core machine, against the goal of five hours (runs/rel1.0-record.rst): the partition's flow 16 minutes, the top's flow 130 minutes, of which detailed route 28 and the ECO stage 59, and the top's sign-off 61, which started 6 minutes after the own checks instead of beside them (a Makefile fix followed the release). `handoff` writes the hand-off set with its manifest, `model-check` compares the top's Liberty model with flat timing, and `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share, the scan shift simulation and the four-state reset), each with its failure demonstration.
+`make help` lists the build targets. `route-tsu_port` and `route-tsu` build each level to GDS through its ECO stage, each stage rerun only when its own inputs change (`build/stamps`). `make eco` makes the functional ECO of release 1.2 on the routed top (`build/tsu_eco`). `make signoff` builds both levels and the ECO, runs the whole sign-off of the partition and of the ECO's top with `--record` (the partition's beside the build) and the own checks; `make signoff-tsu` signs off release 1.1's top. `make signoff RELEASE=1` runs the sign-off with the release bars instead, which compare the run's figures with `runs/signoff.csv`, within 2% (a slack within 2% of the period), so a release needs an earlier recorded run of nearly the same figures. The release run rel1.1 took 237 minutes from a fresh clone on a 15-core machine, beside a record run of the same commit (runs/rel1.1-record.rst: the top's flow 166 minutes, of which global route 25, detailed route 40 and the ECO stage 60, and the top's sign-off 49). The release run rel1.0 took 213 minutes from a fresh clone on a 15-core machine, against the goal of five hours (runs/rel1.0-record.rst): the partition's flow 16 minutes, the top's flow 130 minutes, of which detailed route 28 and the ECO stage 59, and the top's sign-off 61, which started 6 minutes after the own checks instead of beside them (a Makefile fix followed the release). `handoff` writes the hand-off set with its manifest, `model-check` compares the top's Liberty model with flat timing, and `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share, the scan shift simulation and the four-state reset, and for the ECO's top release 1.1's bench on its netlists and the clock arrival on the leaves it loaded), each with its failure demonstration.
 
 ## Tools
 
