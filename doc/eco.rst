@@ -42,10 +42,10 @@ How the ECO is made
 2. ``derive_change.py`` compares it with the routed netlist of release 1.1 (``build/tsu/final.v``). Synthesis maps the flat top with ABC, and the patched run restructures logic far from the change, so nets are matched by function and not by structure. Every net of both netlists is simulated on 16,384 random patterns, with registers, macro outputs and input ports as the free inputs, and a net of the patched netlist whose signature equals a routed net's is taken from the routed design. A register pin whose function differs is a changed pin, and its new logic is copied from the patched netlist back to the nets that the routed design already has. Registers whose names differ (synthesis leaves some numbered, and of two equal registers it keeps one) are matched by the signature of their next state.
 3. The read path is treated apart. Copied from the patched netlist, the reply bits would take 3,368 cells, because ABC restructures each bit's AND-OR tree around the new terms. Since the new words read 0 in release 1.1, each patched reply bit is the routed one ORed with the new words' terms. ``read_terms.sv`` forms those terms (the head entry's codes, the four word selects and two OA22 cells a bit) and is synthesized with the flow's cells, ABC script and dont-use list. For each reply bit the script finds the one net of the routed cone that feeds nothing else where a three-input AND or OR with the terms gives the patched function on every pattern, and inserts that gate.
 4. ``func_eco.tcl`` makes the change on ``build/tsu/final.odb``: it adds the new registers as scan flops and the new cells, rewires the changed pins, inserts the read-term gates and removes only the cells behind the rewired pins that drive nothing afterwards.
-5. Each new cell starts at the mean of the placed cells it connects to and is legalized with every cell of release 1.1 locked, so that none of them moves.
+5. A copy of a routed cell starts at its original's place, a new gate that drives one cell starts at that cell's place, and every other new cell starts at the mean of the placed cells it connects to. The new cells are then legalized with every cell of release 1.1 locked, so that none of them moves. Placed at the mean of their inputs, the read terms sat east of the routed read tree and their outputs crossed it, and the detailed route did not converge there (run r31).
 6. Each new register is clocked from the nearest leaf of the ungated ``core_clk`` branch that has fewer than 10 sinks, the load of the tree's fuller leaves (the leaves hold 2 to 12 sinks). ``build/tsu_eco/leaves.txt`` lists the leaves that took registers, and ``make leaf-arrivals`` reports the arrival of every existing sink on them before and after the ECO.
 7. The new registers are stitched into the scan chains without a new scan port. The top's own 42 chains take them up to 400 flops each, after each register's nearest flop on a chain with room. The rest go ahead of the partitions' ``core_clk`` chains (42 + 10n + j), between the scan input buffer and the partition's pin, up to 400 flops with the partition's own. Each register takes its scan enable from its nearest scan flop. The ECO writes the top's chain list (``build/tsu_eco/scan_chains.txt``), in which a chain that now begins with new registers ahead of a partition names the partition's last flop as INSTANCE/FLOP.
-8. The changed nets are routed incrementally (global route of those nets, then detailed route), with the pin-access fix of the timing ECO stage. The design is extracted, and slew, load, setup and hold are repaired on every endpoint of the design, which covers the endpoints whose clock arrival or nets the change moved. Hold is repaired to 6 ps, the margin of the timing ECO stage. A cell of release 1.1 that repair resized to another width takes its master back, so that it keeps its place. The nets that repair changed are routed again and the design is extracted again.
+8. The changed nets are routed incrementally (global route of those nets, then detailed route), with the pin-access fix of the timing ECO stage. The incremental global route is started before the change, so that it sees every net the change makes. The design is extracted, and slew, load, setup and hold are repaired on every endpoint of the design, which covers the endpoints whose clock arrival or nets the change moved. Hold is repaired to 6 ps, the margin of the timing ECO stage. A cell of release 1.1 that repair resized to another width takes its master back, so that it keeps its place. The nets that repair changed are routed again and the design is extracted again.
 9. The final database, GDS, netlist and SPEF are written by the flow's final report in the same variant and copied to ``build/tsu_eco``.
 
 How the ECO is checked
