@@ -33,7 +33,7 @@ $(STAMPS)/eco_change: FORCE
 $(STAMPS)/eco_route: FORCE
 	$(call stamp,$(TOP_CORES) $(FUNC_ECO_LEAF_LOAD) $(FUNC_ECO_HOLD_MARGIN),flow/tsu_eco/func_eco.tcl flow/common/repair_limit.tcl)
 
-.PHONY: eco-src eco
+.PHONY: eco-src eco eco-images
 
 # eco-src: apply the patch of release 1.2 to a copy of the RTL, model, bench and test cases (build/tsu_eco/src)
 eco-src: $(ECO_SRC)/applied
@@ -81,3 +81,10 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/change.txt $(STAMPS)/eco_route
 	cp $(FUNC_ECO_RESULTS)/func_eco_leaves.txt $(ECO_DIR)/leaves.txt
 	for ext in gds spef v; do cp $(FUNC_ECO_RESULTS)/6_final.$$ext $(ECO_DIR)/final.$$ext; done
 	cp $(FUNC_ECO_RESULTS)/6_final.odb $@
+
+# eco-images: layout pictures of the ECO's top, whole and with its new cells and latency registers marked (build/tsu_eco/*.png)
+eco-images: $(ECO_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen TSU_ODB=$(ECO_DIR)/final.odb TSU_IMAGE=$(ROOT)/$(ECO_DIR)/tsu_eco_routed.png \
+		openroad -no_init -gui -exit flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen TSU_ODB=$(ECO_DIR)/final.odb TSU_IMAGE=$(ROOT)/$(ECO_DIR)/tsu_eco_cells.png \
+		openroad -no_init -gui -exit flow/tsu_eco/eco_picture.tcl
