@@ -6,7 +6,7 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 The design is signed off. Release 1.1 is commit 0c67e36. From a fresh clone of it on an empty build folder, one `make signoff RELEASE=1` built both levels to GDS, ECO stages included, ran the whole sign-off of each with `signoff run --release` and the own checks, in 237 minutes, beside a record run of the same commit (run rel1.1, runs/rel1.1-record.rst). `tsu_port` reads `SIGNOFF PASS tsu_port: 27 passed` (the lock was not found where the clone stood and read not applicable; a later `--only lock` run passed it) and `tsu` reads `SIGNOFF PASS tsu: 30 passed`, the lock among them. `make handoff RUN=rel1.1` and `make model-check` then ran in the same clone. doc/release-1.1.rst describes the release: what changed and why, the unit table before and after, its figures, the targets, the open rows, the known limitations and how to rebuild 1.1 and 1.0. Release 1.0 (commit 64e9d84, run rel1.0, doc/release-1.0.rst) stays buildable from its own commit. Commits after 0c67e36 add the release's records and documents; none changes a stage input.
 
-Release 1.2, which gives each port its own egress latency (EGRESS_LATENCYn at 0x0D0 + 4n), is in preparation and not yet released. It is a functional ECO on the routed top of release 1.1, described in doc/eco.rst: the RTL, model and bench change is the patch `eco/release-1.2.patch`, which `make eco-src` applies to a copy in `build/tsu_eco/src`, the stage inputs of release 1.1 are unchanged, and `make eco` makes the change on release 1.1's routed top with every cell of 1.1 in its place. `make signoff` now signs off the partition and the ECO's top (`signoff/tsu_eco.toml`), and the own checks judge the ECO's top. The patched bench passes with coverage and mutants at the bars, and release 1.1's bench passes unchanged on the patched RTL (CI). The ECO's record runs have not yet completed: runs r31 to r33 stopped in the ECO's routing (runs/r31-record.rst, runs/r32-r33-record.rst), each on a cause that the next commit fixed, so the ECO's top has no sign-off verdict and no row in `runs/signoff.csv` yet. Until then release 1.1 is the signed-off release, and the figures below are its own.
+Release 1.2, which gives each port its own egress latency (EGRESS_LATENCYn at 0x0D0 + 4n), is in preparation and not yet released. It is a functional ECO on the routed top of release 1.1, described in doc/eco.rst: the RTL, model and bench change is the patch `eco/release-1.2.patch`, which `make eco-src` applies to a copy in `build/tsu_eco/src`, the stage inputs of release 1.1 are unchanged, and `make eco` makes the change on release 1.1's routed top with every cell of 1.1 in its place. `make signoff` now signs off the partition and the ECO's top (`signoff/tsu_eco.toml`), and the own checks judge the ECO's top. The patched bench passes with coverage and mutants at the bars, and release 1.1's bench passes unchanged on the patched RTL (CI). The ECO's record runs have not yet completed: runs r31 to r33 stopped in the ECO's routing (runs/r31-record.rst, runs/r32-r33-record.rst), each on a cause that the next commit fixed, and run r34 was stopped by hand in its first detailed route, still converging (41 violations after pass 13, runs/r34-record.rst), so the ECO's top has no sign-off verdict and no row in `runs/signoff.csv` yet. Until then release 1.1 is the signed-off release, and the figures below are its own.
 
 Release 1.1 recovers area in the top's own logic with the same function at the pins, and makes the top's main flow close setup with margin. The partition, the macros, the ports, the outline and the 24-cycle egress latency are as in 1.0, and the bench is the one locked at 1.0. It carries two RTL changes, each proved equal to its 1.0 RTL at its ports (``tsu_cfg`` 69b1416, ``tsu_egress`` 96701e0); flow changes that give hold repair both modes, clock each macro with the registers that write it, restitch the scan chains by clock leaf and leave out the tree builder's dummy loads (30ea932); a trim of the ``core_clk`` taps and partition drops to their median at global route with a 20 ps setup margin there (5edc377, b442a0c, 9f12c0c); and an ECO stage that computes the pins' access points again and repairs hold to 6 ps (02862c9, 2d0f0f9, d8715c4).
 
