@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It applies the patch of release 1.2 to a copy of the sources (`make eco-src`) and runs, in the background, the function checks (`signoff run --only lock,design,bench,coverage,mutants`) of the partition and of the ECO's top on the patched RTL and bench, beside release 1.1's lock, design and bench checks and release 1.1's bench on the patched RTL (`signoff/tsu_eco_base_bench.toml`). Release 1.1's RTL and bench are locked and unchanged, so its coverage and mutants cannot move, and CI no longer runs them. In the foreground it runs the partition's flow through global placement with its own checks, `signoff run --early` on the partition and on the patched top's synthesis, the four-state reset simulation on the patched RTL, the floorplan check and the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`), each with its demonstration that it fails on a bad input. It passed in 826 s at commit 9aab0ad from a fresh clone with an empty HOME, beside run r31's functional ECO and partition sign-off. It took 26 to 36 minutes with the function checks run first. With them in the background it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 on the same machine while the release run's ECO stage, own checks and top sign-off ran beside it, against the aim of 20 minutes, and in 932 s at commit ed4296c beside a top's ECO stage; at commit df13443 it took 1,355 s on an idle machine of an earlier kind.
+It applies the patch of release 1.2 to a copy of the sources (`make eco-src`) and runs, in the background, the function checks (`signoff run --only lock,design,bench,coverage,mutants`) of the partition and of the ECO's top on the patched RTL and bench, beside release 1.1's lock, design and bench checks and release 1.1's bench on the patched RTL (`signoff/tsu_eco_base_bench.toml`). Release 1.1's RTL and bench are locked and unchanged, so its coverage and mutants cannot move, and CI no longer runs them. In the foreground it runs the partition's flow through global placement with its own checks, `signoff run --early` on the partition and on the patched top's synthesis, the four-state reset simulation on the patched RTL, the floorplan check and the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`), each with its demonstration that it fails on a bad input. It passed in 826 s at commit 9aab0ad from a fresh clone with an empty HOME, beside run r31's functional ECO and partition sign-off, and in 971 s at commit f20df27 on an idle machine. It took 26 to 36 minutes with the function checks run first. With them in the background it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 on the same machine while the release run's ECO stage, own checks and top sign-off ran beside it, against the aim of 20 minutes, and in 932 s at commit ed4296c beside a top's ECO stage; at commit df13443 it took 1,355 s on an idle machine of an earlier kind.
 
 `make help` lists the build targets. `route-tsu_port` and `route-tsu` build each level to GDS through its ECO stage, each stage rerun only when its own inputs change (`build/stamps`). `make eco` makes the functional ECO of release 1.2 on the routed top (`build/tsu_eco`). `make signoff` builds both levels and the ECO, runs the whole sign-off of the partition and of the ECO's top with `--record` (the partition's beside the build) and the own checks; `make signoff-tsu` signs off release 1.1's top. `make signoff RELEASE=1` runs the sign-off with the release bars instead, which compare the run's figures with `runs/signoff.csv`, within 2% (a slack within 2% of the period), so a release needs an earlier recorded run of nearly the same figures. The release run rel1.1 took 237 minutes from a fresh clone on a 15-core machine, beside a record run of the same commit (runs/rel1.1-record.rst: the top's flow 166 minutes, of which global route 25, detailed route 40 and the ECO stage 60, and the top's sign-off 49). The release run rel1.0 took 213 minutes from a fresh clone on a 15-core machine, against the goal of five hours (runs/rel1.0-record.rst): the partition's flow 16 minutes, the top's flow 130 minutes, of which detailed route 28 and the ECO stage 59, and the top's sign-off 61, which started 6 minutes after the own checks instead of beside them (a Makefile fix followed the release). `handoff` writes the hand-off set with its manifest, `model-check` compares the top's Liberty model with flat timing, and `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share, the scan shift simulation and the four-state reset, and for the ECO's top release 1.1's bench on its netlists and the clock arrival on the leaves it loaded), each with its failure demonstration.
 
