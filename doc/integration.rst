@@ -473,7 +473,7 @@ The delay-buffer macro ``fakeregfile_128x64`` of the ASAP7 platform comes with a
 Open items and limitations
 --------------------------
 
-``signoff/pending`` holds one row, the project's own measure of the centre corridor, which no sign-off check judges.
+``signoff/pending`` holds two rows, the project's own measures of the centre corridor and of the top's own cell area, which no sign-off check judges.
 
 .. list-table::
    :header-rows: 1
@@ -495,4 +495,6 @@ The block has these further limitations.
 * The testbench holds one instance, so the agreement of sixteen counters rests on the ``tod_sync`` rule and is not simulated. The recovery from a core reset of one instance has not been simulated either.
 * Steps and sets must be at least one second apart, and a set makes the frames in flight leave unchanged.
 * The scan capture cycle is not timed.
+* With some bench seeds a Start received shortly after a port is enabled gets an ingress stamp 3.0 ns late, outside the 2 ns window that the interface gives (``+test=enable`` with seeds 16, 20 and 26 of 1 to 40, seen while the release 1.2 bench was written; seed 1, which sign-off runs, passes). The stamp appears to be formed from an event read after the event FIFO's restart, which the interface says should be dropped and counted in RX_DROPn. The RTL is not changed for it, and the cause is not confirmed.
+* A configuration write frame shorter than 64 bytes that closely follows a read frame can commit its entries a cycle or more later than the interface's rule for EGRESS_LATENCYn (release 1.2) gives; the bench sends no such frame.
 * The project's clock report does not report ``scan_clk``: its latency above is sign-off's mean arrival at the top's registers, and its maximum and skew are not recorded.
