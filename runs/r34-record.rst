@@ -7,4 +7,6 @@ The router's violations by pass: 30,841, 9,391, 7,496, 2,228, 1,279, 922, 805, 6
 
 The pass-5 report holds 922 violations (396 end-of-line keep-outs, 266 shorts; 298 on M2, 263 on M3, 246 on M4), 370 nets, 110 of them new. They lie in two windows: 432 in x = 130 to 140 um, y = 80 to 90 um, where the 96 new registers and their next-state logic sit beside release 1.1's ``u_cfg``, and 476 in x = 80 to 100 um, y = 80 to 100 um, release 1.1's read tree with the read terms beside the gates that add them to the reply bits (r31's window).
 
+``runs/images/tsu_eco_r34_changed.png`` (``flow/tsu_eco/eco_picture.tcl`` on r34's changed database before the route) shows the ECO's new cells in green and the latency registers in yellow: the read terms and inserted gates west of the centre, around the read tree, and the new registers with their logic in the cluster east of it, the two windows of the router's violations.
+
 Next: run the same commit again to the end (about 35 minutes of detailed route, then the repair round), or spread the new registers and their logic over more rows before the route. Neither was tried.
