@@ -82,11 +82,12 @@ module tsu_clocks (
                         state_next = PORT_DRAIN;
                     end
                 end
+                // An enable while draining waits for the port to go quiet and
+                // then restarts it through PORT_WAKE, because the TX FIFO has
+                // lost its set occupancy and only a restart centres it again.
                 PORT_DRAIN: begin
-                    if (port_enable[port]) begin
-                        state_next = PORT_RUN;
-                    end else if (quiet && timer == QUIET_LAST) begin
-                        state_next = PORT_OFF;
+                    if (quiet && timer == QUIET_LAST) begin
+                        state_next = port_enable[port] ? PORT_WAKE : PORT_OFF;
                     end
                 end
                 PORT_OFF: begin

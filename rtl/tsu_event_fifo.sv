@@ -54,7 +54,13 @@ module tsu_event_fifo #(
     endfunction
 
     // Write side
-    tsu_restart u_write_restart (
+    // After a restart that the read side asked for, Starts are refused for two
+    // rx cycles, until the read side can take a word as soon as it sees it.
+    // Otherwise the first words wait for the read side, and their stamps,
+    // sampled a fixed time after the read, come up to 3 ns late.
+    tsu_restart #(
+        .HOLD(2)
+    ) u_write_restart (
         .clk     (write_clk),
         .rst_n   (write_rst_n),
         .clear   (1'b0),

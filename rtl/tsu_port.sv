@@ -77,17 +77,19 @@ module tsu_port #(
     logic [5:0]   start_depth;
     logic         event_write;
     logic         event_stamp;
-    logic         event_drop;
+    logic [1:0]   event_drops;
     logic         event_ready;
 
     logic         event_valid;
-    logic [8:0]   event_word;
+    logic [9:0]   event_word;
     logic         event_empty;
     logic         stamp_valid;
     logic [95:0]  stamp;
     logic         stamp_busy;
     logic         its_empty;
     logic         tx_empty;
+    logic [4:0]   drops_owed;
+    logic [5:0]   drops_owed_next;
 
     // Scan chains are stitched by the flow
     // Bit 0 of RX_LATENCY sits at the epoch position and is not part of the
@@ -209,7 +211,7 @@ module tsu_port #(
         .start_lane8  (start_lane8),
         .write_valid  (event_write),
         .write_stamp  (event_stamp),
-        .write_drop   (event_drop)
+        .write_drops  (event_drops)
     );
 
     tsu_lanes u_lanes (
@@ -228,12 +230,12 @@ module tsu_port #(
 
     // Receive events into the core domain
     tsu_event_fifo #(
-        .WIDTH(9)
+        .WIDTH(10)
     ) u_event_fifo (
         .write_clk  (rx_clock),
         .write_rst_n(rx_start_reset_n),
         .write_valid(event_write),
-        .write_data ({event_stamp, start_lane8, start_depth, event_drop}),
+        .write_data ({event_stamp, start_lane8, start_depth, event_drops}),
         .write_ready(event_ready),
         .read_clk   (core_clk),
         .read_rst_n (core_reset_n),
@@ -248,9 +250,9 @@ module tsu_port #(
         .clk        (core_clk),
         .rst_n      (core_reset_n),
         .clear      (port_clear_copy),
-        .event_valid(event_valid && event_word[8]),
-        .event_lane8(event_word[7]),
-        .event_depth(event_word[6:1]),
+        .event_valid(event_valid && event_word[9]),
+        .event_lane8(event_word[8]),
+        .event_depth(event_word[7:2]),
         .rx_latency (rx_latency_copy),
         .tod        (tod_copy),
         .stamp_valid(stamp_valid),
@@ -288,14 +290,30 @@ module tsu_port #(
         .tx_ctrl    (tx_ctrl)
     );
 
+    // Pace the drop counts out one a cycle
+    // A word carries up to three drops. The receive side sends at most about
+    // one drop a core cycle on average, so the count stays small.
+    assign drops_owed_next = {1'b0, drops_owed} + {4'd0, event_valid ? event_word[1:0] : 2'd0}
+                           - {5'd0, drops_owed != 5'd0};
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || port_clear_copy) begin
+            drops_owed <= 5'd0;
+        end else if (drops_owed_next > 6'd31) begin
+            drops_owed <= 5'd31;
+        end else begin
+            drops_owed <= drops_owed_next[4:0];
+        end
+    end
+
     // Register the core status outputs
     always_ff @(posedge core_clk) begin
         if (!core_reset_n || port_clear_copy) begin
             rx_drop   <= 1'b0;
             core_idle <= 1'b0;
         end else begin
-            rx_drop   <= event_valid && event_word[0];
-            core_idle <= event_empty && !stamp_busy && its_empty && tx_empty;
+            rx_drop   <= drops_owed != 5'd0;
+            core_idle <= event_empty && !stamp_busy && its_empty && tx_empty && drops_owed == 5'd0;
         end
     end
 

@@ -1,6 +1,8 @@
 // Crossing restart handshake
 
-module tsu_restart (
+module tsu_restart #(
+    parameter int HOLD = 0
+) (
     input  logic clk,
     input  logic rst_n,
     input  logic clear,
@@ -30,6 +32,7 @@ module tsu_restart (
     logic   running;
     logic   take_ack;
     logic   give_ack;
+    logic   held;
 
     tsu_sync #(
         .WIDTH(2)
@@ -44,7 +47,7 @@ module tsu_restart (
     assign give_ack = rst_n && peer_req_sync && !ack && (drained || state != IDLE);
     assign zero     = take_ack || give_ack;
     assign quiet    = rst_n && !clear && state == IDLE && !ack && !peer_req_sync && !peer_ack_sync;
-    assign serving  = rst_n && !clear && state == IDLE && !ack && !give_ack;
+    assign serving  = rst_n && !clear && state == IDLE && !ack && !give_ack && !held;
     assign live     = running && quiet;
 
     // Request a restart
@@ -101,6 +104,29 @@ module tsu_restart (
         end else if (!peer_req_sync) begin
             ack <= 1'b0;
         end
+    end
+
+    // Hold back after a restart that the peer asked for
+    // The peer uses the pointers only two quiet cycles after it sees ack fall,
+    // so words taken at once would wait there longer than words taken later.
+    if (HOLD > 0) begin : g_hold
+        localparam int HOLD_BITS = $clog2(HOLD + 1);
+
+        logic [HOLD_BITS-1:0] hold_count;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                hold_count <= '0;
+            end else if (ack && !peer_req_sync) begin
+                hold_count <= HOLD_BITS'(HOLD);
+            end else if (hold_count != '0) begin
+                hold_count <= hold_count - 1'b1;
+            end
+        end
+
+        assign held = hold_count != '0;
+    end else begin : g_no_hold
+        assign held = 1'b0;
     end
 
     // Run after two quiet cycles

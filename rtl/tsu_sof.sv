@@ -14,7 +14,7 @@ module tsu_sof (
     output logic         start_lane8,
     output logic         write_valid,
     output logic         write_stamp,
-    output logic         write_drop
+    output logic [1:0]   write_drops
 );
 
     localparam logic [7:0] START = 8'hFB;
@@ -26,12 +26,14 @@ module tsu_sof (
     logic        next_illegal;
     logic        start_legal;
     logic        start_illegal;
-    logic [2:0]  owed;
+    logic [3:0]  owed;
     logic        stamp_wanted;
     logic        refused;
     logic [1:0]  new_drops;
+    logic [4:0]  drops_due;
     logic        send_drop;
-    logic [3:0]  owed_sum;
+    logic [1:0]  drops_sent;
+    logic [4:0]  owed_next;
 
     // Find Start characters in the tapped beat
     always_comb begin
@@ -67,23 +69,28 @@ module tsu_sof (
     assign refused      = start_legal && events_enable && !write_ready;
     assign new_drops    = events_enable ? {1'b0, start_illegal} + {1'b0, refused} : 2'd0;
 
-    // A drop without a stamp is not written just before a stamp, so that two
-    // words never reach the core side in one cycle and delay the stamp.
-    assign send_drop   = write_ready && (owed != 3'd0 || new_drops != 2'd0) && (stamp_wanted || !next_legal);
+    // Send drops as a count of up to three in each word
+    // The event FIFO moves fewer words than beats arrive, so one word for each
+    // drop would fall behind. A drop without a stamp is not written just
+    // before a stamp, so that two words never reach the core side in one
+    // cycle and delay the stamp.
+    assign drops_due   = {1'b0, owed} + {3'b000, new_drops};
+    assign send_drop   = write_ready && drops_due != 5'd0 && (stamp_wanted || !next_legal);
+    assign drops_sent  = !send_drop ? 2'd0 : drops_due > 5'd3 ? 2'd3 : drops_due[1:0];
     assign write_stamp = stamp_wanted && write_ready;
-    assign write_drop  = send_drop;
+    assign write_drops = drops_sent;
     assign write_valid = write_stamp || send_drop;
 
     // Count drops that could not be written yet
-    assign owed_sum = {1'b0, owed} + {2'b00, new_drops} - {3'b000, send_drop};
+    assign owed_next = drops_due - {3'b000, drops_sent};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            owed <= 3'd0;
-        end else if (owed_sum > 4'd7) begin
-            owed <= 3'd7;
+            owed <= 4'd0;
+        end else if (owed_next > 5'd15) begin
+            owed <= 4'd15;
         end else begin
-            owed <= owed_sum[2:0];
+            owed <= owed_next[3:0];
         end
     end
 

@@ -64,8 +64,13 @@ reason = "bit 0 of every time value is the step epoch, so the stamp unit reads R
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["events_enable_copy", "u_event_fifo.read_gray", "u_event_fifo.u_read_restart.ack", "u_event_fifo.u_read_restart.req", "u_event_fifo.u_write_restart.ack", "u_event_fifo.u_write_restart.req", "u_event_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.u_core_restart.ack", "u_tx_fifo.u_core_restart.req", "u_tx_fifo.u_tx_restart.ack", "u_tx_fifo.u_tx_restart.req", "u_tx_fifo.write_gray"]
-reason = "Gray pointers of the event and TX FIFOs, the request and acknowledge levels of their restart handshakes and the static events enable, each into a two-flop tsu_sync"
+from = ["u_event_fifo.read_gray", "u_event_fifo.u_read_restart.ack", "u_event_fifo.u_read_restart.req", "u_event_fifo.u_write_restart.ack", "u_event_fifo.u_write_restart.req", "u_event_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.u_core_restart.ack", "u_tx_fifo.u_core_restart.req", "u_tx_fifo.u_tx_restart.ack", "u_tx_fifo.u_tx_restart.req", "u_tx_fifo.write_gray"]
+reason = "Gray pointers of the event and TX FIFOs and the request and acknowledge levels of their restart handshakes, each into a two-flop tsu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["events_enable_copy"]
+reason = "the events enable, a single level that follows PORT_ENABLE through the port sequencer and rises about six core cycles after the port_clear that restarts the event FIFO, into a two-flop tsu_sync; a Start is ignored before the enable is seen and stamped or counted after it, so no other bit has to arrive with it"
 
 [[crossing]]
 scheme = "reset"
