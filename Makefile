@@ -244,7 +244,6 @@ build/tsu/eco.done: build/tsu/routed.odb $(STAMPS)/top_eco
 	$(call eco_stage,$(TOP_FLOW),tsu,$(TOP_ECO_RESULTS))
 
 # Hand-off set
-include flow/tsu_eco/eco.mk
 include flow/handoff.mk
 
 # ci-place: place the partition globally (build/tsu_port/placed_gp.odb), failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
@@ -321,14 +320,11 @@ images:
 		openroad -no_init -gui -exit flow/common/save_image.tcl
 
 # scan-shift: shift every scan chain of the final partition, then of the final top through its partitions (SCAN_STAGE=placed for the placed databases)
-# The ECO's top writes its own chain list beside its database.
 SCAN_STAGE ?= final
-SCAN_TOP_ODB = $(if $(filter final,$(SCAN_STAGE)),$(TOP_FINAL)/final.odb,build/tsu/$(SCAN_STAGE).odb)
-SCAN_TOP_CHAINS = $(if $(and $(filter final,$(SCAN_STAGE)),$(filter $(ECO_DIR),$(TOP_FINAL))),$(ECO_DIR)/scan_chains.txt,$(TOP_RESULTS)/3_scan_chains.txt)
 scan-shift:
 	python3 scripts/scan_shift.py build/tsu_port/$(SCAN_STAGE).odb $(PORT_RESULTS)/3_scan_chains.txt \
 		--work build/scanshift/tsu_port
-	python3 scripts/scan_shift.py $(SCAN_TOP_ODB) $(SCAN_TOP_CHAINS) \
+	python3 scripts/scan_shift.py build/tsu/$(SCAN_STAGE).odb $(TOP_RESULTS)/3_scan_chains.txt \
 		--partition build/tsu_port/$(SCAN_STAGE).odb $(PORT_RESULTS)/3_scan_chains.txt --work build/scanshift/tsu
 
 # scan-shift-fails: show that the scan shift check fails on a partition netlist with chain 3 cut
@@ -338,64 +334,26 @@ scan-shift-fails:
 # Own checks
 # The figures that the sign-off command does not measure. Each check prints
 # CHECK lines and exits non-zero on any failure. Each -fails twin passes only
-# when its check fails on a bad input. The top that they judge is release
-# 1.2's, the functional ECO on the routed top of release 1.1, with its
-# patched RTL; TOP_FINAL=build/tsu TOP_FINAL_RTL=rtl judges release 1.1's.
+# when its check fails on a bad input.
 CHECK_LOGS := build/checks
-TOP_FINAL ?= $(ECO_DIR)
-TOP_FINAL_RTL ?= $(ECO_SRC)/rtl
 CHECK_TCL = openroad -no_init -exit -threads 2
 CHECK_STA = sta -no_init -exit -threads 2
 export FLOW_HOME
 
 .PHONY: clock-report clock-report-fails flat-timing flat-timing-fails utilization utilization-fails \
-	channel-widths channel-widths-fails slvt-share slvt-share-fails xcheck xcheck-fails own-checks \
-	base-bench leaf-arrivals leaf-arrivals-fails
+	channel-widths channel-widths-fails slvt-share slvt-share-fails xcheck xcheck-fails own-checks
 
 # own-checks: every own check of the final databases and its failure demonstration
 own-checks: clock-report clock-report-fails flat-timing flat-timing-fails utilization utilization-fails \
-	channel-widths channel-widths-fails slvt-share slvt-share-fails scan-shift scan-shift-fails xcheck xcheck-fails \
-	$(if $(filter $(ECO_DIR),$(TOP_FINAL)),base-bench leaf-arrivals leaf-arrivals-fails)
+	channel-widths channel-widths-fails slvt-share slvt-share-fails scan-shift scan-shift-fails xcheck xcheck-fails
 
 # xcheck: simulate reset with every register unknown and check that no control output stays unknown
 xcheck:
-	scripts/xcheck.sh $(abspath $(TOP_FINAL_RTL)) $(ROOT)/build/xcheck/main
+	scripts/xcheck.sh
 
 # xcheck-fails: show that the reset check fails on a design with one reset removed
 xcheck-fails:
 	scripts/xcheck_fails.sh
-
-# base-bench: the bench of release 1.1, unchanged, on the patched RTL, its synthesis and the ECO's netlist
-base-bench: $(ECO_DIR)/final.odb
-	@mkdir -p $(CHECK_LOGS)
-	signoff run signoff/tsu_eco_base_bench.toml --only lock,design,bench,gatesim -j 4 --out build/signoff/tsu_eco_base_bench \
-		> $(CHECK_LOGS)/base_bench.log 2>&1; status=$$?; tail -n 12 $(CHECK_LOGS)/base_bench.log; exit $$status
-
-# leaf-arrivals: clock arrival of every sink on the leaves that the ECO loaded, before and after it, at SS and FF
-LEAF_TCL = TSU_VIEWS=$(PORT_VIEWS) $(CHECK_TCL) scripts/leaf_arrivals.tcl
-leaf-arrivals: $(ECO_DIR)/final.odb
-	@mkdir -p $(CHECK_LOGS)
-	status=0; \
-	for corner in slow fast; do \
-		TSU_CORNER=$$corner TSU_ODB=build/tsu/final.odb TSU_SPEF=build/tsu/final.spef TSU_LEAVES=$(ECO_DIR)/leaves.txt \
-			TSU_OUT=$(CHECK_LOGS)/leaf_arrivals_before_$$corner.tsv $(LEAF_TCL) > $(CHECK_LOGS)/leaf_arrivals_before_$$corner.log 2>&1 || status=1; \
-		TSU_CORNER=$$corner TSU_ODB=$(ECO_DIR)/final.odb TSU_SPEF=$(ECO_DIR)/final.spef TSU_LEAVES=$(ECO_DIR)/leaves.txt \
-			TSU_OUT=$(CHECK_LOGS)/leaf_arrivals_after_$$corner.tsv TSU_BEFORE=$(CHECK_LOGS)/leaf_arrivals_before_$$corner.tsv \
-			$(LEAF_TCL) > $(CHECK_LOGS)/leaf_arrivals_$$corner.log 2>&1 || status=1; \
-		grep -h -E '^CHECK ' $(CHECK_LOGS)/leaf_arrivals_before_$$corner.log $(CHECK_LOGS)/leaf_arrivals_$$corner.log; \
-	done; \
-	exit $$status
-
-# leaf-arrivals-fails: show that the report fails on a leaf list that names a net the design lacks
-leaf-arrivals-fails: $(ECO_DIR)/final.odb
-	@mkdir -p $(CHECK_LOGS)
-	{ cat $(ECO_DIR)/leaves.txt; printf 'clknet_leaf_none\t1\n'; } > $(CHECK_LOGS)/leaves_bad.txt
-	if TSU_CORNER=slow TSU_ODB=$(ECO_DIR)/final.odb TSU_SPEF=$(ECO_DIR)/final.spef TSU_LEAVES=$(CHECK_LOGS)/leaves_bad.txt \
-		TSU_OUT=$(CHECK_LOGS)/leaf_arrivals_bad.tsv $(LEAF_TCL) > $(CHECK_LOGS)/leaf_arrivals_fails.log 2>&1; then \
-		echo "leaf-arrivals-fails: the report passed a missing leaf"; exit 1; \
-	fi
-	grep -E '^CHECK slow/leaves FAIL' $(CHECK_LOGS)/leaf_arrivals_fails.log
-	@echo "leaf-arrivals-fails: the report failed on the missing leaf, as expected"
 
 # clock-report: insertion, skew and port register spread of both final levels at SS and FF, and gate-enable slack in func and shift
 clock-report:
@@ -404,7 +362,7 @@ clock-report:
 		for corner in slow fast; do \
 			TSU_LEVEL=tsu_port TSU_MODE=$$mode TSU_CORNER=$$corner TSU_ODB=build/tsu_port/final.odb \
 				TSU_SPEF=build/tsu_port/final.spef $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
-			TSU_LEVEL=tsu TSU_MODE=$$mode TSU_CORNER=$$corner TSU_ODB=$(TOP_FINAL)/final.odb TSU_SPEF=$(TOP_FINAL)/final.spef \
+			TSU_LEVEL=tsu TSU_MODE=$$mode TSU_CORNER=$$corner TSU_ODB=build/tsu/final.odb TSU_SPEF=build/tsu/final.spef \
 				TSU_VIEWS=$(PORT_VIEWS) $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
 		done; \
 	done; \
@@ -426,7 +384,7 @@ flat-timing:
 	for mode in func shift; do \
 		for corner in slow fast; do \
 			TSU_MODE=$$mode TSU_CORNER=$$corner \
-			TSU_TOP_NETLIST=$(TOP_FINAL)/final.v TSU_TOP_SPEF=$(TOP_FINAL)/final.spef \
+			TSU_TOP_NETLIST=build/tsu/final.v TSU_TOP_SPEF=build/tsu/final.spef \
 			TSU_PORT_NETLIST=build/tsu_port/final.v TSU_PORT_SPEF=build/tsu_port/final.spef \
 				$(CHECK_STA) scripts/flat_timing.tcl || status=1; \
 		done; \
@@ -438,7 +396,7 @@ flat-timing-fails:
 	mkdir -p $(CHECK_LOGS)
 	sed 's/-name core_clk -period 1000/-name core_clk -period 250/' constraints/tsu_func.sdc > $(CHECK_LOGS)/tsu_func_short.sdc
 	if TSU_MODE=func TSU_CORNER=slow TSU_SDC=$(CHECK_LOGS)/tsu_func_short.sdc \
-		TSU_TOP_NETLIST=$(TOP_FINAL)/final.v TSU_TOP_SPEF=$(TOP_FINAL)/final.spef \
+		TSU_TOP_NETLIST=build/tsu/final.v TSU_TOP_SPEF=build/tsu/final.spef \
 		TSU_PORT_NETLIST=build/tsu_port/final.v TSU_PORT_SPEF=build/tsu_port/final.spef \
 		$(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_LOGS)/flat_timing_fails.log 2>&1; then \
 		echo "flat-timing-fails: flat timing passed a 250 ps core_clk"; exit 1; \
@@ -461,7 +419,7 @@ utilization-fails:
 
 # channel-widths: gaps beside and under the partitions and between the macros and the die edge, 10 um at most
 channel-widths:
-	TSU_ODB=$(TOP_FINAL)/final.odb $(CHECK_TCL) scripts/channel_widths.tcl
+	TSU_ODB=build/tsu/final.odb $(CHECK_TCL) scripts/channel_widths.tcl
 
 # channel-widths-fails: show that the check fails with a stricter limit of 3 um
 channel-widths-fails:
@@ -477,7 +435,7 @@ channel-widths-fails:
 slvt-share:
 	status=0; \
 	TSU_ODB=build/tsu_port/final.odb $(CHECK_TCL) scripts/slvt_share.tcl || status=1; \
-	TSU_ODB=$(TOP_FINAL)/final.odb $(CHECK_TCL) scripts/slvt_share.tcl || status=1; \
+	TSU_ODB=build/tsu/final.odb $(CHECK_TCL) scripts/slvt_share.tcl || status=1; \
 	exit $$status
 
 # slvt-share-fails: show that the check fails on the routed top with a limit of 0%
@@ -485,18 +443,17 @@ slvt-share:
 # and only repair after the tree uses it.
 slvt-share-fails:
 	mkdir -p $(CHECK_LOGS)
-	if TSU_SLVT_LIMIT=0 TSU_ODB=$(TOP_FINAL)/final.odb \
+	if TSU_SLVT_LIMIT=0 TSU_ODB=build/tsu/final.odb \
 		$(CHECK_TCL) scripts/slvt_share.tcl > $(CHECK_LOGS)/slvt_share_fails.log 2>&1; then \
 		echo "slvt-share-fails: the check passed SLVT cells against 0%"; exit 1; \
 	fi
 	grep -E '^CHECK tsu/slvt_share FAIL' $(CHECK_LOGS)/slvt_share_fails.log
 	@echo "slvt-share-fails: the check failed on the stricter limit, as expected"
 
-# signoff: build both levels to GDS from this checkout, ECO stages and the functional ECO of release 1.2 included, sign off the partition and the ECO's top and run the own checks (RELEASE=1 applies the release bars)
+# signoff: build both levels to GDS from this checkout, ECO stages included, sign each off and run the own checks (RELEASE=1 applies the release bars)
 # The partition's sign-off runs beside the top's build, which uses eight
 # threads. The top's sign-off reads the partition's report, so it comes after
-# it, beside the own checks. The top of release 1.1 is the ECO's start and is
-# not signed off here: `make signoff-tsu` does that.
+# it, beside the own checks.
 PORT_SIGNOFF_CORES := 6
 TOP_SIGNOFF_CORES := 12
 SIGNOFF_LOGS := build/logs
@@ -505,14 +462,14 @@ SIGNOFF_LOGS := build/logs
 # --record with --release.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release,--record)
 
-.PHONY: signoff signoff-tsu_port signoff-tsu signoff-tsu_eco own-checks-logged
+.PHONY: signoff signoff-tsu_port signoff-tsu own-checks-logged
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@date +%s > $(SIGNOFF_LOGS)/signoff_start
 	@echo "signoff: started $$(date -u '+%F %T') UTC at commit $$(git rev-parse --short HEAD)"
-	$(MAKE) -j 2 signoff-tsu_port $(ECO_DIR)/final.odb
-	$(MAKE) -j 2 signoff-tsu_eco own-checks-logged
+	$(MAKE) -j 2 signoff-tsu_port build/tsu/final.odb
+	$(MAKE) -j 2 signoff-tsu own-checks-logged
 	@echo "signoff: finished $$(date -u '+%F %T') UTC, wall time $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/signoff_start)) / 60 )) minutes"
 
 # own-checks-logged: the own checks of both final levels, logged to build/logs/own_checks.log, failing if any check fails
@@ -539,13 +496,6 @@ signoff-tsu: build/tsu/final.odb
 	test -f build/signoff/tsu_port/report.json
 	signoff run signoff/tsu.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_tsu.log 2>&1; \
 		status=$$?; tail -n 30 $(SIGNOFF_LOGS)/signoff_tsu.log; exit $$status
-
-# signoff-tsu_eco: the whole sign-off of the functional ECO's top, after the partition's
-signoff-tsu_eco: $(ECO_DIR)/final.odb
-	@mkdir -p $(SIGNOFF_LOGS)
-	test -f build/signoff/tsu_port/report.json
-	signoff run signoff/tsu_eco.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_tsu_eco.log 2>&1; \
-		status=$$?; tail -n 30 $(SIGNOFF_LOGS)/signoff_tsu_eco.log; exit $$status
 
 # grid-trial: draw the top's grid again on a saved database and print its stacks and drop (TRIAL_STAGE=3_place or 6_final, TRIAL_PDN, TRIAL_NAME)
 TRIAL_STAGE ?= 6_final

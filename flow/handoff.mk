@@ -2,16 +2,15 @@
 
 # Inputs and outputs
 # HANDOFF_PORT and HANDOFF_TOP hold each level's final.odb, .gds, .v and .spef,
-# and the partition's folder also holds its views. The top is release 1.2's,
-# the functional ECO's, with the chain list that the ECO wrote; release 1.1's
-# is HANDOFF_TOP=build/tsu TOP_CHAINS=$(TOP_RESULTS)/3_scan_chains.txt.
+# and the partition's folder also holds its views. The chain lists stay in the
+# flow's results unless named here.
 RUN ?= unrecorded
 HANDOFF ?= build/handoff
 HANDOFF_PORT ?= build/tsu_port
-HANDOFF_TOP ?= $(ECO_DIR)
-TOP_VIEWS ?= $(HANDOFF_TOP)/views
+HANDOFF_TOP ?= build/tsu
+TOP_VIEWS ?= build/tsu/views
 PORT_CHAINS ?= $(PORT_RESULTS)/3_scan_chains.txt
-TOP_CHAINS ?= $(ECO_DIR)/scan_chains.txt
+TOP_CHAINS ?= $(TOP_RESULTS)/3_scan_chains.txt
 HANDOFF_WORK ?= $(WORK)
 HANDOFF_CORES := 4
 

@@ -35,30 +35,17 @@ verdict() {
     esac
 }
 
-# Apply the patch of release 1.2 to a copy of the sources
-echo "== release 1.2 sources"
-start=$(date +%s)
-make eco-src
-
-# Start the function checks
-# They run beside the flow steps below and are judged at the end. The top's
-# are those of release 1.2, on the patched RTL and bench. Release 1.1's RTL
-# and bench are locked and unchanged, so its coverage and mutants cannot
-# move: only its lock, design and bench checks run, and its bench runs once
-# more on the patched RTL, whose new registers it never reads.
+# Start the function checks of both levels
+# They run beside the flow steps below, four threads each, and are judged at
+# the end.
 echo "== function checks, in the background"
-signoff run signoff/tsu_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-tsu_eco \
-    > build/ci-tsu_eco.log 2>&1 &
-function_eco=$!
+start=$(date +%s)
+signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-tsu \
+    > build/ci-tsu.log 2>&1 &
+function_tsu=$!
 signoff run signoff/tsu_port.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-tsu_port \
     > build/ci-tsu_port.log 2>&1 &
 function_port=$!
-signoff run signoff/tsu.toml --only lock,design,bench -j 2 --out build/signoff/ci-tsu \
-    > build/ci-tsu.log 2>&1 &
-function_tsu=$!
-signoff run signoff/tsu_eco_base_bench.toml --only lock,design,bench -j 2 --out build/signoff/ci-tsu_eco_base_bench \
-    > build/ci-tsu_eco_base_bench.log 2>&1 &
-function_base=$!
 
 # Place the partition through global placement
 echo "== partition flow through global placement"
@@ -69,9 +56,9 @@ echo "== early constraint check of the partition"
 signoff run signoff/tsu_port.toml --early build/tsu_port/placed_gp.odb --out build/signoff/ci-tsu_port-early 2>&1 | tee build/ci-tsu_port-early.log
 verdict build/ci-tsu_port-early.log
 
-# Place the partition, write its views and synthesize the patched top
-echo "== partition placement, views and synthesis of the patched top"
-make build/tsu_eco/synth.v VIEW_SOURCE=placed
+# Place the partition, write its views and synthesize the top
+echo "== partition placement, views and top synthesis"
+make synth-tsu VIEW_SOURCE=placed
 
 # Hold the placed partition and its settings to the floorplan and scan targets
 echo "== floorplan check"
@@ -86,23 +73,23 @@ make check-pins-fails PINS_ODB=build/tsu_port/placed.odb
 
 # Hold the top's constraints to the limits
 echo "== early constraint check of the top"
-signoff run signoff/tsu_eco.toml --early build/tsu_eco/synth.v --out build/signoff/ci-tsu_eco-early 2>&1 | tee build/ci-tsu_eco-early.log
-verdict build/ci-tsu_eco-early.log
+signoff run signoff/tsu.toml --early build/tsu/synth.v --out build/signoff/ci-tsu-early 2>&1 | tee build/ci-tsu-early.log
+verdict build/ci-tsu-early.log
 
 # Check that no control output is unknown after reset
 echo "== four-state reset check"
-scripts/xcheck.sh "$PWD/build/tsu_eco/src/rtl"
+scripts/xcheck.sh
 scripts/xcheck_fails.sh
 
 # Judge the function checks
 echo "== function checks"
 status=0
-for run in "$function_eco tsu_eco" "$function_port tsu_port" "$function_tsu tsu" "$function_base tsu_eco_base_bench"; do
-    set -- $run
-    wait "$1" || true
-    cat "build/ci-$2.log"
-    verdict "build/ci-$2.log" || status=1
-done
+wait $function_tsu || true
+cat build/ci-tsu.log
+verdict build/ci-tsu.log || status=1
+wait $function_port || true
+cat build/ci-tsu_port.log
+verdict build/ci-tsu_port.log || status=1
 if [ $status -ne 0 ]; then
     echo "CI FAIL: a function check failed"
     exit 1
