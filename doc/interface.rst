@@ -35,7 +35,7 @@ Terminate  0xFD   first byte after the FCS, any lane
 Error      0xFE   replaces data that could not be sent
 =========  =====  ===============================
 
-A frame on the wire is the Start character, six bytes of 0x55, the SFD 0xD5, the MAC frame with its FCS, and the Terminate character. The wire offset of a byte counts from lane 0 of the beat that holds the Start character, so the MAC frame begins at wire offset 8 (Start in lane 0) or 16 (Start in lane 8). One beat can hold the end of one frame and the Start of the next (Terminate in lanes 0 to 7, Start in lane 8). The FCS is the CRC-32 of IEEE 802.3 over the MAC frame.
+A frame on the wire is the Start character, six bytes of 0x55, the SFD 0xD5, the MAC frame with its FCS, and the Terminate character. The wire offset of a byte counts from lane 0 of the beat that holds the Start character, so the MAC frame begins at wire offset 8 (Start in lane 0) or 16 (Start in lane 8). One beat can hold the end of one frame and the Start of the next (Terminate in lanes 0 to 7, Start in lane 8). The FCS is the CRC-32 of IEEE 802.3 over the MAC frame. Every frame on ``eg{n}`` is at least 64 bytes from its destination address through its FCS (IEEE 802.3 minFrameSize), so configuration frames are padded.
 
 Top level ``tsu``
 -----------------
@@ -65,9 +65,9 @@ Scan chains 0 to 41 belong to the top's own flops. Chains 42+10n to 51+10n are t
 Per port (n = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~
 
-========================  =====  ==========  ===========================================================
+========================  =====  ==========  ==========================================================================================================
 port                      dir    clock       function
-========================  =====  ==========  ===========================================================
+========================  =====  ==========  ==========================================================================================================
 eg{n}_data[127:0]         in     core_clk    egress beat from the switch
 eg{n}_ctrl[15:0]          in     core_clk    control flags of the egress beat
 eg{n}_ts[95:0]            in     core_clk    ingress time of the frame, read with its Start beat
@@ -83,28 +83,30 @@ rx{n}_lane_sel[4:0]       in     rx_clk{n}   PCS lane (0 to 19) of the update
 rx{n}_lane_depth[5:0]     in     rx_clk{n}   deskew depth of that lane, in units of 0.64 ns
 rx{n}_am_sync             in     rx_clk{n}   lanes 0-7 of this beat came from PCS lane ``rx{n}_am_lane``
 rx{n}_am_lane[4:0]        in     rx_clk{n}   PCS lane at an alignment marker resynchronization
-rx{n}_am_slip             in     rx_clk{n}   the lane rotation slipped by one block at this beat
+rx{n}_am_slip             in     rx_clk{n}   lanes 0-7 of this beat come from the PCS lane after the expected one, and the rotation continues from there
 tx{n}_data[127:0]         out    tx_clk      transmit beat
 tx{n}_ctrl[15:0]          out    tx_clk      control flags of the transmit beat
-========================  =====  ==========  ===========================================================
+========================  =====  ==========  ==========================================================================================================
+
+The lane rotation moves two PCS lanes with each valid beat and holds otherwise. ``rx{n}_am_sync`` and ``rx{n}_am_slip`` act only with a valid beat.
 
 Egress interface
 ~~~~~~~~~~~~~~~~
 
 A beat is taken in every cycle in which ``eg{n}_valid`` and ``eg{n}_ready`` are both high. From the beat with the Start character through the beat with the Terminate character, ``eg{n}_valid`` must be high in every cycle in which ``eg{n}_ready`` is high. Between frames ``eg{n}_valid`` may be low. ``eg{n}_ts`` is read in the cycle in which the Start beat is taken and is ignored otherwise.
 
-``eg{n}_ready`` is high in 25 cycles of every 32, with its seven low cycles spread over the 32 (never two low cycles in a row). This matches the transmit rate of 781.25 MHz. The pacer may take one extra slot, or skip one, to hold the TX FIFO at its set occupancy. Two such adjustments are at least 32 cycles apart, so any 32 consecutive cycles hold 24, 25 or 26 ready cycles, and a skipped slot never makes two low cycles in a row either. ``eg{n}_ready`` is low while ``core_rst_n`` is low, while the port's transmit path is in reset or restarting, and while the port is disabled (port 0 excepted, see Configuration).
+``eg{n}_ready`` is high in 25 cycles of every 32, with its seven low cycles spread over the 32 (never two low cycles in a row). This matches the transmit rate of 781.25 MHz. The pacer may take one extra slot, or skip one, to hold the TX FIFO at its set occupancy. Two such adjustments are at least 32 cycles apart, so any 32 consecutive cycles hold 24, 25 or 26 ready cycles, and a skipped slot never makes two low cycles in a row either. ``eg{n}_ready`` is low while ``core_rst_n`` is low, while the port's transmit path is in reset or restarting, and while the port is disabled (port 0 excepted, see Configuration). While the port is enabled, ``eg{n}_ready`` is low from the second core cycle after ``tx_up`` of partition n falls, and rises at the first pacer slot from the second cycle after ``tx_up`` rises.
 
 Every beat taken on ``eg{n}`` leaves on ``tx{n}`` in the same order. A ready cycle in which the switch offers no beat (between frames) is carried as a beat of Idle characters. The latency from the cycle in which a beat is taken to the cycle in which it enters the partition is exactly 24 core cycles.
 
 Ingress timestamps
 ~~~~~~~~~~~~~~~~~~
 
-Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat produces exactly one pulse of ``its{n}_valid`` with the frame's ingress time on ``its{n}_ts``, in the order in which the frames were received, unless one of the exceptions below applies. The stamp is the counter's time, less the port's RX_LATENCY, plus 0.64 ns for a Start in lane 8, less the deskew depth of the PCS lane that carried the Start block (depth times 0.64 ns), so that it gives the time at which the Start left the medium. The stamp's bit 0 is the step epoch at the time the stamp was formed.
+Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat produces exactly one pulse of ``its{n}_valid`` with the frame's ingress time on ``its{n}_ts``, in the order in which the frames were received, unless one of the exceptions below applies. The stamp is the counter's time, less the port's RX_LATENCY, plus 0.64 ns for a Start in lane 8, less the deskew depth of the PCS lane that carried the Start block (depth times 0.64 ns), so that it gives the time at which the Start left the medium. A deskew depth sampled on ``rx{n}_lane_wr`` in the same ``rx_clk{n}`` cycle as a Start's beat, or earlier, applies to that Start. The stamp's bit 0 is the step epoch at the time the stamp was formed.
 
-A Start in any other lane is not stamped and is counted in RX_DROPn, once per beat however many such Starts the beat holds. So is a Start that finds the event FIFO full, and one received while the receive side is restarting. A Start received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen at all. While ``events_enable`` is low, a Start is neither stamped nor counted, so a disabled port drains and goes inactive even while frames keep arriving. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
+A Start in any other lane is not stamped and is counted in RX_DROPn, once per beat however many such Starts the beat holds. So is a Start that finds the event FIFO full, and one received while the receive side is restarting. When a beat holds Starts in lanes 0 and 8, the lane-0 Start is stamped and the lane-8 Start is counted in RX_DROPn. A beat whose Start in lane 0 or 8 finds the event FIFO full, and that also holds Starts in other lanes, counts twice. The event FIFO holds four events. It never fills while Starts in lanes 0 and 8 come at most once in two beats. A Start received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen at all. While ``events_enable`` is low, a Start is neither stamped nor counted, so a disabled port drains and goes inactive even while frames keep arriving. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
 
-RX_LATENCYn is the delay from the point that the stamp refers to up to the cycle in which the stamp is formed. Its reset value, 8 ns, is the path inside the block, so with it the stamp refers to the receive tap, and software adds the PCS and PMA delay to it. Let c0 be the core cycle during which the ``rx_clk{n}`` edge that sampled the Start beat occurred. With RX_LATENCYn at its reset value the stamp lies between T(c0) + corrections and T(c0) + corrections + 2 ns, where the corrections are +0.64 ns for lane 8 and the deskew depth times -0.64 ns. Every unit added to RX_LATENCYn moves the stamp one unit earlier. The 2 ns window is set by the crossing from ``rx_clk{n}`` into ``core_clk``.
+RX_LATENCYn is the delay from the point that the stamp refers to up to the cycle in which the stamp is formed. Its reset value, 8 ns, is the path inside the block, so with it the stamp refers to the receive tap, and software adds the PCS and PMA delay to it. Let c0 be the core cycle during which the ``rx_clk{n}`` edge that sampled the Start beat occurred. With RX_LATENCYn at its reset value the stamp lies between T(c0) + corrections and T(c0) + corrections + 2 ns, where the corrections are +0.64 ns for lane 8 and the deskew depth times -0.64 ns. Every unit added to RX_LATENCYn moves the stamp one unit earlier. The 2 ns window is set by the crossing from ``rx_clk{n}`` into ``core_clk``, and ``its{n}_valid`` carries the stamp 12 or 13 core cycles after c0. The stamper corrects its own delays at 1.0 ns a cycle, so the window holds for an increment from 1.0 ns up to 1,000 ppm above it. An increment below 1.0 ns can place the stamp below the window by five times the difference (5 ps at 1,000 ppm). Stamps formed before the first ``tod_sync`` carry no defined time.
 
 Partition ``tsu_port``
 ----------------------
@@ -172,6 +174,8 @@ For every PTP event frame the port forms the residence time
 
 where departure is the time of day in the cycle in which the Start beat is taken, plus the port's EGRESS_LATENCYn, plus 0.64 ns when the Start is in lane 8. When the step epoch of ``eg{n}_ts`` differs from the current epoch, the last applied step is subtracted first. A residence that is negative or at least one second, or that spans an applied set, is rejected: the frame leaves unchanged and ERR_RANGEn counts it.
 
+With EGRESS_LATENCYn at its reset value, the Start character leaves ``tx{n}`` between 3.5 ns before and 1.0 ns after the frame's departure time, with ``tx_clk`` within 100 ppm of 781.25 MHz. It leaves at the ``tx_clk`` edge that launches its beat, plus 0.64 ns in lane 8.
+
 Otherwise the frame leaves with
 
     correctionField' = correctionField + residence + ASYMMETRYn
@@ -199,11 +203,11 @@ frame offset     field
 18+8i to 25+8i   entry i: address[15:0], 16 reserved bits, data[31:0], each big-endian
 ===============  ==============================================================
 
-A frame is rejected, and counted in CFG_REJECT, when its opcode is neither 0x01 nor 0x02, when N is 0 or above 5, or when its last entry does not end before its FCS. A write frame is also rejected when its FCS is bad. A rejected frame changes no register. Only the lanes of a frame are judged: its Start, Terminate and whatever lies between them.
+A frame is rejected, and counted in CFG_REJECT, when its opcode is neither 0x01 nor 0x02, when N is 0 or above 5, or when its last entry does not end before its FCS. A write frame is also rejected when its FCS is bad. An Error character inside a write frame counts as the byte 0xFE in its FCS check. A rejected frame changes no register. Only the lanes of a frame are judged: its Start, Terminate and whatever lies between them.
 
-A write frame (opcode 0x01, whether rejected or not) is consumed. Every lane from its Start through its Terminate leaves as an Idle character, and lanes of a neighbouring frame in a shared beat leave unchanged. The entries of an accepted write frame are committed in entry order after the FCS has been checked. A write to an unmapped or read-only address is ignored.
+A write frame (opcode 0x01, whether rejected or not) is consumed. Every lane from its Start through its Terminate leaves as an Idle character, and lanes of a neighbouring frame in a shared beat leave unchanged. The entries of an accepted write frame are committed in entry order after the FCS has been checked. Entry i of an accepted write frame whose Terminate beat is taken on ``eg0`` in cycle t takes effect in cycle t+5+i. A write to an unmapped or read-only address is ignored.
 
-A read frame (opcode 0x02) that is accepted leaves as a reply: status becomes 0x80, the data field of each entry is replaced by the register's value (0 for an unmapped address), and the FCS is corrected as for a patch. A rejected read frame leaves unchanged. A read sees every write of every earlier frame.
+A read frame (opcode 0x02) that is accepted leaves as a reply: status becomes 0x80, the data field of each entry is replaced by the register's value (0 for an unmapped address), and the FCS is corrected as for a patch. A rejected read frame leaves unchanged. A read sees every write of every earlier frame and none of a later frame.
 
 While port 0 is disabled, ``eg0_ready`` stays paced and configuration write frames are still parsed and committed. Every other frame, read frames included, is dropped whole (nothing leaves on ``tx0``) and counted in DROP0.
 
@@ -234,12 +238,12 @@ Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns u
      - STATUS
      - RO
      - -
-     - [3:0] port n active (gate open and running), [10:8] armed time writes (incr, step, set), [12] counter running
+     - [3:0] port n active (gate open and running, whether or not rx_clk{n} runs), [10:8] armed time writes (incr, step, set), [12] counter running
    * - 0x00C
      - EGRESS_LATENCY
      - RW
      - 0x0024851F
-     - a write sets EGRESS_LATENCYn of all four ports, and a read returns EGRESS_LATENCY0
+     - unsigned, below 0x80000000. A write sets EGRESS_LATENCYn of all four ports, and a read returns EGRESS_LATENCY0
    * - 0x010+4n
      - RX_LATENCYn
      - RW
@@ -284,7 +288,7 @@ Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns u
      - TIME_SET_NS
      - shadow
      - 0
-     - ns of the set value
+     - ns of the set value, below 10^9
    * - 0x04C
      - TIME_SET_SEC_LO
      - shadow
@@ -314,7 +318,7 @@ Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns u
      - DROPn
      - RC
      - 0
-     - frames dropped while port n was disabled
+     - frames dropped while port n was disabled, and on ports 1 to 3 the tail of a frame discarded after an enable or a core reset
    * - 0x0B0+4n
      - RX_DROPn
      - RC
@@ -334,41 +338,43 @@ Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns u
      - EGRESS_LATENCYn
      - RW
      - 0x0024851F
-     - added to port n's departure time (36.52 ns), release 1.2 only (release 1.1 reads 0 here)
+     - unsigned, below 0x80000000, added to port n's departure time (36.52 ns), release 1.2 only (release 1.1 reads 0 here)
 
 Counters (RC) are 16 bits, saturate at 0xFFFF, and are cleared by a write of any value. A write wins over a count in the same cycle.
 
 Time of day
 ~~~~~~~~~~~
 
-The counter holds 0 from reset until the first ``tod_sync``, and then adds the increment to {ns, fraction} in every cycle. The increment is 48 bits in units of 2^-16 ns plus a 32-bit sub-fraction in units of 2^-48 ns. The sub-fraction is summed in a register of its own, and its carry enters the main sum one cycle later.
+The counter holds 0 from reset until the first ``tod_sync``, and then adds the increment to {ns, fraction} in every cycle. The increment is 48 bits in units of 2^-16 ns plus a 32-bit sub-fraction in units of 2^-48 ns, and it must be below one second. The sub-fraction is summed in a register of its own, and its carry enters the main sum one cycle later.
 
-Writes to TIME_INCR_*, TIME_STEP_* and TIME_SET_* go to shadow registers. A write of TIME_CTRL arms the chosen operations, and the next ``tod_sync`` applies every armed operation in the same cycle and clears the armed bits. The switch must issue ``tod_sync`` only on command, after every instance reports its writes armed in STATUS, so that all sixteen instances change together. While any operation is armed, a write to a shadow register or to TIME_CTRL is rejected and counted in TIME_REJECT. A write that reaches the time counter in the same cycle as the registered ``tod_sync`` is taken after it.
+Writes to TIME_INCR_*, TIME_STEP_* and TIME_SET_* go to shadow registers. A write of TIME_CTRL arms the chosen operations, and the next ``tod_sync`` applies every armed operation in the same cycle and clears the armed bits. The switch must issue ``tod_sync`` only on command, after every instance reports its writes armed in STATUS, so that all sixteen instances change together. While any operation is armed, a write to a shadow register or to TIME_CTRL is rejected and counted in TIME_REJECT. ``tod_sync`` high in cycle s applies what writes that took effect by cycle s have armed. A write that takes effect in cycle s+1 or later waits for the next ``tod_sync``.
 
 A step adds the signed step to the time and toggles the step epoch. A step of one second or more in magnitude is rejected when it is armed. Because only the last step and one epoch bit are kept, applied steps or sets must be at least one second apart, which is longer than any accepted residence. A set loads the time and toggles the epoch. When a set and a step are armed together, only the set is applied.
 
 Outcome where requests meet
 ---------------------------
 
-==========================================================  ==============================================================
-case                                                        outcome
-==========================================================  ==============================================================
-records of four ports in one cycle                          served in round-robin order, each granted within three cycles, all patched
-configuration write and ``tod_sync`` in one cycle           the write takes effect at the next ``tod_sync``
-read of a register written by an earlier frame              the read returns the new value
-two writes to one address in one frame                      the later entry wins
-writes to 0x00C and to 0x0D0+4n in one frame                port n takes the later entry's value, and the other ports take the value written to 0x00C
-EGRESS_LATENCYn written with frames of port n in flight     each frame uses the value in effect when its Start beat was taken (see below)
-EGRESS_LATENCYn written while port n is disabled            the register takes the value at once, and the first frame that port n sends after the next enable uses it (unless a later write applies to that frame)
-counter clear and count in one cycle                        the clear wins, the count is lost
-disable while a frame is open                               ``eg{n}_ready`` drops after the beat that leaves no frame open
-disable of an idle port                                     ``eg{n}_ready`` drops in the next cycle
-enable                                                      the port discards beats up to the next Start, then runs
-step while event frames are in flight                       their residence is exact (the step is removed)
-set while event frames are in flight                        they leave unchanged and are counted
-==========================================================  ==============================================================
+==================================================================================  ======================================================================================================================================================
+case                                                                                outcome
+==================================================================================  ======================================================================================================================================================
+records of four ports in one cycle                                                  served in round-robin order, each granted within three cycles, all patched
+``tod_sync`` in cycle s and a time write that takes effect in cycle s+1             the write waits for the next ``tod_sync``
+read of a register written by an earlier frame                                      the read returns the new value
+two writes to one address in one frame                                              the later entry wins
+writes to 0x00C and to 0x0D0+4n in one frame                                        port n takes the later entry's value, and the other ports take the value written to 0x00C
+EGRESS_LATENCYn written with frames of port n in flight                             each frame uses the value in effect when its Start beat was taken (see below)
+EGRESS_LATENCYn written while port n is disabled                                    the register takes the value at once, and the first frame that port n sends after the next enable uses it (unless a later write applies to that frame)
+RX_LATENCYn or ASYMMETRYn written with Starts or frames of port n in flight         each may use the old or the new value
+counter clear and count in one cycle                                                the clear wins, the count is lost
+disable while a frame is open                                                       ``eg{n}_ready`` drops after the beat that leaves no frame open
+disable of an idle port                                                             ``eg{n}_ready`` is low from cycle t+7+i on ports 1 to 3 (t and i as in Configuration frames)
+enable                                                                              the port discards beats up to the next Start, then runs
+step while event frames are in flight                                               their residence is exact (the step is removed)
+set between a frame's ingress stamp and the cycle in which its Start beat is taken  the frame leaves unchanged and is counted in ERR_RANGEn
+set after a frame's Start beat was taken                                            the frame is patched
+==================================================================================  ======================================================================================================================================================
 
-A frame of port n uses one egress latency, chosen by the cycle in which its Start beat is taken. Let t be the cycle in which the Terminate beat of an accepted write frame is taken on ``eg0``, and let i be the position in that frame of the entry that writes EGRESS_LATENCYn or EGRESS_LATENCY (0 for the first entry). A frame whose Start beat is taken on ``eg{n}`` in cycle t+4+i or later uses the new value, and one whose Start beat is taken in cycle t+3+i or earlier uses the old value, even if it is still in the delay buffer. The rule is exact for every port, port 0 included, when the configuration frames are at least 64 bytes long. A shorter write frame that closely follows a read frame can commit its entries a cycle or more later, because they wait for that read's reply. The rule also holds for the first frames after an enable, because the port's column is clocked again at least eight cycles before the port takes its first Start.
+A frame of port n uses one egress latency, chosen by the cycle in which its Start beat is taken. Let t be the cycle in which the Terminate beat of an accepted write frame is taken on ``eg0``, and let i be the position in that frame of the entry that writes EGRESS_LATENCYn or EGRESS_LATENCY (0 for the first entry). A frame whose Start beat is taken on ``eg{n}`` in cycle t+4+i or later uses the new value, and one whose Start beat is taken in cycle t+3+i or earlier uses the old value, even if it is still in the delay buffer. The rule is exact for every port, port 0 included. The rule also holds for the first frames after an enable, because the port's column is clocked again at least eight cycles before the port takes its first Start.
 
 Resets
 ------
@@ -379,4 +385,4 @@ Each reset clears only its own domain.
 
 ``rx_rst_n{n}`` clears port n's receive tap, start detection and lane tracker. The event FIFO between ``rx_clk{n}`` and ``core_clk`` is restarted by a request and acknowledge handshake, so neither side reads a stale or partial pointer. A Start received while the receive side is restarting is not stamped and is counted in RX_DROPn. One received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. After a reset of ten core cycles or more, the first Start that is stamped is the one sampled at the sixth ``rx_clk{n}`` edge after ``rx_rst_n{n}`` rises (two more edges when a synchronizer resolves late). Stamps of frames received before the reset are delivered.
 
-``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream is ended with an Error character. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling and rises within 18 ns of it rising. The rise takes four synchronizer crossings of the restart handshake, each of two or three destination cycles.
+``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream ends with a beat of sixteen Error characters, and Idle characters follow up to the next Start. While ``tx_rst_n`` is low, and until its TX FIFO runs again, ``tx{n}`` carries Idle characters, after one beat of Error characters if a frame was open. The beat already in the transmit register still leaves at the first ``tx_clk`` edge after ``tx_rst_n`` falls. Hold ``tx_rst_n`` low for at least two ``tx_clk`` periods. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling and rises within 18 ns of it rising. The rise takes four synchronizer crossings of the restart handshake, each of two or three destination cycles.
