@@ -55,7 +55,7 @@ unit                                        level      clock         function
 ``tsu_tx_fifo``                             partition  both          TX FIFO of ``TX_FIFO_DEPTH`` entries of 144 bits, occupancy control
 ==========================================  =========  ============  =======================================================================================
 
-Every special cell sits behind a wrapper (``tsu_sync``, ``tsu_reset_sync``, ``tsu_clock_gate``, ``tsu_clock_mux`` and ``tsu_delay_ram``). ``TX_FIFO_DEPTH`` (default 8, accepted 6 to 12) is the one sizing parameter. It is set once, after the first synthesis, to bring the partition nearest 23,000 cells, and ``tsu`` never overrides it.
+Every special cell sits behind a wrapper (``tsu_sync``, ``tsu_reset_sync``, ``tsu_clock_gate``, ``tsu_clock_mux`` and ``tsu_delay_ram``). ``TX_FIFO_DEPTH`` (default 12, accepted 6 to 12) is the one sizing parameter. It is set once, after the first synthesis, to bring the partition nearest 23,000 cells, and ``tsu`` never overrides it.
 
 Throughput
 ~~~~~~~~~~

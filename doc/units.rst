@@ -143,7 +143,7 @@ Time counter ``tsu_tod``
      - the last epoch change was a set
 
 
-If ``tod_sync`` is high in cycle s, the armed operations are applied in the step from ``T(s+1)`` to ``T(s+2)``. A set gives ``T(s+2)`` = the set value. A step gives ``T(s+2) = T(s+1) + I + carry + step``, with the increment ``I`` in force before the apply. A new increment is used from ``T(s+3)`` on. Before the first ``tod_sync`` the counter holds 0 and the sub-fraction accumulator holds 0. The first ``tod_sync``, in cycle s, starts the counter in the step from ``T(s+1)`` to ``T(s+2)``, so ``T(s+2) = I`` when nothing is armed. In every later cycle ``T(c+1) = T(c) + I + cr(c)``, where the accumulator ``acc(c+1) = acc(c) + SUB mod 2^32`` and ``cr(c+1)`` is its carry out, in units of 2^-16 ns.
+If ``tod_sync`` is high in cycle s, the armed operations are applied in the step from ``T(s+1)`` to ``T(s+2)``. A set gives ``T(s+2)`` = the set value. A step gives ``T(s+2) = T(s+1) + I + carry + step``, with the increment ``I`` in force before the apply. A new increment is used from ``T(s+3)`` on. Before the first ``tod_sync`` the counter holds 0 and the sub-fraction accumulator holds 0. The first ``tod_sync``, in cycle s, starts the counter in the step from ``T(s+1)`` to ``T(s+2)``, so ``T(s+2) = I`` when nothing is armed. In every later cycle ``T(c+1) = T(c) + I + cr(c)``, where the accumulator ``acc(c+1) = acc(c) + SUB mod 2^32`` and ``cr(c+1)`` is its carry out, in units of 2^-16 ns. A new sub-fraction is first added into ``acc(s+3)``, so its carries enter from ``T(s+4)``. A set or a step leaves the accumulator as it is, and under a set the carry due in ``T(s+2)`` is dropped.
 
 Configuration ``tsu_cfg``
 -------------------------
