@@ -343,7 +343,7 @@ The time counter, the configuration, port 0's input stage, the ready pacers, the
      - 209.9 ps
      - rel1.0
 
-When you clear bit n of PORT_ENABLE, the port stops taking new frames. ``eg{n}_ready`` falls two cycles after the write takes effect if no frame is open, and otherwise after the beat that closes the open frame. Receive events stop, so a Start is neither stamped nor counted. Stamps already queued are delivered while the port drains its egress pipeline, TX FIFO, event FIFO and timestamp queue. After 32 quiet cycles gate n closes and bit n of STATUS clears. A disabled port saves the dynamic power of its core side. Its receive and transmit sides still run on ``rx_clk{n}`` and ``tx_clk``.
+When you clear bit n of PORT_ENABLE, the port stops taking new frames. ``eg{n}_ready`` falls two cycles after the write takes effect if no frame is open, and otherwise after the beat that closes the open frame. Receive events stop, so a Start is neither stamped nor counted. Stamps already queued are delivered while the port drains its egress pipeline, TX FIFO, event FIFO and timestamp queue. After 32 quiet cycles gate n closes and bit n of STATUS clears. If you set bit n again while the port still drains, the port finishes draining and waits for the 32 quiet cycles as before, then keeps its gate open, restarts its FIFOs and runs, so ``eg{n}_ready`` stays low until then. The restart centres the TX FIFO again, which the drain left below its set occupancy, so the frames taken after the enable leave at the fixed latency. A disabled port saves the dynamic power of its core side. Its receive and transmit sides still run on ``rx_clk{n}`` and ``tx_clk``.
 
 When you set the bit again, the gate opens, the port's core side is cleared, its FIFOs restart, and ``eg{n}_ready`` rises at the next pacer slot. Beats up to the next Start are discarded.
 
@@ -495,5 +495,4 @@ The block has these further limitations.
 * The testbench holds one instance, so the agreement of sixteen counters rests on the ``tod_sync`` rule and is not simulated. The recovery from a core reset of one instance has not been simulated either.
 * Steps and sets must be at least one second apart, and a set makes the frames in flight leave unchanged.
 * The scan capture cycle is not timed.
-* With some bench seeds a Start received shortly after a port is enabled gets an ingress stamp 3.0 ns late, outside the 2 ns window that the interface gives (``+test=enable`` with seeds 16, 20 and 26 of 1 to 40, seen while the release 1.2 bench was written; seed 1, which sign-off runs, passes). The stamp appears to be formed from an event read after the event FIFO's restart, which the interface says should be dropped and counted in RX_DROPn. The RTL is not changed for it, and the cause is not confirmed.
 * The project's clock report does not report ``scan_clk``: its latency above is sign-off's mean arrival at the top's registers, and its maximum and skew are not recorded.

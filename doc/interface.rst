@@ -104,7 +104,7 @@ Ingress timestamps
 
 Every Start character received in lane 0 or lane 8 of a valid ``rx{n}`` beat produces exactly one pulse of ``its{n}_valid`` with the frame's ingress time on ``its{n}_ts``, in the order in which the frames were received, unless one of the exceptions below applies. The stamp is the counter's time, less the port's RX_LATENCY, plus 0.64 ns for a Start in lane 8, less the deskew depth of the PCS lane that carried the Start block (depth times 0.64 ns), so that it gives the time at which the Start left the medium. A deskew depth sampled on ``rx{n}_lane_wr`` in the same ``rx_clk{n}`` cycle as a Start's beat, or earlier, applies to that Start. The stamp's bit 0 is the step epoch at the time the stamp was formed.
 
-A Start in any other lane is not stamped and is counted in RX_DROPn, once per beat however many such Starts the beat holds. So is a Start that finds the event FIFO full, and one received while the receive side is restarting. When a beat holds Starts in lanes 0 and 8, the lane-0 Start is stamped and the lane-8 Start is counted in RX_DROPn. A beat whose Start in lane 0 or 8 finds the event FIFO full, and that also holds Starts in other lanes, counts twice. The event FIFO holds four events. It never fills while Starts in lanes 0 and 8 come at most once in two beats. A Start received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen at all. While ``events_enable`` is low, a Start is neither stamped nor counted, so a disabled port drains and goes inactive even while frames keep arriving. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
+A Start in any other lane is not stamped and is counted in RX_DROPn, once per beat however many such Starts the beat holds. So is a Start that finds the event FIFO full, and one received while the receive side is restarting. When a beat holds Starts in lanes 0 and 8, the lane-0 Start is stamped and the lane-8 Start is counted in RX_DROPn. A beat whose Start in lane 0 or 8 finds the event FIFO full, and that also holds Starts in other lanes, counts twice. RX_DROPn takes every count, even when every beat carries such a Start. The event FIFO holds four events. It never fills while Starts in lanes 0 and 8 come at most once in two beats. A Start received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen at all. While ``events_enable`` is low, a Start is neither stamped nor counted, so a disabled port drains and goes inactive even while frames keep arriving. Stamps queued before a port is disabled are delivered while it drains. ``its{n}_valid`` is low once the port is inactive (STATUS bit n clear).
 
 RX_LATENCYn is the delay from the point that the stamp refers to up to the cycle in which the stamp is formed. Its reset value, 8 ns, is the path inside the block, so with it the stamp refers to the receive tap, and software adds the PCS and PMA delay to it. Let c0 be the core cycle during which the ``rx_clk{n}`` edge that sampled the Start beat occurred. With RX_LATENCYn at its reset value the stamp lies between T(c0) + corrections and T(c0) + corrections + 2 ns, where the corrections are +0.64 ns for lane 8 and the deskew depth times -0.64 ns. Every unit added to RX_LATENCYn moves the stamp one unit earlier. The 2 ns window is set by the crossing from ``rx_clk{n}`` into ``core_clk``, and ``its{n}_valid`` carries the stamp 12 or 13 core cycles after c0. The stamper corrects its own delays at 1.0 ns a cycle, so the window holds for an increment from 1.0 ns up to 1,000 ppm above it. An increment below 1.0 ns can place the stamp below the window by five times the difference (5 ps at 1,000 ppm). Stamps formed before the first ``tod_sync`` carry no defined time.
 
@@ -369,6 +369,7 @@ counter clear and count in one cycle                                            
 disable while a frame is open                                                       ``eg{n}_ready`` drops after the beat that leaves no frame open
 disable of an idle port                                                             ``eg{n}_ready`` is low from cycle t+7+i on ports 1 to 3 (t and i as in Configuration frames)
 enable                                                                              the port discards beats up to the next Start, then runs
+enable while the port still drains after a disable                                  the port drains, waits for 32 quiet cycles, restarts its FIFOs and then runs
 step while event frames are in flight                                               their residence is exact (the step is removed)
 set between a frame's ingress stamp and the cycle in which its Start beat is taken  the frame leaves unchanged and is counted in ERR_RANGEn
 set after a frame's Start beat was taken                                            the frame is patched

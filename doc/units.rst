@@ -454,5 +454,9 @@ Crossing FIFO restart ``tsu_restart``
 
 Each side of both crossing FIFOs holds one ``tsu_restart``. The side in reset, or cleared by ``port_clear``, freezes its pointer and, once the peer's acknowledge is low, raises ``req``. The peer stops using the pointer, zeroes its own pointer and raises ``ack``. The requester then zeroes its pointer and drops ``req`` when its reset has ended, and the peer drops ``ack``. Each side runs again after two quiet cycles and reads the peer's pointer only while running (``live``). The flags pass through ``tsu_sync``.
 
+After a restart that the core side requested (``port_clear`` or ``core_rst_n``), the event FIFO's write side takes no word for two ``rx_clk`` cycles after it drops ``ack`` (``HOLD`` = 2). The read side uses the pointers only two quiet cycles after it sees ``ack`` fall, so a word taken at once would wait there and its stamp, sampled a fixed time after the read, would come late. A Start in those two cycles finds the FIFO not ready and is counted in RX_DROPn. A restart after ``rx_rst_n`` is not held.
+
+``tsu_sof`` sends drops as a count of up to three in each event word, beside the stamp request, and keeps the rest in a 4-bit backlog. The partition adds each word's count to a 5-bit core-side count and pulses ``rx_drop`` once a cycle while it is above zero, so every drop reaches RX_DROPn even when every beat carries one. ``core_idle`` stays low while drops are owed.
+
 The TX FIFO is ``TX_FIFO_DEPTH`` = 12 entries deep and held at six. ``tx_fill_high`` means that the core side's view of the level is above eight, ``tx_fill_low`` that it is below six, and the transmit side starts reading when its view reaches four.
 
