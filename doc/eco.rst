@@ -3,6 +3,8 @@ Functional ECO of release 1.2
 
 Release 1.2 gives each port its own egress latency. The change is made as a functional ECO on the routed top of release 1.1, as a block owner takes a late change: the RTL, the bench and the scripts of release 1.1 stay as they are, so that ``make`` still builds release 1.1's databases exactly, and the new logic is added to that layout with every cell of release 1.1 in its place. The partition ``tsu_port`` is not touched, and its release 1.1 database, views and sign-off serve both releases.
 
+The ECO described here runs at commit 2a586c9 only. It starts from release 1.1's routed top, which the receive, transmit and port-sequencer mends after that commit replace with a new layout of both levels, so the Makefile no longer includes ``flow/tsu_eco/eco.mk`` and CI no longer applies the patch. Its scripts, the patch and ``signoff/tsu_eco.toml`` stay in the tree unchanged. Release 1.2 has to be made again on the new layout.
+
 The change
 ----------
 
