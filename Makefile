@@ -509,3 +509,16 @@ grid-trial:
 # clean-flow: remove every flow result of both levels
 clean-flow:
 	rm -rf $(WORK) build/tsu_port build/tsu
+
+# TX FIFO depth check
+# The top builds its partitions at TX_FIFO_DEPTH 12 alone, so this check runs
+# tsu_port by itself at every depth that the specification accepts.
+.PHONY: tx-fifo-depth tx-fifo-depth-fails
+
+# tx-fifo-depth: run the partition alone at TX_FIFO_DEPTH 6, 8 and 12 through starts, restarts and tx_clk 100 ppm off, every beat in order
+tx-fifo-depth:
+	scripts/tx_fifo_depth.sh $(ROOT)/rtl $(ROOT)/build/tx_fifo/main
+
+# tx-fifo-depth-fails: show that the depth check fails when one beat never reaches the partition
+tx-fifo-depth-fails:
+	scripts/tx_fifo_depth_fails.sh

@@ -88,7 +88,9 @@
       "+test=rx_reset",
       "+test=tx_reset",
       "+test=enable",
-      "+test=ingress"
+      "+test=ingress",
+      "+test=reenable",
+      "+test=rx_drops"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,6 +24,16 @@ module tsu_tb;
     localparam int IN_FLIGHT       = 220;
     localparam int RESTART_SETTLE  = 40;
     localparam int WATCHDOG_NS     = 60000;
+    localparam int ENABLE_ROUNDS   = 48;
+    localparam int ENABLE_STARTS   = 60;
+    localparam int EVENTS_ON_LIMIT = 40;
+    localparam int DRAIN_ROUNDS    = 40;
+
+    // Launch of a Start on tx{n} after its beat was taken, in ns: the reset value of EGRESS_LATENCYn,
+    // and three tx_clk cycles either side. One covers the crossing, and two the TX FIFO's start two
+    // entries below its set occupancy after a restart.
+    localparam real DEPARTURE_NOMINAL   = 36.52;
+    localparam real DEPARTURE_TOLERANCE = 3.84;
 
     // Reset lengths, in cycles of the reset's own clock
     localparam int CORE_RESET_LENGTHS[4] = '{1, 2, 5, 40};
@@ -341,6 +351,15 @@ module tsu_tb;
     int      tx_ignore[4];
     bit      tx_resetting;
 
+    // Departure of each frame's Start from tx{n}, against the cycle its Start beat was taken
+    bit      departure_check[4];
+    realtime obs_start_time[4];
+    real     departure_low[4];
+    real     departure_high[4];
+    longint  departures_checked[4];
+    bit      load_running;
+    bit      feed_paused[4];
+
     // Throughput measurement
     bit      measuring;
     int      measure_cycles;
@@ -387,6 +406,9 @@ module tsu_tb;
     tap_event_t tap_events[$];
     stamp_t     stamps[4][$];
     longint     stamps_seen[4];
+    bit         stamp_collect[4];
+    logic [95:0] collected_stamps[4][$];
+    longint     collected_cycles[4][$];
 
     // Frame templates from the case files
     logic [7:0] case_memory[65536];
@@ -984,6 +1006,25 @@ module tsu_tb;
         return text;
     endfunction
 
+    // Hold the Start's launch on tx{n} to the latency that EGRESS_LATENCYn's reset value stands for
+    // The launching tx_clk edge is compared with the core edge that took the Start beat. Both lanes
+    // are launched with their beat, and lane 8's 0.64 ns is added on both sides.
+    function automatic void check_departure(int n, longint taken_cycle);
+        real latency;
+        latency = (obs_start_time[n] - (real'(taken_cycle) + 0.5) * core_period);
+        departures_checked[n]++;
+        if (latency < departure_low[n])
+            departure_low[n] = latency;
+        if (latency > departure_high[n])
+            departure_high[n] = latency;
+        if (trace)
+            $display("bench: tx%0d Start of the frame taken at cycle %0d left %.2f ns after its beat", n, taken_cycle,
+                     latency);
+        if (latency < DEPARTURE_NOMINAL - DEPARTURE_TOLERANCE || latency > DEPARTURE_NOMINAL + DEPARTURE_TOLERANCE)
+            fail($sformatf("tx%0d: the Start of the frame taken at cycle %0d left %.2f ns after its beat, against %.2f +/- %.2f ns",
+                           n, taken_cycle, latency, DEPARTURE_NOMINAL, DEPARTURE_TOLERANCE));
+    endfunction
+
     // Match a frame that left on tx{n} with the next expected frame
     function automatic void match_frame(int n, bit cut);
         chars_t want;
@@ -1005,6 +1046,8 @@ module tsu_tb;
                 end
                 if (trace && !cut)
                     trace_frame("tx", n, mac_bytes(obs_chars[n]));
+                if (departure_check[n] && !cut)
+                    check_departure(n, expected_cycle[n][0]);
                 if (trace)
                     $display("bench: tx%0d frame of %0d characters matches the frame taken at cycle %0d%s", n,
                              obs_chars[n].size(), expected_cycle[n][0], cut ? ", cut by an Error character" : "");
@@ -1065,6 +1108,7 @@ module tsu_tb;
                     obs_open[n] = 1;
                     obs_lane[n] = lane;
                     obs_chars[n] = {{1'b0, value}};
+                    obs_start_time[n] = $realtime - tx_period / 2.0;
                 end else if (value != IDLE && !(value == ERROR && lenient_pending(n))) begin
                     fail($sformatf("tx%0d: character %03x outside a frame in lane %0d", n, value, lane));
                 end
@@ -1188,6 +1232,13 @@ module tsu_tb;
         stamps_seen[n]++;
         if (trace)
             $display("bench: its%0d stamp %h in cycle %0d", n, stamp, cycle);
+
+        // Keep the stamp for a run that judges the whole sequence at its end
+        if (stamp_collect[n]) begin
+            collected_stamps[n].push_back(stamp);
+            collected_cycles[n].push_back(cycle);
+            return;
+        end
         while (stamps[n].size() > 0) begin
             entry = stamps[n][0];
             if (stamp_fits(entry, stamp)) begin
@@ -1256,6 +1307,7 @@ module tsu_tb;
         bit         in_reset;
         longint     edge_number;
         int         verdict;
+        bit         illegal_counted;
 
         rx_cycles[n]++;
         in_reset = !rx_reset_level(n);
@@ -1353,7 +1405,9 @@ module tsu_tb;
         end
 
         // Note every Start that the tap will sample
+        // Starts outside lanes 0 and 8 count once per beat, however many the beat holds.
         if (valid) begin
+            illegal_counted = 0;
             for (int i = 0; i < 16; i++) begin
                 value = lanes[i];
                 if (value != START)
@@ -1364,7 +1418,13 @@ module tsu_tb;
                              verdict == START_DROPPED ? "dropped and counted" : "not seen");
                 if (verdict == START_UNSEEN)
                     continue;
-                if (i != 0 && i != 8 || verdict == START_DROPPED) begin
+                if (i != 0 && i != 8) begin
+                    if (!rx_drop_unknown[n] && !illegal_counted)
+                        model.count(COUNT_RX_DROP + n);
+                    illegal_counted = 1;
+                    continue;
+                end
+                if (verdict == START_DROPPED) begin
                     if (!rx_drop_unknown[n])
                         model.count(COUNT_RX_DROP + n);
                     continue;
@@ -2775,6 +2835,394 @@ module tsu_tb;
             finish_run();
         endtask
 
+        // Read STATUS until port n's bit has cleared
+        task automatic wait_inactive(int n);
+            logic [31:0] values[$];
+            for (int poll = 0; poll < 40 && !finished; poll++) begin
+                cfg_capture({ADDR_STATUS}, values);
+                if (values.size() > 0 && !values[0][n])
+                    return;
+                cycles(20);
+            end
+            fail($sformatf("STATUS bit %0d still set 40 reads after port %0d was disabled", n, n));
+        endtask
+
+        // Match the stamps taken after an enable with the Starts sent
+        // Starts that arrive before the events are enabled at the receive side are neither stamped nor
+        // counted, and every later one is stamped or counted, so the count read back fixes how many
+        // of the first Starts went unseen. The counted ones among the rest are those that leave the
+        // fewest stamps outside their windows.
+        function automatic void judge_enable_stamps(int n, int round, longint terminate, int drops);
+            int     starts;
+            int     taken;
+            int     unseen;
+            int     allowed;
+            int     span;
+            int     width;
+            int     best[$];
+            int     i;
+            int     j;
+            longint difference;
+            longint late_cycles;
+            starts = stamps[n].size();
+            taken = collected_stamps[n].size();
+            unseen = starts - taken - drops;
+            allowed = 0;
+            foreach (stamps[n][k])
+                if (stamps[n][k].cycle < terminate + EVENTS_ON_LIMIT)
+                    allowed++;
+            $display("bench: enable %0d: %0d Starts from cycle %0d, %0d stamped, %0d counted, %0d unseen", round, starts,
+                     terminate, taken, drops, unseen);
+            if (unseen < 0) begin
+                fail($sformatf("its%0d: enable %0d gave %0d stamps and RX_DROP%0d %0d for only %0d Starts", n, round,
+                               taken, n, drops, starts));
+                return;
+            end
+            if (unseen > allowed)
+                fail($sformatf("rx%0d: enable %0d left %0d Starts neither stamped nor counted, but only %0d were sampled before cycle %0d",
+                               n, round, unseen, allowed, terminate + EVENTS_ON_LIMIT));
+
+            // Fewest misses for the first i stamps among the first j Starts after the unseen ones
+            span = starts - unseen;
+            width = span + 1;
+            best = {};
+            for (int k = 0; k < (taken + 1) * width; k++)
+                best.push_back(1 << 20);
+            for (j = 0; j <= span; j++)
+                best[j] = 0;
+            for (i = 1; i <= taken; i++) begin
+                for (j = i; j <= span; j++) begin
+                    best[i * width + j] = best[(i - 1) * width + j - 1] +
+                                          (stamp_fits(stamps[n][unseen + j - 1], collected_stamps[n][i - 1]) ? 0 : 1);
+                    if (j - i <= drops && best[i * width + j - 1] < best[i * width + j])
+                        best[i * width + j] = best[i * width + j - 1];
+                end
+            end
+
+            // Walk back and report every stamp outside its Start's window
+            i = taken;
+            j = span;
+            while (i > 0) begin
+                if (j > i && best[i * width + j - 1] == best[i * width + j]) begin
+                    j--;
+                    continue;
+                end
+                if (!stamp_fits(stamps[n][unseen + j - 1], collected_stamps[n][i - 1])) begin
+                    difference = time_diff(without_epoch(collected_stamps[n][i - 1]),
+                                           without_epoch(stamps[n][unseen + j - 1].expected));
+                    late_cycles = collected_cycles[n][i - 1] - stamps[n][unseen + j - 1].cycle;
+                    fail($sformatf("its%0d: enable %0d, the Start sampled in cycle %0d (%0d after the Terminate) is stamped %.3f ns after T(c0) + corrections, outside 0 to 2 ns, and its%0d_valid rose %0d cycles after c0",
+                                   n, round, stamps[n][unseen + j - 1].cycle, stamps[n][unseen + j - 1].cycle - terminate,
+                                   real'(difference) / 65536.0, n, late_cycles));
+                end
+                i--;
+                j--;
+            end
+        endfunction
+
+        // Disable port n and enable it again, with Starts in lane 0 of every other receive beat from the
+        // cycle in which the enabling frame's Terminate is taken on eg0
+        task automatic enable_with_starts(int n, int round);
+            logic [31:0] values[$];
+            logic [31:0] enables;
+            longint      last_write;
+            longint      terminate;
+
+            // Disable an idle port, and hold its receive side quiet
+            wait_egress_idle(n);
+            pace_off(n);
+            rx_drop_unknown[n] = 1;
+            enables = {28'd0, model.port_enable & ~(4'd1 << n)};
+            cfg_write1(ADDR_PORT_ENABLE, enables);
+            ready_must_be_low[n] = 1;
+            wait_inactive(n);
+            model.port_active[n] = 0;
+            its_must_be_low[n] = 1;
+
+            // Vary the enable against the receive and core clocks
+            event_traffic(1, 0);
+            wait_egress_idle(0);
+            cycles($urandom_range(0, 40));
+
+            // Enable with RX_DROPn cleared in the same frame, while no event is counted
+            ready_must_be_low[n] = 0;
+            its_must_be_low[n] = 0;
+            stamps[n] = {};
+            collected_stamps[n] = {};
+            collected_cycles[n] = {};
+            stamp_collect[n] = 1;
+            enables = {28'd0, model.port_enable | (4'd1 << n)};
+            last_write = last_cfg_write_cycle;
+            send_frame(0, cfg_frame(8'h01, {ADDR_RX_DROP + 16'(4 * n), ADDR_PORT_ENABLE}, {32'h0, enables}, 8'(round)), 0,
+                       residence_plan(0, 0));
+            while (last_cfg_write_cycle == last_write && !finished)
+                cycles(1);
+            terminate = last_cfg_write_cycle;
+            repeat (ENABLE_STARTS) begin
+                push_start_beat(n, 16'h0001);
+                push_start_beat(n, 16'h0000);
+            end
+            while (receive[n].lanes.size() > 0 && !finished)
+                rx_edges(n, 1);
+            rx_edges(n, 24);
+            cycles(64);
+            stamp_collect[n] = 0;
+            pace_on(n);
+            model.port_active[n] = 1;
+
+            // Judge the Starts against the stamps and the count
+            cfg_capture({ADDR_RX_DROP + 16'(4 * n)}, values);
+            if (values.size() > 0)
+                judge_enable_stamps(n, round, terminate, int'(values[0]));
+            stamps[n] = {};
+        endtask
+
+        // Stamps of Starts received while an enabled port restarts its event FIFO
+        task automatic enable_stamps(int n);
+            for (int port = 0; port < 4; port++)
+                rx_auto[port] = 1;
+            event_traffic(8, 0);
+            rx_quiet(n);
+            for (int round = 0; round < ENABLE_ROUNDS && !finished; round++)
+                enable_with_starts(n, round);
+            rx_pause[n] = 0;
+            rx_auto[n] = 1;
+            event_traffic(4, 0);
+            drain(4000);
+        endtask
+
+        // Clear the counts that the enables left open, and end the run
+        task automatic finish_enables();
+            cfg_write({ADDR_RX_DROP + 16'd4, ADDR_RX_DROP + 16'd8, ADDR_RX_DROP + 16'd12}, {32'h0, 32'h0, 32'h0});
+            for (int n = 1; n < 4; n++)
+                rx_drop_unknown[n] = 0;
+            finish_run();
+        endtask
+
+        // Enables of ports 1 to 3 while they drain, then of port 3 with Starts on rx3 during its restart
+        // Port 3's receive clock runs 100 ppm slow, so the Starts meet the restart at many phases.
+        task automatic run_enables(bit drain_part, bit stamp_part);
+            rx_period[3] = 1.280128;
+            bring_up();
+            if (drain_part) begin
+                $display("bench: enables while the ports drain");
+                enable_drain();
+            end
+            if (stamp_part) begin
+                $display("bench: enables with Starts on rx3 during the restart");
+                enable_stamps(3);
+            end
+            finish_enables();
+        endtask
+
+        // Keep ports 1 to 3 fed with event frames at about 60% of the line rate
+        task automatic feed_load();
+            bytes_t frame;
+            int     gap;
+            while (load_running && !finished) begin
+                for (int n = 1; n < 4; n++) begin
+                    if (source[n].lanes.size() < 48 && !feed_paused[n]) begin
+                        frame = with_correction(random_event_template(), {$urandom, $urandom} >> $urandom_range(0, 40));
+                        frame = pad_frame(frame, frame.size() + $urandom_range(0, 40));
+                        gap = (frame.size() + 24) / 16 * 27 / 32;
+                        send_event(n, frame, $urandom_range(0, 1), gap);
+                    end
+                end
+                cycles(1);
+            end
+        endtask
+
+        // Disable port n and enable it again with a second write frame the given number of cycles after
+        // the first, so that the enable can reach the port while it still drains
+        task automatic enable_while_draining(int n, int spacing, int round);
+            logic [15:0] addr[$];
+            logic [31:0] data_off[$];
+            logic [31:0] data_on[$];
+            longint      last_write;
+            int          waited;
+            int          length;
+            bytes_t      frame;
+
+            // Hold port n's stream, with one frame ready to open just before the disable and close a
+            // few cycles before the enable takes effect, so that the TX FIFO runs low without running dry
+            feed_paused[n] = 1;
+            wait_egress_idle(n);
+            wait_egress_idle(0);
+            length = 16 * ((12 + spacing + $urandom_range(0, 10)) * 25 / 32) - 9;
+            frame = with_correction(random_event_template(), {$urandom, $urandom} >> $urandom_range(0, 40));
+            frame = pad_frame(frame, length > frame.size() ? length : frame.size());
+            source[n].hold = 1;
+            send_event(n, frame, 0, 0);
+            pace_off(n);
+            rx_optional_all[n] = 1;
+            rx_drop_unknown[n] = 1;
+            foreach (stamps[n][i])
+                stamps[n][i].optional = 1;
+            addr = {ADDR_PORT_ENABLE};
+            data_off = {{28'd0, model.port_enable & ~(4'd1 << n)}};
+            data_on = {{28'd0, model.port_enable | (4'd1 << n)}};
+            last_write = last_cfg_write_cycle;
+            send_frame(0, cfg_frame(8'h01, addr, data_off, 8'(2 * round)), 0, residence_plan(0, 0));
+            send_frame(0, cfg_frame(8'h01, addr, data_on, 8'(2 * round + 1)), 0, residence_plan(0, spacing));
+            while (!source[0].open && !finished)
+                cycles(1);
+            source[n].hold = 0;
+
+            // Frames in flight at the enable may be lost or cut by a restart of the TX FIFO
+            while (last_cfg_write_cycle == last_write && !finished)
+                cycles(1);
+            last_write = last_cfg_write_cycle;
+            while (last_cfg_write_cycle == last_write && !finished)
+                cycles(1);
+            mark_lenient(n);
+            feed_paused[n] = 0;
+            departure_low[n] = 1.0e9;
+            departure_high[n] = -1.0e9;
+            departures_checked[n] = 0;
+            if (trace)
+                $display("bench: port %0d enabled again by the frame ending in cycle %0d, %0d cycles after the disable",
+                         n, last_cfg_write_cycle, last_cfg_write_cycle - last_write);
+
+            // Wait for the port to run again, however long its restart takes, before its Starts count
+            waited = 0;
+            while (eg_ready[n] !== 1'b1 && waited < 1000 && !finished) begin
+                cycles(1);
+                waited++;
+            end
+            if (eg_ready[n] !== 1'b1)
+                fail($sformatf("eg%0d_ready still low 1000 cycles after port %0d was enabled", n, n));
+            cycles(ENABLE_SETTLE);
+            pace_on(n);
+            rx_optional_all[n] = 0;
+        endtask
+
+        // Report the departures of port n's frames since the last report
+        function automatic void report_departures(int n, string what);
+            if (departures_checked[n] > 0)
+                $display("bench: tx%0d: %0d Starts %s left %.2f to %.2f ns after their beats", n, departures_checked[n],
+                         what, departure_low[n], departure_high[n]);
+            departure_low[n] = 1.0e9;
+            departure_high[n] = -1.0e9;
+            departures_checked[n] = 0;
+        endfunction
+
+        // Enables that reach a port while it drains, with every frame's departure held to the set latency
+        task automatic enable_drain();
+            int port;
+            int spacing;
+            for (int n = 0; n < 4; n++) begin
+                rx_auto[n] = 1;
+                departure_check[n] = 1;
+            end
+            load_running = 1;
+            fork
+                feed_load();
+            join_none
+            cycles(400);
+            for (int n = 0; n < 4; n++)
+                report_departures(n, "before the first disable");
+            for (int round = 0; round < DRAIN_ROUNDS && !finished; round++) begin
+                port = 1 + round % 3;
+                spacing = round < 36 ? 2 * round : $urandom_range(0, 70);
+                $display("bench: port %0d disabled and enabled %0d cycles apart", port, spacing);
+                enable_while_draining(port, spacing, round);
+                for (int i = 0; i < 2; i++)
+                    send_event(0, random_egress_frame(), $urandom_range(0, 1), 0);
+                cycles($urandom_range(100, 200));
+                report_departures(port, "after the enable");
+            end
+            load_running = 0;
+            for (int n = 0; n < 4; n++)
+                report_departures(n, "since the last report");
+            drain(4000);
+            for (int n = 0; n < 4; n++)
+                departure_check[n] = 0;
+        endtask
+
+        // Stop the random stream on a receive port and wait until its last beat has gone
+        task automatic rx_quiet(int n);
+            rx_auto[n] = 0;
+            rx_pause[n] = 1;
+            while (receive[n].lanes.size() > 0 && !finished)
+                rx_edges(n, 1);
+            rx_edges(n, 8);
+        endtask
+
+        // Queue one receive beat with a Start in each lane whose bit is set, data elsewhere
+        function automatic void push_start_beat(int n, logic [15:0] starts);
+            for (int lane = 0; lane < 16; lane++)
+                receive[n].lanes.push_back(starts[lane] ? START : {1'b0, 8'($urandom_range(0, 255))});
+        endfunction
+
+        // Read RX_DROPn once every queued beat has been counted, and hold it to the beats sent
+        task automatic check_rx_drops(int n, longint beats, string pattern);
+            logic [31:0] values[$];
+            longint      expected;
+            while (receive[n].lanes.size() > 0 && !finished)
+                rx_edges(n, 1);
+            rx_edges(n, 24);
+            cycles(64);
+            cfg_capture({ADDR_RX_DROP + 16'(4 * n)}, values);
+            expected = beats > 65535 ? 65535 : beats;
+            if (values.size() == 0)
+                return;
+            $display("bench: rx%0d %s: RX_DROP%0d reads %0d after %0d such beats", n, pattern, n, values[0], beats);
+            if (longint'(values[0]) != expected)
+                fail($sformatf("RX_DROP%0d reads %0d after %0d beats with %s, expected %0d (%.1f%% counted)", n, values[0],
+                               beats, pattern, expected, 100.0 * real'(values[0]) / real'(beats)));
+        endtask
+
+        // Starts outside lanes 0 and 8 in nearly every receive beat, with rx_valid high throughout
+        task automatic run_rx_drops();
+            int          n;
+            longint      beats;
+            logic [15:0] starts;
+            n = 0;
+            bring_up();
+            for (int port = 0; port < 4; port++)
+                rx_auto[port] = 1;
+            event_traffic(4, 0);
+            rx_quiet(n);
+            cfg_write1(ADDR_RX_DROP + 16'(4 * n), 32'h0);
+
+            // One Start in lane 3 of every beat
+            $display("bench: rx%0d carries a Start in lane 3 of every beat", n);
+            beats = 0;
+            repeat (3200) begin
+                push_start_beat(n, 16'h0008);
+                beats++;
+            end
+            check_rx_drops(n, beats, "a Start in lane 3 of every beat");
+            cfg_write1(ADDR_RX_DROP + 16'(4 * n), 32'h0);
+
+            // Five beats in six with a Start in lane 3. Every other group of six opens with a beat that
+            // also holds a Start in lane 0 or 8, which must be stamped, and one or two other Starts.
+            $display("bench: rx%0d carries Starts in five beats of six, some beside a Start in lane 0 or 8", n);
+            beats = 0;
+            for (int group = 0; group < 480; group++) begin
+                for (int position = 0; position < 6; position++) begin
+                    starts = position < 5 ? 16'h0008 : 16'h0000;
+                    if (group % 2 == 1 && position == 0) begin
+                        case (group % 8)
+                            1: starts = 16'h0009;
+                            3: starts = 16'h2009;
+                            5: starts = 16'h0108;
+                            default: starts = 16'h0089;
+                        endcase
+                    end
+                    push_start_beat(n, starts);
+                    if (starts & 16'hFEFE)
+                        beats++;
+                end
+            end
+            check_rx_drops(n, beats, "Starts in five beats of six");
+            cfg_write1(ADDR_RX_DROP + 16'(4 * n), 32'h0);
+            rx_pause[n] = 0;
+            rx_auto[n] = 1;
+            event_traffic(4, 0);
+            finish_run();
+        endtask
+
         task automatic run_test(string name);
             case (name)
                 "workload":   run_workload();
@@ -2787,6 +3235,10 @@ module tsu_tb;
                 "tx_reset":   run_tx_reset();
                 "enable":     run_enable();
                 "ingress":    run_ingress();
+                "rx_drops":   run_rx_drops();
+                "reenable":      run_enables(1, 1);
+                "enable_drain":  run_enables(1, 0);
+                "enable_stamps": run_enables(0, 1);
                 default:      fail($sformatf("no run named %s", name));
             endcase
         endtask
@@ -2813,6 +3265,7 @@ module tsu_tb;
         exp_capture = 0;
         frame_ready_check = 1;
         measuring = 0;
+        load_running = 0;
         measure_cycles = 0;
         tx_resetting = 0;
         ready_low_from = -1;
@@ -2898,6 +3351,12 @@ module tsu_tb;
             rx_optional_all[n] = 0;
             rx_drop_unknown[n] = 0;
             stamps_seen[n] = 0;
+            stamp_collect[n] = 0;
+            departure_check[n] = 0;
+            feed_paused[n] = 0;
+            departure_low[n] = 1.0e9;
+            departure_high[n] = -1.0e9;
+            departures_checked[n] = 0;
             for (int i = 0; i < 20; i++)
                 rx_depth[n][i] = 0;
         end
@@ -2910,6 +3369,9 @@ module tsu_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         trace = $test$plusargs("trace");
+        if ($test$plusargs("departures"))
+            for (int n = 0; n < 4; n++)
+                departure_check[n] = 1;
         if (!$value$plusargs("errors=%d", error_limit))
             error_limit = 8;
         void'($urandom(seed));

@@ -1,0 +1,732 @@
+// TX FIFO depth check of tsu_port
+
+`timescale 1ns / 1ps
+
+module tx_fifo_tb;
+
+    parameter int DEPTH = 12;
+
+    // Beats as {control flags, data}
+    typedef logic [143:0] word_t;
+
+    localparam logic [8:0] IDLE      = 9'h107;
+    localparam logic [8:0] START     = 9'h1FB;
+    localparam logic [8:0] TERMINATE = 9'h1FD;
+    localparam logic [8:0] ERROR     = 9'h1FE;
+
+    localparam word_t IDLE_WORD = {16'hFFFF, {16{8'h07}}};
+
+    localparam real CORE_PERIOD = 1.0;
+    localparam real RX_PERIOD   = 1.28;
+    localparam real TX_NOMINAL  = 1.28;
+    localparam real TX_FAST     = 1.279872;
+    localparam real TX_SLOW     = 1.280128;
+
+    // Cycles from a slot to the write of its beat, as at the top
+    localparam int PIPE_CYCLES = 24;
+
+    // Cycles from port_clear to the enable, as in the top's port sequencer
+    localparam int WAKE_CYCLES = 6;
+
+    localparam int ERROR_LIMIT   = 10;
+    localparam int DRAIN_LIMIT   = 2000;
+    localparam int WATCHDOG_NS   = 200000;
+
+    // Width that the Start latency may span once the pacer has settled, in ns (three tx_clk cycles)
+    localparam real LATENCY_BAND = 3.84;
+    localparam int  SETTLE_NS    = 4000;
+
+    // Frames in order of their writes into the partition
+    class frame_t;
+        word_t   beats[$];
+        int      number;
+        longint  first_cycle;
+        realtime written;
+        bit      lenient;
+    endclass
+
+    // Design under test
+    logic         core_clk;
+    logic         rx_clk;
+    logic         tx_clk;
+    logic         core_rst_n;
+    logic         rx_rst_n;
+    logic         tx_rst_n;
+    logic         port_clear;
+    logic [127:0] eg_data;
+    logic [15:0]  eg_ctrl;
+    logic         eg_write;
+    logic         tx_fill_high;
+    logic         tx_fill_low;
+    logic         tx_up;
+    logic         core_idle;
+    logic         rx_drop;
+    logic [95:0]  its_ts;
+    logic         its_valid;
+    logic [127:0] tx_data;
+    logic [15:0]  tx_ctrl;
+    logic [9:0]   scan_out;
+
+    tsu_port #(
+        .TX_FIFO_DEPTH(DEPTH)
+    ) dut (
+        .core_clk     (core_clk),
+        .rx_clk       (rx_clk),
+        .tx_clk       (tx_clk),
+        .scan_clk     (1'b0),
+        .core_rst_n   (core_rst_n),
+        .rx_rst_n     (rx_rst_n),
+        .tx_rst_n     (tx_rst_n),
+        .test_mode    (1'b0),
+        .scan_en      (1'b0),
+        .scan_in      (10'd0),
+        .scan_out     (scan_out),
+        .tod          (96'd0),
+        .rx_latency   (32'd0),
+        .events_enable(1'b0),
+        .port_clear   (port_clear),
+        .eg_data      (eg_data),
+        .eg_ctrl      (eg_ctrl),
+        .eg_write     (eg_write),
+        .tx_fill_high (tx_fill_high),
+        .tx_fill_low  (tx_fill_low),
+        .tx_up        (tx_up),
+        .core_idle    (core_idle),
+        .rx_drop      (rx_drop),
+        .its_ts       (its_ts),
+        .its_valid    (its_valid),
+        .rx_data      (128'd0),
+        .rx_ctrl      (16'd0),
+        .rx_valid     (1'b0),
+        .rx_lane_wr   (1'b0),
+        .rx_lane_sel  (5'd0),
+        .rx_lane_depth(6'd0),
+        .rx_am_sync   (1'b0),
+        .rx_am_lane   (5'd0),
+        .rx_am_slip   (1'b0),
+        .tx_data      (tx_data),
+        .tx_ctrl      (tx_ctrl)
+    );
+
+    // Run state
+    string   input_name;
+    real     tx_period;
+    int      seed;
+    int      errors;
+    bit      finished;
+    longint  cycle;
+    longint  frames_written;
+    longint  frames_left;
+    longint  frames_lost;
+    longint  frames_cut;
+    longint  beats_written;
+    longint  slots_added;
+    longint  slots_skipped;
+
+    // Pacer, after tsu_egress
+    logic [4:0] pacer_phase;
+    logic [4:0] pacer_holdoff;
+    logic       fill_high_seen;
+    logic       fill_low_seen;
+    logic       up_seen;
+    bit         pacing;
+    bit         in_reset;
+
+    // Stream and the pipe to the partition
+    logic [8:0] lanes[$];
+    int         frame_number;
+    bit         stopping;
+    word_t      pipe_word[$];
+    longint     pipe_due[$];
+    bit         pipe_lenient[$];
+    bit         restarting;
+    bit         restart_seen;
+
+    // Expected and observed frames
+    frame_t     expected[$];
+    frame_t     building;
+    bit         building_left;
+    bit         obs_open;
+    word_t      obs_beats[$];
+    realtime    obs_launch;
+    bit         checking;
+    bit         latency_on;
+    real        latency_low;
+    real        latency_high;
+
+    function automatic void fail(string message);
+        $display("TXFIFO FAIL [%0t] depth %0d, input %s: %s", $realtime, DEPTH, input_name, message);
+        errors++;
+        if (errors >= ERROR_LIMIT)
+            finished = 1;
+    endfunction
+
+    function automatic logic [8:0] lane_of(word_t word, int lane);
+        return {word[128 + lane], word[8*lane +: 8]};
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Clocks
+
+    initial begin : core_clock
+        core_clk = 0;
+        forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    end
+
+    initial begin : rx_clock
+        rx_clk = 0;
+        forever #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
+    end
+
+    initial begin : tx_clock
+        realtime next_edge;
+        tx_clk = 0;
+        next_edge = 0.37;
+        wait (tx_period > 0.0);
+        forever begin
+            next_edge += tx_period / 2.0;
+            #(next_edge - $realtime);
+            tx_clk = ~tx_clk;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stream of frames, Start in lane 0, unique bytes in every beat
+
+    function automatic void add_frame();
+        int length;
+        while (lanes.size() % 16 != 0)
+            lanes.push_back(IDLE);
+        repeat ($urandom_range(0, 1) * 16)
+            lanes.push_back(IDLE);
+        length = $urandom_range(60, 300);
+        lanes.push_back(START);
+        repeat (6)
+            lanes.push_back(9'h055);
+        lanes.push_back(9'h0D5);
+        lanes.push_back({1'b0, 8'(frame_number >> 8)});
+        lanes.push_back({1'b0, 8'(frame_number)});
+        for (int i = 2; i < length; i++)
+            lanes.push_back({1'b0, 8'(frame_number * 37 + i * 11 + i / 16)});
+        lanes.push_back(TERMINATE);
+        while (lanes.size() % 16 != 0)
+            lanes.push_back(IDLE);
+        frame_number++;
+    endfunction
+
+    function automatic word_t next_word();
+        word_t word;
+        if (lanes.size() < 32 && !stopping)
+            add_frame();
+        if (lanes.size() == 0)
+            return IDLE_WORD;
+        for (int lane = 0; lane < 16; lane++) begin
+            word[8*lane +: 8] = lanes[0][7:0];
+            word[128 + lane] = lanes[0][8];
+            void'(lanes.pop_front());
+        end
+        return word;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Core side: the top's pacer, its pipe and the writes
+
+    function automatic bit pacer_low(logic [4:0] phase);
+        case (phase)
+            5'd0, 5'd5, 5'd9, 5'd14, 5'd18, 5'd23, 5'd27: return 1'b1;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    function automatic bit pacer_middle(logic [4:0] phase);
+        case (phase)
+            5'd2, 5'd7, 5'd11, 5'd16, 5'd20, 5'd25, 5'd29: return 1'b1;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    // Note a beat written into the partition and build the expected frames from it
+    function automatic void note_write(word_t word, bit lenient);
+        bit terminate;
+        beats_written++;
+        if (lane_of(word, 0) == START) begin
+            if (building != null)
+                fail($sformatf("frame %0d written without its Terminate", building.number));
+            building = new;
+            building.number = int'({word[71:64], word[79:72]});
+            building.first_cycle = cycle;
+            building.written = $realtime;
+            building.lenient = 0;
+        end
+        if (building == null)
+            return;
+        building.beats.push_back(word);
+        if (lenient)
+            building.lenient = 1;
+        terminate = 0;
+        for (int lane = 0; lane < 16; lane++)
+            if (lane_of(word, lane) == TERMINATE)
+                terminate = 1;
+        if (terminate) begin
+            if (!building_left)
+                expected.push_back(building);
+            building = null;
+            building_left = 0;
+            frames_written++;
+        end
+    endfunction
+
+    function automatic void core_step();
+        bit     slot;
+        bit     add;
+        bit     skip;
+        bit     ready;
+        word_t  word;
+        cycle++;
+
+        // Write the beat whose slot was 24 cycles ago
+        eg_write = 0;
+        if (pipe_due.size() > 0 && pipe_due[0] == cycle) begin
+            word = pipe_word.pop_front();
+            void'(pipe_due.pop_front());
+            eg_write = 1;
+            eg_data = word[127:0];
+            eg_ctrl = word[143:128];
+            note_write(word, pipe_lenient.pop_front() || restarting);
+        end else begin
+            eg_data = {$urandom, $urandom, $urandom, $urandom};
+            eg_ctrl = 16'($urandom);
+        end
+
+        // Take a slot
+        add = fill_low_seen && pacer_holdoff == 0 && pacer_low(pacer_phase);
+        skip = fill_high_seen && !fill_low_seen && pacer_holdoff == 0 && pacer_middle(pacer_phase);
+        slot = pacer_low(pacer_phase) ? add : !skip;
+        ready = slot && up_seen && pacing && !in_reset;
+        if (restarting && !up_seen)
+            restart_seen = 1;
+        if (ready) begin
+            if (restarting && restart_seen)
+                restarting = 0;
+            pipe_word.push_back(next_word());
+            pipe_due.push_back(cycle + PIPE_CYCLES);
+            pipe_lenient.push_back(restarting);
+        end
+        if (!in_reset) begin
+            if (add)
+                slots_added++;
+            if (skip)
+                slots_skipped++;
+            pacer_phase = pacer_phase + 5'd1;
+            if (add || skip)
+                pacer_holdoff = 5'd31;
+            else if (pacer_holdoff != 0)
+                pacer_holdoff = pacer_holdoff - 5'd1;
+        end
+
+        // Register the flags as the egress unit does
+        fill_high_seen = !in_reset && tx_fill_high === 1'b1;
+        fill_low_seen = !in_reset && tx_fill_low === 1'b1;
+        up_seen = !in_reset && tx_up === 1'b1;
+    endfunction
+
+    always @(negedge core_clk)
+        if (!finished)
+            core_step();
+
+    // ------------------------------------------------------------------
+    // Transmit side
+
+    // Compare a cut frame with the frame being written
+    // Check for null first, because this simulator evaluates both operands of &&.
+    function automatic bit cut_matches_building(word_t beats[$]);
+        if (building == null)
+            return 0;
+        return first_difference(beats, building.beats, 1) < 0;
+    endfunction
+
+    function automatic int first_difference(word_t seen[$], word_t want[$], bit cut);
+        int length;
+        length = cut ? seen.size() - 1 : seen.size();
+        for (int i = 0; i < length; i++)
+            if (i >= want.size() || seen[i] != want[i])
+                return i;
+        if (!cut && seen.size() != want.size())
+            return seen.size();
+        return -1;
+    endfunction
+
+    // Say what became of a frame that left changed
+    function automatic string frame_story(frame_t want, word_t seen[$], bit cut, int difference);
+        string story;
+        string ending;
+        if (cut)
+            ending = "cut by an Error character";
+        else
+            ending = "ended by a Terminate";
+        story = $sformatf("frame %0d (%0d beats, first written in cycle %0d) left with %0d beats, %s", want.number,
+                          want.beats.size(), want.first_cycle, seen.size(), ending);
+        if (difference < want.beats.size() && difference + 1 < want.beats.size() && difference < seen.size() &&
+            seen[difference] == want.beats[difference + 1])
+            story = {story, $sformatf(": beat %0d of the frame never left", difference)};
+        else
+            story = {story, $sformatf(": beat %0d differs", difference)};
+        if (!cut && seen.size() < want.beats.size())
+            story = {story, $sformatf(", %0d bytes short", 16 * (want.beats.size() - seen.size()))};
+        return story;
+    endfunction
+
+    function automatic void match_frame(bit cut);
+        frame_t want;
+        int     difference;
+        real    latency;
+        while (expected.size() > 0) begin
+            want = expected[0];
+            difference = first_difference(obs_beats, want.beats, cut);
+            if (difference < 0 && (!cut || want.lenient)) begin
+                void'(expected.pop_front());
+                frames_left++;
+                if (cut)
+                    frames_cut++;
+                if (!cut && !want.lenient && latency_on) begin
+                    latency = obs_launch - want.written;
+                    if (latency < latency_low)
+                        latency_low = latency;
+                    if (latency > latency_high)
+                        latency_high = latency;
+                end
+                return;
+            end
+            if (want.lenient) begin
+                void'(expected.pop_front());
+                frames_lost++;
+                continue;
+            end
+            fail(frame_story(want, obs_beats, cut, difference));
+
+            // Pick up the order again at a later frame that this one matches
+            for (int ahead = 1; ahead < expected.size() && ahead < 8; ahead++) begin
+                if (first_difference(obs_beats, expected[ahead].beats, cut) < 0) begin
+                    repeat (ahead + 1)
+                        void'(expected.pop_front());
+                    return;
+                end
+            end
+            void'(expected.pop_front());
+            return;
+        end
+
+        // A restart can cut a frame that is still being written, and nothing else may
+        if (cut && building != null && !building_left && cut_matches_building(obs_beats)) begin
+            building_left = 1;
+            frames_left++;
+            frames_cut++;
+            if (!building.lenient)
+                fail($sformatf("frame %0d (first written in cycle %0d) was cut by an Error character after %0d beats with no restart",
+                               building.number, building.first_cycle, obs_beats.size() - 1));
+            return;
+        end
+        fail($sformatf("a frame of %0d beats left that was never written", obs_beats.size()));
+    endfunction
+
+    function automatic bit lenient_now();
+        return restarting || in_reset || (expected.size() > 0 && expected[0].lenient) ||
+               (building != null && building.lenient);
+    endfunction
+
+    always @(negedge tx_clk) begin
+        word_t      word;
+        logic [8:0] value;
+        bit         closed;
+        bit         cut;
+        if (checking && !finished) begin
+            word = {tx_ctrl, tx_data};
+            if ($isunknown(word)) begin
+                if (!lenient_now())
+                    fail("unknown value on tx");
+            end else if (!obs_open) begin
+                value = lane_of(word, 0);
+                if (value == START) begin
+                    obs_open = 1;
+                    obs_beats = {};
+                    obs_launch = $realtime - tx_period / 2.0;
+                end else begin
+                    for (int lane = 0; lane < 16; lane++) begin
+                        value = lane_of(word, lane);
+                        if (value != IDLE && !(value == ERROR && lenient_now())) begin
+                            fail($sformatf("character %03x outside a frame in lane %0d", value, lane));
+                            break;
+                        end
+                    end
+                end
+            end
+            if (obs_open && !$isunknown(word)) begin
+                obs_beats.push_back(word);
+                closed = 0;
+                cut = 0;
+                for (int lane = 0; lane < 16; lane++) begin
+                    value = lane_of(word, lane);
+                    if (value == TERMINATE)
+                        closed = 1;
+                    if (value == ERROR)
+                        cut = 1;
+                end
+                if (closed || cut) begin
+                    obs_open = 0;
+                    match_frame(cut);
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Steps
+
+    task automatic cycles(int count);
+        repeat (count) @(negedge core_clk);
+    endtask
+
+    // Finish the open frame and stop taking slots
+    task automatic stop_stream();
+        stopping = 1;
+        while (lanes.size() > 0 && !finished)
+            cycles(1);
+        pacing = 0;
+    endtask
+
+    // Start the stream again
+    task automatic run_stream();
+        stopping = 0;
+        pacing = 1;
+    endtask
+
+    // Let frames in flight be lost, cut or left whole while a restart is under way
+    function automatic void mark_lenient();
+        foreach (expected[i])
+            expected[i].lenient = 1;
+        if (building != null)
+            building.lenient = 1;
+        restarting = 1;
+        restart_seen = 0;
+    endfunction
+
+    // Reset both sides and start again, with the pacer at a new phase
+    task automatic full_start(int number);
+        $display("txfifo: start %0d", number);
+        mark_lenient();
+        in_reset = 1;
+        pacing = 0;
+        core_rst_n = 0;
+        tx_rst_n = 0;
+
+        // The switch gives up the frame it was sending, and the beats in the pipe are lost
+        lanes = {};
+        if (building != null) begin
+            if (!building_left)
+                expected.push_back(building);
+            building = null;
+            building_left = 0;
+        end
+        pipe_word = {};
+        pipe_due = {};
+        pipe_lenient = {};
+        eg_write = 0;
+        cycles($urandom_range(4, 12));
+        #($urandom_range(0, 999) / 1000.0);
+        tx_rst_n = 1;
+        cycles($urandom_range(0, 6));
+        @(posedge core_clk);
+        #(CORE_PERIOD / 4.0);
+        core_rst_n = 1;
+        pacer_phase = 5'($urandom_range(0, 31));
+        pacer_holdoff = 0;
+        cycles(2);
+        in_reset = 0;
+        run_stream();
+    endtask
+
+    // Stop at a frame boundary, wait until the partition is empty, and restart its FIFOs with port_clear
+    task automatic clear_restart(int number);
+        int waited;
+        $display("txfifo: port_clear restart %0d", number);
+        stop_stream();
+        waited = 0;
+        while ((pipe_due.size() > 0 || core_idle !== 1'b1) && waited < DRAIN_LIMIT && !finished) begin
+            cycles(1);
+            waited++;
+        end
+        if (core_idle !== 1'b1)
+            fail($sformatf("core_idle still low %0d cycles after the last write", DRAIN_LIMIT));
+        cycles($urandom_range(8, 40));
+        @(posedge core_clk);
+        #(CORE_PERIOD / 4.0);
+        port_clear = 1;
+        @(posedge core_clk);
+        #(CORE_PERIOD / 4.0);
+        port_clear = 0;
+        cycles(WAKE_CYCLES);
+        run_stream();
+    endtask
+
+    // Reset the transmit side in mid-stream for the given number of tx_clk cycles
+    task automatic tx_restart(int number, int length);
+        $display("txfifo: tx_rst_n restart %0d, %0d tx_clk cycles", number, length);
+        mark_lenient();
+        #($urandom_range(0, 999) / 1000.0);
+        tx_rst_n = 0;
+        repeat (length)
+            @(posedge tx_clk);
+        #(tx_period / 3.0);
+        tx_rst_n = 1;
+    endtask
+
+    // Carry frames for a while and report the Start latency since the last report
+    task automatic carry(int count, string what);
+        latency_low = 1.0e9;
+        latency_high = -1.0e9;
+        cycles(count);
+        if (latency_high > 0.0)
+            $display("txfifo: %s: %0d frames left so far, Start latency %.2f to %.2f ns", what, frames_left, latency_low,
+                     latency_high);
+    endtask
+
+    // Wait until every frame written has left
+    task automatic drain();
+        int waited;
+        stop_stream();
+        waited = 0;
+        while ((expected.size() > 0 || pipe_due.size() > 0 || building != null) && waited < DRAIN_LIMIT && !finished) begin
+            cycles(1);
+            waited++;
+        end
+        cycles(64);
+        foreach (expected[i])
+            if (!expected[i].lenient)
+                fail($sformatf("frame %0d (first written in cycle %0d) never left", expected[i].number,
+                               expected[i].first_cycle));
+    endtask
+
+    // Starts and restarts at the line rate
+    task automatic input_a();
+        latency_on = 1;
+        for (int i = 0; i < 4; i++) begin
+            full_start(i);
+            carry(2000, "after the start");
+        end
+        for (int i = 0; i < 12; i++) begin
+            clear_restart(i);
+            carry(1000, "after port_clear");
+        end
+        for (int i = 0; i < 12; i++) begin
+            tx_restart(i, i < 3 ? 1 + 2 * i : $urandom_range(4, 60));
+            carry(1000, "after tx_rst_n");
+        end
+        drain();
+    endtask
+
+    // Steady frames with tx_clk off its nominal rate, the Start latency held to one band
+    task automatic input_b();
+        full_start(0);
+        cycles(SETTLE_NS);
+        latency_on = 1;
+        carry(20000 - SETTLE_NS, $sformatf("steady frames, tx_clk %.6f ns", tx_period));
+        if (latency_high > 0.0 && latency_high - latency_low > LATENCY_BAND)
+            fail($sformatf("the Start latency spans %.2f to %.2f ns, wider than %.2f ns, so the flags do not hold the occupancy",
+                           latency_low, latency_high, LATENCY_BAND));
+        drain();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Start-up and verdict
+
+    initial begin
+        errors = 0;
+        finished = 0;
+        cycle = 0;
+        frames_written = 0;
+        frames_left = 0;
+        frames_lost = 0;
+        frames_cut = 0;
+        beats_written = 0;
+        slots_added = 0;
+        slots_skipped = 0;
+        pacer_phase = 0;
+        pacer_holdoff = 0;
+        fill_high_seen = 0;
+        fill_low_seen = 0;
+        up_seen = 0;
+        pacing = 0;
+        in_reset = 1;
+        frame_number = 0;
+        stopping = 0;
+        restarting = 0;
+        restart_seen = 0;
+        building = null;
+        building_left = 0;
+        obs_open = 0;
+        checking = 0;
+        latency_on = 0;
+        latency_low = 1.0e9;
+        latency_high = -1.0e9;
+        core_rst_n = 1;
+        rx_rst_n = 1;
+        tx_rst_n = 1;
+        port_clear = 0;
+        eg_write = 0;
+        eg_data = '0;
+        eg_ctrl = '0;
+        tx_period = 0.0;
+
+        if (!$value$plusargs("input=%s", input_name))
+            input_name = "A";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        void'($urandom(seed));
+        case (input_name)
+            "A":    tx_period = TX_NOMINAL;
+            "fast": tx_period = TX_FAST;
+            "slow": tx_period = TX_SLOW;
+            default: begin
+                tx_period = TX_NOMINAL;
+                fail($sformatf("no input named %s", input_name));
+            end
+        endcase
+        $display("txfifo: depth %0d, input %s, tx_clk %.6f ns", DEPTH, input_name, tx_period);
+
+        // Lower every reset after time 0 so that the reset synchronizers see a falling edge
+        #0.1;
+        core_rst_n = 0;
+        rx_rst_n = 0;
+        tx_rst_n = 0;
+        cycles(8);
+        rx_rst_n = 1;
+        checking = 1;
+        if (!finished) begin
+            if (input_name == "A")
+                input_a();
+            else
+                input_b();
+        end
+        finished = 1;
+    end
+
+    initial begin : watchdog
+        #(WATCHDOG_NS * 1.0);
+        if (!finished)
+            fail($sformatf("watchdog: still running after %0d ns", WATCHDOG_NS));
+        finished = 1;
+    end
+
+    initial begin : verdict
+        wait (finished);
+        $display("txfifo: depth %0d, input %s: %0d frames written, %0d left (%0d cut), %0d lost in restarts, %0d beats, %0d slots added, %0d skipped",
+                 DEPTH, input_name, frames_written, frames_left, frames_cut, frames_lost, beats_written, slots_added,
+                 slots_skipped);
+        if (errors == 0)
+            $display("TXFIFO PASS depth %0d input %s", DEPTH, input_name);
+        else
+            $display("TXFIFO FAIL depth %0d input %s (%0d errors)", DEPTH, input_name, errors);
+        $finish;
+    end
+
+endmodule
