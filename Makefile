@@ -515,9 +515,10 @@ clean-flow:
 # tsu_port by itself at every depth that the specification accepts.
 .PHONY: tx-fifo-depth tx-fifo-depth-fails
 
-# tx-fifo-depth: run the partition alone at TX_FIFO_DEPTH 6, 8 and 12 through starts, restarts and tx_clk 100 ppm off, every beat in order
+# tx-fifo-depth: run the partition alone at TX_FIFO_DEPTH 6 to 12 through starts, restarts and tx_clk 100 ppm off, every beat in order (depths 6 to 8 fail, a listed miss)
+TX_FIFO_DEPTHS ?= 6 7 8 9 10 11 12
 tx-fifo-depth:
-	scripts/tx_fifo_depth.sh $(ROOT)/rtl $(ROOT)/build/tx_fifo/main
+	TX_FIFO_DEPTHS="$(TX_FIFO_DEPTHS)" scripts/tx_fifo_depth.sh $(ROOT)/rtl $(ROOT)/build/tx_fifo/main
 
 # tx-fifo-depth-fails: show that the depth check fails when one beat never reaches the partition
 tx-fifo-depth-fails:
