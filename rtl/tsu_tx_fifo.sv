@@ -25,13 +25,28 @@ module tsu_tx_fifo #(
     localparam int SET    = DEPTH / 2;
     localparam int SLOT_BITS = BITS - 1;
 
-    // At line rate the transmit side sees the write pointer about two entries
-    // late and the core side sees the read pointer about one entry late, so
-    // reading starts two below the set occupancy and the band reported to the
-    // pacer is centred one above it.
-    localparam int START_LEVEL = SET - 2;
-    localparam int HIGH_LEVEL  = SET + 2;
-    localparam int LOW_LEVEL   = SET;
+    // Pointer round trip
+    // At line rate each side sees the other's pointer about two entries late,
+    // so the transmit side's level runs two below the true one and the core
+    // side's two above it.
+    localparam int WRITE_LAG = 2;
+    localparam int READ_LAG  = 2;
+
+    // Hold the true level between SET - 2 and SET
+    // The band is two entries wide, wider than the swing of the 25 in 32 pattern,
+    // so the pacer adjusts only for the clock offset.
+    localparam int HIGH_LEVEL = SET + READ_LAG;
+    localparam int LOW_LEVEL  = HIGH_LEVEL - 2;
+
+    // Start reading when the true level reaches SET, or earlier where the start
+    // burst would otherwise fill the FIFO
+    // The core side keeps writing for WRITE_LAG + READ_LAG + 2 entries after
+    // the transmit side sees the start level, and only then sees the first read.
+    // Its view must stay below DEPTH meanwhile, or write_take drops a beat.
+    localparam int START_BURST = WRITE_LAG + READ_LAG + 2;
+    localparam int START_ROOM  = DEPTH - 1 - START_BURST;
+    localparam int START_SET   = SET - WRITE_LAG;
+    localparam int START_LEVEL = START_ROOM < START_SET ? (START_ROOM > 1 ? START_ROOM : 1) : START_SET;
 
     localparam logic [143:0] IDLE_BEAT  = {16'hFFFF, {16{8'h07}}};
     localparam logic [143:0] ERROR_BEAT = {16'hFFFF, {16{8'hFE}}};
