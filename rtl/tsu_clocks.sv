@@ -86,8 +86,10 @@ module tsu_clocks (
                 // then restarts it through PORT_WAKE, because the TX FIFO has
                 // lost its set occupancy and only a restart centres it again.
                 PORT_DRAIN: begin
-                    if (quiet && timer == QUIET_LAST) begin
-                        state_next = port_enable[port] ? PORT_WAKE : PORT_OFF;
+                    if (quiet && timer == QUIET_LAST && port_enable[port]) begin
+                        state_next = PORT_WAKE;
+                    end else if (quiet && timer == QUIET_LAST) begin
+                        state_next = PORT_OFF;
                     end
                 end
                 PORT_OFF: begin
