@@ -18,6 +18,7 @@ module tsu_tb;
     localparam int CORE_RESTART    = 10;
     localparam int TX_RESET_DELAY  = 10;
     localparam int RX_RESTART      = 40;
+    localparam int RX_SWEEP_EDGES  = 24;
     localparam int DISABLE_SETTLE  = 160;
     localparam int ENABLE_SETTLE   = 100;
     localparam int AM_PERIOD       = 24;
@@ -2499,6 +2500,43 @@ module tsu_tb;
             rx_edges(n, RX_RESTART + 8);
         endtask
 
+        // Hold a receive reset while frames keep arriving, then send a Start in lane 0 in every other beat
+        // from the first edge after the release, on odd edges or on even ones
+        task automatic rx_reset_sweep(int n, int length, int phase);
+            rx_edges(n, 2);
+            #(rx_period[n] / 4.0);
+            set_rx_reset(n, 1'b0);
+            if (trace)
+                $display("bench: rx_rst_n%0d low in cycle %0d, rx edge %0d", n, posedges, rx_cycles[n]);
+            rx_reset_long[n] = real'(length) * rx_period[n] >= 10.0 * core_period;
+            rx_edges(n, length);
+            #(rx_period[n] / 4.0);
+
+            // Queue one beat for each edge after the release
+            rx_pause[n] = 1;
+            receive[n].lanes = {};
+            for (int edge_number = 1; edge_number <= RX_SWEEP_EDGES; edge_number++) begin
+                if (edge_number % 2 != phase) begin
+                    repeat (16)
+                        receive[n].lanes.push_back(IDLE);
+                    continue;
+                end
+                receive[n].lanes.push_back(START);
+                repeat (6)
+                    receive[n].lanes.push_back(9'h055);
+                receive[n].lanes.push_back(9'h0D5);
+                repeat (7)
+                    receive[n].lanes.push_back({1'b0, 8'($urandom)});
+                receive[n].lanes.push_back(TERMINATE);
+            end
+            set_rx_reset(n, 1'b1);
+            if (trace)
+                $display("bench: rx_rst_n%0d high in cycle %0d, rx edge %0d", n, posedges, rx_cycles[n]);
+            rx_edges(n, RX_SWEEP_EDGES);
+            rx_pause[n] = 0;
+            rx_edges(n, RX_RESTART);
+        endtask
+
         task automatic run_rx_reset();
             int depths[20];
             bring_up();
@@ -2517,6 +2555,19 @@ module tsu_tb;
             event_traffic(10, 0);
             $display("bench: rx reset of port 0 for 3 cycles");
             rx_reset_pulse(0, 3);
+            event_traffic(4, 0);
+            for (int phase = 0; phase < 2; phase++) begin
+                $display("bench: rx resets of 12 to 27 cycles, then a Start in lane 0 from edge %0d in every other beat",
+                         2 - phase);
+                for (int n = 0; n < 4; n++) begin
+                    fork
+                        automatic int port = n;
+                        rx_reset_sweep(port, 12 + 5 * port, phase);
+                    join_none
+                end
+                wait fork;
+                event_traffic(4, 0);
+            end
             foreach (depths[i])
                 depths[i] = 20 - i;
             set_depths(2, depths);
