@@ -3,7 +3,7 @@ Trakai-TSU integration notes
 
 Trakai-TSU is delivered as the hard block ``tsu``, 312.01 x 156.06 um in release 1.0 (run rel1.0). Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
 
-The block is signed off. Release 1.1 (run rel1.1, commit 0c67e36) built both levels by one ``make signoff RELEASE=1`` from a fresh clone on an empty build folder, ECO stages included, and each level reads SIGNOFF PASS under ``--release``: the partition ``tsu_port`` with 27 checks passed, the top ``tsu`` with 30 (runs/rel1.1-record.rst). Release 1.1 has the same pins, outline, partition and macros as release 1.0 (run rel1.0, commit 64e9d84), and the same function at the pins; it recovers area in the top's own logic and closes the top's timing with more setup margin. Every figure below names the run that gave it; where it names rel1.0 and release 1.1 moved it, doc/release-1.1.rst gives the new figure. What remains open is listed under Open items and limitations. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
+Both levels were laid out again in run r35 with the mends of release 1.1.1 (doc/release-1.1.1.rst): the event FIFO's restart after an enable, an enable that meets a draining port, RX_DROPn counting and the TX FIFO's start level. Each level was signed off on r35's databases at commit 16e9c68 (runs/r35-record.rst), with no release run yet. The pins, outline, partition and macros are release 1.1's (run rel1.1, commit 0c67e36, runs/rel1.1-record.rst), which were release 1.0's. Every figure below names the run that gave it. What remains open is listed under Open items and limitations. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
 
 Instantiation
 -------------
@@ -487,8 +487,11 @@ Open items and limitations
 
 The block has these further limitations.
 
-* The main flow closes setup at the top (+27.7 ps at SS before the ECO stage) but leaves 7 hold endpoints at FF (-3.5 ps, write data into port 0's macros) to the ECO stage, which repairs them in one round (rel1.1).
-* The hold margins at FF are thin (rel1.1): the top's +4.9 ps in sign-off (both modes), +4.9 ps in flat ``func`` timing and +0.9 ps in flat ``shift`` timing, the partition's +6.7 ps.
+* The top's setup margin at SS is thin: +5.9 ps in sign-off and in flat ``func`` timing (r35), against +26.1 ps in release 1.1. Global route held its 20 ps margin, and detailed routing lost it. The ECO stage found nothing to repair.
+* The hold margins at FF are thin (r35): the top's +3.4 ps in sign-off (both modes) and in flat ``func`` timing, the partition's +5.0 ps.
+* Flat ``shift`` timing fails hold on 84 input-port paths into column 0 (``eg0_data``, ``eg0_valid``, ``scan_in`` and a few more), by up to 16.9 ps at FF and 19.8 ps at SS on 9 of them (r35). The input budget refers to the mean ``scan_clk`` arrival, which the flat netlist puts at a column-2 register, while column 0's ungated leaves arrive about 97 ps later at SS. Sign-off, which times the top with the partition's views, passes ``shift`` hold. No repair has been made.
+* The TX FIFO works at TX_FIFO_DEPTH 9 to 12 only (``make tx-fifo-depth``). At depth 8 a ``tx_rst_n`` restart during traffic drops a beat, and at depths 6 and 7 starts and ``tx_clk`` 100 ppm off lose beats or cut frames, because the pointer round trip needs more entries than the FIFO has. The block builds depth 12.
+* A time shadow register can read back a value that the counter did not take: after ``tod_sync`` in cycle s, a shadow write that reaches the counter in cycle s+2 is taken by ``tsu_tod``, but ``tsu_cfg``'s read-back copy, which decides one cycle earlier, keeps the old value. This was found by reading the RTL and has not been simulated.
 * The partition views that the top's build reads are written without the routed top's input slews. The hand-off views of the top are written from partition views that see them (see Hand-off views).
 * The macros' figures are estimates, and their layout is not in the block's GDS (see Estimates).
 * Registers can be read only through replies sent on port 0's link, and not while port 0 is disabled.

@@ -423,7 +423,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none at global route
      - 41 router violations after pass 13 (30,841 after pass 0)
      - stopped for the session's time, not for a fault
+   * - r35
+     - both
+     - ``make signoff`` (``--record``) at 8af6800 from an empty build folder; second sign-off at 16e9c68 on the same databases: SIGNOFF PASS tsu_port (27), SIGNOFF PASS tsu (29)
+     - bfcb042 (mends), c9feadb and 2a61e4e (proved equal); release 1.1's flow
+     - tsu +5.9 (SS), tsu_port +37.5
+     - 0
+     - tsu +3.4 ps, tsu_port +5.0 ps at FF; flat ``shift`` fails (-16.9 ps at FF, input ports)
+     - none
+     - 0
+     - tsu 14,277.1 um2 own cells; tsu_port 2,639.2 um2
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst``, ``r30-trial.rst``, ``r31-record.rst``, ``r32-r33-record.rst`` and ``r34-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst``, ``r30-trial.rst``, ``r31-record.rst``, ``r32-r33-record.rst``, ``r34-record.rst`` and ``r35-record.rst``. Layout pictures are in ``images/``.
