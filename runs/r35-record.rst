@@ -47,7 +47,7 @@ Both levels were signed off again at 16e9c68, one after the other, with ``--reco
     SIGNOFF PASS tsu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The partition's took 7 minutes (20:55 to 21:02) and the top's 43 (21:02 to 21:45). The top now catches 26 of 30 mutants and 17 of 20 in control logic. Its survivors are the checksum lane constant, ``held_valid`` in ``tsu_correct``, the clock gate's test pin and ``merge_open`` in ``tsu_egress``. The four-state reset check passes on c9feadb, and its failure demonstration fails as it should. The corridor (``scripts/corridor_usage.tcl`` on the database after the tree) is 74.9% at x = 96.1 um with no overflow.
+The partition's took 7 minutes (20:55 to 21:02) and the top's 43 (21:02 to 21:45). The top now catches 26 of 30 mutants and 17 of 20 in control logic. Its survivors are the checksum lane constant, ``held_valid`` in ``tsu_correct``, the clock gate's test pin and ``merge_open`` in ``tsu_egress``. The four-state reset check passes on c9feadb, and its failure demonstration fails as it should. The corridor (``scripts/corridor_usage.tcl`` on the database after the tree) is 74.9% at x = 96.1 um with no overflow. ``make -k own-checks`` at 44cece8 on the same databases passed every check and every failure demonstration except flat timing in ``shift`` (below): scan shift of 82 chains through the partitions and 10 in the partition, the four-state reset, the clock report, utilization (64.00%), channel widths and SLVT share.
 
 Figures
 -------
