@@ -2503,6 +2503,7 @@ module tsu_tb;
         // Hold a receive reset while frames keep arriving, then send a Start in lane 0 in every other beat
         // from the first edge after the release, on odd edges or on even ones
         task automatic rx_reset_sweep(int n, int length, int phase);
+            bytes_t short_frame;
             rx_edges(n, 2);
             #(rx_period[n] / 4.0);
             set_rx_reset(n, 1'b0);
@@ -2513,21 +2514,21 @@ module tsu_tb;
             #(rx_period[n] / 4.0);
 
             // Queue one beat for each edge after the release
+            // A frame of seven bytes fills one beat, and the idle beat after
+            // it begins with the four Idles that send() appends.
             rx_pause[n] = 1;
             receive[n].lanes = {};
             for (int edge_number = 1; edge_number <= RX_SWEEP_EDGES; edge_number++) begin
                 if (edge_number % 2 != phase) begin
-                    repeat (16)
+                    do
                         receive[n].lanes.push_back(IDLE);
+                    while (receive[n].lanes.size() % 16 != 0);
                     continue;
                 end
-                receive[n].lanes.push_back(START);
-                repeat (6)
-                    receive[n].lanes.push_back(9'h055);
-                receive[n].lanes.push_back(9'h0D5);
+                short_frame = {};
                 repeat (7)
-                    receive[n].lanes.push_back({1'b0, 8'($urandom)});
-                receive[n].lanes.push_back(TERMINATE);
+                    short_frame.push_back(8'($urandom));
+                receive[n].send(short_frame, 0);
             end
             set_rx_reset(n, 1'b1);
             if (trace)
