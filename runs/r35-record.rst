@@ -38,6 +38,7 @@ Changes after r35a, on the same databases
 * c9feadb writes the PORT_DRAIN exit as two branches. ``scripts/equiv_unit.sh tsu_clocks --ref HEAD --mode comb`` proves 117 of 117 points equal. The top synthesizes to a different netlist from it (wire numbering), so ``make`` at this commit would build the top again. The databases of r35 were built from the version before, and sign-off's rtl check holds their final netlists to the new RTL.
 * 2a61e4e derives the TX FIFO's start level from the pointer round trip. At depth 12 the levels stay 4, 8 and 6: yosys equivalence of the old against the new ``tsu_tx_fifo`` at DEPTH 12 proves 4,309 of 4,309 points, and ``tsu_port`` synthesizes to the same netlist apart from source-line attributes.
 * 16e9c68 makes the bench run ``rx_reset`` hold every port in receive reset for 12 to 27 rx cycles with frames arriving, then check that Starts at edges 3 to 5 are counted and every Start from edge 8 on is stamped. It catches the first survivor above.
+* 5b225cb, after the second sign-off, makes the receive-reset sweep queue its frames through the bench's ``receive_source.send`` instead of writing the Start, preamble and Terminate again. The run's stimulus is unchanged: ``rx_reset`` takes 1,707 cycles with 124/111/111/118 stamps as in the sign-off, and the bench with the start-path reset mutant still fails with the same three lines.
 
 Second sign-off (r35b)
 ----------------------

@@ -4,7 +4,7 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 ![tsu routed](runs/images/tsu_routed_r35.png)
 
-Both levels were laid out again in run r35 with four mends of the receive and transmit crossings and the port sequencer, and each level reads SIGNOFF PASS on r35's databases: `tsu_port` with 27 checks passed and `tsu` with 29. doc/release-1.1.1.rst describes the mends, their tests and the figures that moved against release 1.1. The pins, outline, partition floorplan, macros, flow settings and constraints are release 1.1's, and no feature was added. Run r35 started from an empty build folder at commit 8af6800, and the second sign-off ran at 16e9c68 on the same databases (runs/r35-record.rst). The RTL at that commit differs from the one the databases were built from in two places, each proved equivalent: a rewrite of one state-machine arm in `tsu_clocks` (c9feadb) and the TX FIFO's start level, which is unchanged at the built depth of 12 (2a61e4e). A fresh `make signoff` at it builds both levels again. No release run (`--release` from a fresh clone) has been made of these mends, and no hand-off set written. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made that way, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
+Both levels were laid out again in run r35 with four mends of the receive and transmit crossings and the port sequencer, and each level reads SIGNOFF PASS on r35's databases: `tsu_port` with 27 checks passed and `tsu` with 29. doc/release-1.1.1.rst describes the mends, their tests and the figures that moved against release 1.1. The pins, outline, partition floorplan, macros, flow settings and constraints are release 1.1's, and no feature was added. Run r35 started from an empty build folder at commit 8af6800, and the second sign-off ran at 16e9c68 on the same databases (runs/r35-record.rst). The RTL at that commit differs from the one the databases were built from in two places, each proved equivalent: a rewrite of one state-machine arm in `tsu_clocks` (c9feadb) and the TX FIFO's start level, which is unchanged at the built depth of 12 (2a61e4e). A fresh `make signoff` at it builds both levels again. A later bench commit (5b225cb) only moves the receive-reset sweep onto an existing helper, with the same stimulus. No release run (`--release` from a fresh clone) has been made of these mends, and no hand-off set written. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made that way, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
 
 The mends, each with the bench run or own check that fails on release 1.1's RTL:
 
