@@ -22,7 +22,7 @@ module tsu_tx_fifo #(
     localparam int SPAN   = 2 * DEPTH;
     localparam int BITS   = $clog2(SPAN);
     localparam int OFFSET = ((1 << BITS) - SPAN) / 2;
-    localparam int SET    = DEPTH / 2;
+    localparam int SET    = DEPTH / 2 < 4 ? 4 : DEPTH / 2;
     localparam int SLOT_BITS = BITS - 1;
 
     // Pointer round trip
@@ -34,15 +34,20 @@ module tsu_tx_fifo #(
 
     // Hold the true level between SET - 2 and SET
     // The band is two entries wide, wider than the swing of the 25 in 32 pattern,
-    // so the pacer adjusts only for the clock offset.
+    // so the pacer adjusts only for the clock offset. SET is at least 4, because
+    // the transmit side stops at an empty view and its view runs two late.
     localparam int HIGH_LEVEL = SET + READ_LAG;
     localparam int LOW_LEVEL  = HIGH_LEVEL - 2;
+
+    // Refuse a beat only where even the read pointer in flight would not free an entry
+    // While the transmit side reads, the core side's view of the level runs
+    // READ_LAG above the true one, and it stops reading only when empty.
+    localparam int FULL_VIEW = DEPTH + READ_LAG;
 
     // Start reading when the true level reaches SET, or earlier where the start
     // burst would otherwise fill the FIFO
     // The core side keeps writing for WRITE_LAG + READ_LAG + 2 entries after
     // the transmit side sees the start level, and only then sees the first read.
-    // Its view must stay below DEPTH meanwhile, or write_take drops a beat.
     localparam int START_BURST = WRITE_LAG + READ_LAG + 2;
     localparam int START_ROOM  = DEPTH - 1 - START_BURST;
     localparam int START_SET   = SET - WRITE_LAG;
@@ -68,6 +73,7 @@ module tsu_tx_fifo #(
     logic [BITS-1:0] core_level;
     logic            write_take;
     logic            tx_running;
+    logic [1:0]      write_gap;
 
     logic            tx_req;
     logic            tx_ack;
@@ -150,7 +156,7 @@ module tsu_tx_fifo #(
     // Use the peer's pointer only while both sides run, and the last copy otherwise
     assign read_seen  = core_live ? from_gray(read_gray_sync) : read_kept;
     assign core_level = distance(write_pointer, read_seen);
-    assign write_take = write_valid && core_serving && core_level < BITS'(DEPTH);
+    assign write_take = write_valid && core_serving && tx_up && core_level < BITS'(FULL_VIEW);
     assign core_empty = !core_serving || core_level == '0;
 
     always_ff @(posedge core_clk) begin
@@ -184,14 +190,28 @@ module tsu_tx_fifo #(
         .q  (tx_running)
     );
 
+    // Count the cycles since the last beat written
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n || write_valid) begin
+            write_gap <= 2'd0;
+        end else if (write_gap != 2'd2) begin
+            write_gap <= write_gap + 2'd1;
+        end
+    end
+
     // Report the level to the egress pacer
+    // After a restart, tx_up rises only once the beats taken before it fell
+    // have all arrived, and write_take drops those. The pacer never leaves two
+    // slots in a row empty, so a gap of two cycles ends them. A frame whose
+    // Start was among them is then dropped whole, and the transmit side
+    // discards the rest of it up to the next Start.
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             tx_up     <= 1'b0;
             fill_high <= 1'b0;
             fill_low  <= 1'b0;
         end else begin
-            tx_up     <= core_live && tx_running;
+            tx_up     <= core_live && tx_running && (tx_up || write_gap == 2'd2);
             fill_high <= core_live && core_level > BITS'(HIGH_LEVEL);
             fill_low  <= core_live && core_level < BITS'(LOW_LEVEL);
         end
