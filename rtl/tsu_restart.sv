@@ -44,7 +44,7 @@ module tsu_restart #(
 
     // Decode the handshake events
     assign take_ack = rst_n && state == REQUEST && peer_ack_sync;
-    assign give_ack = rst_n && peer_req_sync && !ack && (drained || state != IDLE);
+    assign give_ack = peer_req_sync && !ack && (drained || state != IDLE);
     assign zero     = take_ack || give_ack;
     assign quiet    = rst_n && !clear && state == IDLE && !ack && !peer_req_sync && !peer_ack_sync;
     assign serving  = rst_n && !clear && state == IDLE && !ack && !give_ack && !held;
@@ -95,11 +95,13 @@ module tsu_restart #(
         end
     end
 
-    // Acknowledge the peer
+    // Acknowledge the peer, in reset too
+    // A side in reset has nothing to drain, and answering there lets a
+    // request of the peer that arrives during a long reset complete within
+    // it. Otherwise it is answered only after the release, and the peer runs
+    // a full round trip later than after the reset alone.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            ack <= 1'b0;
-        end else if (give_ack) begin
+        if (give_ack) begin
             ack <= 1'b1;
         end else if (!peer_req_sync) begin
             ack <= 1'b0;
