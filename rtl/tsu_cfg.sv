@@ -533,10 +533,7 @@ module tsu_cfg (
     logic [5:0]  write_word;
     logic [31:0] write_data;
     logic        write_time;
-    logic        write_shadow;
-    logic        write_arm;
     logic        shadow_accept;
-    logic [1:0]  arm_wait;
     logic [1:0]  time_settle;
 
     // Writes behind a pending read wait until that read has been answered
@@ -593,26 +590,19 @@ module tsu_cfg (
     assign write_word = write_code[5:0];
     assign write_data = commit_data[commit_index];
     assign write_time = commit_step && write_code[6] && write_word >= 6'(WORD_TIME) && write_word <= 6'(WORD_TIME_CTRL);
-    assign write_arm = write_time && write_word == 6'(WORD_TIME_CTRL);
-    assign write_shadow = write_time && !write_arm;
 
-    // The time counter refuses shadow writes while anything is armed. Its armed
-    // bits follow a TIME_CTRL write two cycles later, so the mirror here also
-    // counts a recent arm as armed.
-    assign shadow_accept = time_armed == 3'd0 && arm_wait == 2'd0;
+    // Take the time counter's verdict on a shadow write
+    // The counter sees the write a cycle after the commit and refuses it while
+    // any of its armed bits is set in that cycle, so the mirror decides in the
+    // same cycle, on the same bits.
+    assign shadow_accept = time_wr_valid && time_wr_addr != 4'(WORD_TIME_CTRL - WORD_TIME) && time_armed == 3'd0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             time_wr_valid <= 1'b0;
-            arm_wait <= '0;
             time_settle <= '0;
         end else begin
             time_wr_valid <= write_time;
-            if (write_arm && shadow_accept && write_data[2:0] != 3'd0) begin
-                arm_wait <= 2'd2;
-            end else if (arm_wait != 2'd0) begin
-                arm_wait <= arm_wait - 2'd1;
-            end
 
             // Let a time write reach the armed bits and the reject counter before a read
             if (write_time) begin
@@ -673,10 +663,10 @@ module tsu_cfg (
                 shadow[index] <= '0;
             end
             shadow[1] <= TIME_INCR_LO_RESET;
-        end else if (write_shadow && shadow_accept) begin
+        end else if (shadow_accept) begin
             for (int index = 0; index < SHADOWS; index++) begin
-                if (write_code == word_code(6'(WORD_TIME + index))) begin
-                    shadow[index] <= write_data & SHADOW_MASK[32*index +: 32];
+                if (time_wr_addr == 4'(index)) begin
+                    shadow[index] <= time_wr_data & SHADOW_MASK[32*index +: 32];
                 end
             end
         end
