@@ -251,6 +251,41 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "cts_post: round $round padded [expr {[llength $padded] / 2}] taps and drops, pad delay [format %.1f $pad_delay] ps"
 }
 
+# Balance the scan_clk drops to the taps
+# In shift the partitions' rx and tx chains take scan_clk from their own pin,
+# through the three buffers of the scan_clk tree, while every other register
+# takes it through the root mux and the taps. Unpadded, those chains arrived
+# about 100 ps (SS) before the taps (r35), which put the whole chip's mean
+# scan_clk arrival, the reference of the shift port budgets, that far ahead
+# of column 0's leaves. The tree is padded at its root until the chains
+# arrive with the taps. A clock of its own on the scan_clk port measures it,
+# since the flow's constraints are read again only after this step.
+set scan_insertion [partition_insertion scan_clk]
+set scan_root [$block findInst scan_clock_root_buffer]
+if {$scan_root eq "NULL"} {
+    error "cts_post: no scan_clk tree root (scan_clock_root_buffer)"
+}
+set scan_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tsu_port"} {
+        lappend scan_pins [$inst findITerm scan_clk]
+    }
+}
+create_clock -name scan_balance -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_balance]
+estimate_parasitics -placement
+set scan_mean [expr {[mean_arrival $scan_pins] + $scan_insertion}]
+puts [format "cts_post: partition scan chains arrive at %.1f ps (insertion %.1f ps), taps at %.1f ps" \
+    $scan_mean $scan_insertion $target]
+set count [expr {max(0, round(($target - $scan_mean) / $pad_delay))}]
+for {set index 0} {$index < $count} {incr index} {
+    insert_ahead $block $pad_cell clock_pad_scan_$index [$scan_root findITerm A]
+}
+estimate_parasitics -placement
+puts [format "cts_post: %d pads on the scan_clk tree, partition scan chains now at %.1f ps" \
+    $count [expr {[mean_arrival $scan_pins] + $scan_insertion}]]
+delete_clock [get_clocks scan_balance]
+
 # Find a register's clock pin
 proc clock_iterm {inst} {
     foreach name {CLK core_clk rclk} {
