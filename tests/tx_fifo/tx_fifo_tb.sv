@@ -36,6 +36,19 @@ module tx_fifo_tb;
     localparam real LATENCY_BAND = 3.84;
     localparam int  SETTLE_NS    = 4000;
 
+    // Start latency band
+    // At the top the Start must leave from 3.5 ns before to 1.0 ns after a departure time that is
+    // fixed after the slot, and the 24-cycle pipe shifts every frame alike. The steady frames of a
+    // run, from latency L_low to L_high, must fit that 4.5 ns window, so the departure time lies
+    // between L_high - 1.0 ns and L_low + 3.5 ns. No such departure time lets a whole frame leave
+    // before L_high - 4.5 ns or after L_low + 4.5 ns. A frame whose Start slot is in the first 100
+    // cycles after ready rises again after a restart may leave up to 2.5 ns after the departure
+    // time, which moves its late edge to L_low + 6.0 ns.
+    localparam real WINDOW_BEFORE  = 3.5;
+    localparam real WINDOW_AFTER   = 1.0;
+    localparam real RESTART_AFTER  = 2.5;
+    localparam int  RESTART_CYCLES = 100;
+
     // Frames in order of their writes into the partition
     class frame_t;
         word_t   beats[$];
@@ -43,7 +56,25 @@ module tx_fifo_tb;
         longint  first_cycle;
         realtime written;
         bit      lenient;
+        longint  start_slot;
+        int      since_rise;
+        bit      in_gap;
+        bit      split;
+        string   restart;
+        real     latency;
+        realtime launch;
     endclass
+
+    // Beats in the pipe, with the slot that took them
+    typedef struct {
+        word_t  word;
+        longint due;
+        longint slot;
+        bit     lenient;
+        int     since_rise;
+        bit     in_gap;
+        int     restart;
+    } pipe_entry_t;
 
     // Design under test
     logic         core_clk;
@@ -122,6 +153,8 @@ module tx_fifo_tb;
     longint  beats_written;
     longint  slots_added;
     longint  slots_skipped;
+    longint  frames_split;
+    longint  frames_split_whole;
 
     // Pacer, after tsu_egress
     logic [4:0] pacer_phase;
@@ -136,11 +169,15 @@ module tx_fifo_tb;
     logic [8:0] lanes[$];
     int         frame_number;
     bit         stopping;
-    word_t      pipe_word[$];
-    longint     pipe_due[$];
-    bit         pipe_lenient[$];
+    pipe_entry_t pipe[$];
     bit         restarting;
     bit         restart_seen;
+
+    // Restarts of the TX FIFO and the slot at which ready rose again
+    string      restart_names[$];
+    bit         rise_pending;
+    bit         rise_down;
+    longint     rise_cycle;
 
     // Expected and observed frames
     frame_t     expected[$];
@@ -153,6 +190,7 @@ module tx_fifo_tb;
     bit         latency_on;
     real        latency_low;
     real        latency_high;
+    frame_t     departed[$];
 
     function automatic void fail(string message);
         $display("TXFIFO FAIL [%0t] depth %0d, input %s: %s", $realtime, DEPTH, input_name, message);
@@ -246,8 +284,10 @@ module tx_fifo_tb;
     endfunction
 
     // Note a beat written into the partition and build the expected frames from it
-    function automatic void note_write(word_t word, bit lenient);
-        bit terminate;
+    function automatic void note_write(pipe_entry_t entry, bit lenient);
+        word_t word;
+        bit    terminate;
+        word = entry.word;
         beats_written++;
         if (lane_of(word, 0) == START) begin
             if (building != null)
@@ -257,6 +297,12 @@ module tx_fifo_tb;
             building.first_cycle = cycle;
             building.written = $realtime;
             building.lenient = 0;
+            building.start_slot = entry.slot;
+            building.since_rise = entry.since_rise;
+            building.in_gap = entry.in_gap;
+            building.split = 0;
+            building.restart = entry.restart >= 0 ? restart_names[entry.restart] : "no restart";
+            building.latency = 0.0;
         end
         if (building == null)
             return;
@@ -268,6 +314,13 @@ module tx_fifo_tb;
             if (lane_of(word, lane) == TERMINATE)
                 terminate = 1;
         if (terminate) begin
+            // Count a frame whose Start slot came before ready fell and whose end came after it rose
+            if (building.in_gap && entry.since_rise >= 0) begin
+                building.split = 1;
+                frames_split++;
+                $display("txfifo: frame %0d has its Start slot in cycle %0d between tx_rst_n falling and ready falling (%s) and its last beat's slot in cycle %0d after ready rose again",
+                         building.number, building.start_slot, building.restart, entry.slot);
+            end
             if (!building_left)
                 expected.push_back(building);
             building = null;
@@ -277,40 +330,53 @@ module tx_fifo_tb;
     endfunction
 
     function automatic void core_step();
-        bit     slot;
-        bit     add;
-        bit     skip;
-        bit     ready;
-        word_t  word;
+        bit          slot;
+        bit          add;
+        bit          skip;
+        bit          ready;
+        pipe_entry_t entry;
         cycle++;
 
         // Write the beat whose slot was 24 cycles ago
         eg_write = 0;
-        if (pipe_due.size() > 0 && pipe_due[0] == cycle) begin
-            word = pipe_word.pop_front();
-            void'(pipe_due.pop_front());
+        if (pipe.size() > 0 && pipe[0].due == cycle) begin
+            entry = pipe.pop_front();
             eg_write = 1;
-            eg_data = word[127:0];
-            eg_ctrl = word[143:128];
-            note_write(word, pipe_lenient.pop_front() || restarting);
+            eg_data = entry.word[127:0];
+            eg_ctrl = entry.word[143:128];
+            note_write(entry, entry.lenient || restarting);
         end else begin
             eg_data = {$urandom, $urandom, $urandom, $urandom};
             eg_ctrl = 16'($urandom);
         end
 
         // Take a slot
+        // A slot decided here is the beat that tsu_egress takes at the second rising edge from now, and
+        // up_seen stands for its transmit_up register. The last slot is taken at the second rising edge
+        // after tx_up falls and the first at the third after it rises, as in tsu_egress.
         add = fill_low_seen && pacer_holdoff == 0 && pacer_low(pacer_phase);
         skip = fill_high_seen && !fill_low_seen && pacer_holdoff == 0 && pacer_middle(pacer_phase);
         slot = pacer_low(pacer_phase) ? add : !skip;
         ready = slot && up_seen && pacing && !in_reset;
         if (restarting && !up_seen)
             restart_seen = 1;
+        if (rise_pending && !up_seen)
+            rise_down = 1;
         if (ready) begin
             if (restarting && restart_seen)
                 restarting = 0;
-            pipe_word.push_back(next_word());
-            pipe_due.push_back(cycle + PIPE_CYCLES);
-            pipe_lenient.push_back(restarting);
+            if (rise_pending && rise_down) begin
+                rise_pending = 0;
+                rise_cycle = cycle;
+            end
+            entry.word = next_word();
+            entry.due = cycle + PIPE_CYCLES;
+            entry.slot = cycle;
+            entry.lenient = restarting;
+            entry.since_rise = rise_cycle >= 0 ? int'(cycle - rise_cycle) : -1;
+            entry.in_gap = rise_pending && !rise_down;
+            entry.restart = restart_names.size() - 1;
+            pipe.push_back(entry);
         end
         if (!in_reset) begin
             if (add)
@@ -388,8 +454,17 @@ module tx_fifo_tb;
                 frames_left++;
                 if (cut)
                     frames_cut++;
-                if (!cut && !want.lenient && latency_on) begin
+
+                // Keep the Start latency of every whole frame for the band check
+                if (!cut) begin
                     latency = obs_launch - want.written;
+                    want.latency = latency;
+                    want.launch = obs_launch;
+                    departed.push_back(want);
+                    if (want.split)
+                        frames_split_whole++;
+                end
+                if (!cut && steady(want) && latency_on) begin
                     if (latency < latency_low)
                         latency_low = latency;
                     if (latency > latency_high)
@@ -427,6 +502,79 @@ module tx_fifo_tb;
             return;
         end
         fail($sformatf("a frame of %0d beats left that was never written", obs_beats.size()));
+    endfunction
+
+    function automatic bit steady(frame_t frame);
+        return !frame.lenient && !(frame.since_rise >= 0 && frame.since_rise < RESTART_CYCLES);
+    endfunction
+
+    // Say where a frame's Start slot lay against the last restart
+    function automatic string slot_story(frame_t frame);
+        if (frame.split)
+            return $sformatf("Start slot in cycle %0d between tx_rst_n falling and ready falling at %s, the rest after ready rose again",
+                             frame.start_slot, frame.restart);
+        if (frame.in_gap)
+            return $sformatf("Start slot in cycle %0d between tx_rst_n falling and ready falling at %s", frame.start_slot,
+                             frame.restart);
+        if (frame.since_rise >= 0 && frame.since_rise < RESTART_CYCLES)
+            return $sformatf("Start slot in cycle %0d, %0d cycles after ready rose again at %s", frame.start_slot,
+                             frame.since_rise, frame.restart);
+        if (frame.lenient)
+            return $sformatf("Start slot in cycle %0d, in flight at %s", frame.start_slot, frame.restart);
+        return $sformatf("Start slot in cycle %0d, after %s", frame.start_slot, frame.restart);
+    endfunction
+
+    // Hold every whole frame to the band around the run's steady latency
+    function automatic void check_latency();
+        real    steady_low;
+        real    steady_high;
+        real    band_low;
+        real    band_high;
+        real    restart_high;
+        real    high;
+        int     steady_count;
+        int     outside;
+        frame_t frame;
+        steady_low = 1.0e9;
+        steady_high = -1.0e9;
+        steady_count = 0;
+        foreach (departed[i]) begin
+            frame = departed[i];
+            if (steady(frame)) begin
+                steady_count++;
+                if (frame.latency < steady_low)
+                    steady_low = frame.latency;
+                if (frame.latency > steady_high)
+                    steady_high = frame.latency;
+            end
+        end
+        if (steady_count == 0) begin
+            fail("no steady frame left whole, so the Start latency band cannot be set");
+            return;
+        end
+        band_low = steady_high - WINDOW_BEFORE - WINDOW_AFTER;
+        band_high = steady_low + WINDOW_BEFORE + WINDOW_AFTER;
+        restart_high = steady_low + WINDOW_BEFORE + RESTART_AFTER;
+        $display("txfifo: depth %0d, input %s: steady Start latency %.2f to %.2f ns over %0d frames, band %.2f to %.2f ns (%.2f ns in the first %0d cycles after a restart)",
+                 DEPTH, input_name, steady_low, steady_high, steady_count, band_low, band_high, restart_high,
+                 RESTART_CYCLES);
+        if (steady_high - steady_low > WINDOW_BEFORE + WINDOW_AFTER)
+            fail($sformatf("the steady Start latency spans %.2f to %.2f ns, wider than the %.2f ns window", steady_low,
+                           steady_high, WINDOW_BEFORE + WINDOW_AFTER));
+
+        outside = 0;
+        foreach (departed[i]) begin
+            frame = departed[i];
+            high = frame.since_rise >= 0 && frame.since_rise < RESTART_CYCLES ? restart_high : band_high;
+            if (frame.latency >= band_low && frame.latency <= high)
+                continue;
+            outside++;
+            if (outside <= ERROR_LIMIT)
+                fail($sformatf("frame %0d (%s) left whole at %.2f ns with its Start %.2f ns after the write of its Start beat, outside the band of %.2f to %.2f ns",
+                               frame.number, slot_story(frame), frame.launch, frame.latency, band_low, high));
+        end
+        if (outside > ERROR_LIMIT)
+            fail($sformatf("%0d frames in all left whole outside the Start latency band", outside));
     endfunction
 
     function automatic bit lenient_now();
@@ -500,7 +648,15 @@ module tx_fifo_tb;
         pacing = 1;
     endtask
 
-    // Let frames in flight be lost, cut or left whole while a restart is under way
+    // Note a restart of the TX FIFO and wait for ready to rise again
+    function automatic void begin_restart(string name);
+        restart_names.push_back(name);
+        rise_pending = 1;
+        rise_down = 0;
+        rise_cycle = -1;
+    endfunction
+
+    // Let frames in flight be lost or cut while a restart is under way
     function automatic void mark_lenient();
         foreach (expected[i])
             expected[i].lenient = 1;
@@ -514,6 +670,7 @@ module tx_fifo_tb;
     task automatic full_start(int number);
         $display("txfifo: start %0d", number);
         mark_lenient();
+        begin_restart($sformatf("start %0d", number));
         in_reset = 1;
         pacing = 0;
         core_rst_n = 0;
@@ -527,9 +684,7 @@ module tx_fifo_tb;
             building = null;
             building_left = 0;
         end
-        pipe_word = {};
-        pipe_due = {};
-        pipe_lenient = {};
+        pipe = {};
         eg_write = 0;
         cycles($urandom_range(4, 12));
         #($urandom_range(0, 999) / 1000.0);
@@ -551,7 +706,7 @@ module tx_fifo_tb;
         $display("txfifo: port_clear restart %0d", number);
         stop_stream();
         waited = 0;
-        while ((pipe_due.size() > 0 || core_idle !== 1'b1) && waited < DRAIN_LIMIT && !finished) begin
+        while ((pipe.size() > 0 || core_idle !== 1'b1) && waited < DRAIN_LIMIT && !finished) begin
             cycles(1);
             waited++;
         end
@@ -561,6 +716,7 @@ module tx_fifo_tb;
         @(posedge core_clk);
         #(CORE_PERIOD / 4.0);
         port_clear = 1;
+        begin_restart($sformatf("port_clear restart %0d", number));
         @(posedge core_clk);
         #(CORE_PERIOD / 4.0);
         port_clear = 0;
@@ -571,8 +727,9 @@ module tx_fifo_tb;
     // Reset the transmit side in mid-stream for the given number of tx_clk cycles
     task automatic tx_restart(int number, int length);
         $display("txfifo: tx_rst_n restart %0d, %0d tx_clk cycles", number, length);
-        mark_lenient();
         #($urandom_range(0, 999) / 1000.0);
+        mark_lenient();
+        begin_restart($sformatf("tx_rst_n restart %0d", number));
         tx_rst_n = 0;
         repeat (length)
             @(posedge tx_clk);
@@ -585,6 +742,8 @@ module tx_fifo_tb;
         latency_low = 1.0e9;
         latency_high = -1.0e9;
         cycles(count);
+        if (rise_pending && !finished)
+            fail($sformatf("ready did not rise again within %0d cycles of %s", count, restart_names[$]));
         if (latency_high > 0.0)
             $display("txfifo: %s: %0d frames left so far, Start latency %.2f to %.2f ns", what, frames_left, latency_low,
                      latency_high);
@@ -595,7 +754,7 @@ module tx_fifo_tb;
         int waited;
         stop_stream();
         waited = 0;
-        while ((expected.size() > 0 || pipe_due.size() > 0 || building != null) && waited < DRAIN_LIMIT && !finished) begin
+        while ((expected.size() > 0 || pipe.size() > 0 || building != null) && waited < DRAIN_LIMIT && !finished) begin
             cycles(1);
             waited++;
         end
@@ -617,8 +776,9 @@ module tx_fifo_tb;
             clear_restart(i);
             carry(1000, "after port_clear");
         end
+        // Hold tx_rst_n low for at least two tx_clk periods, the shortest reset that the interface allows
         for (int i = 0; i < 12; i++) begin
-            tx_restart(i, i < 3 ? 1 + 2 * i : $urandom_range(4, 60));
+            tx_restart(i, i < 3 ? 3 + 2 * i : $urandom_range(4, 60));
             carry(1000, "after tx_rst_n");
         end
         drain();
@@ -650,6 +810,11 @@ module tx_fifo_tb;
         beats_written = 0;
         slots_added = 0;
         slots_skipped = 0;
+        frames_split = 0;
+        frames_split_whole = 0;
+        rise_pending = 0;
+        rise_down = 0;
+        rise_cycle = -1;
         pacer_phase = 0;
         pacer_holdoff = 0;
         fill_high_seen = 0;
@@ -722,6 +887,10 @@ module tx_fifo_tb;
         $display("txfifo: depth %0d, input %s: %0d frames written, %0d left (%0d cut), %0d lost in restarts, %0d beats, %0d slots added, %0d skipped",
                  DEPTH, input_name, frames_written, frames_left, frames_cut, frames_lost, beats_written, slots_added,
                  slots_skipped);
+        if (frames_split > 0)
+            $display("txfifo: depth %0d, input %s: %0d frames split by a tx_rst_n restart, %0d of them left whole", DEPTH,
+                     input_name, frames_split, frames_split_whole);
+        check_latency();
         if (errors == 0)
             $display("TXFIFO PASS depth %0d input %s", DEPTH, input_name);
         else
