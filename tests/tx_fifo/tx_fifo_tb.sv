@@ -725,9 +725,25 @@ module tx_fifo_tb;
     endtask
 
     // Reset the transmit side in mid-stream for the given number of tx_clk cycles
-    task automatic tx_restart(int number, int length);
-        $display("txfifo: tx_rst_n restart %0d, %0d tx_clk cycles", number, length);
-        #($urandom_range(0, 999) / 1000.0);
+    // An aligned restart lowers tx_rst_n just before the slot of a Start beat, so the pacer takes that
+    // Start and a few more beats before it sees tx_up fall and the rest of the frame after it rises.
+    task automatic tx_restart(int number, int length, bit aligned);
+        int waited;
+        if (aligned) begin
+            $display("txfifo: tx_rst_n restart %0d, %0d tx_clk cycles, just before a Start slot", number, length);
+            waited = 0;
+            do begin
+                @(negedge core_clk);
+                #(CORE_PERIOD / 10.0);
+                waited++;
+            end while (!(lanes.size() > 0 && lanes[0] == START) && waited < DRAIN_LIMIT && !finished);
+            if (waited >= DRAIN_LIMIT)
+                fail($sformatf("no Start beat came up for %0d cycles before tx_rst_n restart %0d", DRAIN_LIMIT, number));
+            #($urandom_range(0, 800) / 1000.0);
+        end else begin
+            $display("txfifo: tx_rst_n restart %0d, %0d tx_clk cycles", number, length);
+            #($urandom_range(0, 999) / 1000.0);
+        end
         mark_lenient();
         begin_restart($sformatf("tx_rst_n restart %0d", number));
         tx_rst_n = 0;
@@ -778,10 +794,21 @@ module tx_fifo_tb;
         end
         // Hold tx_rst_n low for at least two tx_clk periods, the shortest reset that the interface allows
         for (int i = 0; i < 12; i++) begin
-            tx_restart(i, i < 3 ? 3 + 2 * i : $urandom_range(4, 60));
+            tx_restart(i, i < 3 ? 3 + 2 * i : $urandom_range(4, 60), 0);
+            carry(1000, "after tx_rst_n");
+        end
+
+        // Split frames across transmit restarts
+        // With tx_rst_n low for about 14 to 16 tx_clk cycles, the TX FIFO's core side serves again about
+        // when the Start beat reaches the partition, so the Start can be written long before the rest of
+        // its frame. Two sweeps of 10 to 19 cycles cover that point at several clock phases.
+        for (int i = 12; i < 32; i++) begin
+            tx_restart(i, 10 + (i - 12) % 10, 1);
             carry(1000, "after tx_rst_n");
         end
         drain();
+        if (frames_split == 0)
+            fail("no tx_rst_n restart split a frame between a Start slot before ready fell and the rest after it rose");
     endtask
 
     // Steady frames with tx_clk off its nominal rate, the Start latency held to one band
