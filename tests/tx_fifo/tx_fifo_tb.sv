@@ -307,8 +307,10 @@ module tx_fifo_tb;
         if (building == null)
             return;
         building.beats.push_back(word);
-        if (lenient)
+        if (lenient && !building.lenient) begin
             building.lenient = 1;
+            building.restart = restart_names[$];
+        end
         terminate = 0;
         for (int lane = 0; lane < 16; lane++)
             if (lane_of(word, lane) == TERMINATE)
@@ -658,10 +660,15 @@ module tx_fifo_tb;
 
     // Let frames in flight be lost or cut while a restart is under way
     function automatic void mark_lenient();
-        foreach (expected[i])
+        foreach (expected[i]) begin
+            if (!expected[i].lenient)
+                expected[i].restart = restart_names[$];
             expected[i].lenient = 1;
-        if (building != null)
+        end
+        if (building != null && !building.lenient) begin
             building.lenient = 1;
+            building.restart = restart_names[$];
+        end
         restarting = 1;
         restart_seen = 0;
     endfunction
@@ -669,8 +676,8 @@ module tx_fifo_tb;
     // Reset both sides and start again, with the pacer at a new phase
     task automatic full_start(int number);
         $display("txfifo: start %0d", number);
-        mark_lenient();
         begin_restart($sformatf("start %0d", number));
+        mark_lenient();
         in_reset = 1;
         pacing = 0;
         core_rst_n = 0;
@@ -744,8 +751,8 @@ module tx_fifo_tb;
             $display("txfifo: tx_rst_n restart %0d, %0d tx_clk cycles", number, length);
             #($urandom_range(0, 999) / 1000.0);
         end
-        mark_lenient();
         begin_restart($sformatf("tx_rst_n restart %0d", number));
+        mark_lenient();
         tx_rst_n = 0;
         repeat (length)
             @(posedge tx_clk);
