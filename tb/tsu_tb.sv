@@ -31,14 +31,19 @@ module tsu_tb;
     localparam int DRAIN_ROUNDS    = 40;
 
     // Launch of a Start on tx{n} after its beat was taken, in ns: the reset value of EGRESS_LATENCYn,
-    // and three tx_clk cycles either side. One covers the crossing, and two the TX FIFO's start two
-    // entries below its set occupancy after a restart.
-    localparam real DEPARTURE_NOMINAL   = 36.52;
-    localparam real DEPARTURE_TOLERANCE = 3.84;
+    // with 3.5 ns early and 1.0 ns late allowed. The late side is 2.5 ns for a frame whose Start beat
+    // is taken in the first 100 cycles after eg{n}_ready rises again after a restart of its TX FIFO.
+    localparam real DEPARTURE_NOMINAL      = 36.52;
+    localparam real DEPARTURE_EARLY        = 3.5;
+    localparam real DEPARTURE_LATE         = 1.0;
+    localparam real DEPARTURE_LATE_RESTART = 2.5;
+    localparam int  RESTART_CYCLES         = 100;
 
     // Reset lengths, in cycles of the reset's own clock
     localparam int CORE_RESET_LENGTHS[4] = '{1, 2, 5, 40};
     localparam int TX_RESET_LENGTHS[4]   = '{1, 2, 7, 60};
+    localparam int TX_SWEEP_LENGTHS[7]   = '{2, 5, 9, 14, 15, 16, 20};
+    localparam int TX_SWEEP_STEPS        = 42;
 
     // Fates of a received Start
     localparam int START_STAMPED  = 0;
@@ -316,6 +321,7 @@ module tsu_tb;
     int          expected_lane[4][$];
     bit          expected_lenient[4][$];
     longint      expected_cycle[4][$];
+    chars_t      expected_plain[4][$];
     bit          exp_open[4];
     bit          exp_open_lenient[4];
     bit          exp_cut[4];
@@ -358,6 +364,13 @@ module tsu_tb;
     real     departure_low[4];
     real     departure_high[4];
     longint  departures_checked[4];
+    int      ready_low_run[4];
+    longint  ready_rises[4][$];
+    bit      tx_window[4];
+    int      tx_window_starts[4];
+    int      frames_cut[4];
+    int      frames_lost[4];
+    int      frames_unpatched[4];
     bit      load_running;
     bit      feed_paused[4];
 
@@ -776,6 +789,7 @@ module tsu_tb;
         logic [95:0]        departure;
         logic [31:0]        value;
         int                 index;
+        chars_t             plain;
 
         frame = exp_bytes[n];
         changed = frame;
@@ -859,6 +873,15 @@ module tsu_tb;
         expected_lane[n].push_back(exp_start_lane[n]);
         expected_lenient[n].push_back(exp_open_lenient[n]);
         expected_cycle[n].push_back(exp_cycle[n]);
+
+        // Keep the frame as taken, since a patched frame caught in a restart may leave without its patch
+        plain = {};
+        if (changed != frame) begin
+            plain = frame_chars(frame);
+            for (int i = 0; i < 7; i++)
+                plain[1 + i] = exp_preamble_chars[n][i];
+        end
+        expected_plain[n].push_back(plain);
         if (trace)
             $display("bench: eg%0d expects the frame taken at cycle %0d: %s", n, exp_cycle[n], chars_text(chars, 0, 60));
     endfunction
@@ -872,6 +895,8 @@ module tsu_tb;
             value = lane_of(beat.data, beat.ctrl, lane);
             if (!exp_open[n]) begin
                 if (value == START) begin
+                    if (tx_window[n])
+                        tx_window_starts[n]++;
                     exp_open[n] = 1;
                     exp_open_lenient[n] = cycle <= lenient_until[n];
                     exp_start_lane[n] = lane;
@@ -910,6 +935,7 @@ module tsu_tb;
     // Close a frame that the switch gave up in a reset, of which only a cut copy may leave
     function automatic void abandon_frame(int n);
         chars_t chars;
+        chars_t none;
         if (!exp_open[n])
             return;
         exp_open[n] = 0;
@@ -925,6 +951,7 @@ module tsu_tb;
         expected_lane[n].push_back(exp_start_lane[n]);
         expected_lenient[n].push_back(1);
         expected_cycle[n].push_back(exp_cycle[n]);
+        expected_plain[n].push_back(none);
         if (trace)
             $display("bench: eg%0d gave up the frame taken at cycle %0d", n, exp_cycle[n]);
     endfunction
@@ -1007,11 +1034,37 @@ module tsu_tb;
         return text;
     endfunction
 
+    // Note the cycle in which eg{n}_ready rises after a restart. The pacer never holds ready low for two
+    // cycles in a row, so a longer low run is a reset, a restart or a disable.
+    function automatic void note_ready(int n);
+        if (eg_ready[n] !== 1'b1) begin
+            ready_low_run[n]++;
+            if (ready_low_run[n] >= 2)
+                tx_window[n] = 0;
+            return;
+        end
+        if (ready_low_run[n] >= 2) begin
+            ready_rises[n].push_back(cycle);
+            if (ready_rises[n].size() > 8)
+                void'(ready_rises[n].pop_front());
+        end
+        ready_low_run[n] = 0;
+    endfunction
+
+    function automatic bit after_restart(int n, longint taken_cycle);
+        foreach (ready_rises[n][i])
+            if (taken_cycle >= ready_rises[n][i] && taken_cycle < ready_rises[n][i] + RESTART_CYCLES)
+                return 1;
+        return 0;
+    endfunction
+
     // Hold the Start's launch on tx{n} to the latency that EGRESS_LATENCYn's reset value stands for
     // The launching tx_clk edge is compared with the core edge that took the Start beat. Both lanes
     // are launched with their beat, and lane 8's 0.64 ns is added on both sides.
     function automatic void check_departure(int n, longint taken_cycle);
         real latency;
+        real late;
+        late = after_restart(n, taken_cycle) ? DEPARTURE_LATE_RESTART : DEPARTURE_LATE;
         latency = (obs_start_time[n] - (real'(taken_cycle) + 0.5) * core_period);
         departures_checked[n]++;
         if (latency < departure_low[n])
@@ -1021,9 +1074,32 @@ module tsu_tb;
         if (trace)
             $display("bench: tx%0d Start of the frame taken at cycle %0d left %.2f ns after its beat", n, taken_cycle,
                      latency);
-        if (latency < DEPARTURE_NOMINAL - DEPARTURE_TOLERANCE || latency > DEPARTURE_NOMINAL + DEPARTURE_TOLERANCE)
-            fail($sformatf("tx%0d: the Start of the frame taken at cycle %0d left %.2f ns after its beat, against %.2f +/- %.2f ns",
-                           n, taken_cycle, latency, DEPARTURE_NOMINAL, DEPARTURE_TOLERANCE));
+        if (latency < DEPARTURE_NOMINAL - DEPARTURE_EARLY || latency > DEPARTURE_NOMINAL + late)
+            fail($sformatf("tx%0d: the frame taken at cycle %0d left whole with its Start %.2f ns after its beat, outside %.2f to %.2f ns",
+                           n, taken_cycle, latency, DEPARTURE_NOMINAL - DEPARTURE_EARLY, DEPARTURE_NOMINAL + late));
+    endfunction
+
+    // Leave out the bytes of a cut frame that a restart leaves open
+    // A restart can cut a frame before its Terminate beat was taken, so that its FCS was never mended, and
+    // a frame whose patch was dropped goes out unchanged ahead of its Error character.
+    function automatic chars_t cut_pattern(chars_t chars);
+        /*verilator no_inline_task*/
+        chars_t    pattern;
+        ptp_info_t info;
+        pattern = chars;
+        if (chars.size() < 8 + 64 + 1)
+            return pattern;
+        for (int i = chars.size() - 5; i < chars.size() - 1; i++)
+            pattern[i][9] = 1;
+        info = classify(mac_bytes(chars));
+        if (!info.event_frame)
+            return pattern;
+        for (int i = 0; i < 8; i++)
+            pattern[8 + info.cf_offset + i][9] = 1;
+        if (info.ck_mode != CK_NONE)
+            for (int i = 0; i < 2; i++)
+                pattern[8 + info.ck_offset + i][9] = 1;
+        return pattern;
     endfunction
 
     // Match a frame that left on tx{n} with the next expected frame
@@ -1034,6 +1110,8 @@ module tsu_tb;
         frames_seen[n]++;
         while (expected_frames[n].size() > 0) begin
             want = expected_frames[n][0];
+            if (cut)
+                want = cut_pattern(want);
             difference = first_difference(obs_chars[n], want, cut);
             if (difference < 0 && obs_lane[n] == expected_lane[n][0] && (!cut || expected_lenient[n][0])) begin
                 wild = 0;
@@ -1049,9 +1127,25 @@ module tsu_tb;
                     trace_frame("tx", n, mac_bytes(obs_chars[n]));
                 if (departure_check[n] && !cut)
                     check_departure(n, expected_cycle[n][0]);
+                if (cut)
+                    frames_cut[n]++;
                 if (trace)
                     $display("bench: tx%0d frame of %0d characters matches the frame taken at cycle %0d%s", n,
                              obs_chars[n].size(), expected_cycle[n][0], cut ? ", cut by an Error character" : "");
+                pop_expected(n);
+                return;
+            end
+
+            // A patched frame caught in a restart may leave unchanged, its patch counted in ERR_LATEn
+            if (expected_lenient[n][0] && !cut && expected_plain[n][0].size() > 0 && obs_lane[n] == expected_lane[n][0] &&
+                first_difference(obs_chars[n], expected_plain[n][0], 0) < 0) begin
+                model.count(COUNT_ERR_LATE + n);
+                frames_unpatched[n]++;
+                if (departure_check[n])
+                    check_departure(n, expected_cycle[n][0]);
+                if (trace)
+                    $display("bench: tx%0d frame of %0d characters matches the frame taken at cycle %0d, without its patch", n,
+                             obs_chars[n].size(), expected_cycle[n][0]);
                 pop_expected(n);
                 return;
             end
@@ -1060,6 +1154,7 @@ module tsu_tb;
             if (expected_lenient[n][0]) begin
                 if (trace)
                     $display("bench: tx%0d: frame taken at cycle %0d was lost in a reset", n, expected_cycle[n][0]);
+                frames_lost[n]++;
                 pop_expected(n);
                 continue;
             end
@@ -1088,6 +1183,7 @@ module tsu_tb;
         void'(expected_lane[n].pop_front());
         void'(expected_lenient[n].pop_front());
         void'(expected_cycle[n].pop_front());
+        void'(expected_plain[n].pop_front());
     endfunction
 
     function automatic bit lenient_pending(int n);
@@ -1664,6 +1760,7 @@ module tsu_tb;
             for (int n = 0; n < 4; n++) begin
                 if (checks_on)
                     check_pacing(n);
+                note_ready(n);
                 drive_port(n, release_aligned);
                 if (measuring && first_tx_cycle[n] >= 0 && measure_seen[n] < measure_cycles)
                     measure_seen[n]++;
@@ -1826,6 +1923,8 @@ module tsu_tb;
                 while (expected_frames[n].size() > 0) begin
                     if (!expected_lenient[n][0])
                         fail($sformatf("tx%0d: frame taken at cycle %0d never left", n, expected_cycle[n][0]));
+                    else
+                        frames_lost[n]++;
                     pop_expected(n);
                 end
             end
@@ -2588,8 +2687,10 @@ module tsu_tb;
             frame_ready_check = 0;
             ready_low_from = posedges + TX_RESET_DELAY;
             ready_low_until = posedges + longint'($ceil(real'(length) * tx_period / core_period)) + 1;
-            for (int n = 0; n < 4; n++)
+            for (int n = 0; n < 4; n++) begin
                 lenient_until[n] = ready_low_until;
+                tx_window[n] = eg_ready[n] === 1'b1 || ready_low_run[n] < 2;
+            end
             set_tx_reset(1'b0);
             if (trace)
                 $display("bench: tx_rst_n low in cycle %0d", posedges);
@@ -2611,10 +2712,75 @@ module tsu_tb;
             tx_resetting = 0;
         endtask
 
+        // Keep every port offered event frames of 64 to 103 bytes in every ready cycle
+        task automatic feed_events();
+            bytes_t frame;
+            while (load_running && !finished) begin
+                for (int n = 0; n < 4; n++) begin
+                    while (source[n].lanes.size() < 64) begin
+                        do
+                            frame = random_event_template();
+                        while (frame.size() > 103);
+                        frame = with_correction(frame, {$urandom, $urandom} >> $urandom_range(0, 40));
+                        frame = pad_frame(frame, $urandom_range(frame.size(), 103));
+                        send_event(n, frame, $urandom_range(0, 1), 0);
+                    end
+                end
+                cycles(1);
+            end
+        endtask
+
+        // Lower tx_rst_n one core cycle later at each step, at full load, so that on some ports a Start beat
+        // is taken after the fall and before eg{n}_ready falls, and the rest of its frame after the restart
+        task automatic tx_reset_sweep();
+            logic [15:0] addr[$];
+            logic [31:0] values[$];
+            load_running = 1;
+            fork
+                feed_events();
+            join_none
+            cycles(200);
+            for (int n = 0; n < 4; n++) begin
+                report_departures(n, "before the sweep");
+                tx_window_starts[n] = 0;
+                frames_cut[n] = 0;
+                frames_lost[n] = 0;
+                frames_unpatched[n] = 0;
+            end
+            for (int step = 0; step < TX_SWEEP_STEPS && !finished; step++) begin
+                cycles(step);
+                tx_reset_pulse(TX_SWEEP_LENGTHS[step % 7], RESTART_SETTLE);
+            end
+            load_running = 0;
+            cycles(1);
+            for (int n = 0; n < 4; n++)
+                report_departures(n, "in the sweep");
+            $display("bench: Start beats taken after tx_rst_n fell and before eg_ready fell: %0d/%0d/%0d/%0d",
+                     tx_window_starts[0], tx_window_starts[1], tx_window_starts[2], tx_window_starts[3]);
+            drain(4000);
+
+            // Every frame that left whole without its patch counts in ERR_LATEn, and a frame cut or dropped in
+            // a restart may count there too
+            addr = {ADDR_ERR_LATE, ADDR_ERR_LATE + 16'd4, ADDR_ERR_LATE + 16'd8, ADDR_ERR_LATE + 16'd12};
+            cfg_capture(addr, values);
+            for (int n = 0; n < 4 && values.size() == 4; n++) begin
+                $display("bench: tx%0d: %0d frames cut, %0d dropped and %0d unpatched in the sweep, ERR_LATE%0d reads %0d",
+                         n, frames_cut[n], frames_lost[n], frames_unpatched[n], n, values[n]);
+                if (values[n] < 32'(model.counter[COUNT_ERR_LATE + n]) ||
+                    values[n] > 32'(model.counter[COUNT_ERR_LATE + n]) + 32'(frames_cut[n] + frames_lost[n]))
+                    fail($sformatf("ERR_LATE%0d reads %0d, against %0d frames left unpatched and %0d cut or dropped", n,
+                                   values[n], model.counter[COUNT_ERR_LATE + n], frames_cut[n] + frames_lost[n]));
+            end
+            cfg_write(addr, {32'h0, 32'h0, 32'h0, 32'h0});
+        endtask
+
+        // Every frame that leaves whole is held to its departure band, those caught in a restart too
         task automatic run_tx_reset();
             bring_up();
-            for (int n = 0; n < 4; n++)
+            for (int n = 0; n < 4; n++) begin
                 rx_auto[n] = 1;
+                departure_check[n] = 1;
+            end
             foreach (TX_RESET_LENGTHS[i]) begin
                 send_event(i % 4, long_frame, i % 2, 0);
                 event_traffic(6 + 2 * i, 0);
@@ -2629,7 +2795,15 @@ module tsu_tb;
             tx_reset_pulse(2, 6);
             tx_reset_pulse(3, RESTART_SETTLE);
             event_traffic(12, 0);
+            drain(4000);
+            for (int n = 0; n < 4; n++)
+                report_departures(n, "around the first resets");
+
+            $display("bench: tx resets at full load, the fall swept over %0d cycles", TX_SWEEP_STEPS);
+            tx_reset_sweep();
             finish_run();
+            for (int n = 0; n < 4; n++)
+                departure_check[n] = 0;
         endtask
 
         // Disable a port in mid-traffic, wait until it is inactive, and enable it again
@@ -3409,6 +3583,12 @@ module tsu_tb;
             departure_low[n] = 1.0e9;
             departure_high[n] = -1.0e9;
             departures_checked[n] = 0;
+            ready_low_run[n] = 0;
+            tx_window[n] = 0;
+            tx_window_starts[n] = 0;
+            frames_cut[n] = 0;
+            frames_lost[n] = 0;
+            frames_unpatched[n] = 0;
             for (int i = 0; i < 20; i++)
                 rx_depth[n][i] = 0;
         end
