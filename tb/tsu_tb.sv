@@ -45,6 +45,14 @@ module tsu_tb;
     localparam int TX_SWEEP_LENGTHS[7]   = '{2, 5, 9, 14, 15, 16, 20};
     localparam int TX_SWEEP_STEPS        = 42;
 
+    // Receive resets around an enable or a core reset, in core cycles: the release after the enable took
+    // effect, and the core reset's fall after rx_rst_n{n} fell, its length, and the release after the
+    // counter runs again
+    localparam int RX_ENABLE_HOLDS[3] = '{40, 64, 120};
+    localparam int RX_CORE_LEADS[3]   = '{2, 10, 30};
+    localparam int RX_CORE_LENGTHS[3] = '{5, 12, 40};
+    localparam int RX_CORE_HOLDS[3]   = '{16, 40, 100};
+
     // Fates of a received Start
     localparam int START_STAMPED  = 0;
     localparam int START_OPTIONAL = 1;
@@ -91,6 +99,7 @@ module tsu_tb;
         bit          optional;
         longint      cycle;
         real         tap_time;
+        longint      reset_edge;
     } stamp_t;
 
     typedef struct {
@@ -99,6 +108,7 @@ module tsu_tb;
         bit  lane8;
         int  depth;
         bit  optional;
+        longint reset_edge;
     } tap_event_t;
 
     // Frames waiting to be sent on one egress port
@@ -412,6 +422,7 @@ module tsu_tb;
     bit         rx_illegal_next[4];
     bit         rx_start_next[4];
     longint     rx_reset_release[4];
+    realtime    rx_fall_time[4];
     longint     rx_cycles[4];
     bit         rx_in_reset[4];
     bit         rx_reset_long[4];
@@ -1295,6 +1306,7 @@ module tsu_tb;
             entry.optional = tap.optional;
             entry.cycle = at_cycle;
             entry.tap_time = tap.tap_time;
+            entry.reset_edge = tap.reset_edge;
             stamps[tap.port].push_back(entry);
             if (trace)
                 $display("bench: its%0d expects %h for the Start sampled at %0t in cycle %0d (depth %0d)%s", tap.port,
@@ -1321,6 +1333,13 @@ module tsu_tb;
         offset = difference + 4 * increment;
         residue = offset - increment * ((offset + increment / 2) / increment);
         return residue >= -STAMP_TOLERANCE && residue <= STAMP_TOLERANCE;
+    endfunction
+
+    // Name the rx_clk{n} edge that sampled a Start soon after a receive reset
+    function automatic string reset_edge_text(int n, stamp_t entry);
+        if (entry.reset_edge > RX_SWEEP_EDGES)
+            return "";
+        return $sformatf(", at the rx_clk%0d edge %0d after rx_rst_n%0d rose", n, entry.reset_edge, n);
     endfunction
 
     // Check one stamp against the expected ones, in order
@@ -1359,8 +1378,8 @@ module tsu_tb;
         // Report a missing stamp once, if this one belongs to a later Start
         for (int i = 1; i < stamps[n].size(); i++) begin
             if (stamp_fits(stamps[n][i], stamp)) begin
-                fail($sformatf("its%0d: no stamp for the Start sampled at %0t (expected %h)", n, stamps[n][0].tap_time,
-                               stamps[n][0].expected));
+                fail($sformatf("its%0d: no stamp for the Start sampled at %0t (expected %h)%s", n, stamps[n][0].tap_time,
+                               stamps[n][0].expected, reset_edge_text(n, stamps[n][0])));
                 for (int j = 0; j <= i; j++)
                     void'(stamps[n].pop_front());
                 return;
@@ -1536,6 +1555,7 @@ module tsu_tb;
                 tap.lane8 = (i == 8);
                 tap.depth = rx_depth[n][block_lane];
                 tap.optional = rx_optional_all[n] || verdict == START_OPTIONAL;
+                tap.reset_edge = edge_number;
                 tap_events.push_back(tap);
                 if (trace)
                     $display("bench: rx%0d Start in lane %0d at rx edge %0d (%0d after reset), %s", n, i, rx_cycles[n],
@@ -1915,7 +1935,8 @@ module tsu_tb;
             for (int n = 0; n < 4; n++) begin
                 while (stamps[n].size() > 0) begin
                     if (!stamps[n][0].optional)
-                        fail($sformatf("its%0d: stamp of the Start at %0t never came", n, stamps[n][0].tap_time));
+                        fail($sformatf("its%0d: stamp of the Start at %0t never came%s", n, stamps[n][0].tap_time,
+                                       reset_edge_text(n, stamps[n][0])));
                     else if (!rx_drop_unknown[n])
                         model.count(COUNT_RX_DROP + n);
                     void'(stamps[n].pop_front());
@@ -2468,12 +2489,14 @@ module tsu_tb;
 
         // Core reset in mid-traffic, short and long, with a beat offered in the first cycle after it. A
         // second pulse of the same length follows the first after the given gap, when the gap is not 0.
-        task automatic core_reset_pulse(int length, bit plain_start, int again = 0);
+        // The receive reset of held_port, if any, outlasts the core reset, so its Starts keep the fates
+        // that the receive reset gives them.
+        task automatic core_reset_pulse(int length, bit plain_start, int again = 0, int held_port = -1);
             for (int n = 0; n < 4; n++) begin
                 pace_off(n);
                 mark_lenient(n);
                 rx_drop_unknown[n] = 1;
-                rx_optional_all[n] = 1;
+                rx_optional_all[n] = n != held_port;
                 foreach (stamps[n][i])
                     stamps[n][i].optional = 1;
             end
@@ -2602,15 +2625,27 @@ module tsu_tb;
         // Hold a receive reset while frames keep arriving, then send a Start in lane 0 in every other beat
         // from the first edge after the release, on odd edges or on even ones
         task automatic rx_reset_sweep(int n, int length, int phase);
-            bytes_t short_frame;
-            rx_edges(n, 2);
-            #(rx_period[n] / 4.0);
-            set_rx_reset(n, 1'b0);
-            if (trace)
-                $display("bench: rx_rst_n%0d low in cycle %0d, rx edge %0d", n, posedges, rx_cycles[n]);
+            rx_reset_fall(n);
             rx_reset_long[n] = real'(length) * rx_period[n] >= 10.0 * core_period;
             rx_edges(n, length);
             #(rx_period[n] / 4.0);
+            rx_reset_rise(n, phase);
+        endtask
+
+        // Lower rx_rst_n{n} a quarter period after an rx_clk{n} edge
+        task automatic rx_reset_fall(int n);
+            rx_edges(n, 2);
+            #(rx_period[n] / 4.0);
+            set_rx_reset(n, 1'b0);
+            rx_fall_time[n] = $realtime;
+            if (trace)
+                $display("bench: rx_rst_n%0d low in cycle %0d, rx edge %0d", n, posedges, rx_cycles[n]);
+        endtask
+
+        // Raise rx_rst_n{n}, a quarter period after an rx_clk{n} edge, with a Start in lane 0 of every other
+        // beat from the first edge after it, on odd edges or on even ones
+        task automatic rx_reset_rise(int n, int phase);
+            bytes_t short_frame;
 
             // Queue one beat for each edge after the release
             // A frame of seven bytes fills one beat, and the idle beat after
@@ -2635,6 +2670,82 @@ module tsu_tb;
             rx_edges(n, RX_SWEEP_EDGES);
             rx_pause[n] = 0;
             rx_edges(n, RX_RESTART);
+        endtask
+
+        // Disable port n, then enable it while its receive reset is low, and release the reset the given
+        // number of cycles after the enable took effect. The enable takes effect just after the fall, or
+        // the reset falls before the enabling frame is sent.
+        task automatic rx_reset_enable(int n, bit enable_first, int hold, int phase);
+            logic [31:0] enables;
+            longint      sent;
+            longint      effect;
+            longint      fallen;
+
+            // Disable the port and wait until it is inactive
+            wait_egress_idle(n);
+            pace_off(n);
+            rx_drop_unknown[n] = 1;
+            cfg_write1(ADDR_PORT_ENABLE, {28'd0, model.port_enable & ~(4'd1 << n)});
+            ready_must_be_low[n] = 1;
+            wait_inactive(n);
+            model.port_active[n] = 0;
+            its_must_be_low[n] = 1;
+            cycles($urandom_range(0, 20));
+
+            // Enable the port while rx_rst_n{n} is low
+            if (!enable_first) begin
+                rx_reset_fall(n);
+                fallen = cycle;
+            end
+            enables = {28'd0, model.port_enable | (4'd1 << n)};
+            sent = last_cfg_write_cycle;
+            send_frame(0, cfg_frame(8'h01, {ADDR_PORT_ENABLE}, {enables}, 8'(hold)), 0, residence_plan(0, 0));
+            while (last_cfg_write_cycle == sent && !finished)
+                cycles(1);
+            effect = last_cfg_write_cycle + 5;
+            ready_must_be_low[n] = 0;
+            its_must_be_low[n] = 0;
+            if (enable_first) begin
+                rx_reset_fall(n);
+                fallen = cycle;
+            end
+            if (fallen >= effect)
+                fail($sformatf("rx_rst_n%0d fell in cycle %0d, after the enable took effect in cycle %0d", n, fallen, effect));
+            $display("bench: port %0d enabled %0d cycles after rx_rst_n%0d fell, released %0d cycles later, Starts from edge %0d",
+                     n, effect - fallen, n, hold, 2 - phase);
+
+            // Release the reset with Starts after it
+            while (cycle < effect + hold && !finished)
+                cycles(1);
+            rx_edges(n, 1);
+            #(rx_period[n] / 4.0);
+            rx_reset_long[n] = $realtime - rx_fall_time[n] >= 10.0 * core_period;
+            rx_reset_rise(n, phase);
+            pace_on(n);
+            model.port_active[n] = 1;
+            cfg_read({ADDR_STATUS});
+        endtask
+
+        // Pulse the core reset while rx_rst_n{n} is low, and release the receive reset the given number of
+        // cycles after the counter runs again, so that every stamp after the release has a known time
+        task automatic rx_reset_core(int n, int lead, int length, int hold, bit plain_start, int phase);
+            longint applied;
+            rx_reset_fall(n);
+            cycles(lead);
+            $display("bench: core reset for %0d cycles, %0d cycles after rx_rst_n%0d fell, released %0d cycles after the counter started, Starts from edge %0d",
+                     length, lead, n, hold, 2 - phase);
+            applied = last_apply_cycle;
+            fork
+                core_reset_pulse(length, plain_start, 0, n);
+            join_none
+            while (last_apply_cycle == applied && !finished)
+                cycles(1);
+            cycles(hold);
+            rx_edges(n, 1);
+            #(rx_period[n] / 4.0);
+            rx_reset_long[n] = $realtime - rx_fall_time[n] >= 10.0 * core_period;
+            rx_reset_rise(n, phase);
+            wait fork;
         endtask
 
         task automatic run_rx_reset();
@@ -2672,6 +2783,31 @@ module tsu_tb;
                 depths[i] = 20 - i;
             set_depths(2, depths);
             event_traffic(10, 0);
+
+            // The first stamp after a receive reset comes no later when the port was enabled during it
+            $display("bench: rx resets with an enable while they are low");
+            for (int i = 0; i < 24; i++) begin
+                rx_quiet(1 + i % 3);
+                rx_reset_enable(1 + i % 3, i % 2, RX_ENABLE_HOLDS[i / 8], (i / 2) % 2);
+                rx_auto[1 + i % 3] = 1;
+                event_traffic(2, 0);
+            end
+
+            // Likewise when the core side was reset during it
+            $display("bench: rx resets with a core reset while they are low");
+            for (int i = 0; i < 12; i++) begin
+                rx_quiet(i % 4);
+                rx_reset_core(i % 4, RX_CORE_LEADS[i % 3], RX_CORE_LENGTHS[i % 3], RX_CORE_HOLDS[i / 4], (i / 2) % 2, i % 2);
+                rx_auto[i % 4] = 1;
+                event_traffic(4, 0);
+            end
+
+            // Counts made around the enables and core resets are not specified, so clear them
+            drain(4000);
+            cfg_write({ADDR_RX_DROP, ADDR_RX_DROP + 16'd4, ADDR_RX_DROP + 16'd8, ADDR_RX_DROP + 16'd12},
+                      {32'h0, 32'h0, 32'h0, 32'h0});
+            for (int n = 0; n < 4; n++)
+                rx_drop_unknown[n] = 0;
             finish_run();
         endtask
 
