@@ -53,6 +53,12 @@ module tsu_tb;
     localparam int RX_CORE_LENGTHS[3] = '{5, 12, 40};
     localparam int RX_CORE_HOLDS[3]   = '{16, 40, 100};
 
+    // Increments armed and then written against a tod_sync, and the spacing of the two frames whose
+    // corrections measure the increment in use
+    localparam logic [31:0] INCR_ARMED   = 32'h0001_000A;
+    localparam logic [31:0] INCR_WRITTEN = 32'h0001_0021;
+    localparam int          PROBE_GAP    = 200;
+
     // Fates of a received Start
     localparam int START_STAMPED  = 0;
     localparam int START_OPTIONAL = 1;
@@ -347,6 +353,8 @@ module tsu_tb;
     bit          exp_last_was_set[4];
     logic [31:0] exp_latency[4];
     bit          exp_capture;
+    bit          cfg_deferred;
+    int          probe_port;
     longint      last_cfg_write_cycle;
     longint      last_cfg_read_start;
     longint      rx_latency_write_cycle;
@@ -362,6 +370,7 @@ module tsu_tb;
     int      obs_lane[4];
     chars_t  obs_chars[4];
     bytes_t  captured[$];
+    longint  captured_cycles[$];
     longint  frames_seen[4];
     longint  tx_beats_seen[4];
     longint  first_tx_cycle[4];
@@ -814,7 +823,7 @@ module tsu_tb;
         if (n == 0 && cfg.kind == CFG_WRITE) begin
             blank = 1;
             last_cfg_write_cycle = cycle;
-            if (cfg.accepted) begin
+            if (cfg.accepted && !cfg_deferred) begin
                 for (int i = 0; i < cfg.count; i++) begin
                     model.write(cfg.addr[i], cfg.data[i]);
 
@@ -822,7 +831,7 @@ module tsu_tb;
                     if ({cfg.addr[i][15:4], 4'd0} == ADDR_RX_LATENCY)
                         rx_latency_write_cycle = cycle;
                 end
-            end else begin
+            end else if (!cfg.accepted) begin
                 model.count(COUNT_CFG_REJECT);
             end
         end else if (n == 0 && !model.port_enable[0]) begin
@@ -871,6 +880,17 @@ module tsu_tb;
         chars = frame_chars(changed);
         for (int i = 0; i < 7; i++)
             chars[1 + i] = exp_preamble_chars[n][i];
+
+        // Mark the patch and FCS of an event frame whose correction a run measures itself
+        if (n != 0 && n == probe_port && info.event_frame && valid) begin
+            for (int i = 0; i < 8; i++)
+                chars[8 + info.cf_offset + i][9] = 1;
+            if (info.ck_mode != CK_NONE)
+                for (int i = 0; i < 2; i++)
+                    chars[8 + info.ck_offset + i][9] = 1;
+            for (int b = 1; b <= 4; b++)
+                chars[chars.size() - 1 - b][9] = 1;
+        end
 
         // Mark the data fields and FCS of a reply whose values the bench cannot know
         if (wild_reply) begin
@@ -1131,8 +1151,10 @@ module tsu_tb;
                         wild = 1;
                 if (wild && !cut) begin
                     if (!fcs_good(mac_bytes(obs_chars[n])))
-                        fail($sformatf("tx%0d: reply leaves with a bad FCS: %s", n, hex_bytes(mac_bytes(obs_chars[n]))));
+                        fail($sformatf("tx%0d: frame taken at cycle %0d leaves with a bad FCS: %s", n, expected_cycle[n][0],
+                                       hex_bytes(mac_bytes(obs_chars[n]))));
                     captured.push_back(mac_bytes(obs_chars[n]));
+                    captured_cycles.push_back(expected_cycle[n][0]);
                 end
                 if (trace && !cut)
                     trace_frame("tx", n, mac_bytes(obs_chars[n]));
@@ -2332,6 +2354,128 @@ module tsu_tb;
             cycles(40);
         endtask
 
+        // Measure the counter's increment from the corrections of two event frames with the same ingress time,
+        // which differ by the time between the cycles that took their Start beats
+        task automatic measure_increment(output logic [47:0] increment, output bit exact);
+            logic [95:0]        ingress;
+            int                 first;
+            int                 waited;
+            ptp_info_t          info;
+            logic signed [63:0] difference;
+            longint             span;
+            increment = '0;
+            exact = 0;
+            cycles(APPLY_WINDOW);
+            wait_egress_idle(1);
+            probe_port = 1;
+            first = captured.size();
+            ingress = time_add(model.tod(), -64'sd65536 * 300);
+            ingress[0] = model.epoch;
+            send_frame(1, workload_frames[0], 0, fixed_plan(ingress, 0));
+            send_frame(1, workload_frames[0], 0, fixed_plan(ingress, PROBE_GAP));
+            waited = 0;
+            while (captured.size() < first + 2 && waited < PROBE_GAP + 400 && !finished) begin
+                cycles(1);
+                waited++;
+            end
+            probe_port = -1;
+            if (captured.size() < first + 2) begin
+                fail("tx1: the two frames that measure the increment did not both leave patched");
+                return;
+            end
+            info = classify(captured[first]);
+            difference = $signed(get64(captured[first + 1], info.cf_offset) - get64(captured[first], info.cf_offset));
+            span = captured_cycles[first + 1] - captured_cycles[first];
+            increment = 48'(difference / span);
+            exact = difference == 64'(increment) * span;
+        endtask
+
+        // Arm an increment, then write TIME_INCR_LO in the last entry of a frame so that the entry takes
+        // effect the given number of cycles after the tod_sync that applies the armed increment. The
+        // read-back, the TIME_REJECT count and the increment that the next apply uses must agree.
+        task automatic shadow_write_at_sync(int offset, int position);
+            logic [15:0] addr[$];
+            logic [31:0] data[$];
+            logic [31:0] values[$];
+            logic [47:0] used;
+            bit          exact;
+            longint      sent;
+            longint      terminate;
+            longint      sync_cycle;
+            bit          read_taken;
+            bit          count_taken;
+            bit          use_taken;
+            string       when;
+
+            // Arm the first increment, with TIME_REJECT cleared
+            if (model.armed != 3'd0)
+                pulse_sync();
+            cfg_write({ADDR_TIME_INCR_SUB, ADDR_TIME_INCR_LO, ADDR_TIME_INCR_HI, ADDR_TIME_REJECT},
+                      {32'h0, INCR_ARMED, 32'h0, 32'h0});
+            cfg_write1(ADDR_TIME_CTRL, 32'h1);
+            cfg_read({ADDR_STATUS, ADDR_TIME_CTRL});
+            wait_egress_idle(0);
+            cycles(VERDICT_MARGIN);
+
+            // Send the write, whose outcome the run takes from the design, and place tod_sync in cycle s
+            for (int i = 0; i < position; i++) begin
+                addr.push_back(ADDR_ASYMMETRY);
+                data.push_back(ASYMMETRY[0]);
+            end
+            addr.push_back(ADDR_TIME_INCR_LO);
+            data.push_back(INCR_WRITTEN);
+            cfg_deferred = 1;
+            sent = last_cfg_write_cycle;
+            send_frame(0, cfg_frame(8'h01, addr, data, 8'(position)), 0, residence_plan(0, 0));
+            while (last_cfg_write_cycle == sent && !finished)
+                cycles(1);
+            cfg_deferred = 0;
+            terminate = last_cfg_write_cycle;
+            sync_cycle = terminate + 5 + position - offset;
+            cycles(int'(sync_cycle - terminate) - 1);
+            tod_sync_request = 1;
+            for (int i = 0; i < position; i++)
+                model.write(addr[i], data[i]);
+            cycles(4);
+
+            // Read the register and the count back, and let the model follow them
+            cfg_capture({ADDR_TIME_INCR_LO, ADDR_TIME_REJECT}, values);
+            if (values.size() < 2)
+                return;
+            read_taken = values[0] == INCR_WRITTEN;
+            count_taken = values[1] == 32'd0;
+            model.incr_shadow[31:0] = values[0];
+            model.counter[COUNT_TIME_REJECT] = values[1][15:0];
+
+            // Apply again and measure the increment used
+            cfg_write1(ADDR_TIME_CTRL, 32'h1);
+            pulse_sync();
+            measure_increment(used, exact);
+            use_taken = used == {16'd0, INCR_WRITTEN};
+            when = $sformatf("s%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+            $display("bench: entry %0d taking effect in cycle %s: TIME_INCR_LO reads %08x, TIME_REJECT %0d, the next apply used %08x",
+                     position, when, values[0], values[1], used);
+
+            // Judge the three against each other and against the cycle of the write
+            if (!exact || (used != {16'd0, INCR_WRITTEN} && used != {16'd0, INCR_ARMED}))
+                fail($sformatf("the apply after a TIME_INCR_LO write in cycle %s used an increment of %h, neither %08x nor %08x",
+                               when, used, INCR_ARMED, INCR_WRITTEN));
+            else if (read_taken != count_taken || read_taken != use_taken)
+                fail($sformatf("TIME_INCR_LO written in cycle %s of a tod_sync reads %08x and TIME_REJECT counted %0d, but the next apply used %08x",
+                               when, values[0], values[1], used));
+            else if (offset <= 1 && read_taken)
+                fail($sformatf("TIME_INCR_LO written in cycle %s of a tod_sync was taken while the increment was armed", when));
+            else if (offset >= 3 && !read_taken)
+                fail($sformatf("TIME_INCR_LO written in cycle %s of a tod_sync was refused after the armed increment was applied",
+                               when));
+
+            // Let the model follow the increment that the design used since the last apply
+            if (used != model.incr) begin
+                model.now = time_add(model.now, (64'(used) - 64'(model.incr)) * (cycle - last_apply_cycle));
+                model.incr = used;
+            end
+        endtask
+
         // Rate, set, steps, refusals and the rollover on every adder
         task automatic run_time();
             logic [31:0] values[$];
@@ -2473,6 +2617,22 @@ module tsu_tb;
             end
             if (armed_before)
                 fail("a write 15 cycles before tod_sync was still not applied by it");
+
+            // A shadow write that takes effect from one cycle before to four cycles after the tod_sync that
+            // applies an armed increment
+            $display("bench: TIME_INCR_LO written against the tod_sync that applies an armed increment");
+            for (int n = 0; n < 4; n++)
+                rx_quiet(n);
+            for (int pass = 0; pass < 2; pass++)
+                for (int offset = -1; offset <= 4; offset++)
+                    shadow_write_at_sync(offset, (offset + 1 + 2 * pass) % 5);
+            cfg_write({ADDR_TIME_INCR_SUB, ADDR_TIME_INCR_LO, ADDR_TIME_INCR_HI}, {32'h0, 32'h0001_0000, 32'h0});
+            time_apply(3'b001);
+            for (int n = 0; n < 4; n++) begin
+                rx_pause[n] = 0;
+                rx_auto[n] = 1;
+            end
+            event_traffic(20, 0);
 
             // Start without a set after a core reset: the first increment shows in T(s+2)
             $display("bench: start without a set");
@@ -3625,6 +3785,8 @@ module tsu_tb;
         last_cfg_read_start = -1000;
         rx_latency_write_cycle = -1000;
         exp_capture = 0;
+        cfg_deferred = 0;
+        probe_port = -1;
         frame_ready_check = 1;
         measuring = 0;
         load_running = 0;
