@@ -3029,8 +3029,6 @@ module tsu_tb;
         // Lower tx_rst_n one core cycle later at each step, at full load, so that on some ports a Start beat
         // is taken after the fall and before eg{n}_ready falls, and the rest of its frame after the restart
         task automatic tx_reset_sweep();
-            logic [15:0] addr[$];
-            logic [31:0] values[$];
             load_running = 1;
             fork
                 feed_events();
@@ -3039,9 +3037,6 @@ module tsu_tb;
             for (int n = 0; n < 4; n++) begin
                 report_departures(n, "before the sweep");
                 tx_window_starts[n] = 0;
-                frames_cut[n] = 0;
-                frames_lost[n] = 0;
-                frames_unpatched[n] = 0;
             end
             for (int step = 0; step < TX_SWEEP_STEPS && !finished; step++) begin
                 cycles(step);
@@ -3054,18 +3049,26 @@ module tsu_tb;
             $display("bench: Start beats taken after tx_rst_n fell and before eg_ready fell: %0d/%0d/%0d/%0d",
                      tx_window_starts[0], tx_window_starts[1], tx_window_starts[2], tx_window_starts[3]);
             drain(4000);
+            check_late_patches("in the sweep");
+        endtask
 
-            // Every frame that left whole without its patch counts in ERR_LATEn, and a frame cut or dropped in
-            // a restart may count there too
+        // Hold ERR_LATEn to the frames caught in transmit resets since the last check, and clear it. Every
+        // frame that left whole without its patch counts there, and a frame cut or dropped may count too.
+        task automatic check_late_patches(string part);
+            logic [15:0] addr[$];
+            logic [31:0] values[$];
             addr = {ADDR_ERR_LATE, ADDR_ERR_LATE + 16'd4, ADDR_ERR_LATE + 16'd8, ADDR_ERR_LATE + 16'd12};
             cfg_capture(addr, values);
             for (int n = 0; n < 4 && values.size() == 4; n++) begin
-                $display("bench: tx%0d: %0d frames cut, %0d dropped and %0d unpatched in the sweep, ERR_LATE%0d reads %0d",
-                         n, frames_cut[n], frames_lost[n], frames_unpatched[n], n, values[n]);
+                $display("bench: tx%0d: %0d frames cut, %0d dropped and %0d unpatched %s, ERR_LATE%0d reads %0d", n,
+                         frames_cut[n], frames_lost[n], frames_unpatched[n], part, n, values[n]);
                 if (values[n] < 32'(model.counter[COUNT_ERR_LATE + n]) ||
                     values[n] > 32'(model.counter[COUNT_ERR_LATE + n]) + 32'(frames_cut[n] + frames_lost[n]))
                     fail($sformatf("ERR_LATE%0d reads %0d, against %0d frames left unpatched and %0d cut or dropped", n,
                                    values[n], model.counter[COUNT_ERR_LATE + n], frames_cut[n] + frames_lost[n]));
+                frames_cut[n] = 0;
+                frames_lost[n] = 0;
+                frames_unpatched[n] = 0;
             end
             cfg_write(addr, {32'h0, 32'h0, 32'h0, 32'h0});
         endtask
@@ -3073,11 +3076,13 @@ module tsu_tb;
         // Every frame that leaves whole is held to its departure band, those caught in a restart too
         task automatic run_tx_reset();
             bring_up();
-            for (int n = 0; n < 4; n++) begin
+            for (int n = 0; n < 4; n++)
                 rx_auto[n] = 1;
-                departure_check[n] = 1;
-            end
             foreach (TX_RESET_LENGTHS[i]) begin
+                // A pulse shorter than two tx_clk periods is outside the interface, so the frames around it
+                // are not held to their departure band
+                for (int n = 0; n < 4; n++)
+                    departure_check[n] = TX_RESET_LENGTHS[i] >= 2;
                 send_event(i % 4, long_frame, i % 2, 0);
                 event_traffic(6 + 2 * i, 0);
                 cycles(20 + 10 * i);
@@ -3094,6 +3099,7 @@ module tsu_tb;
             drain(4000);
             for (int n = 0; n < 4; n++)
                 report_departures(n, "around the first resets");
+            check_late_patches("around the first resets");
 
             $display("bench: tx resets at full load, the fall swept over %0d cycles", TX_SWEEP_STEPS);
             tx_reset_sweep();
