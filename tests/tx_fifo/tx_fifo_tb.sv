@@ -216,17 +216,26 @@ module tx_fifo_tb;
         forever #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
     end
 
+    realtime tx_edge_next;
+
     initial begin : tx_clock
-        realtime next_edge;
         tx_clk = 0;
-        next_edge = 0.37;
+        tx_edge_next = 0.37;
         wait (tx_period > 0.0);
         forever begin
-            next_edge += tx_period / 2.0;
-            #(next_edge - $realtime);
+            tx_edge_next += tx_period / 2.0;
+            #(tx_edge_next - $realtime);
             tx_clk = ~tx_clk;
         end
     end
+
+    // Move a tx_rst_n change off a tx_clk edge
+    // The simulator (Verilator) loses the tx_clk edge that falls in the same picosecond as a
+    // tx_rst_n change made here, and the sampler below then misses a beat.
+    task automatic clear_of_tx_edge();
+        if (tx_edge_next - $realtime < 0.005 || $realtime - (tx_edge_next - tx_period / 2.0) < 0.005)
+            #0.02;
+    endtask
 
     // ------------------------------------------------------------------
     // Stream of frames, Start in lane 0, unique bytes in every beat
@@ -681,6 +690,7 @@ module tx_fifo_tb;
         in_reset = 1;
         pacing = 0;
         core_rst_n = 0;
+        clear_of_tx_edge();
         tx_rst_n = 0;
 
         // The switch gives up the frame it was sending, and the beats in the pipe are lost
@@ -695,6 +705,7 @@ module tx_fifo_tb;
         eg_write = 0;
         cycles($urandom_range(4, 12));
         #($urandom_range(0, 999) / 1000.0);
+        clear_of_tx_edge();
         tx_rst_n = 1;
         cycles($urandom_range(0, 6));
         @(posedge core_clk);
@@ -753,10 +764,12 @@ module tx_fifo_tb;
         end
         begin_restart($sformatf("tx_rst_n restart %0d", number));
         mark_lenient();
+        clear_of_tx_edge();
         tx_rst_n = 0;
         repeat (length)
             @(posedge tx_clk);
         #(tx_period / 3.0);
+        clear_of_tx_edge();
         tx_rst_n = 1;
     endtask
 
