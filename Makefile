@@ -515,7 +515,7 @@ clean-flow:
 # tsu_port by itself at every depth that the specification accepts.
 .PHONY: tx-fifo-depth tx-fifo-depth-fails
 
-# tx-fifo-depth: run the partition alone at TX_FIFO_DEPTH 6 to 12 through starts, restarts and tx_clk 100 ppm off, every beat in order (depths 6 to 8 fail, a listed miss)
+# tx-fifo-depth: run the partition alone at TX_FIFO_DEPTH 6 to 12 through starts, restarts and tx_clk 100 ppm off, every beat in order
 TX_FIFO_DEPTHS ?= 6 7 8 9 10 11 12
 tx-fifo-depth:
 	TX_FIFO_DEPTHS="$(TX_FIFO_DEPTHS)" scripts/tx_fifo_depth.sh $(ROOT)/rtl $(ROOT)/build/tx_fifo/main

@@ -82,19 +82,8 @@ scripts/xcheck.sh
 scripts/xcheck_fails.sh
 
 # Run the partition alone at every accepted TX FIFO depth
-# Depths 9 to 12 must pass. Depths 6 to 8 are a listed miss (README, Open
-# items): their failures are shown, and only a bench that cannot run fails CI.
 echo "== TX FIFO depth check"
-TX_FIFO_DEPTHS="9 10 11 12" scripts/tx_fifo_depth.sh "$PWD/rtl" "$PWD/build/tx_fifo/ci"
-set +e
-TX_FIFO_DEPTHS="6 7 8" scripts/tx_fifo_depth.sh "$PWD/rtl" "$PWD/build/tx_fifo/ci-miss"
-miss=$?
-set -e
-case $miss in
-    0) echo "TX FIFO depths 6 to 8: passed (the listed miss no longer shows)" ;;
-    1) echo "TX FIFO depths 6 to 8: failed, a listed miss" ;;
-    *) echo "CI FAIL: the TX FIFO depth check could not run at depths 6 to 8"; exit 1 ;;
-esac
+TX_FIFO_DEPTHS="6 7 8 9 10 11 12" scripts/tx_fifo_depth.sh "$PWD/rtl" "$PWD/build/tx_fifo/ci"
 scripts/tx_fifo_depth_fails.sh
 
 # Judge the function checks
