@@ -259,7 +259,7 @@ A reset of one domain clears that domain alone. The details, with the outcome fo
      - A Start received while the reset is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. One received while the receive side restarts is counted in RX_DROPn. Stamps of frames received before the reset are delivered.
    * - ``tx_rst_n``
      - the transmit side of all four ports, and each TX FIFO by restart
-     - Every ``eg{n}_ready`` is low until its TX FIFO runs again, within 18 ns of the release. A frame cut in mid-stream ends with an Error character.
+     - Every ``eg{n}_ready`` is low until its TX FIFO runs again, within 18 ns of the release, or 30 core cycles after ``tx_up`` fell if that is later. A frame cut in mid-stream ends with an Error character.
 
 The lane tracker holds the deskew depth of the port's 20 PCS lanes and follows the block rotation. An ``rx_rst_n{n}`` clears both, so your PCS must report every lane's depth again on ``rx{n}_lane_wr`` and mark an alignment marker on ``rx{n}_am_sync`` before the stamps of port n are exact.
 
@@ -343,7 +343,7 @@ The time counter, the configuration, port 0's input stage, the ready pacers, the
      - 209.9 ps
      - rel1.0
 
-When you clear bit n of PORT_ENABLE, the port stops taking new frames. ``eg{n}_ready`` falls two cycles after the write takes effect if no frame is open, and otherwise after the beat that closes the open frame. Receive events stop, so a Start is neither stamped nor counted. Stamps already queued are delivered while the port drains its egress pipeline, TX FIFO, event FIFO and timestamp queue. After 32 quiet cycles gate n closes and bit n of STATUS clears. If you set bit n again while the port still drains, the port finishes draining and waits for the 32 quiet cycles as before, then keeps its gate open, restarts its FIFOs and runs, so ``eg{n}_ready`` stays low until then. The restart centres the TX FIFO again, which the drain left below its set occupancy, so the frames taken after the enable leave at the fixed latency. A disabled port saves the dynamic power of its core side. Its receive and transmit sides still run on ``rx_clk{n}`` and ``tx_clk``.
+When you clear bit n of PORT_ENABLE, the port stops taking new frames. ``eg{n}_ready`` falls two cycles after the write takes effect if no frame is open, and otherwise after the beat that closes the open frame. Receive events stop, so a Start is neither stamped nor counted. Stamps already queued are delivered while the port drains its egress pipeline, TX FIFO, event FIFO and timestamp queue. After 32 quiet cycles gate n closes and bit n of STATUS clears. If you set bit n again while the port still drains, the port finishes draining and waits for the 32 quiet cycles as before, then keeps its gate open, restarts its FIFOs and runs, so ``eg{n}_ready`` stays low until then. The restart centres the TX FIFO again, which the drain left below its set occupancy, so the frames taken after the enable leave within the departure band of the interface. A disabled port saves the dynamic power of its core side. Its receive and transmit sides still run on ``rx_clk{n}`` and ``tx_clk``.
 
 When you set the bit again, the gate opens, the port's core side is cleared, its FIFOs restart, and ``eg{n}_ready`` rises at the next pacer slot. Beats up to the next Start are discarded.
 

@@ -174,7 +174,7 @@ For every PTP event frame the port forms the residence time
 
 where departure is the time of day in the cycle in which the Start beat is taken, plus the port's EGRESS_LATENCYn, plus 0.64 ns when the Start is in lane 8. When the step epoch of ``eg{n}_ts`` differs from the current epoch, the last applied step is subtracted first. A residence that is negative or at least one second, or that spans an applied set, is rejected: the frame leaves unchanged and ERR_RANGEn counts it.
 
-With EGRESS_LATENCYn at its reset value, the Start character leaves ``tx{n}`` between 3.5 ns before and 1.0 ns after the frame's departure time, with ``tx_clk`` within 100 ppm of 781.25 MHz. It leaves at the ``tx_clk`` edge that launches its beat, plus 0.64 ns in lane 8.
+With EGRESS_LATENCYn at its reset value, the Start character leaves ``tx{n}`` between 3.5 ns before and 1.0 ns after the frame's departure time, and up to 2.5 ns after it for frames whose Start beat is taken in the first 100 core cycles after ``eg{n}_ready`` rises again after a restart of the TX FIFO, with ``tx_clk`` within 100 ppm of 781.25 MHz. It leaves at the ``tx_clk`` edge that launches its beat, plus 0.64 ns in lane 8.
 
 Otherwise the frame leaves with
 
@@ -214,7 +214,7 @@ While port 0 is disabled, ``eg0_ready`` stays paced and configuration write fram
 Register map
 ------------
 
-Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns unless stated.
+Registers are 32 bits wide. Unused bits read 0. Times are in units of 2^-16 ns unless stated. A shadow register reads back the value last written.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ Time of day
 
 The counter holds 0 from reset until the first ``tod_sync``, and then adds the increment to {ns, fraction} in every cycle. The increment is 48 bits in units of 2^-16 ns plus a 32-bit sub-fraction in units of 2^-48 ns, and it must be below one second. The sub-fraction is summed in a register of its own, and its carry enters the main sum one cycle later.
 
-Writes to TIME_INCR_*, TIME_STEP_* and TIME_SET_* go to shadow registers. A write of TIME_CTRL arms the chosen operations, and the next ``tod_sync`` applies every armed operation in the same cycle and clears the armed bits. The switch must issue ``tod_sync`` only on command, after every instance reports its writes armed in STATUS, so that all sixteen instances change together. While any operation is armed, a write to a shadow register or to TIME_CTRL is rejected and counted in TIME_REJECT. ``tod_sync`` high in cycle s applies what writes that took effect by cycle s have armed. A write that takes effect in cycle s+1 or later waits for the next ``tod_sync``.
+Writes to TIME_INCR_*, TIME_STEP_* and TIME_SET_* go to shadow registers. A write of TIME_CTRL arms the chosen operations, and the next ``tod_sync`` applies every armed operation in the same cycle and clears the armed bits. The switch must issue ``tod_sync`` only on command, after every instance reports its writes armed in STATUS, so that all sixteen instances change together. While any operation is armed, a write to a shadow register or to TIME_CTRL is rejected and counted in TIME_REJECT. ``tod_sync`` high in cycle s applies what writes that took effect by cycle s have armed. A write that takes effect in cycle s+1 or later waits for the next ``tod_sync``. After a ``tod_sync`` in cycle s that applies an armed operation, a shadow or TIME_CTRL write that takes effect in cycle s+1 or earlier is still rejected, and one that takes effect in cycle s+2 or later is taken.
 
 A step adds the signed step to the time and toggles the step epoch. A step of one second or more in magnitude is rejected when it is armed. Because only the last step and one epoch bit are kept, applied steps or sets must be at least one second apart, which is longer than any accepted residence. A set loads the time and toggles the epoch. When a set and a step are armed together, only the set is applied.
 
@@ -386,4 +386,4 @@ Each reset clears only its own domain.
 
 ``rx_rst_n{n}`` clears port n's receive tap, start detection and lane tracker. The event FIFO between ``rx_clk{n}`` and ``core_clk`` is restarted by a request and acknowledge handshake, so neither side reads a stale or partial pointer. A Start received while the receive side is restarting is not stamped and is counted in RX_DROPn. One received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. After a reset of ten core cycles or more, the first Start that is stamped is the one sampled at the sixth ``rx_clk{n}`` edge after ``rx_rst_n{n}`` rises (two more edges when a synchronizer resolves late). Stamps of frames received before the reset are delivered.
 
-``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream ends with a beat of sixteen Error characters, and Idle characters follow up to the next Start. While ``tx_rst_n`` is low, and until its TX FIFO runs again, ``tx{n}`` carries Idle characters, after one beat of Error characters if a frame was open. The beat already in the transmit register still leaves at the first ``tx_clk`` edge after ``tx_rst_n`` falls. Hold ``tx_rst_n`` low for at least two ``tx_clk`` periods. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling and rises within 18 ns of it rising. The rise takes four synchronizer crossings of the restart handshake, each of two or three destination cycles.
+``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream ends with a beat of sixteen Error characters, and Idle characters follow up to the next Start. While ``tx_rst_n`` is low, and until its TX FIFO runs again, ``tx{n}`` carries Idle characters, after one beat of Error characters if a frame was open. The beat already in the transmit register still leaves at the first ``tx_clk`` edge after ``tx_rst_n`` falls. Hold ``tx_rst_n`` low for at least two ``tx_clk`` periods. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling. It rises within 18 ns of ``tx_rst_n`` rising, but not before the beats taken before it fell have reached the TX FIFO, which takes up to 30 core cycles from its fall. The rise takes four synchronizer crossings of the restart handshake, each of two or three destination cycles.

@@ -452,11 +452,47 @@ Each gate's enable comes from a register clocked by ``clk_root`` and placed besi
 Crossing FIFO restart ``tsu_restart``
 -------------------------------------
 
-Each side of both crossing FIFOs holds one ``tsu_restart``. The side in reset, or cleared by ``port_clear``, freezes its pointer and, once the peer's acknowledge is low, raises ``req``. The peer stops using the pointer, zeroes its own pointer and raises ``ack``. The requester then zeroes its pointer and drops ``req`` when its reset has ended, and the peer drops ``ack``. Each side runs again after two quiet cycles and reads the peer's pointer only while running (``live``). The flags pass through ``tsu_sync``.
+Each side of both crossing FIFOs holds one ``tsu_restart``. The side in reset, or cleared by ``port_clear``, freezes its pointer and, once the peer's acknowledge is low, raises ``req``. The peer stops using the pointer, zeroes its own pointer and raises ``ack``, even while it is in reset itself. The requester then zeroes its pointer and drops ``req`` when its reset has ended, and the peer drops ``ack``. Each side runs again after two quiet cycles and reads the peer's pointer only while running (``live``). The flags pass through ``tsu_sync``.
 
-After a restart that the core side requested (``port_clear`` or ``core_rst_n``), the event FIFO's write side takes no word for two ``rx_clk`` cycles after it drops ``ack`` (``HOLD`` = 2). The read side uses the pointers only two quiet cycles after it sees ``ack`` fall, so a word taken at once would wait there and its stamp, sampled a fixed time after the read, would come late. A Start in those two cycles finds the FIFO not ready and is counted in RX_DROPn. A restart after ``rx_rst_n`` is not held.
+After a restart that the core side requested (``port_clear`` or ``core_rst_n``), the event FIFO's write side takes no word for two ``rx_clk`` cycles after it drops ``ack`` (``HOLD`` = 2). The read side uses the pointers only two quiet cycles after it sees ``ack`` fall, so a word taken at once would wait there and its stamp, sampled a fixed time after the read, would come late. A Start in those two cycles finds the FIFO not ready and is counted in RX_DROPn. A restart after ``rx_rst_n`` is not held, and a request of the core side that arrives during a receive reset is acknowledged and released within it, so it adds no hold either.
 
 ``tsu_sof`` sends drops as a count of up to three in each event word, beside the stamp request, and keeps the rest in a 4-bit backlog. The partition adds each word's count to a 5-bit core-side count and pulses ``rx_drop`` once a cycle while it is above zero, so every drop reaches RX_DROPn even when every beat carries one. ``core_idle`` stays low while drops are owed.
 
-The TX FIFO is ``TX_FIFO_DEPTH`` = 12 entries deep and held at six. ``tx_fill_high`` means that the core side's view of the level is above eight, ``tx_fill_low`` that it is below six, and the transmit side starts reading when its view reaches four.
+The TX FIFO is ``TX_FIFO_DEPTH`` = 12 entries deep and held at six. ``tx_fill_high`` means that the core side's view of the level is above eight, ``tx_fill_low`` that it is below six, and the transmit side starts reading when its view reaches four. The core side sees each read about two entries late, so it refuses a beat only at a view of ``TX_FIFO_DEPTH`` + 2, which the pacer never lets the level reach. The table gives the levels at the other accepted depths (SET is half the depth, but at least four, because the transmit side sees each write about two entries late and stops at an empty view).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TX_FIFO_DEPTH``
+     - held at (SET)
+     - ``tx_fill_high`` above
+     - ``tx_fill_low`` below
+     - start level
+   * - 6, 7
+     - 4
+     - 6
+     - 4
+     - 1
+   * - 8
+     - 4
+     - 6
+     - 4
+     - 1
+   * - 9
+     - 4
+     - 6
+     - 4
+     - 2
+   * - 10, 11
+     - 5
+     - 7
+     - 5
+     - 3
+   * - 12
+     - 6
+     - 8
+     - 6
+     - 4
+
+After a restart ``tx_up`` rises only when the handshake is complete and no beat has been written for two cycles. The pacer never leaves two slots in a row empty, so by then every beat taken before ``tx_up`` fell has arrived, and ``write_take``, which requires ``tx_up``, has dropped it. A frame whose Start beat was among them is dropped whole, because the transmit side discards the rest of it up to the next Start.
 
