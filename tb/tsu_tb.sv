@@ -2386,8 +2386,9 @@ module tsu_tb;
             info = classify(captured[first]);
             difference = $signed(get64(captured[first + 1], info.cf_offset) - get64(captured[first], info.cf_offset));
             span = captured_cycles[first + 1] - captured_cycles[first];
-            increment = 48'(difference / span);
-            exact = difference == 64'(increment) * span;
+            // Round to the nearest unit, because each correction drops the counter's sub-unit fraction
+            increment = 48'((difference + span / 2) / span);
+            exact = difference - $signed(64'(increment) * span) <= 2 && $signed(64'(increment) * span) - difference <= 2;
         endtask
 
         // Arm an increment, then write TIME_INCR_LO in the last entry of a frame so that the entry takes
