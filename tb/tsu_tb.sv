@@ -336,6 +336,7 @@ module tsu_tb;
     chars_t      expected_frames[4][$];
     int          expected_lane[4][$];
     bit          expected_lenient[4][$];
+    bit          expected_abandoned[4][$];
     longint      expected_cycle[4][$];
     chars_t      expected_plain[4][$];
     bit          exp_open[4];
@@ -903,6 +904,7 @@ module tsu_tb;
         expected_frames[n].push_back(chars);
         expected_lane[n].push_back(exp_start_lane[n]);
         expected_lenient[n].push_back(exp_open_lenient[n]);
+        expected_abandoned[n].push_back(0);
         expected_cycle[n].push_back(exp_cycle[n]);
 
         // Keep the frame as taken, since a patched frame caught in a restart may leave without its patch
@@ -981,6 +983,7 @@ module tsu_tb;
         expected_frames[n].push_back(chars);
         expected_lane[n].push_back(exp_start_lane[n]);
         expected_lenient[n].push_back(1);
+        expected_abandoned[n].push_back(1);
         expected_cycle[n].push_back(exp_cycle[n]);
         expected_plain[n].push_back(none);
         if (trace)
@@ -1144,7 +1147,8 @@ module tsu_tb;
             if (cut)
                 want = cut_pattern(want);
             difference = first_difference(obs_chars[n], want, cut);
-            if (difference < 0 && obs_lane[n] == expected_lane[n][0] && (!cut || expected_lenient[n][0])) begin
+            if (difference < 0 && obs_lane[n] == expected_lane[n][0] && (!cut || expected_lenient[n][0]) &&
+                (cut || !expected_abandoned[n][0])) begin
                 wild = 0;
                 foreach (want[i])
                     if (want[i][9])
@@ -1215,6 +1219,7 @@ module tsu_tb;
         void'(expected_frames[n].pop_front());
         void'(expected_lane[n].pop_front());
         void'(expected_lenient[n].pop_front());
+        void'(expected_abandoned[n].pop_front());
         void'(expected_cycle[n].pop_front());
         void'(expected_plain[n].pop_front());
     endfunction
