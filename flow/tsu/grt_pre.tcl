@@ -30,12 +30,14 @@ if {[info commands ::tsu_repair_design_untrimmed] eq ""} {
     }
 }
 
-# Repair setup to 20 ps above zero at global route
-# The tree step repairs to zero. In r26 the top went from +0.03 ps after
-# repair at global route to -6.4 ps at SS on the extracted route, before the
-# ECO stage, so the repair here keeps a margin for that step. The ECO stage
-# takes the flow's setting (0).
-set ::env(SETUP_SLACK_MARGIN) 20
+# Repair setup to 40 ps above zero at global route
+# The tree step repairs to zero. The extracted route has come out below the
+# global route's estimate: r26 went from +0.03 ps to -6.4 ps at SS, r35 from
+# +20.0 to +5.7 ps, and r36 from +20.0 to -22.1 ps, on a column 3 extractor
+# path whose BUFx24 drives 104 loads over 77 ps of wire. The ECO stage's repair
+# sees no wire on the nets it changes, so the margin is kept here. The ECO
+# stage takes the flow's setting (0).
+set ::env(SETUP_SLACK_MARGIN) 40
 
 # Release the kept input nets for setup repair
 # The tree step keeps each input pin's net, and its port buffer's output where
