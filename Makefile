@@ -50,7 +50,7 @@ PORT_PLACE_IN := flow/tsu_port/place.mk flow/tsu_port/pins.tcl flow/tsu_port/pin
 	flow/tsu_port/pdn.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 PORT_CTS_IN := flow/tsu_port/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/repair_limit.tcl
 PORT_ROUTE_IN := flow/tsu_port/route.mk
-ECO_IN := flow/common/eco.tcl flow/common/repair_limit.tcl
+ECO_IN := flow/common/eco.tcl flow/common/repair_limit.tcl flow/common/vt_swap.tcl
 TOP_SYNTH_IN := $(TOP_RTL) flow/rtl.mk flow/tsu/config.mk flow/tsu/synth.mk \
 	constraints/tsu_func.sdc flow/tsu/canonicalize.tcl
 TOP_PLACE_IN := flow/tsu/place.mk flow/tsu/macros.tcl flow/tsu/clock_root.tcl flow/tsu/pins.tcl flow/tsu/pdn.tcl \

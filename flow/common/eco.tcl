@@ -137,6 +137,24 @@ if {$misses == 0} {
     exit 0
 }
 
+# Swap thresholds on the failing setup paths first
+# A swap moves no cell and no wire (flow/common/vt_swap.tcl), so where it
+# clears every violation the routes stand, and the database goes to the final
+# report without a round of repair and rerouting.
+if {[sta::endpoint_violation_count max] > 0} {
+    source [file join [file dirname [info script]] vt_swap.tcl]
+    vt_swap_setup 40
+    report_eco "after the swap"
+    set misses [eco_misses]
+    eco_constraints
+    if {$misses == 0} {
+        log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+        log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+        puts "eco: the swap cleared every violation, the routes stand"
+        exit 0
+    }
+}
+
 # Cell masters and places, and the pins of each net
 # The ECO reroutes only the nets whose pins were added, swapped, resized or
 # moved, so it compares the design before and after the repair.
