@@ -433,7 +433,27 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0
      - tsu 14,277.1 um2 own cells; tsu_port 2,639.2 um2
+   * - r36a
+     - tsu
+     - detailed route at 38acd5e; the ECO stage stopped in its second round (RSZ-0074)
+     - e27305d, f644089, 1c77f12 (mends); scan_clk pads
+     - -22.1 (SS), -28.1 after the ECO's first round
+     - -190.0
+     - -0.8 ps at FF (one endpoint, before the ECO)
+     - none
+     - 0
+     - not measured
+   * - r36
+     - both
+     - tsu_port flow and ``signoff --record`` at 38acd5e: SIGNOFF PASS (27); tsu from global route at 8f1f3d4 with setup repaired to 40 ps and the ECO stage's threshold swap: SIGNOFF FAIL on mutants (25 of 30), 28 checks passed
+     - as r36a; global route margin 40 ps, ECO threshold swap
+     - tsu +13.2 (SS), tsu_port +59.4
+     - 0
+     - tsu +0.4 ps, tsu_port +8.5 ps at FF; flat ``shift`` +8.4 ps at FF
+     - none
+     - 0
+     - tsu 14,249.7 um2 own cells; tsu_port 2,547.4 um2 (utilization 61.79%, below 62%)
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst``, ``r30-trial.rst``, ``r31-record.rst``, ``r32-r33-record.rst``, ``r34-record.rst`` and ``r35-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst``, ``r30-trial.rst``, ``r31-record.rst``, ``r32-r33-record.rst``, ``r34-record.rst``, ``r35-record.rst`` and ``r36-record.rst``. Layout pictures are in ``images/``.
