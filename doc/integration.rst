@@ -1,9 +1,7 @@
 Trakai-TSU integration notes
 ============================
 
-Trakai-TSU is delivered as the hard block ``tsu``, 312.01 x 156.06 um in release 1.0 (run rel1.0). Its four ``tsu_port`` partitions stand in a row along the south edge, and the eight delay-buffer macros, the time counter, the correction pipeline and the clock root fill the north band above them. You place sixteen copies on the switch die, one for each group of four ports, with the north edge facing the switch core and the south edge facing the PCS. Ports 0 to 3 run west to east in the PCS lane order.
-
-Both levels were laid out again in run r35 with the mends of release 1.1.1 (doc/release-1.1.1.rst): the event FIFO's restart after an enable, an enable that meets a draining port, RX_DROPn counting and the TX FIFO's start level. Each level was signed off on r35's databases at commit 16e9c68 (runs/r35-record.rst), with no release run yet. The pins, outline, partition and macros are release 1.1's (run rel1.1, commit 0c67e36, runs/rel1.1-record.rst), which were release 1.0's. Every figure below names the run that gave it. What remains open is listed under Open items and limitations. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
+Both levels were laid out again in run r36 with the mends of release 1.1.2 (doc/release-1.1.2.rst): the TX FIFO's restart and its levels at every accepted depth, the crossing restart answered in reset, the shadow read-back, and the scan_clk tree padded to the taps (runs/r36-record.rst). The partition reads SIGNOFF PASS on r36's databases. The top reads SIGNOFF FAIL on one check, mutants (25 of 30 caught against 26), with every other check passed, and the partition's utilization (61.79%) misses its 62% target. Both are listed under Open items and limitations, with no release run yet. The pins, outline, partition and macros are release 1.1's (run rel1.1, commit 0c67e36, runs/rel1.1-record.rst), which were release 1.0's. Every figure below names the run that gave it. The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
 
 Instantiation
 -------------
@@ -65,7 +63,7 @@ Clocks
 
 Every clock is asynchronous to every other. The block is timed with a setup uncertainty of 30 ps on ``core_clk`` and ``scan_clk`` and 40 ps on the PCS clocks, and a hold uncertainty of 8 ps.
 
-``core_clk`` passes the scan clock mux at the root, beside which stand the five regional gates. A trunk along the north band carries each branch to its taps, and a drop buffer just north of each partition feeds its ``core_clk`` pin, padded so that the partition's flops arrive with the top's. ``tx_clk`` runs from its pin through the south channel on three buffers, placed so that the wire to each partition has the same length. Each ``rx_clk{n}`` runs straight from its pin into partition n. ``scan_clk`` reaches the root mux and, through a tree of three buffers just above the partitions, their ``scan_clk`` pins.
+``core_clk`` passes the scan clock mux at the root, beside which stand the five regional gates. A trunk along the north band carries each branch to its taps, and a drop buffer just north of each partition feeds its ``core_clk`` pin, padded so that the partition's flops arrive with the top's. ``tx_clk`` runs from its pin through the south channel on three buffers, placed so that the wire to each partition has the same length. Each ``rx_clk{n}`` runs straight from its pin into partition n. ``scan_clk`` reaches the root mux and, through a tree of three buffers just above the partitions, their ``scan_clk`` pins. The root of that tree is padded so that the partitions' rx and tx chains, which take ``scan_clk`` from that pin in shift, arrive with the taps.
 
 Latency
 ~~~~~~~
@@ -482,16 +480,15 @@ Open items and limitations
      - figure
      - run
    * - ``corridor``
-     - With the flow's layer adjustments, the top's global route after the tree uses 75.9% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. rel1.0 gave 77.5%, r17 77.5%, r16 77.8%, r15 74.9%.
-     - rel1.1
+     - With the flow's layer adjustments, the top's global route after the tree uses 76.9% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r35 gave 74.9%, rel1.1 75.9%, rel1.0 77.5%.
+     - r36
 
 The block has these further limitations.
 
-* The top's setup margin at SS is thin: +5.9 ps in sign-off and in flat ``func`` timing (r35), against +26.1 ps in release 1.1. Global route held its 20 ps margin, and detailed routing lost it. The ECO stage found nothing to repair.
-* The hold margins at FF are thin (r35): the top's +3.4 ps in sign-off (both modes) and in flat ``func`` timing, the partition's +5.0 ps.
-* Flat ``shift`` timing fails hold on 84 input-port paths into column 0 (``eg0_data``, ``eg0_valid``, ``scan_in`` and a few more), by up to 16.9 ps at FF and 19.8 ps at SS on 9 of them (r35). The input budget refers to the mean ``scan_clk`` arrival, which the flat netlist puts at a column-2 register, while column 0's ungated leaves arrive about 97 ps later at SS. Sign-off, which times the top with the partition's views, passes ``shift`` hold. No repair has been made.
-* The TX FIFO works at TX_FIFO_DEPTH 9 to 12 only (``make tx-fifo-depth``). At depth 8 a ``tx_rst_n`` restart during traffic drops a beat, and at depths 6 and 7 starts and ``tx_clk`` 100 ppm off lose beats or cut frames, because the pointer round trip needs more entries than the FIFO has. The block builds depth 12.
-* A time shadow register can read back a value that the counter did not take: after ``tod_sync`` in cycle s, a shadow write that reaches the counter in cycle s+2 is taken by ``tsu_tod``, but ``tsu_cfg``'s read-back copy, which decides one cycle earlier, keeps the old value. This was found by reading the RTL and has not been simulated.
+* The top's sign-off fails its mutant check (r36): 25 of the 30 mutants drawn over all modules are caught, against 26. Reading the RTL, no input that the interface allows reaches three of the five survivors (a constant of the checksum lane select in lane 15, the port-active AND on ``its3_valid``, and ``merge_open`` held after a Terminate on port 3). The other two keep gate 3 open and re-grant a held correction record, which no output shows. No test that catches one of them has been found.
+* The partition's utilization is 61.79% (r36), below its 62% target. Its netlist maps to 14,320 cells where release 1.1.1's RTL gave 16,168 with the same flow, and the outline, sized from release 1.0's netlist, is kept for the pins and the top's floorplan.
+* The top's hold margin at FF is thin (r36): +0.4 ps in sign-off, in both modes, and in flat ``func`` timing. Setup at SS is +13.2 ps, after global route repaired to 40 ps and the ECO stage swapped 21 cells to SLVT.
+* ``tsu_egress`` takes the time of a Start beat from a copy two cycles old, but the last step and the set flag straight from the counter. A frame whose Start beat is taken in the cycle of a ``tod_sync`` that applies a step or a set, or in the next, and whose ``eg{n}_ts`` carries the epoch before the previous step or set, is therefore judged against the wrong operation and leaves unchanged. By reading the RTL, not simulated, a step after a step would remove the wrong step. Such a frame needs two operations less than a second apart, which Time of day forbids, so no legal input reaches it. The bench's ``time`` run applies operations a few hundred cycles apart and meets it at seed 14, which fails. Seeds 1 to 24 of that run were simulated.
 * The partition views that the top's build reads are written without the routed top's input slews. The hand-off views of the top are written from partition views that see them (see Hand-off views).
 * The macros' figures are estimates, and their layout is not in the block's GDS (see Estimates).
 * Registers can be read only through replies sent on port 0's link, and not while port 0 is disabled.
