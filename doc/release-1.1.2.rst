@@ -3,7 +3,7 @@ Trakai-TSU release 1.1.2
 
 Release 1.1.2 mends three defects found in release 1.1.1 against its interface, the TX FIFO at the smaller accepted depths, and the shift hold that flat timing lost in release 1.1.1's layout, and lays out both levels again with them. It adds no feature. The ports, the outline (312.012 x 156.06 um), the partition's floorplan, the eight delay-buffer macros, the 24-cycle egress latency and the constraints are release 1.1.1's. The top's clock tree step gains the scan_clk padding below.
 
-Its databases were built by run r36 (runs/r36-record.rst). The partition was built and signed off at commit 38acd5e, and the top was built again from global route at commit 8f1f3d4, after its first route lost setup, and signed off there. The partition reads SIGNOFF PASS. The top reads SIGNOFF FAIL on its mutant check alone (25 of 30 against 26), and the partition's utilization (61.79%) misses its 62% target, so release 1.1.2 is not signed off. No release run has been made of it.
+Its databases were built by run r36 (runs/r36-record.rst). The partition was built from the flow inputs of commit 38acd5e, which later commits do not change, and the top was built again from global route at commit 8f1f3d4, after its first route lost setup. Both levels were signed off with the RTL and bench of 1bb63dc, which are those of 8f1f3d4 and later. The partition reads SIGNOFF PASS. The top reads SIGNOFF FAIL on its mutant check alone (25 of 30 against 26), and the partition's utilization (61.79%) misses its 62% target, so release 1.1.2 is not signed off. No release run has been made of it.
 
 The mends
 ---------

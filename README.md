@@ -4,7 +4,7 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 ![tsu routed](runs/images/tsu_routed_r36.png)
 
-Both levels were laid out again in run r36 with the mends of release 1.1.2 (doc/release-1.1.2.rst, runs/r36-record.rst). The partition reads SIGNOFF PASS (27 checks passed) on r36's databases. The top reads SIGNOFF FAIL on its mutant check alone: 25 of the 30 drawn mutants are caught against 26, with 28 checks passed. The partition's utilization, 61.79%, misses its 62% target in the own check. Release 1.1.2 is therefore not signed off, and no release run has been made of it. The partition was built and signed off at commit 38acd5e. The top was built again from global route at 8f1f3d4, after its first route lost 42 ps of setup, and signed off there. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
+Both levels were laid out again in run r36 with the mends of release 1.1.2 (doc/release-1.1.2.rst, runs/r36-record.rst). The partition reads SIGNOFF PASS (27 checks passed) on r36's databases. The top reads SIGNOFF FAIL on its mutant check alone: 25 of the 30 drawn mutants are caught against 26, with 28 checks passed. The partition's utilization, 61.79%, misses its 62% target in the own check. Release 1.1.2 is therefore not signed off, and no release run has been made of it. The partition was built from the flow inputs of commit 38acd5e, which later commits do not change. The top was built again from global route at 8f1f3d4, after its first route lost 42 ps of setup. Both levels were signed off with the RTL and bench of 1bb63dc, which are those of 8f1f3d4 and later. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
 
 The mends of release 1.1.2, each with the bench run or own check that fails on release 1.1.1's RTL or layout:
 
