@@ -408,6 +408,8 @@ module tsu_tb;
     int          pace_steady[4];
     bit          ready_must_be_low[4];
     bit          its_must_be_low[4];
+    logic [95:0] its_ts_held[4];
+    bit          its_ts_holding[4];
     bit          rx_disabled[4];
     int          starts_while_disabled[4];
     longint      ready_low_from;
@@ -1788,6 +1790,16 @@ module tsu_tb;
                     if (its_must_be_low[n])
                         assert (its_valid[n] == 1'b0)
                         else fail($sformatf("its%0d_valid high while the port is inactive", n));
+
+                    // Check that an inactive port's stamp output holds, since its gate is closed
+                    if (its_must_be_low[n]) begin
+                        if (its_ts_holding[n] && its_ts[n] !== its_ts_held[n])
+                            fail($sformatf("its%0d_ts changed while the port is inactive, so its clock runs", n));
+                        its_ts_held[n] = its_ts[n];
+                        its_ts_holding[n] = 1;
+                    end else begin
+                        its_ts_holding[n] = 0;
+                    end
                     if ($isunknown(eg_ready[n]) || $isunknown(its_valid[n]))
                         fail($sformatf("port %0d: unknown ready or its_valid", n));
                 end
