@@ -86,7 +86,7 @@ The top's mutant check caught 25 of the 30 mutants drawn over all modules, one s
     survivor 20 (all): rtl/tsu_clock_gate.sv:10: ... stuck at 1 at pin SE of u_clocks.u_gate3.u_icg
     survivor 23 (all): rtl/tsu_egress.sv:915: the value after 'merge_open <= 1'b0;' stuck at 1
 
-Survivors 9, 20 and 23 and the checksum-lane constant also survived r35. Reading the RTL, no input that the interface allows reaches survivors 1, 19 and 23: a UDP checksum starts at a byte offset that is a multiple of four, so lane 15 never sees ``ck_index`` = 2; a port's partition holds no stamp when its gate closes, so its ``its_valid`` is 0 whenever the port is inactive; and on ports 1 to 3 a frame is never of the kinds that idle or drop beats, so ``merge_open`` after a Terminate changes no lane. Survivor 20 keeps gate 3 open, which no output shows. Survivor 9 re-grants the held record, which patches the same slot again with the same value. No test was found that catches any of them, and none was written. The partition caught 27 of 30 and 16 of 20.
+Survivors 9, 20 and 23 and the checksum-lane constant also survived r35. Reading the RTL, no input that the interface allows reaches survivors 1, 19 and 23: a UDP checksum starts at a byte offset that is a multiple of four, so lane 15 never sees ``ck_index`` = 2; a port's partition holds no stamp when its gate closes, so its ``its_valid`` is 0 whenever the port is inactive; and on ports 1 to 3 a frame is never of the kinds that idle or drop beats, so ``merge_open`` after a Terminate changes no lane. Survivor 20 keeps gate 3 open, which no output shows. Survivor 9 re-grants the held record, which patches the same slot again with the same value. After the sign-off, a bench check that its{n}_ts holds while port n is inactive was added (224bbc0): with the clock gate closed the partition's stamp register cannot change, and with gate 3's test enable tied high ``enable``, ``reenable`` and ``rx_reset`` fail on it. It catches survivor 20. No test was found for the other four. The partition caught 27 of 30 and 16 of 20.
 
 Own checks
 ----------

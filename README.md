@@ -18,7 +18,7 @@ The mends of release 1.1.2, each with the bench run or own check that fails on r
 
 Release 1.2, which gives each port its own egress latency, stays deferred. Its functional ECO worked on release 1.1's routed top, so its flow (`flow/tsu_eco/`, `eco/release-1.2.patch`, `signoff/tsu_eco.toml`) stays in the tree outside the build and CI and runs at commit 2a586c9 only (doc/eco.rst).
 
-Open: the top's mutant check (25 of 30), whose five survivors no test has been found to catch (three of them no input allowed by the interface reaches); the partition's utilization (61.79% against 62%); the top's hold at FF (+0.4 ps); the top's own cell area, 14,249.7 um2 against the 1.1 target of 13,398 um2; the centre corridor (`signoff/pending`). Because of the mutant check, CI's function checks of the top fail at this commit. The known limitations are listed in doc/integration.rst (Open items and limitations).
+Open: the top's mutant check (25 of 30 in r36's sign-off); three of its five survivors no input allowed by the interface reaches, and a bench check added after that sign-off (its{n}_ts must hold while port n is inactive, 224bbc0) catches the one that keeps gate 3 open, so both levels are being signed off again with it; the partition's utilization (61.79% against 62%); the top's hold at FF (+0.4 ps); the top's own cell area, 14,249.7 um2 against the 1.1 target of 13,398 um2; the centre corridor (`signoff/pending`). Because of the mutant check, CI's function checks of the top fail at this commit. The known limitations are listed in doc/integration.rst (Open items and limitations).
 
 ## Targets and results
 
