@@ -46,7 +46,7 @@ The last line of each level's sign-off (run r36)::
     SIGNOFF PASS tsu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL tsu (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
 
-The new RTL text moved the top's mutant draw. Of its five survivors, reading the RTL finds three that no input allowed by the interface reaches and two whose effect no output shows (runs/r36-record.rst). A bench check added after the sign-off, that its{n}_ts holds while port n is inactive, catches the one that keeps gate 3 open (224bbc0). The own checks passed on r36's databases except utilization, flat timing in ``shift`` included.
+The new RTL text moved the top's mutant draw. Of its five survivors, reading the RTL finds three that no input allowed by the interface reaches and two more (runs/r36-record.rst). A bench check added after the sign-off, that its{n}_ts holds while port n is inactive, catches the one that keeps gate 3 open (224bbc0). The own checks passed on r36's databases except utilization, flat timing in ``shift`` included.
 
 Figures
 -------
