@@ -3,7 +3,7 @@ Trakai-TSU release 1.1.2
 
 Release 1.1.2 mends three defects found in release 1.1.1 against its interface, the TX FIFO at the smaller accepted depths, and the shift hold that flat timing lost in release 1.1.1's layout, and lays out both levels again with them. It adds no feature. The ports, the outline (312.012 x 156.06 um), the partition's floorplan, the eight delay-buffer macros, the 24-cycle egress latency and the constraints are release 1.1.1's. The top's clock tree step gains the scan_clk padding below.
 
-Its databases were built by run r36 (runs/r36-record.rst). The partition was built from the flow inputs of commit 38acd5e, which later commits do not change, and the top was built again from global route at commit 8f1f3d4, after its first route lost setup. Both levels were signed off with the RTL and bench of 1bb63dc, which are those of 8f1f3d4 and later. The partition reads SIGNOFF PASS. The top reads SIGNOFF FAIL on its mutant check alone (25 of 30 against 26), and the partition's utilization (61.79%) misses its 62% target, so release 1.1.2 is not signed off. No release run has been made of it.
+Its databases were built by run r36 (runs/r36-record.rst). The partition was built from the flow inputs of commit 38acd5e, which later commits do not change, and the top was built again from global route at commit 8f1f3d4, after its first route lost setup. Both levels were signed off with the RTL and bench of 224bbc0, after a first sign-off with 1bb63dc's. Both levels read SIGNOFF PASS with the bench of 224bbc0. The partition's utilization (61.79%) misses its 62% target, and no release run has been made of this release.
 
 The mends
 ---------
@@ -41,10 +41,12 @@ Flow changes
 Verdicts
 --------
 
-The last line of each level's sign-off (run r36)::
+The last line of each level's second sign-off (run r36, bench of 224bbc0)::
 
     SIGNOFF PASS tsu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL tsu (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first sign-off of the top, with the bench of 1bb63dc, read ``SIGNOFF FAIL tsu (not signed off): 28 passed; failed: mutants`` (25 of 30 caught against 26).
 
 The new RTL text moved the top's mutant draw. Of its five survivors, reading the RTL finds three that no input allowed by the interface reaches and two more (runs/r36-record.rst). A bench check added after the sign-off, that its{n}_ts holds while port n is inactive, catches the one that keeps gate 3 open (224bbc0). The own checks passed on r36's databases except utilization, flat timing in ``shift`` included.
 
@@ -66,7 +68,7 @@ flat timing, ``shift`` hold SS / FF      +24.7 / +8.4 ps                  -19.8 
 top's own cell area                      14,249.7 um2                     14,277.1 um2
 top skew at SS, north port registers     50.9 ps, 30.7 ps                 63.1 ps, 19.7 ps
 ``tsu`` power at TT, drop                157.9 mW, 1.83%                  158.1 mW, 1.83%
-mutants, tsu (all, control)              25 of 30 (fails), 17 of 20       26 of 30, 17 of 20
+mutants, tsu (all, control)              26 of 30, 17 of 20               26 of 30, 17 of 20
 mutants, tsu_port (all, control)         27 of 30, 16 of 20               27 of 30, 15 of 20
 SLVT share by count, tsu and tsu_port    1.77%, 0.34%                     0.51%, 0.26%
 corridor                                 76.9%                            74.9%
@@ -75,7 +77,7 @@ corridor                                 76.9%                            74.9%
 Open items
 ----------
 
-* The top's mutant check and the partition's utilization, above.
+* The partition's utilization, above, and the top's four surviving mutants.
 * The top's hold margin at FF is +0.4 ps.
 * ``tsu_egress`` judges a Start beat taken in the cycle of a ``tod_sync`` that applies a step or a set, or the next, against that operation, with the time of two cycles before. Only operations less than a second apart, which Time of day forbids, reach it; the bench's ``time`` run does at seed 14.
 * No release run, hand-off set or model check has been made of this release.

@@ -445,7 +445,7 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - not measured
    * - r36
      - both
-     - tsu_port flow at 38acd5e, SIGNOFF PASS (27); tsu from global route at 8f1f3d4 with setup repaired to 40 ps and the ECO stage's threshold swap, SIGNOFF FAIL on mutants (25 of 30), 28 checks passed; both signed off with ``--record`` and the bench of 1bb63dc
+     - tsu_port flow at 38acd5e, SIGNOFF PASS (27); tsu from global route at 8f1f3d4 with setup repaired to 40 ps and the ECO stage's threshold swap, SIGNOFF FAIL on mutants (25 of 30) with the bench of 1bb63dc; both signed off again with ``--record`` and the bench of 224bbc0: SIGNOFF PASS tsu_port (27), SIGNOFF PASS tsu (29)
      - as r36a; global route margin 40 ps, ECO threshold swap
      - tsu +13.2 (SS), tsu_port +59.4
      - 0

@@ -20,7 +20,8 @@ top ECO stage (r36a)                02:40, stopped in its second round
 top global route (r36b)             03:06
 top detailed route (r36b)           03:37
 top ECO stage, final report, GDS    03:52
-top sign-off, own checks            04:40
+first top sign-off, own checks      04:40
+second sign-off of both levels      06:04
 ==================================  ==============
 
 Scan_clk tree
@@ -88,6 +89,16 @@ The top's mutant check caught 25 of the 30 mutants drawn over all modules, one s
 
 Survivors 9, 20 and 23 and the checksum-lane constant also survived r35. Reading the RTL, no input that the interface allows reaches survivors 1, 19 and 23: a UDP checksum starts at a byte offset that is a multiple of four, so lane 15 never sees ``ck_index`` = 2; a port's partition holds no stamp when its gate closes, so its ``its_valid`` is 0 whenever the port is inactive; and on ports 1 to 3 a frame is never of the kinds that idle or drop beats, so ``merge_open`` after a Terminate changes no lane. Survivor 20 keeps gate 3 open, which no output shows. Survivor 9 re-grants the held record, which patches the same slot again with the same value. After the sign-off, a bench check that its{n}_ts holds while port n is inactive was added (224bbc0): with the clock gate closed the partition's stamp register cannot change, and with gate 3's test enable tied high ``enable``, ``reenable`` and ``rx_reset`` fail on it. It catches survivor 20. No test was found for the other four. The partition caught 27 of 30 and 16 of 20.
 
+Second sign-off
+---------------
+
+Both levels were signed off again on the same databases with the bench of 224bbc0, one after the other (the partition from 05:07, the top from 05:17 to 06:04)::
+
+    SIGNOFF PASS tsu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top caught 26 of 30 (survivors 1, 9, 19 and 23) and 17 of 20 in control logic, the partition 27 of 30 and 16 of 20. The RTL is that of the first sign-off, so the draw is the same. A partition sign-off started beside the top's emptied ``build/signoff/tsu_port`` at 05:06, and both were stopped and run again in turn.
+
 Own checks
 ----------
 
@@ -121,7 +132,8 @@ top skew at SS, north port registers     50.9 ps, 30.7 ps                 63.1 p
 ``tsu`` power at TT, drop                157.9 mW, 1.83%                  158.1 mW, 1.83%
 coverage, tsu (lines, branches)          99.33%, 98.47%                   99.33%, 98.47%
 coverage, tsu_port                       98.91%, 97.24%                   98.90%, 97.20%
-mutants, tsu (all, control)              25 of 30 (fails), 17 of 20       26 of 30, 17 of 20
+mutants, tsu (all, control)              26 of 30, 17 of 20 (25 of 30     26 of 30, 17 of 20
+                                         in the first sign-off)
 mutants, tsu_port                        27 of 30, 16 of 20               27 of 30, 15 of 20
 SLVT share by count                      tsu 1.77%, tsu_port 0.34%        0.51%, 0.26%
 corridor                                 76.9%                            74.9%

@@ -4,7 +4,7 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 ![tsu routed](runs/images/tsu_routed_r36.png)
 
-Both levels were laid out again in run r36 with the mends of release 1.1.2 (doc/release-1.1.2.rst, runs/r36-record.rst). The partition reads SIGNOFF PASS (27 checks passed) on r36's databases. The top reads SIGNOFF FAIL on its mutant check alone: 25 of the 30 drawn mutants are caught against 26, with 28 checks passed. The partition's utilization, 61.79%, misses its 62% target in the own check. Release 1.1.2 is therefore not signed off, and no release run has been made of it. The partition was built from the flow inputs of commit 38acd5e, which later commits do not change. The top was built again from global route at 8f1f3d4, after its first route lost 42 ps of setup. Both levels were signed off with the RTL and bench of 1bb63dc, which are those of 8f1f3d4 and later. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
+Both levels were laid out again in run r36 with the mends of release 1.1.2 (doc/release-1.1.2.rst, runs/r36-record.rst). Both levels read SIGNOFF PASS on r36's databases with the bench of 224bbc0: `tsu_port` with 27 checks passed and `tsu` with 29. The first sign-off of the top, with the bench of 1bb63dc, failed on its mutant check alone (25 of 30 caught against 26), and a bench check added after it catches one more. The partition's utilization, 61.79%, misses its 62% target in the own check, so release 1.1.2 is not yet released, and no release run has been made of it. The partition was built from the flow inputs of commit 38acd5e, which later commits do not change. The top was built again from global route at 8f1f3d4, after its first route lost 42 ps of setup. Both levels were signed off again at 224bbc0's RTL and bench, after the first sign-off at 1bb63dc's. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
 
 The mends of release 1.1.2, each with the bench run or own check that fails on release 1.1.1's RTL or layout:
 
@@ -18,7 +18,7 @@ The mends of release 1.1.2, each with the bench run or own check that fails on r
 
 Release 1.2, which gives each port its own egress latency, stays deferred. Its functional ECO worked on release 1.1's routed top, so its flow (`flow/tsu_eco/`, `eco/release-1.2.patch`, `signoff/tsu_eco.toml`) stays in the tree outside the build and CI and runs at commit 2a586c9 only (doc/eco.rst).
 
-Open: the top's mutant check (25 of 30 in r36's sign-off); three of its five survivors no input allowed by the interface reaches, and a bench check added after that sign-off (its{n}_ts must hold while port n is inactive, 224bbc0) catches the one that keeps gate 3 open, so both levels are being signed off again with it; the partition's utilization (61.79% against 62%); the top's hold at FF (+0.4 ps); the top's own cell area, 14,249.7 um2 against the 1.1 target of 13,398 um2; the centre corridor (`signoff/pending`). Because of the mutant check, CI's function checks of the top fail at this commit. The known limitations are listed in doc/integration.rst (Open items and limitations).
+Open: the top's four surviving mutants, three of which no input allowed by the interface reaches; the partition's utilization (61.79% against 62%); the top's hold at FF (+0.4 ps); the top's own cell area, 14,249.7 um2 against the 1.1 target of 13,398 um2; the centre corridor (`signoff/pending`). The known limitations are listed in doc/integration.rst (Open items and limitations).
 
 ## Targets and results
 
@@ -48,8 +48,8 @@ Figures are from run r36 (runs/r36-record.rst), with r35's (runs/r35-record.rst)
 | size | at most 31,000 cells per partition, 172,000 of the top's own | 14,320 and 88,149 synthesized (16,168 and 88,979); 13,087 and 82,284 logic cells (14,919 and 82,820) | r36 |
 | throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100 | r36 |
 | coverage | 90% of lines and branches | tsu_port 98.91% and 97.24% (98.90% and 97.20%); tsu 99.33% and 98.47% | r36 |
-| mutants | 26 of 30, 14 of 20 in control logic | tsu_port 27 of 30 and 16 of 20 (15); tsu 25 of 30, fails (26), and 17 of 20 | r36 |
-| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF PASS (27 passed); tsu SIGNOFF FAIL on mutants (28 passed), both with --record (r35: both PASS) | r36 |
+| mutants | 26 of 30, 14 of 20 in control logic | tsu_port 27 of 30 and 16 of 20 (15); tsu 26 of 30 and 17 of 20, with the bench of 224bbc0 (25 of 30 with that of 1bb63dc) | r36 |
+| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF PASS (27 passed); tsu SIGNOFF PASS (29 passed), both with --record and the bench of 224bbc0, not under --release | r36 |
 | TX FIFO at every accepted depth (own check) | TX_FIFO_DEPTH 6 to 12 | every depth passes, at seeds 1 to 24 and tx_clk 100 ppm fast and slow (depths 6, 7 and 8 failed) | r36 RTL |
 
 ## Using the repository
