@@ -68,7 +68,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It runs, in the background, the function checks (`signoff run --only lock,design,bench,coverage,mutants`) of both levels. In the foreground it runs the partition's flow through global placement with its own checks, `signoff run --early` on the partition and on the top's synthesis, the four-state reset simulation, the floorplan check, the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`) and the TX FIFO depth check, each with its demonstration that it fails on a bad input. The depth check must pass at every depth from 6 to 12. At commit a685d2a it failed in 18 minutes from a fresh clone with an empty HOME, on the top's mutant check alone (25 of 30 caught against 26); every other step passed. It passed in 811 s (13.5 minutes) at commit 626a251 and in 874 s at bb1fcc8, each from a fresh clone with an empty HOME on an idle 15-core machine. Earlier, with the function checks in the background, it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 beside a release run's ECO stage and sign-off, against the aim of 20 minutes.
+It runs, in the background, the function checks (`signoff run --only lock,design,bench,coverage,mutants`) of both levels. In the foreground it runs the partition's flow through global placement with its own checks, `signoff run --early` on the partition and on the top's synthesis, the four-state reset simulation, the floorplan check, the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`) and the TX FIFO depth check, each with its demonstration that it fails on a bad input. The depth check must pass at every depth from 6 to 12. It passed in 12 minutes at commit d7c7aa2 from a fresh clone with an empty HOME. At a685d2a, before the bench check of 224bbc0, it failed in 18 minutes on the top's mutant check alone (25 of 30 caught against 26). It passed in 811 s (13.5 minutes) at commit 626a251 and in 874 s at bb1fcc8, each from a fresh clone with an empty HOME on an idle 15-core machine. Earlier, with the function checks in the background, it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 beside a release run's ECO stage and sign-off, against the aim of 20 minutes.
 
 `make help` lists the build targets. `route-tsu_port` and `route-tsu` build each level to GDS through its ECO stage, each stage rerun only when its own inputs change (`build/stamps`). `make signoff` builds both levels, runs the whole sign-off of each with `--record` (the partition's beside the top's build) and the own checks. `make signoff RELEASE=1` runs the sign-off with the release bars instead, which compare the run's figures with `runs/signoff.csv`, within 2% (a slack within 2% of the period), so a release needs an earlier recorded run of nearly the same figures. Run r35 took 70 minutes for the top's flow from synthesis to its ECO stage and 47 minutes for the top's sign-off; the release run rel1.1 took 237 minutes from a fresh clone (runs/rel1.1-record.rst). `handoff` writes the hand-off set with its manifest, `model-check` compares the top's Liberty model with flat timing, `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share, the scan shift simulation and the four-state reset), and `tx-fifo-depth` runs the partition alone at TX_FIFO_DEPTH 6 to 12, each with its failure demonstration.
 
