@@ -1,9 +1,9 @@
 Trakai-TSU release 1.1.2
 ========================
 
-Release 1.1.2 mends three defects found in release 1.1.1 against its interface, the TX FIFO at the smaller accepted depths, and the shift hold that flat timing lost in release 1.1.1's layout, and lays out both levels again with them. It adds no feature. The ports, the outline (312.012 x 156.06 um), the partition's floorplan, the eight delay-buffer macros, the 24-cycle egress latency and the constraints are release 1.1.1's. The top's clock tree step gains the scan_clk padding below.
+Release 1.1.2 mends three defects found in release 1.1.1 against its interface, the TX FIFO at the smaller accepted depths, and the shift hold that flat timing lost in release 1.1.1's layout, and lays out both levels again with them, on an outline eight rows lower that brings the routed partition to its 62% utilization. It adds no feature. The ports, the partition's pin positions along its edges, the eight delay-buffer macros, the 24-cycle egress latency and the constraints are release 1.1.1's. The partition is 74.034 x 57.78 um and the top 312.012 x 153.9 um (release 1.1.1: 74.034 x 59.94 and 312.012 x 156.06 um). The top's clock tree step gains the scan_clk padding below.
 
-Its databases were built by run r36 (runs/r36-record.rst). The partition was built from the flow inputs of commit 38acd5e, which later commits do not change, and the top was built again from global route at commit 8f1f3d4, after its first route lost setup. Both levels were signed off with the RTL and bench of 224bbc0, after a first sign-off with 1bb63dc's. Both levels read SIGNOFF PASS with the bench of 224bbc0. The partition's utilization (61.79%) misses its 62% target, and no release run has been made of this release.
+Its databases were built by run r37 (runs/r37-record.rst) from the flow inputs of commit 4955b3b and the RTL and bench of 224bbc0, which later commits do not change. Both levels read SIGNOFF PASS, and every own check passes. No release run has been made of this release. Run r36 (runs/r36-record.rst) built the same RTL at release 1.1.1's outline, where the partition came to 61.79%; its second sign-off, with the bench of 224bbc0, passed at both levels, and its first sign-off of the top, with the bench of 1bb63dc, failed on mutants.
 
 The mends
 ---------
@@ -36,48 +36,55 @@ Flow changes
 ------------
 
 * Global route repairs setup to 40 ps instead of 20 ps (8d70a43). r36's first route lost 42 ps between global route and the extracted route, on column 3 extractor paths through a BUFx24 that drives 104 loads.
-* The ECO stage first swaps LVT cells on the worst failing setup paths for their SLVT twins, one at a time, and undoes a swap that adds a hold violation (8f1f3d4). A swap moves no cell and no wire. In r36 it took the top from -4.8 to +13.2 ps at SS with 21 swaps, so the routes stand.
+* The ECO stage first swaps LVT cells on the worst failing setup paths for their SLVT twins, one at a time, and undoes a swap that adds a hold violation (8f1f3d4). A swap moves no cell and no wire. In r36 it took the top from -4.8 to +13.2 ps at SS with 21 swaps, so the routes stand. In r37 the route met setup and the stage repaired hold instead, in two rounds (runs/r37-record.rst).
+
+Floorplan change
+----------------
+
+The routed partition of run r36 holds 2,566.2 um2 of cells, 61.79% of a core of 71.874 x 57.78 um: its netlist maps to 14,320 cells where release 1.1.1's RTL gave 16,168 with the same flow, and the core had been sized from release 1.0's netlist. The partition's outline loses eight rows (2.16 um), which leaves a core of 71.874 x 55.62 um (3,997.6 um2), and the top's die loses the same height, so that its north band keeps its 91.8 um and every macro, strap and cell above the partitions moves down with their north edge (4955b3b). The partition's north pins keep their x. In r37 the partition places at 58.8% and routes at 64.31%.
 
 Verdicts
 --------
 
-The last line of each level's second sign-off (run r36, bench of 224bbc0)::
+The last line of each level's sign-off (run r37)::
 
     SIGNOFF PASS tsu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The first sign-off of the top, with the bench of 1bb63dc, read ``SIGNOFF FAIL tsu (not signed off): 28 passed; failed: mutants`` (25 of 30 caught against 26).
-
-The new RTL text moved the top's mutant draw. Of its five survivors, reading the RTL finds three that no input allowed by the interface reaches and two more (runs/r36-record.rst). A bench check added after the sign-off, that its{n}_ts holds while port n is inactive, catches the one that keeps gate 3 open (224bbc0). The own checks passed on r36's databases except utilization, flat timing in ``shift`` included.
+The new RTL text moved the top's mutant draw. In r36's first sign-off, with the bench of 1bb63dc, the top caught 25 of 30 (``SIGNOFF FAIL tsu (not signed off): 28 passed; failed: mutants``). A bench check added after it, that its{n}_ts holds while port n is inactive, catches the survivor that keeps gate 3 open (224bbc0). Of the four survivors left, reading the RTL finds three that no input allowed by the interface reaches (runs/r36-record.rst). The own checks pass on r37's databases, utilization and flat timing in ``shift`` included.
 
 Figures
 -------
 
-Every figure below is from run r36, with release 1.1.1's (run r35) beside it.
+Every figure below is from run r37, with release 1.1.1's (run r35) beside it.
 
 =======================================  ===============================  ===============================
-figure                                   r36                              r35
+figure                                   r37                              r35
 =======================================  ===============================  ===============================
-``tsu_port`` setup at SS, hold at FF     +59.4 ps, +8.5 ps                +37.5 ps, +5.0 ps
-``tsu_port`` cells, area, utilization    14,320 synthesized, 2,547.4      16,168, 2,639.2 um2, 64.00%
-                                         um2, 61.79% (fails)
-``tsu_port`` power at TT, drop           9.87 mW, 0.30%                   9.96 mW, 0.31%
-``tsu`` setup, ``func`` SS / TT / FF     +13.2 / +162.3 / +226.0 ps       +5.9 / +144.8 / +209.9 ps
-``tsu`` hold, SS / TT / FF (both modes)  +11.0 / +9.1 / +0.4 ps           +3.8 / +4.6 / +3.4 ps
-flat timing, ``shift`` hold SS / FF      +24.7 / +8.4 ps                  -19.8 / -16.9 ps (failed)
-top's own cell area                      14,249.7 um2                     14,277.1 um2
-top skew at SS, north port registers     50.9 ps, 30.7 ps                 63.1 ps, 19.7 ps
-``tsu`` power at TT, drop                157.9 mW, 1.83%                  158.1 mW, 1.83%
+partition die; top die                   74.03 x 57.78 um; 312.01 x       74.03 x 59.94 um; 312.01 x
+                                         153.90 um                        156.06 um
+``tsu_port`` setup at SS, hold at FF     +57.0 ps, +7.4 ps                +37.5 ps, +5.0 ps
+``tsu_port`` cells, area, utilization    14,320 synthesized, 2,552.7      16,168, 2,639.2 um2, 64.00%
+                                         um2, 64.31%
+``tsu_port`` power at TT, drop           9.88 mW, 0.32%                   9.96 mW, 0.31%
+``tsu`` setup, ``func`` SS / TT / FF     +7.1 / +143.8 / +217.2 ps        +5.9 / +144.8 / +209.9 ps
+``tsu`` hold, SS / TT / FF (both modes)  +9.5 / +8.2 / +5.5 ps            +3.8 / +4.6 / +3.4 ps
+flat timing, ``func`` hold FF            +0.8 ps                          +3.4 ps
+flat timing, ``shift`` hold SS / FF      +28.8 / +7.6 ps                  -19.8 / -16.9 ps (failed)
+top's own cell area                      14,262.3 um2                     14,277.1 um2
+top skew at SS, north port registers     55.1 ps, 20.7 ps                 63.1 ps, 19.7 ps
+``tsu`` power at TT, drop                157.9 mW, 1.84%                  158.1 mW, 1.83%
 mutants, tsu (all, control)              26 of 30, 17 of 20               26 of 30, 17 of 20
 mutants, tsu_port (all, control)         27 of 30, 16 of 20               27 of 30, 15 of 20
-SLVT share by count, tsu and tsu_port    1.77%, 0.34%                     0.51%, 0.26%
-corridor                                 76.9%                            74.9%
+SLVT share by count, tsu and tsu_port    1.77%, 0.32%                     0.51%, 0.26%
+corridor                                 77.0%                            74.9%
 =======================================  ===============================  ===============================
 
 Open items
 ----------
 
-* The partition's utilization, above, and the top's four surviving mutants.
-* The top's hold margin at FF is +0.4 ps.
+* The top's four surviving mutants.
+* The top's margins are thin: setup +7.1 ps at SS, hold +5.5 ps at FF in sign-off and +0.8 ps in flat timing.
+* The ECO stage's repair judges the nets that it adds on parasitics with no wire; in r37 its first round turned +10.8 ps of setup into -22.0 ps, and its second round cleared it.
 * ``tsu_egress`` judges a Start beat taken in the cycle of a ``tod_sync`` that applies a step or a set, or the next, against that operation, with the time of two cycles before. Only operations less than a second apart, which Time of day forbids, reach it; the bench's ``time`` run does at seed 14.
 * No release run, hand-off set or model check has been made of this release.

@@ -2,9 +2,9 @@
 
 Trakai-TSU stamps the start of every received frame for four 100GbE ports and adds the residence time to the correctionField of one-step PTP event messages as they leave. Sixteen instances sit on the switch die, one per group of four ports. The block is built in ASAP7 at 1.0 GHz as the top level `tsu`, which holds four copies of the hardened partition `tsu_port` in a row along the south edge, eight `fakeregfile_128x64` delay-buffer macros and the regionally gated `core_clk` trunk in the north band.
 
-![tsu routed](runs/images/tsu_routed_r36.png)
+![tsu routed](runs/images/tsu_routed_r37.png)
 
-Both levels were laid out again in run r36 with the mends of release 1.1.2 (doc/release-1.1.2.rst, runs/r36-record.rst). Both levels read SIGNOFF PASS on r36's databases with the bench of 224bbc0: `tsu_port` with 27 checks passed and `tsu` with 29. The first sign-off of the top, with the bench of 1bb63dc, failed on its mutant check alone (25 of 30 caught against 26), and a bench check added after it catches one more. The partition's utilization, 61.79%, misses its 62% target in the own check, so release 1.1.2 is not yet released, and no release run has been made of it. The partition was built from the flow inputs of commit 38acd5e, which later commits do not change. The top was built again from global route at 8f1f3d4, after its first route lost 42 ps of setup. Both levels were signed off again at 224bbc0's RTL and bench, after the first sign-off at 1bb63dc's. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
+Both levels were laid out again in run r37 (runs/r37-record.rst) with the mends of release 1.1.2 (doc/release-1.1.2.rst) and an outline eight rows lower, so that the routed partition reaches its 62% utilization: the partition is 74.03 x 57.78 um and the top 312.01 x 153.90 um. Both levels read SIGNOFF PASS on r37's databases, `tsu_port` with 27 checks passed and `tsu` with 29, and every own check passes, the partition's utilization (64.31%) included. The databases were built from the flow inputs of commit 4955b3b with the RTL and bench of 224bbc0, which later commits do not change. No release run has been made of release 1.1.2, and its hand-off set and timing-model check have not been written. Run r36 (runs/r36-record.rst) laid out the same RTL at the old outline and read SIGNOFF PASS at both levels, with the partition at 61.79%. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
 
 The mends of release 1.1.2, each with the bench run or own check that fails on release 1.1.1's RTL or layout:
 
@@ -18,38 +18,38 @@ The mends of release 1.1.2, each with the bench run or own check that fails on r
 
 Release 1.2, which gives each port its own egress latency, stays deferred. Its functional ECO worked on release 1.1's routed top, so its flow (`flow/tsu_eco/`, `eco/release-1.2.patch`, `signoff/tsu_eco.toml`) stays in the tree outside the build and CI and runs at commit 2a586c9 only (doc/eco.rst).
 
-Open: the top's four surviving mutants, three of which no input allowed by the interface reaches; the partition's utilization (61.79% against 62%); the top's hold at FF (+0.4 ps); the top's own cell area, 14,249.7 um2 against the 1.1 target of 13,398 um2; the centre corridor (`signoff/pending`). The known limitations are listed in doc/integration.rst (Open items and limitations).
+Open: the top's four surviving mutants, three of which no input allowed by the interface reaches; the top's thin margins (setup +7.1 ps at SS, hold +5.5 ps at FF in sign-off and +0.8 ps in flat timing); the ECO stage's repair, which judges new nets without wire; the top's own cell area, 14,262.3 um2 against the 1.1 target of 13,398 um2; the centre corridor (`signoff/pending`). The known limitations are listed in doc/integration.rst (Open items and limitations).
 
 ## Targets and results
 
-Figures are from run r36 (runs/r36-record.rst), with r35's (runs/r35-record.rst) in brackets on the rows that moved.
+Figures are from run r37 (runs/r37-record.rst), with r36's (runs/r36-record.rst) in brackets on the rows that moved.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at 1.0 GHz, setup at SS | 0 at sign-off | tsu_port +59.4 ps (+37.5); tsu +13.2 ps (+5.9), after global route repaired to 40 ps and the ECO stage swapped 21 cells to SLVT (-4.8 ps before it); flat +13.2 ps (+5.9). The worst path ends at a `hdr_cf` register of column 3's header extractor | r36 |
-| rx_clk and tx_clk at 781.25 MHz | as above | met at both levels (flat: rx +232.3 ps (+227.9), tx +409.3 ps at SS (+352.1)) | r36 |
-| setup at TT and FF, shift | met | tsu_port func +236.0 / +267.1 ps (+234.4 / +265.6), shift +991.7 ps at SS (+990.7); tsu func +162.3 / +226.0 ps (+144.8 / +209.9), shift +982.5 ps at SS (+991.4) | r36 |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | tsu_port +24.7 / +14.7 / +8.5 ps (+26.2 / +13.1 / +5.0), both modes; tsu +11.0 / +9.1 / +0.4 ps over both modes (+3.8 / +4.6 / +3.4); flat func +0.4 ps at FF (+3.4); flat shift +24.7 ps at SS and +8.4 ps at FF (-19.8 and -16.9, failed) | r36 |
-| core_clk insertion delay | at most 595 ps | tsu_port 142.2 ps SS, 89.7 ps FF; tsu 385.5 ps SS (393.7), 241.3 ps FF | r36 |
-| core_clk skew | 80 ps in the top, 100 ps across the boundary | tsu_port 11.3 ps; tsu 50.9 ps in the top and 52.9 ps across the boundary at SS (63.1), 36.5 and 38.2 ps at FF (44.9 and 45.7) | r36 |
-| rx_clk and tx_clk | 350 and 80 ps; 595 and 100 ps | tsu_port rx 139.3 and 6.6 ps, tx 145.9 and 5.6 ps; tsu rx 159.0 and 17.7 ps, tx 214.2 and 18.1 ps (218.0 and 23.3) (SS) | r36 |
-| north port registers | within 40 ps of their mean | 30.7 ps at SS (19.7), 15.5 ps at FF (11.0) | r36 |
-| five regional gates, enable slack | met at SS and FF in both modes | setup at least 498.6 ps (498.2), hold at least 209.5 ps (205.7) (func and shift) | r36 |
-| partition utilization (routed) | 62% | 61.79% (64.00%), fails: the netlist maps to fewer cells and the outline is kept | r36 |
-| die area | at most 4,572 um2 (partition), 50,110 um2 (top) | 4,437.6 um2 (74.03 x 59.94 um); 48,692.6 um2 (312.01 x 156.06 um) | r36 |
-| top channels | at most 10 um | 3.92 to 4.01 um between partitions, 4.32 um south | r36 |
-| SLVT share | at most 32% | tsu_port 0.34%, tsu 1.77% by count (0.26%, 0.51%) | r36 |
-| slew and capacitance | cells' limits, 320 ps | 0 pins over at both levels (the worst value was not recorded for r36) | r36 |
-| static IR drop | 0.6% partition, 2.4% top, per rail | tsu_port 0.30% (0.31%); tsu 1.83% on the worst rail | r36 |
-| power at TT | estimate; 1.1: not above 161.3 mW | tsu_port 9.87 mW (9.96); tsu 157.9 mW (158.1), 107.8 mW of it in the delay-buffer macros and the four partitions; the macros' share is an estimate | r36 |
-| top's own cell area (sign-off) | 1.1: at most 13,398 um2 | 14,249.7 um2 (14,277.1), open | r36 |
+| core_clk at 1.0 GHz, setup at SS | 0 at sign-off | tsu_port +57.0 ps (+59.4); tsu +7.1 ps (+13.2), after global route repaired to 40 ps and two rounds of the ECO stage (+10.8 ps after routing, -22.0 ps after the first round); flat +5.4 ps (+13.2). The worst path runs from input `eg0_valid` to column 0's `in_data[18]` register | r37 |
+| rx_clk and tx_clk at 781.25 MHz | as above | met at both levels (flat: rx +235.2 ps (+232.3), tx +368.0 ps at SS (+409.3)) | r37 |
+| setup at TT and FF, shift | met | tsu_port func +239.3 / +270.2 ps (+236.0 / +267.1), shift +7,526.4 ps at SS; tsu func +143.8 / +217.2 ps (+162.3 / +226.0), shift +1,043.6 ps at SS | r37 |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | tsu_port +28.4 / +14.9 / +7.4 ps (+24.7 / +14.7 / +8.5), both modes; tsu +9.5 / +8.2 / +5.5 ps over both modes (+11.0 / +9.1 / +0.4); flat func +0.8 ps at FF (+0.4); flat shift +28.8 ps at SS and +7.6 ps at FF (+24.7 and +8.4) | r37 |
+| core_clk insertion delay | at most 595 ps | tsu_port 142.1 ps SS, 90.2 ps FF; tsu 401.5 ps SS (385.5), 253.7 ps FF (241.3) | r37 |
+| core_clk skew | 80 ps in the top, 100 ps across the boundary | tsu_port 8.3 ps (11.3); tsu 55.1 ps in the top and across the boundary at SS (50.9 and 52.9), 42.8 ps at FF (36.5 and 38.2) | r37 |
+| rx_clk and tx_clk | 350 and 80 ps; 595 and 100 ps | tsu_port rx 139.9 and 6.4 ps, tx 147.0 and 9.0 ps (145.9 and 5.6); tsu rx 159.9 and 17.4 ps, tx 213.7 and 21.2 ps (214.2 and 18.1) (SS) | r37 |
+| north port registers | within 40 ps of their mean | 20.7 ps at SS (30.7), 18.2 ps at FF (15.5) | r37 |
+| five regional gates, enable slack | met at SS and FF in both modes | setup at least 503.1 ps (498.6), hold at least 210.6 ps (209.5) (func and shift) | r37 |
+| partition utilization (routed) | 62% | 64.31% (61.79%, failed), with the outline eight rows lower (4955b3b); 58.8% placed | r37 |
+| die area | at most 4,572 um2 (partition), 50,110 um2 (top) | 4,277.7 um2 (74.03 x 57.78 um); 48,019 um2 (312.01 x 153.90 um) (4,437.6 and 48,692.6 um2) | r37 |
+| top channels | at most 10 um | 3.92 to 4.01 um between partitions, 4.32 um south | r37 |
+| SLVT share | at most 32% | tsu_port 0.32% (0.34%), tsu 1.77% by count | r37 |
+| slew and capacitance | cells' limits, 320 ps | 0 pins over at both levels; worst slew 248.1 ps (tsu_port) and 255.6 ps (tsu) at SS | r37 |
+| static IR drop | 0.6% partition, 2.4% top, per rail | tsu_port 0.32% (0.30%); tsu 1.84% on the worst rail (1.83%) | r37 |
+| power at TT | estimate; 1.1: not above 161.3 mW | tsu_port 9.88 mW (9.87); tsu 157.9 mW, 107.8 mW of it in the delay-buffer macros and the four partitions; the macros' share is an estimate | r37 |
+| top's own cell area (sign-off) | 1.1: at most 13,398 um2 | 14,262.3 um2 (14,249.7), open | r37 |
 | timing model against flat timing | within 0.5% of each clock's period | not run since rel1.1 (no hand-off set written); rel1.1: every port group passed | rel1.1 |
-| centre corridor, top global route | about 70% of the horizontal tracks | 76.9% at x = 96.1 um (74.9%), no overflow (open) | r36 |
-| size | at most 31,000 cells per partition, 172,000 of the top's own | 14,320 and 88,149 synthesized (16,168 and 88,979); 13,087 and 82,284 logic cells (14,919 and 82,820) | r36 |
-| throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100 | r36 |
-| coverage | 90% of lines and branches | tsu_port 98.91% and 97.24% (98.90% and 97.20%); tsu 99.33% and 98.47% | r36 |
-| mutants | 26 of 30, 14 of 20 in control logic | tsu_port 27 of 30 and 16 of 20 (15); tsu 26 of 30 and 17 of 20, with the bench of 224bbc0 (25 of 30 with that of 1bb63dc) | r36 |
-| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF PASS (27 passed); tsu SIGNOFF PASS (29 passed), both with --record and the bench of 224bbc0, not under --release | r36 |
+| centre corridor, top global route | about 70% of the horizontal tracks | 77.0% at x = 96.1 um (76.9%), no overflow (open) | r37 |
+| size | at most 31,000 cells per partition, 172,000 of the top's own | 14,320 and 88,149 synthesized; 13,087 and 82,284 logic cells | r37 |
+| throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100 | r37 |
+| coverage | 90% of lines and branches | tsu_port 98.91% and 97.24%; tsu 99.33% and 98.47% | r37 |
+| mutants | 26 of 30, 14 of 20 in control logic | tsu_port 27 of 30 and 16 of 20; tsu 26 of 30 and 17 of 20 | r37 |
+| sign-off | SIGNOFF PASS at both levels | tsu_port SIGNOFF PASS (27 passed); tsu SIGNOFF PASS (29 passed), both with --record, not under --release | r37 |
 | TX FIFO at every accepted depth (own check) | TX_FIFO_DEPTH 6 to 12 | every depth passes, at seeds 1 to 24 and tx_clk 100 ppm fast and slow (depths 6, 7 and 8 failed) | r36 RTL |
 
 ## Using the repository
