@@ -87,4 +87,4 @@ Open items
 * The top's margins are thin: setup +7.1 ps at SS, hold +5.5 ps at FF in sign-off and +0.8 ps in flat timing.
 * The ECO stage's repair judges the nets that it adds on parasitics with no wire; in r37 its first round turned +10.8 ps of setup into -22.0 ps, and its second round cleared it.
 * ``tsu_egress`` judges a Start beat taken in the cycle of a ``tod_sync`` that applies a step or a set, or the next, against that operation, with the time of two cycles before. Only operations less than a second apart, which Time of day forbids, reach it; the bench's ``time`` run does at seed 14.
-* No release run, hand-off set or model check has been made of this release.
+* No release run has been made of this release. The hand-off set of run r37's databases was written and the timing-model check passed on it (runs/r37-record.rst).

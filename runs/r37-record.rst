@@ -81,6 +81,21 @@ Own checks
 
 Flat hold at FF is 4.7 ps below what sign-off reads through the partition's views, on a top register that takes a partition output. The corridor (``scripts/corridor_usage.tcl`` on the database after the tree) is 77.0% at x = 96.1 um with no overflow. CI (``.ci/run``) passed in 12 minutes at 4955b3b from a fresh clone with an empty HOME, with the partition placed at the new outline.
 
+Hand-off set and model check
+----------------------------
+
+``make handoff RUN=r37`` ran on the final databases from 10:28:39 to 10:46:15 UTC with status 0. It wrote 16 files for each level and ``build/handoff/MANIFEST.tsv``, which names run r37 and commit a10b663 with a clean tree for all 32 files. The top's scan file gives 82 chains and 30,665 flops, the longest 399; the partition's gives 10 chains and 3,484 flops, the longest 380.
+
+``make model-check`` then compared the top's Liberty views with flat timing of the routed top and passed every port group at SS and FF (10:46:44 to 10:48:41). The worst errors, model less flat, at SS::
+
+    CHECK slow/egress_inputs PASS 1928 arcs on core_clk, worst setup -0.0 ps at eg0_data[119], hold -0.0 ps at eg1_ctrl[8] (target model within 5.0 ps of flat)
+    CHECK slow/ingress_timestamps PASS 388 arcs on core_clk, worst clock_to_output -1.4 ps at its0_ts[83]
+    CHECK slow/receive PASS 1312 arcs on rx_clk, worst setup -0.9 ps at rx3_data[44], hold -1.7 ps at rx3_data[78] (target model within 6.4 ps of flat)
+    CHECK slow/transmit PASS 576 arcs on tx_clk, worst clock_to_output +1.0 ps at tx3_data[124]
+    CHECK slow/scan PASS 248 arcs on scan_clk, worst setup -13.1 ps at scan_in[75], hold +15.9 ps at scan_in[75] (target model within 50.0 ps of flat)
+
+``make model-check-fails`` failed as it should on views written with a driving cell (egress inputs setup +11.4 ps, transmit outputs +12.5 ps at SS), and ``make partition-slews-fails`` failed as it should on a view without clock pins.
+
 Figures
 -------
 

@@ -4,7 +4,7 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 ![tsu routed](runs/images/tsu_routed_r37.png)
 
-Both levels were laid out again in run r37 (runs/r37-record.rst) with the mends of release 1.1.2 (doc/release-1.1.2.rst) and an outline eight rows lower, so that the routed partition reaches its 62% utilization: the partition is 74.03 x 57.78 um and the top 312.01 x 153.90 um. Both levels read SIGNOFF PASS on r37's databases, `tsu_port` with 27 checks passed and `tsu` with 29, and every own check passes, the partition's utilization (64.31%) included. The databases were built from the flow inputs of commit 4955b3b with the RTL and bench of 224bbc0, which later commits do not change. No release run has been made of release 1.1.2, and its hand-off set and timing-model check have not been written. Run r36 (runs/r36-record.rst) laid out the same RTL at the old outline and read SIGNOFF PASS at both levels, with the partition at 61.79%. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
+Both levels were laid out again in run r37 (runs/r37-record.rst) with the mends of release 1.1.2 (doc/release-1.1.2.rst) and an outline eight rows lower, so that the routed partition reaches its 62% utilization: the partition is 74.03 x 57.78 um and the top 312.01 x 153.90 um. Both levels read SIGNOFF PASS on r37's databases, `tsu_port` with 27 checks passed and `tsu` with 29, and every own check passes, the partition's utilization (64.31%) included. The databases were built from the flow inputs of commit 4955b3b with the RTL and bench of 224bbc0, which later commits do not change. No release run has been made of release 1.1.2. The hand-off set of r37's databases was written (`make handoff RUN=r37`) and the timing-model check passed on it. Run r36 (runs/r36-record.rst) laid out the same RTL at the old outline and read SIGNOFF PASS at both levels, with the partition at 61.79%. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
 
 The mends of release 1.1.2, each with the bench run or own check that fails on release 1.1.1's RTL or layout:
 
@@ -43,7 +43,7 @@ Figures are from run r37 (runs/r37-record.rst), with r36's (runs/r36-record.rst)
 | static IR drop | 0.6% partition, 2.4% top, per rail | tsu_port 0.32% (0.30%); tsu 1.84% on the worst rail (1.83%) | r37 |
 | power at TT | estimate; 1.1: not above 161.3 mW | tsu_port 9.88 mW (9.87); tsu 157.9 mW, 107.8 mW of it in the delay-buffer macros and the four partitions; the macros' share is an estimate | r37 |
 | top's own cell area (sign-off) | 1.1: at most 13,398 um2 | 14,262.3 um2 (14,249.7), open | r37 |
-| timing model against flat timing | within 0.5% of each clock's period | not run since rel1.1 (no hand-off set written); rel1.1: every port group passed | rel1.1 |
+| timing model against flat timing | within 0.5% of each clock's period | every port group passes at SS and FF; worst functional error 1.7 ps (receive hold at SS), scan 15.9 ps | r37 |
 | centre corridor, top global route | about 70% of the horizontal tracks | 77.0% at x = 96.1 um (76.9%), no overflow (open) | r37 |
 | size | at most 31,000 cells per partition, 172,000 of the top's own | 14,320 and 88,149 synthesized; 13,087 and 82,284 logic cells | r37 |
 | throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100 | r37 |
