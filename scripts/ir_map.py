@@ -43,11 +43,15 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--supply", type=float, required=True, help="nominal supply in volts")
     parser.add_argument("--ground", action="store_true", help="the net is a ground net")
-    parser.add_argument("--die", type=float, nargs=2, default=(312.012, 153.9), metavar=("WIDTH", "HEIGHT"))
+    # The die and the regions come from the caller, so that no copy of the
+    # floorplan here goes stale when the outline changes (flow/tsu/place.mk:
+    # DIE_AREA, TSU_SOUTH_CHANNEL; flow/tsu_port/place.mk: the partition's DIE_AREA).
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--bin", type=float, default=1.0, help="bin size in um")
     parser.add_argument("--scale", type=float, default=0.0, help="percent at full red; 0 takes the worst")
-    parser.add_argument("--regions", default="south:0:4.32,partitions:4.32:62.1,band:62.1:153.9",
-                        help="name:ymin:ymax,... for the per-region worst nodes")
+    parser.add_argument("--regions", required=True,
+                        help="name:ymin:ymax,... for the per-region worst nodes, e.g. "
+                             "south:0:4.32,partitions:4.32:62.1,band:62.1:153.9 for the top")
     args = parser.parse_args()
 
     # Read the nodes
