@@ -21,7 +21,7 @@ top detailed route                  08:05
 top ECO stage (two rounds)          09:20
 top final report, GDS               09:25
 top sign-off                        10:26
-own checks                          09:52
+own checks                          09:45
 ==================================  ==============
 
 Partition
@@ -61,7 +61,7 @@ Global route repaired setup to +27.8 ps of its 40 ps margin. The extracted route
     eco: cells added 87, resized 8, moved 0, removed 0, nets rerouted 176, router DRC count 0
     eco: 2 rounds
 
-Round 1 repaired hold to the stage's 6 ps margin, which reached 57 endpoints, several of them input registers of the egress units fed from the ``eg{n}`` ports (``in_ctrl``, ``in_data``). The repair judged setup on parasitics that give the new buffers' nets no wire (EST-0027), and once they were routed the worst path, from ``eg0_valid`` to ``g_column[0].u_egress.in_data[18]``, read -22.0 ps. Round 2 resized five cells on the six failing paths and cleared them. This is the ECO stage's known weakness (Integration notes, Open items); it ended clean in two rounds here, where r36a's second round stopped with RSZ-0074.
+Round 1 repaired hold to the stage's 6 ps margin, which reached 57 endpoints; its log names input registers of the egress units fed from the ``eg{n}`` ports among them (``in_ctrl[0]``, ``in_data[115]`` of column 0). The repair judged setup on parasitics that give the nets it adds no wire (EST-0027), and once they were routed the worst setup endpoint, ``g_column[0].u_egress.in_data[18]``, read -22.0 ps. Which of the added cells lie on the six failing paths was not traced, since the round's database was not kept. Round 2 resized five cells on the six failing paths and cleared them. This is the ECO stage's known weakness (Integration notes, Open items); it ended clean in two rounds here, where r36a's second round stopped with RSZ-0074.
 
 The top's sign-off on the final database::
 
