@@ -1,7 +1,8 @@
 // Transmit FIFO
 
 module tsu_tx_fifo #(
-    parameter int DEPTH = 8
+    parameter int DEPTH = 8,
+    parameter int DRAIN = 26
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
@@ -73,7 +74,7 @@ module tsu_tx_fifo #(
     logic [BITS-1:0] core_level;
     logic            write_take;
     logic            tx_running;
-    logic [1:0]      write_gap;
+    logic [$clog2(DRAIN)-1:0] drain_count;
 
     logic            tx_req;
     logic            tx_ack;
@@ -190,28 +191,34 @@ module tsu_tx_fifo #(
         .q  (tx_running)
     );
 
-    // Count the cycles since the last beat written
+    // Count down the beats still in flight after tx_up falls
+    // eg{n}_ready is low only from the second cycle after the fall, and a beat
+    // is written 24 cycles after it is taken, so the last beat taken before
+    // the fall arrives DRAIN - 1 cycles after it. Count from the fall whatever
+    // came before, because a beat can follow an idle spell, such as the end
+    // of an earlier restart.
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n || write_valid) begin
-            write_gap <= 2'd0;
-        end else if (write_gap != 2'd2) begin
-            write_gap <= write_gap + 2'd1;
+        if (!core_rst_n) begin
+            drain_count <= '0;
+        end else if (tx_up) begin
+            drain_count <= $bits(drain_count)'(DRAIN - 1);
+        end else if (drain_count != '0) begin
+            drain_count <= drain_count - 1'b1;
         end
     end
 
     // Report the level to the egress pacer
-    // After a restart, tx_up rises only once the beats taken before it fell
-    // have all arrived, and write_take drops those. The pacer never leaves two
-    // slots in a row empty, so a gap of two cycles ends them. A frame whose
-    // Start was among them is then dropped whole, and the transmit side
-    // discards the rest of it up to the next Start.
+    // tx_up rises only after the drain, so write_take, which requires tx_up,
+    // drops every beat taken before it fell. A frame whose Start was among
+    // them is dropped whole, and the transmit side discards the rest of it
+    // up to the next Start.
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             tx_up     <= 1'b0;
             fill_high <= 1'b0;
             fill_low  <= 1'b0;
         end else begin
-            tx_up     <= core_live && tx_running && (tx_up || write_gap == 2'd2);
+            tx_up     <= core_live && tx_running && (tx_up || drain_count == '0);
             fill_high <= core_live && core_level > BITS'(HIGH_LEVEL);
             fill_low  <= core_live && core_level < BITS'(LOW_LEVEL);
         end
