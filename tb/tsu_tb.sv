@@ -393,6 +393,7 @@ module tsu_tb;
     int      frames_unpatched[4];
     bit      load_running;
     bit      feed_paused[4];
+    longint  tx_fall_cycle;
 
     // Throughput measurement
     bit      measuring;
@@ -3001,11 +3002,14 @@ module tsu_tb;
             frame_ready_check = 0;
             ready_low_from = posedges + TX_RESET_DELAY;
             ready_low_until = posedges + longint'($ceil(real'(length) * tx_period / core_period)) + 1;
+            // Ready may stay high until TX_RESET_DELAY after the fall, and a Start taken by then can
+            // still be cut or dropped by the restart
             for (int n = 0; n < 4; n++) begin
-                lenient_until[n] = ready_low_until;
+                lenient_until[n] = ready_low_until > ready_low_from ? ready_low_until : ready_low_from;
                 tx_window[n] = eg_ready[n] === 1'b1 || ready_low_run[n] < 2;
             end
             set_tx_reset(1'b0);
+            tx_fall_cycle = cycle;
             if (trace)
                 $display("bench: tx_rst_n low in cycle %0d", posedges);
             repeat (length)
@@ -3816,6 +3820,7 @@ module tsu_tb;
         load_running = 0;
         measure_cycles = 0;
         tx_resetting = 0;
+        tx_fall_cycle = -1;
         ready_low_from = -1;
         ready_low_until = -2;
         core_period = 0.0;
