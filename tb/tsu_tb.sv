@@ -45,6 +45,13 @@ module tsu_tb;
     localparam int TX_SWEEP_LENGTHS[7]   = '{2, 5, 9, 14, 15, 16, 20};
     localparam int TX_SWEEP_STEPS        = 42;
 
+    // Pairs of transmit resets: the first pulse's lengths, the second's, and how far the second fall is
+    // swept before and after the cycle in which eg_ready rises again after the first, in core cycles
+    localparam int TX_PAIR_FIRST[3]  = '{2, 3, 6};
+    localparam int TX_PAIR_SECOND[3] = '{2, 4, 9};
+    localparam int TX_PAIR_EARLY     = 8;
+    localparam int TX_PAIR_LATE      = 5;
+
     // Receive resets around an enable or a core reset, in core cycles: the release after the enable took
     // effect, and the core reset's fall after rx_rst_n{n} fell, its length, and the release after the
     // counter runs again
@@ -394,6 +401,7 @@ module tsu_tb;
     bit      load_running;
     bit      feed_paused[4];
     longint  tx_fall_cycle;
+    longint  pair_starts[4][$];
 
     // Throughput measurement
     bit      measuring;
@@ -3130,6 +3138,133 @@ module tsu_tb;
                 departure_check[n] = 0;
         endtask
 
+        // Note the cycle of every Start beat taken while the load runs
+        task automatic watch_starts();
+            longint last[4];
+            for (int n = 0; n < 4; n++) begin
+                last[n] = -1;
+                pair_starts[n] = {};
+            end
+            while (load_running && !finished) begin
+                @(posedge core_clk);
+                for (int n = 0; n < 4; n++)
+                    if (exp_open[n] && exp_cycle[n] != last[n]) begin
+                        pair_starts[n].push_back(exp_cycle[n]);
+                        last[n] = exp_cycle[n];
+                    end
+            end
+        endtask
+
+        // First cycle after a given one in which eg{n}_ready rose again after a restart, or -1
+        function automatic longint ready_rise_after(int n, longint from);
+            foreach (ready_rises[n][i])
+                if (ready_rises[n][i] > from)
+                    return ready_rises[n][i];
+            return -1;
+        endfunction
+
+        // Measure how many cycles after the fall of a lone pulse eg_ready rises again, on the earliest port
+        task automatic restart_length(int length, output int rise);
+            longint fall;
+            longint port_rise;
+            tx_reset_pulse(length, RESTART_SETTLE);
+            fall = tx_fall_cycle;
+            rise = -1;
+            for (int n = 0; n < 4; n++) begin
+                port_rise = ready_rise_after(n, fall);
+                if (port_rise < 0)
+                    fail($sformatf("eg%0d_ready did not rise again after a tx_rst_n pulse of %0d tx_clk periods", n, length));
+                else if (rise < 0 || port_rise - fall < rise)
+                    rise = int'(port_rise - fall);
+            end
+        endtask
+
+        // Two transmit resets whose falls lie a given number of core cycles apart, and the Start beats that
+        // each port took after eg{n}_ready rose again after the first restart and before the second one
+        task automatic tx_reset_pair(int first, int second, int spacing, output int between[4]);
+            longint fall;
+            longint rise[4];
+            longint again[4];
+            string  rises;
+
+            // Lower tx_rst_n again while the first restart completes
+            tx_reset_pulse(first, 0);
+            fall = tx_fall_cycle;
+            $display("bench: tx_rst_n low in cycle %0d for %0d tx_clk periods, and again %0d cycles later for %0d", fall, first,
+                     spacing, second);
+            while (cycle < fall + spacing - 1 && !finished)
+                cycles(1);
+            tx_reset_pulse(second, RESTART_SETTLE);
+
+            // Count the Starts taken while ready was up between the restarts
+            rises = "";
+            for (int n = 0; n < 4; n++) begin
+                rise[n] = ready_rise_after(n, fall);
+                again[n] = rise[n] < 0 ? -1 : ready_rise_after(n, rise[n]);
+                between[n] = 0;
+                if (again[n] >= 0)
+                    foreach (pair_starts[n][i])
+                        if (pair_starts[n][i] >= rise[n] && pair_starts[n][i] < again[n])
+                            between[n]++;
+                rises = {rises, n > 0 ? "/" : "", again[n] >= 0 ? $sformatf("+%0d", rise[n] - fall) : "no"};
+                while (pair_starts[n].size() > 0 && pair_starts[n][0] < fall)
+                    void'(pair_starts[n].pop_front());
+            end
+            $display("bench: falls %0d cycles apart, ready up between them at %s, Starts taken then %0d/%0d/%0d/%0d",
+                     tx_fall_cycle - fall, rises, between[0], between[1], between[2], between[3]);
+        endtask
+
+        // Pairs of short transmit resets at full load, the second fall swept across the cycles in which
+        // eg_ready rises again after the first. Every frame that leaves whole is held to its departure band.
+        task automatic run_tx_reset_twice();
+            int rise;
+            int between[4];
+            int reached[4];
+            bring_up();
+            for (int n = 0; n < 4; n++) begin
+                rx_auto[n] = 1;
+                departure_check[n] = 1;
+                reached[n] = 0;
+            end
+            load_running = 1;
+            fork
+                feed_events();
+                watch_starts();
+            join_none
+            cycles(200);
+            for (int n = 0; n < 4; n++)
+                report_departures(n, "before the first reset");
+
+            foreach (TX_PAIR_FIRST[i]) begin
+                restart_length(TX_PAIR_FIRST[i], rise);
+                if (rise < 0)
+                    continue;
+                $display("bench: eg_ready up again %0d cycles after the fall of a tx_rst_n pulse of %0d tx_clk periods", rise,
+                         TX_PAIR_FIRST[i]);
+                for (int offset = -TX_PAIR_EARLY; offset <= TX_PAIR_LATE && !finished; offset++) begin
+                    tx_reset_pair(TX_PAIR_FIRST[i], TX_PAIR_SECOND[(offset + TX_PAIR_EARLY) % 3], rise + offset, between);
+                    for (int n = 0; n < 4; n++)
+                        reached[n] += between[n];
+                end
+            end
+            load_running = 0;
+            cycles(1);
+            for (int n = 0; n < 4; n++)
+                report_departures(n, "around the pairs");
+            $display("bench: Start beats taken between the two restarts of a pair: %0d/%0d/%0d/%0d", reached[0], reached[1],
+                     reached[2], reached[3]);
+
+            // A port that never took a Start between the restarts has not been tested
+            for (int n = 0; n < 4; n++)
+                if (reached[n] == 0 && !finished)
+                    fail($sformatf("eg%0d took no Start beat between the two restarts of any pair", n));
+            drain(4000);
+            check_late_patches("around the pairs");
+            finish_run();
+            for (int n = 0; n < 4; n++)
+                departure_check[n] = 0;
+        endtask
+
         // Disable a port in mid-traffic, wait until it is inactive, and enable it again
         task automatic disable_port(int n, int delay);
             logic [3:0]  enables;
@@ -3783,6 +3918,7 @@ module tsu_tb;
                 "core_reset": run_core_reset();
                 "rx_reset":   run_rx_reset();
                 "tx_reset":   run_tx_reset();
+                "tx_reset_twice": run_tx_reset_twice();
                 "enable":     run_enable();
                 "ingress":    run_ingress();
                 "rx_drops":   run_rx_drops();
