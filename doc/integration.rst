@@ -257,7 +257,7 @@ A reset of one domain clears that domain alone. The details, with the outcome fo
      - A Start received while the reset is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. One received while the receive side restarts is counted in RX_DROPn. Stamps of frames received before the reset are delivered.
    * - ``tx_rst_n``
      - the transmit side of all four ports, and each TX FIFO by restart
-     - Every ``eg{n}_ready`` is low until its TX FIFO runs again, within 18 ns of the release, or 30 core cycles after ``tx_up`` fell if that is later. A frame cut in mid-stream ends with an Error character.
+     - Every ``eg{n}_ready`` is low until its TX FIFO runs again, within 18 ns of the release, or 26 core cycles after ``tx_up`` fell if that is later. A pulse that falls while an earlier restart completes can let ``eg{n}_ready`` rise for a few cycles first, and the beats taken then are dropped. A frame cut in mid-stream ends with an Error character.
 
 The lane tracker holds the deskew depth of the port's 20 PCS lanes and follows the block rotation. An ``rx_rst_n{n}`` clears both, so your PCS must report every lane's depth again on ``rx{n}_lane_wr`` and mark an alignment marker on ``rx{n}_am_sync`` before the stamps of port n are exact.
 

@@ -386,4 +386,4 @@ Each reset clears only its own domain.
 
 ``rx_rst_n{n}`` clears port n's receive tap, start detection and lane tracker. The event FIFO between ``rx_clk{n}`` and ``core_clk`` is restarted by a request and acknowledge handshake, so neither side reads a stale or partial pointer. A Start received while the receive side is restarting is not stamped and is counted in RX_DROPn. One received while ``rx_rst_n{n}`` is low, or in the two ``rx_clk{n}`` cycles after it rises, is not seen. After a reset of ten core cycles or more, the first Start that is stamped is the one sampled at the sixth ``rx_clk{n}`` edge after ``rx_rst_n{n}`` rises (two more edges when a synchronizer resolves late). Stamps of frames received before the reset are delivered.
 
-``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream ends with a beat of sixteen Error characters, and Idle characters follow up to the next Start. While ``tx_rst_n`` is low, and until its TX FIFO runs again, ``tx{n}`` carries Idle characters, after one beat of Error characters if a frame was open. The beat already in the transmit register still leaves at the first ``tx_clk`` edge after ``tx_rst_n`` falls. Hold ``tx_rst_n`` low for at least two ``tx_clk`` periods. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling. It rises within 18 ns of ``tx_rst_n`` rising, but not before the beats taken before it fell have reached the TX FIFO, which takes up to 30 core cycles from its fall. The rise takes four synchronizer crossings of the restart handshake, each of two or three destination cycles.
+``tx_rst_n`` clears the transmit side of all four ports. Each TX FIFO is restarted by the same handshake, every ``eg{n}_ready`` is low until it completes, and a frame that was cut in mid-stream ends with a beat of sixteen Error characters, and Idle characters follow up to the next Start. While ``tx_rst_n`` is low, and until its TX FIFO runs again, ``tx{n}`` carries Idle characters, after one beat of Error characters if a frame was open. The beat already in the transmit register still leaves at the first ``tx_clk`` edge after ``tx_rst_n`` falls. Hold ``tx_rst_n`` low for at least two ``tx_clk`` periods. Beats are never lost without a trace: on any restart of a TX FIFO (``tx_rst_n``, ``core_rst_n`` or an enable) a frame either leaves whole, ends with an Error character, or, if its Start had not left the TX FIFO, is dropped whole. ``tx_up`` falls within 6 ns of ``tx_rst_n`` falling. If an earlier restart completes in those 6 ns, ``tx_up`` and ``eg{n}_ready`` can rise for a few cycles before they fall. The beats taken then are dropped, and a frame whose Start beat was among them is dropped whole. ``tx_up`` rises within 18 ns of ``tx_rst_n`` rising, or 26 core cycles after it fell if that is later, because the beats taken before its fall need that long to reach the TX FIFO. The rise takes four synchronizer crossings of the restart handshake, each of two or three destination cycles.

@@ -494,5 +494,5 @@ The TX FIFO is ``TX_FIFO_DEPTH`` = 12 entries deep and held at six. ``tx_fill_hi
      - 6
      - 4
 
-After a restart ``tx_up`` rises only when the handshake is complete and no beat has been written for two cycles. The pacer never leaves two slots in a row empty, so by then every beat taken before ``tx_up`` fell has arrived, and ``write_take``, which requires ``tx_up``, has dropped it. A frame whose Start beat was among them is dropped whole, because the transmit side discards the rest of it up to the next Start.
+After a restart ``tx_up`` rises only when the handshake is complete and at least ``DRAIN`` = 26 cycles after it fell. ``eg{n}_ready`` is low from the second cycle after the fall, and a beat is written 24 cycles after it is taken, so by then every beat taken before ``tx_up`` fell has arrived, whether or not it came in an unbroken run, and ``write_take``, which requires ``tx_up``, has dropped it. The count starts at every fall of ``tx_up``, even one that follows an earlier restart by a few cycles. A frame whose Start beat was among them is dropped whole, because the transmit side discards the rest of it up to the next Start.
 
