@@ -28,7 +28,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=headers", "+test=collide", "+test=config", "+test=time",
                  "+test=core_reset", "+test=rx_reset", "+test=tx_reset", "+test=enable", "+test=ingress",
-                 "+test=reenable", "+test=rx_drops", "+test=tx_reset_twice"]
+                 "+test=reenable", "+test=rx_drops"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tsu_model_pkg.sv",

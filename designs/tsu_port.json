@@ -87,7 +87,6 @@
       "+test=core_reset",
       "+test=rx_reset",
       "+test=tx_reset",
-      "+test=tx_reset_twice",
       "+test=enable",
       "+test=ingress",
       "+test=reenable",

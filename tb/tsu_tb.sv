@@ -3134,6 +3134,9 @@ module tsu_tb;
             $display("bench: tx resets at full load, the fall swept over %0d cycles", TX_SWEEP_STEPS);
             tx_reset_sweep();
             finish_run();
+
+            $display("bench: pairs of tx resets at full load, the second falling as ready rises again after the first");
+            tx_reset_pairs();
             for (int n = 0; n < 4; n++)
                 departure_check[n] = 0;
         endtask
@@ -3216,11 +3219,10 @@ module tsu_tb;
 
         // Pairs of short transmit resets at full load, the second fall swept across the cycles in which
         // eg_ready rises again after the first. Every frame that leaves whole is held to its departure band.
-        task automatic run_tx_reset_twice();
+        task automatic tx_reset_pairs();
             int rise;
             int between[4];
             int reached[4];
-            bring_up();
             for (int n = 0; n < 4; n++) begin
                 rx_auto[n] = 1;
                 departure_check[n] = 1;
@@ -3918,7 +3920,6 @@ module tsu_tb;
                 "core_reset": run_core_reset();
                 "rx_reset":   run_rx_reset();
                 "tx_reset":   run_tx_reset();
-                "tx_reset_twice": run_tx_reset_twice();
                 "enable":     run_enable();
                 "ingress":    run_ingress();
                 "rx_drops":   run_rx_drops();
