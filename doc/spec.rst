@@ -237,18 +237,18 @@ Floorplan
 
 Partition utilization is the cell area of the routed partition (taps, scan flops, clock tree and repair buffers included, fill and decap excluded) over its core area, and it must come to 62%. The core is therefore sized from the synthesized area times the growth that placement, scan, the tree and repair add. CI holds the placed design to the matching placed figure.
 
-The cell counts below are those of the first synthesis (r01), at ``TX_FIFO_DEPTH`` 12. The partition's core was sized from them and then resized from the routed partition of run r36, whose 2,566 um^2 of cells came to 61.79% of the first core: eight rows less give the core below. The planned 23,000 partition cells and 18,000 top cells were estimates made before any RTL. Each level's size bar is twice its first synthesis, and nothing is added or cut to meet an estimate.
+The cell counts below are those of the first synthesis (r01), at ``TX_FIFO_DEPTH`` 12, and the core was first drawn from them. Synthesis has since given two netlists from RTL a few lines apart, of 14,320 cells (run r36) and 16,091 cells (run r38), and the core is sized for the larger. The planned 23,000 partition cells and 18,000 top cells were estimates made before any RTL. Each level's size bar is twice its first synthesis, and nothing is added or cut to meet an estimate.
 
 ======================================  ====================================================
 item                                    value
 ======================================  ====================================================
 partition cells, first synthesis        15,451 (bar 31,000), 2,142 um^2
-partition core                          71.87 x 55.62 um (3,998 um^2), 64.2% at r36's routed cell area
-partition die                           74.03 x 57.78 um (4,278 um^2, goal at most 4,572)
+partition core                          71.87 x 57.78 um (4,153 um^2)
+partition die                           74.03 x 59.94 um (4,437 um^2, goal at most 4,572)
 top's own cells, first synthesis        about 86,000 (bar 172,000), 12,400 um^2
 macros                                  8 x 8.36 x 33.6 um (2,247 um^2)
 north band                              309.9 x 91.8 um
-die                                     312.01 x 153.90 um (48,019 um^2, goal at most 50,110)
+die                                     312.01 x 156.06 um (48,693 um^2, goal at most 50,110)
 ======================================  ====================================================
 
 The four partitions and their channels tile the width. Each port owns a 77.95 um column, which is its 74.03 um partition and a 3.92 um channel, well inside the 10 um allowed. The strip south of the partitions is 3.24 um deep (12 rows) and carries the south pins' buffers and the ``tx_clk`` tree. The north band above the partitions is 91.8 um deep and holds the top's own cells, the eight macros and the clock root. The die is about twice as wide as it is high.
@@ -257,9 +257,9 @@ The four partitions and their channels tile the width. Each port owns a 77.95 um
 region                       x (um)                       y (um)
 ===========================  ===========================  ===============
 south strip                  1.08 to 310.93               1.08 to 4.32
-``u_port{n}``                2.11 + 77.95n, 74.03 wide    4.32 to 62.10
-channels between partitions  3.92 um wide                 4.32 to 62.10
-north band                   1.08 to 310.93               62.10 to 152.82
+``u_port{n}``                2.11 + 77.95n, 74.03 wide    4.32 to 64.26
+channels between partitions  3.92 um wide                 4.32 to 64.26
+north band                   1.08 to 310.93               64.26 to 154.98
 ===========================  ===========================  ===============
 
 North band

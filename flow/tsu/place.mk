@@ -14,11 +14,10 @@ export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
 # The die is four columns of 78 um, each a partition and a 3.97 um channel,
-# and about half as tall: the partitions' 57.78 um, the south channel and a
-# north band of 91.8 um for the top's own cells, the eight macros and the
-# clock root.
-export DIE_AREA = 0 0 312.012 153.9
-export CORE_AREA = 1.08 1.08 310.932 152.82
+# and half as tall. Above the partitions this leaves a north band of 91.8 um
+# for the top's own cells, the eight macros and the clock root.
+export DIE_AREA = 0 0 312.012 156.06
+export CORE_AREA = 1.08 1.08 310.932 154.98
 export TSU_SOUTH_CHANNEL = 4.32
 export MACRO_PLACEMENT_TCL = $(TSU_ROOT)/flow/tsu/macros.tcl
 export TSU_MACRO_INSET = 4.32

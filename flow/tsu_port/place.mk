@@ -12,15 +12,14 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
-# The core is sized for 62% utilization once routed. Run r36's routed
-# partition holds 2,566 um2 of cells (2,352 um2 placed, a growth of 1.09 from
-# placement to the routed database), which came to 61.79% of a core of
-# 71.874 x 57.78 um. Eight rows less (2.16 um, the top's macro grid) give a
-# core of 71.874 x 55.62 um (3,998 um2), 64.2% at r36's cell area, and keep
-# the top's north band unchanged above the partitions. A wide, low outline
-# keeps the top's die near 2:1.
-export DIE_AREA = 0 0 74.034 57.78
-export CORE_AREA = 1.08 1.08 72.954 56.7
+# The core is sized for 62% utilization once routed, at the larger of the
+# two netlists that synthesis has given for this partition from RTL a few
+# lines apart: 14,320 cells (run r36) and 16,091 (run r38), whose routed
+# netlist holds about 1,750 more AND2 and AOI21 cells and 1,724 fewer AOI22.
+# Eight rows less placed the larger one at 61.4%, over the placed band.
+# A wide, low outline keeps the top's die near 2:1.
+export DIE_AREA = 0 0 74.034 59.94
+export CORE_AREA = 1.08 1.08 72.954 58.86
 export POST_FLOORPLAN_TCL = $(TSU_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(TSU_ROOT)/flow/tsu_port/pdn.tcl
 export MIN_ROUTING_LAYER = M2
