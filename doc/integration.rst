@@ -1,7 +1,7 @@
 Trakai-TSU integration notes
 ============================
 
-Both levels were laid out again in run r37 with the mends of release 1.1.2 (doc/release-1.1.2.rst): the TX FIFO's restart and its levels at every accepted depth, the crossing restart answered in reset, the shadow read-back, and the scan_clk tree padded to the taps, on an outline eight rows lower that brings the routed partition to its 62% utilization (runs/r37-record.rst). The partition is 74.034 x 57.78 um and the top 312.012 x 153.9 um. Both levels read SIGNOFF PASS on r37's databases and every own check passes; no release run has been made yet. The pins and macros are release 1.1's (run rel1.1, commit 0c67e36, runs/rel1.1-record.rst), which were release 1.0's, and the partition's north pins keep their x on its lower north edge. Every figure below names the run that gave it, and figures of rel1.0 and rel1.1 are of the earlier outline (74.034 x 59.94 and 312.012 x 156.06 um). The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
+Both levels were laid out again in run r38 with the mend of release 1.1.3 (doc/release-1.1.3.rst), after which ``tx_up`` stays low for 26 core cycles after it falls, and with the mends of release 1.1.2 (doc/release-1.1.2.rst), on release 1.1.1's outline (runs/r38-record.rst). The partition is 74.034 x 59.94 um and the top 312.012 x 156.06 um. Both levels read SIGNOFF PASS on r38's databases and every own check passes; no release run has been made yet. The pins and macros are release 1.1's (run rel1.1, commit 0c67e36, runs/rel1.1-record.rst), which were release 1.0's. Every figure below names the run that gave it, and figures of r37 are of an outline eight rows lower (74.034 x 57.78 and 312.012 x 153.9 um). The pins and registers are specified in the Trakai-TSU interface, and the floorplan, clocking and budgets are derived in the Trakai-TSU specification.
 
 Instantiation
 -------------
@@ -480,14 +480,14 @@ Open items and limitations
      - figure
      - run
    * - ``corridor``
-     - With the flow's layer adjustments, the top's global route after the tree uses 77.0% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r36 gave 76.9%, r35 74.9%, rel1.1 75.9%, rel1.0 77.5%.
-     - r37
+     - With the flow's layer adjustments, the top's global route after the tree uses 79.3% of the horizontal tracks left to it (three quarters of them) at the worst cut across the centre columns (x = 96.1 um), against about 70% in the plan, with no overflow. The band is crowded left of centre. r37 gave 77.0%, r36 76.9%, r35 74.9%, rel1.1 75.9%, rel1.0 77.5%.
+     - r38
 
 The block has these further limitations.
 
-* The top's sign-off catches 26 of the 30 mutants drawn over all modules (r37, as in r36), the bar. Reading the RTL, no input that the interface allows reaches three of the four survivors (a constant of the checksum lane select in lane 15, the port-active AND on ``its3_valid``, and ``merge_open`` held after a Terminate on port 3). The fourth re-grants a held correction record, which patches the same slot again with the same value.
-* The top's margins are thin (r37): setup +7.1 ps at SS and hold +5.5 ps at FF in sign-off, and hold +0.8 ps at FF in flat ``func`` timing, on a top register that takes a partition output.
-* The flow's ECO stage repairs on parasitics that give the nets it adds no wire (EST-0027). In r37 its first round repaired hold at FF from -3.4 to +5.3 ps and took setup at SS from +10.8 to -22.0 ps on input paths of the egress units; its second round cleared that with five resized cells. In r36's first route its second round stopped with RSZ-0074. The threshold swap ahead of it undoes a swap only when the count of hold violations rises, not when hold falls below the stage's 6 ps margin.
+* The top's sign-off catches 27 of the 30 mutants drawn over all modules (r38), one over the bar, and 18 of 20 in control logic. Reading the RTL, no input that the interface allows reaches two of the three survivors (a constant of the checksum lane select in lane 15, and ``merge_open`` held after a Terminate on port 3). The third re-grants a held correction record, which patches the same slot again with the same value. The port-active AND on ``its3_valid``, a survivor in r37 that no allowed input reaches, was set aside by sign-off's rule in r38 and redrawn.
+* The top's hold margin is thin (r38): +2.5 ps at FF in sign-off, on an input path from ``eg1_data[24]``, and +5.4 ps at FF in flat ``func`` timing. Its worst slew at SS is 317.0 ps against the 320 ps limit, at the input of a port output buffer. The ECO stage repairs only violations, so it left both.
+* The flow's ECO stage repairs on parasitics that give the nets it adds no wire (EST-0027). In r37 its first round repaired hold at FF from -3.4 to +5.3 ps and took setup at SS from +10.8 to -22.0 ps on input paths of the egress units; its second round cleared that with five resized cells. In r38 it had nothing to repair. The threshold swap ahead of it undoes a swap only when the count of hold violations rises, not when hold falls below the stage's 6 ps margin.
 * ``tsu_egress`` takes the time of a Start beat from a copy two cycles old, but the last step and the set flag straight from the counter. A frame whose Start beat is taken in the cycle of a ``tod_sync`` that applies a step or a set, or in the next, and whose ``eg{n}_ts`` carries the epoch before the previous step or set, is therefore judged against the wrong operation and leaves unchanged. By reading the RTL, not simulated, a step after a step would remove the wrong step. Such a frame needs two operations less than a second apart, which Time of day forbids, so no legal input reaches it. The bench's ``time`` run applies operations a few hundred cycles apart and meets it at seed 14, which fails. Seeds 1 to 24 of that run were simulated.
 * The partition views that the top's build reads are written without the routed top's input slews. The hand-off views of the top are written from partition views that see them (see Hand-off views).
 * The macros' figures are estimates, and their layout is not in the block's GDS (see Estimates).

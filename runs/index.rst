@@ -463,7 +463,17 @@ Each row is one run that decided something. Up to placement, timing is at SS (0.
      - none
      - 0
      - tsu 14,262.3 um2 own cells; tsu_port 2,552.7 um2 (utilization 64.31%)
+   * - r38
+     - both
+     - TX FIFO mend (62ea142) and the bench's transmit reset pairs (fba8601); first attempt at r37's outline failed the placed utilization (61.4%) and the partition's sign-off (13 bench runs); outline back to r35's (3401a92); both levels from synthesis, the top's ECO stage had nothing to repair; SIGNOFF PASS tsu_port (27) and tsu (29); own checks pass
+     - RTL 62ea142, bench fba8601, flow 3401a92
+     - tsu +30.1 (SS), tsu_port +57.0
+     - 0
+     - tsu +2.5 ps, tsu_port +6.8 ps at FF; flat ``func`` +5.4 ps at FF
+     - none
+     - 0
+     - tsu 14,250.0 um2 own cells; tsu_port 2,672.9 um2 (utilization 64.81%)
 
 RTL freeze is declared at commit 3f4ec5c, the RTL of r09. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives it.
 
-Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst``, ``r30-trial.rst``, ``r31-record.rst``, ``r32-r33-record.rst``, ``r34-record.rst``, ``r35-record.rst``, ``r36-record.rst`` and ``r37-record.rst``. Layout pictures are in ``images/``.
+Records: ``r01-first-synthesis.rst``, ``r02-r05-placement.rst``, ``r06-placement.rst``, ``r07-top-placement.rst``, ``r08-partition-route.rst``, ``r09-partition-signoff.rst``, ``r10-top-route.rst``, ``r11-top-signoff.rst``, ``r12-top-rebuild.rst``, ``r13-partition-signoff.rst``, ``r14-partition-rebuild.rst``, ``r15-top-rebuild.rst``, ``r16-closure.rst``, ``r17-record.rst``, ``r18-record.rst``, ``r19-trial.rst``, ``rel1.0-record.rst``, ``r20-unit-table.rst``, ``r21-cell-census.rst``, ``r22-trial.rst``, ``r23-record.rst``, ``r24-trial.rst``, ``r25-record.rst``, ``r26-record.rst``, ``r27-record.rst``, ``r28-trial.rst``, ``rel1.1-record.rst``, ``r29-record.rst``, ``r30-trial.rst``, ``r31-record.rst``, ``r32-r33-record.rst``, ``r34-record.rst``, ``r35-record.rst``, ``r36-record.rst``, ``r37-record.rst`` and ``r38-record.rst``. Layout pictures are in ``images/``.
