@@ -423,7 +423,7 @@ The Liberty views are written without a driving cell on the inputs, so your timi
 
 The timing model check (``make model-check``) compares the top's Liberty views with flat timing of the routed top, per port group at SS and at FF: setup and hold of each input and the clock-to-output of each output, every port of a group timed from zero at its clock pin. The tolerance is 0.5% of the clock's period (5 ps on ``core_clk``, 6.4 ps on ``rx_clk`` and ``tx_clk``, 50 ps on ``scan_clk``), a sixth of the functional clocks' setup uncertainty, since what the model misses comes out of your cycle on that clock. The clock-to-output tables are read at the constraints' 5 fF load plus the output pin's own capacitance, because the views carry the wire inside the block as that pin's capacitance and index their tables by the total load on the net.
 
-The top's views are written from partition views that see the slews of the routed top at the partition's input pins (``scripts/partition_input_slews.tcl``, the mean of the four partitions, pin by pin and corner by corner). The partition's own views are written without a driving cell, and ``write_timing_model`` folds the partition's clock trees into its arcs at the slew that each clock pin sees when the view is written, which is none there; the routed top gives ``tx_clk`` 27.6 ps at the partitions' pins at SS, and the tree in the view was 7.3 ps fast for it. With both changes, the clock-to-output error that r17 read at SS (9.4 ps early on the ingress timestamps and 8.3 ps on the transmit outputs) fell to 1.3 ps. On r37's databases every group passes at SS and at FF (``make model-check`` after ``make handoff RUN=r37``); a negative error means the model is optimistic:
+The top's views are written from partition views that see the slews of the routed top at the partition's input pins (``scripts/partition_input_slews.tcl``, the mean of the four partitions, pin by pin and corner by corner). The partition's own views are written without a driving cell, and ``write_timing_model`` folds the partition's clock trees into its arcs at the slew that each clock pin sees when the view is written, which is none there; the routed top gives ``tx_clk`` 27.6 ps at the partitions' pins at SS, and the tree in the view was 7.3 ps fast for it. With both changes, the clock-to-output error that r17 read at SS (9.4 ps early on the ingress timestamps and 8.3 ps on the transmit outputs) fell to 1.3 ps. On r38's databases every group passes at SS and at FF (``make model-check`` after ``make handoff RUN=r38``); a negative error means the model is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -437,31 +437,31 @@ The top's views are written from partition views that see the slews of the route
      - 0.0 ps
      - 5.0 ps
    * - ``eg{n}_ready``
-     - clock-to-output -0.7 ps
+     - clock-to-output -0.8 ps
      - -0.7 ps
      - 5.0 ps
    * - ingress timestamps
-     - clock-to-output -1.4 ps (``its0_ts[83]``)
-     - -1.3 ps
+     - clock-to-output -1.4 ps (``its0_ts[80]``)
+     - -1.2 ps
      - 5.0 ps
    * - receive inputs
-     - setup -0.9 ps, hold -1.7 ps
-     - setup -0.4 ps, hold -0.8 ps
+     - setup -1.1 ps, hold -4.8 ps
+     - setup -0.5 ps, hold -2.2 ps
      - 6.4 ps
    * - transmit outputs
-     - clock-to-output +1.0 ps
-     - -0.5 ps
+     - clock-to-output +2.2 ps
+     - +0.7 ps
      - 6.4 ps
    * - ``tod_sync``
      - 0.0 ps
      - 0.0 ps
      - 5.0 ps
    * - scan pins
-     - setup -13.1 ps, hold +15.9 ps, clock-to-output -1.2 ps
-     - setup -10.1 ps, hold -8.6 ps, clock-to-output -2.3 ps
+     - setup -13.2 ps, hold +13.6 ps, clock-to-output -2.2 ps
+     - setup -8.5 ps, hold -7.5 ps, clock-to-output -3.9 ps
      - 50 ps
 
-The check fails as it should on views written with a driving cell on the inputs (``make model-check-fails``), where the egress inputs' setup moves by 11.4 ps and the transmit outputs' clock-to-output by 12.5 ps at SS (r37).
+The check fails as it should on views written with a driving cell on the inputs (``make model-check-fails``), where the egress inputs' setup moves by 8.9 ps and the transmit outputs' clock-to-output by 13.6 ps at SS (r38).
 
 Estimates
 ~~~~~~~~~

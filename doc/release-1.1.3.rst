@@ -68,4 +68,4 @@ Open items
 * The top's hold margin is thin: +2.5 ps at FF in sign-off (``shift``, ``eg1_data[24]`` to column 1's ``in_data[24]``) and +5.4 ps in flat timing. Its worst slew is 317.0 ps at SS against the 320 ps limit, at the input of a port output buffer. The ECO stage repairs only violations, so it left both as they were.
 * The ECO stage's repair judges the nets that it adds on parasitics with no wire. It had nothing to repair in r38, so the weakness was not met.
 * ``tsu_egress`` judges a Start beat taken in the cycle of a ``tod_sync`` that applies a step or a set, or the next, against that operation, with the time of two cycles before. Only operations less than a second apart, which Time of day forbids, reach it; the bench's ``time`` run does at seed 14.
-* No release run has been made of this release, and neither the hand-off set nor the timing-model check was made of r38's databases.
+* No release run has been made of this release. The hand-off set of run r38's databases was written and the timing-model check passed on it (runs/r38-record.rst).

@@ -92,7 +92,18 @@ Own checks
     CHECK shift/slow/hold/scan_clk PASS WNS 17.2 ps
     CHECK shift/fast/hold/scan_clk PASS WNS 5.4 ps
 
-The corridor (``scripts/corridor_usage.tcl`` on the database after the tree) is 79.3% at x = 96.1 um, with no overflow. The hand-off set and the timing-model check were not made of r38's databases.
+The corridor (``scripts/corridor_usage.tcl`` on the database after the tree) is 79.3% at x = 96.1 um, with no overflow.
+
+Hand-off set and model check
+----------------------------
+
+``make handoff RUN=r38`` ran on the final databases from 15:07 UTC at 060d5b3 with a clean tree, and wrote 16 files for each level and ``build/handoff/MANIFEST.tsv`` (32 files). The top's scan file gives 82 chains and 30,677 flops, the longest 399; the partition's gives 10 chains and 3,487 flops, the longest 380. ``make model-check`` then passed every port group at SS and FF. The worst errors, model less flat, at SS::
+
+    CHECK slow/egress_inputs PASS 1928 arcs on core_clk, worst setup +0.0 ps at eg3_data[17] (model -19.3, flat -19.3), hold -0.0 ps at eg1_data[107] (model 256.6, flat 256.6) (target model within 5.0 ps of flat)
+    CHECK slow/receive PASS 1312 arcs on rx_clk, worst setup -1.1 ps at rx3_data[34] (model 257.7, flat 258.8), hold -4.8 ps at rx0_data[32] (model -169.2, flat -164.4) (target model within 6.4 ps of flat)
+    CHECK slow/transmit PASS 576 arcs on tx_clk, worst clock_to_output +2.2 ps at tx3_data[124] (model 346.6, flat 344.5) (target model within 6.4 ps of flat)
+
+``make model-check-fails`` failed as it should on views written with a driving cell (egress inputs setup +8.9 ps, transmit outputs +13.6 ps at SS), and ``make partition-slews-fails`` failed as it should on a view without clock pins. All four steps ended by 15:28.
 
 Bench
 -----
@@ -101,7 +112,7 @@ With the RTL of 62ea142 and the bench of fba8601, all twelve runs passed at seed
 
     BENCH FAIL [21546410] tx1: the frame taken at cycle 21491 left whole with its Start 47.87 ns after its beat, outside 33.02 to 39.02 ns
 
-CI (``.ci/run``) passed in 746 s at 3401a92 from a fresh clone with an empty HOME, beside the top's flow.
+CI (``.ci/run``) passed in 746 s at 3401a92 from a fresh clone with an empty HOME, beside the top's flow, and in 737 s at 060d5b3 beside the hand-off run.
 
 Figures
 -------

@@ -4,7 +4,7 @@ Trakai-TSU stamps the start of every received frame for four 100GbE ports and ad
 
 ![tsu routed](runs/images/tsu_routed_r38.png)
 
-Both levels were laid out again in run r38 (runs/r38-record.rst) with the mend of release 1.1.3 (doc/release-1.1.3.rst), on the outline of release 1.1.1: the partition is 74.03 x 59.94 um and the top 312.01 x 156.06 um. Both levels read SIGNOFF PASS on r38's databases, `tsu_port` with 27 checks passed and `tsu` with 29, and every own check passes, the partition's utilization (64.81%) included. The databases were built from commit 3401a92 (RTL 62ea142, bench fba8601, flow 3401a92), which later commits do not change. No release run has been made of release 1.1.3 or 1.1.2. Release 1.1.2 (run r37, doc/release-1.1.2.rst) was signed off at both levels on an outline eight rows lower, which the mended RTL's larger netlist no longer fits. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
+Both levels were laid out again in run r38 (runs/r38-record.rst) with the mend of release 1.1.3 (doc/release-1.1.3.rst), on the outline of release 1.1.1: the partition is 74.03 x 59.94 um and the top 312.01 x 156.06 um. Both levels read SIGNOFF PASS on r38's databases, `tsu_port` with 27 checks passed and `tsu` with 29, and every own check passes, the partition's utilization (64.81%) included. The databases were built from commit 3401a92 (RTL 62ea142, bench fba8601, flow 3401a92), which later commits do not change. The hand-off set of r38's databases was written (`make handoff RUN=r38`) and the timing-model check passed on it. No release run has been made of release 1.1.3 or 1.1.2. Release 1.1.2 (run r37, doc/release-1.1.2.rst) was signed off at both levels on an outline eight rows lower, which the mended RTL's larger netlist no longer fits. Release 1.1.1 (run r35, doc/release-1.1.1.rst) was signed off at both levels but never released. Release 1.1 (commit 0c67e36, run rel1.1, doc/release-1.1.rst) is the last release made from a fresh clone, and release 1.0 (commit 64e9d84, doc/release-1.0.rst) stays buildable from its own commit.
 
 The mend of release 1.1.3, with the bench run that fails on release 1.1.2's RTL:
 
@@ -41,7 +41,7 @@ Figures are from run r38 (runs/r38-record.rst), with r37's (runs/r37-record.rst)
 | static IR drop | 0.6% partition, 2.4% top, per rail | tsu_port 0.32%; tsu 1.83% on the worst rail (1.84%) | r38 |
 | power at TT | estimate; 1.1: not above 161.3 mW | tsu_port 10.10 mW (9.88); tsu 158.8 mW (157.9), 108.7 mW of it in the delay-buffer macros and the four partitions; the macros' share is an estimate | r38 |
 | top's own cell area (sign-off) | 1.1: at most 13,398 um2 | 14,250.0 um2 (14,262.3), open | r38 |
-| timing model against flat timing | within 0.5% of each clock's period | every port group passes at SS and FF on r37's databases; not run on r38's | r37 |
+| timing model against flat timing | within 0.5% of each clock's period | every port group passes at SS and FF; worst functional error 4.8 ps (receive hold at SS, 1.7), scan 13.6 ps (15.9) | r38 |
 | centre corridor, top global route | about 70% of the horizontal tracks | 79.3% at x = 96.1 um (77.0%), no overflow (open) | r38 |
 | size | at most 31,000 cells per partition, 172,000 of the top's own | 16,091 (14,320) and 88,149 synthesized; 14,887 (13,087) and 82,284 logic cells | r38 |
 | throughput (`bench_port_bits_per_cycle`) | at least 99.8 | 100 | r38 |
@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     scripts/ci.sh
 
-It runs, in the background, the function checks (`signoff run --only lock,design,bench,coverage,mutants`) of both levels. In the foreground it runs the partition's flow through global placement with its own checks, `signoff run --early` on the partition and on the top's synthesis, the four-state reset simulation, the floorplan check, the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`) and the TX FIFO depth check, each with its demonstration that it fails on a bad input. The depth check must pass at every depth from 6 to 12. It passed in 746 s (12.4 minutes) at commit 3401a92 from a fresh clone with an empty HOME, beside the top flow of run r38. It passed in 12 minutes at commit d7c7aa2 from a fresh clone with an empty HOME. At a685d2a, before the bench check of 224bbc0, it failed in 18 minutes on the top's mutant check alone (25 of 30 caught against 26). It passed in 811 s (13.5 minutes) at commit 626a251 and in 874 s at bb1fcc8, each from a fresh clone with an empty HOME on an idle 15-core machine. Earlier, with the function checks in the background, it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 beside a release run's ECO stage and sign-off, against the aim of 20 minutes.
+It runs, in the background, the function checks (`signoff run --only lock,design,bench,coverage,mutants`) of both levels. In the foreground it runs the partition's flow through global placement with its own checks, `signoff run --early` on the partition and on the top's synthesis, the four-state reset simulation, the floorplan check, the partition pin check (`check-pins`, against `flow/tsu_port/pin_positions.tcl`) and the TX FIFO depth check, each with its demonstration that it fails on a bad input. The depth check must pass at every depth from 6 to 12. It passed in 746 s (12.4 minutes) at commit 3401a92 from a fresh clone with an empty HOME, beside the top flow of run r38, and in 737 s at 060d5b3 beside the hand-off run. It passed in 12 minutes at commit d7c7aa2 from a fresh clone with an empty HOME. At a685d2a, before the bench check of 224bbc0, it failed in 18 minutes on the top's mutant check alone (25 of 30 caught against 26). It passed in 811 s (13.5 minutes) at commit 626a251 and in 874 s at bb1fcc8, each from a fresh clone with an empty HOME on an idle 15-core machine. Earlier, with the function checks in the background, it passed in 700 s (11.7 minutes) at commit 6a60037 on an idle 15-core machine, and in 1,053 s (17.6 minutes) at commit 64e9d84 beside a release run's ECO stage and sign-off, against the aim of 20 minutes.
 
 `make help` lists the build targets. `route-tsu_port` and `route-tsu` build each level to GDS through its ECO stage, each stage rerun only when its own inputs change (`build/stamps`). `make signoff` builds both levels, runs the whole sign-off of each with `--record` (the partition's beside the top's build) and the own checks. `make signoff RELEASE=1` runs the sign-off with the release bars instead, which compare the run's figures with `runs/signoff.csv`, within 2% (a slack within 2% of the period), so a release needs an earlier recorded run of nearly the same figures. Run r35 took 70 minutes for the top's flow from synthesis to its ECO stage and 47 minutes for the top's sign-off; the release run rel1.1 took 237 minutes from a fresh clone (runs/rel1.1-record.rst). `handoff` writes the hand-off set with its manifest, `model-check` compares the top's Liberty model with flat timing, `own-checks` runs the project's own checks (clock report, flat timing, utilization, channel widths, SLVT share, the scan shift simulation and the four-state reset), and `tx-fifo-depth` runs the partition alone at TX_FIFO_DEPTH 6 to 12, each with its failure demonstration.
 
