@@ -11,7 +11,7 @@ The mend
 A frame taken as eg{n}_ready rose again after a restart, just as tx_rst_n fell again, left whole 8 to 17 ns late
     Release 1.1.2 raised ``tx_up`` once the restart handshake was complete and no beat had been written for two cycles. That shows that every beat taken before ``tx_up`` fell has arrived only if those beats came in an unbroken run. When a second ``tx_rst_n`` pulse falls as the first restart completes, ``eg{n}_ready`` can rise for a cycle before the fall crosses into ``core_clk``, and a beat taken then is still on its 24 cycles to the partition while the FIFO's input has been idle since the first restart drained. The second handshake completed before that beat arrived, ``tx_up`` rose at once, the beat was written, and its frame left whole once its tail, taken after ready rose again, arrived, with a correctionField short by the delay. ``tsu_tx_fifo`` now loads a down-counter while ``tx_up`` is high and lets ``tx_up`` rise only once the count has run out, 26 cycles after the fall (62ea142). ``eg{n}_ready`` is low from the second cycle after the fall and a beat is written 24 cycles after it is taken, so every beat taken before the fall has then arrived, whatever came before, and ``write_take`` has dropped it. Such a frame is dropped whole. The count replaces the two-cycle write gap. ``tx_up`` now rises within 18 ns of ``tx_rst_n`` rising or 26 core cycles after its fall, whichever is later (release 1.1.2: up to 30 core cycles after the fall).
 
-    The test is the new part of ``+test=tx_reset`` (098e46e, fba8601). With event frames offered in every ready cycle, it measures when ``eg{n}_ready`` rises again after a lone pulse of 2, 3 and 6 ``tx_clk`` periods, then issues 14 pairs of pulses for each, the second of 2, 4 or 9 periods falling from 8 cycles before to 5 cycles after that rise, and holds every frame that leaves whole to the departure band. On release 1.1.2's RTL it fails at seeds 1 to 5 on all four ports, with frames leaving whole 8.1 to 17.0 ns after their departure time. It passes on this release at seeds 1 to 5, as every other run does.
+    The test is the new part of ``+test=tx_reset`` (098e46e, fba8601). With event frames offered in every ready cycle, it measures when ``eg{n}_ready`` rises again after a lone pulse of 2, 3 and 6 ``tx_clk`` periods, then issues 14 pairs of pulses for each, the second of 2, 4 or 9 periods falling from 8 cycles before to 5 cycles after that rise, and holds every frame that leaves whole to the departure band. On release 1.1.2's RTL, as a run of its own (098e46e), it failed at seeds 1 to 5 on all four ports, with frames leaving whole 8.1 to 17.0 ns after their departure time; inside ``tx_reset`` it fails at seeds 1 to 3, the seeds that were run there. On this release ``tx_reset`` passes at seeds 1 to 5, as every other run does.
 
 Test corrections
 ----------------
